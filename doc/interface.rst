@@ -1,0 +1,223 @@
+=====================================
+Wakatipu-TLR Interface Description
+=====================================
+
+1. Ports
+========
+
+The block has four interfaces, each on its own edge. Names, widths and
+directions are fixed. Each signal interface is timed on the clock named in the
+table, and its budget counts from the mean clock arrival at the block's
+registers.
+
+1.1 West edge, primitive input
+------------------------------
+
+The following ports carry primitives from the setup unit.
+
+=============== ====== ===== ========== ==================================
+Port            Width  Dir   Clock      Function
+=============== ====== ===== ========== ==================================
+prim_valid      1      in    core_clk   A record is on prim_data
+prim_data       364    in    core_clk   Primitive record
+prim_credit     1      out   core_clk   One credit returned in this cycle
+=============== ====== ===== ========== ==================================
+
+Each way has 590 ps outside the block. The record's fields are given in the
+specification, section 3.
+
+1.2 East edge, bin-list stream
+------------------------------
+
+The following ports carry entries to the parameter-buffer writer.
+
+=============== ====== ===== ========== ==================================
+Port            Width  Dir   Clock      Function
+=============== ====== ===== ========== ==================================
+bin_valid       1      out   core_clk   An entry is on bin_data
+bin_data        128    out   core_clk   Bin-list entry
+bin_ready       1      in    core_clk   The writer takes the entry
+=============== ====== ===== ========== ==================================
+
+Each way has 410 ps outside the block. The entry's fields are given in the
+specification, section 7.
+
+1.3 South edge, AHB-Lite
+------------------------
+
+The block is an AHB-Lite slave with a 12-bit address. Each way has 1.25 ns
+outside the block.
+
+=============== ====== ===== ========== ==================================
+Port            Width  Dir   Clock      Function
+=============== ====== ===== ========== ==================================
+hclk            1      in    (clock)    Fabric clock, 400 MHz
+hresetn         1      in    hclk       Fabric reset, active low
+hsel            1      in    hclk       Slave select
+haddr           12     in    hclk       Byte address
+htrans          2      in    hclk       Transfer type
+hwrite          1      in    hclk       Write
+hsize           3      in    hclk       Transfer size
+hwdata          32     in    hclk       Write data
+hready          1      in    hclk       Previous transfer complete
+hrdata          32     out   hclk       Read data
+hreadyout       1      out   hclk       Transfer done
+hresp           1      out   hclk       ERROR response
+=============== ====== ===== ========== ==================================
+
+1.4 North edge, clock, reset and test
+-------------------------------------
+
+The following ports are static in function mode or are clocks.
+
+=============== ====== ===== ========== ==================================
+Port            Width  Dir   Clock      Function
+=============== ====== ===== ========== ==================================
+core_clk        1      in    (clock)    Core clock, 1.1 GHz
+core_rst_n      1      in    async      Core reset, active low
+scan_en         1      in    static     Scan shift enable
+test_mode       1      in    static     Test mode
+scan_in         16     in    shift      Scan chain inputs
+scan_out        16     out   shift      Scan chain outputs
+=============== ====== ===== ========== ==================================
+
+In the RTL the scan chains are not yet inserted: ``scan_out`` is driven low and
+``scan_in`` and ``scan_en`` are unread. They are wired when the chains are
+stitched after placement.
+
+2. Primitive input protocol
+===========================
+
+2.1 Credits
+-----------
+
+The setup unit's credit counter is reset with ``core_rst_n`` and starts at
+zero. The tiler keeps ``prim_credit`` low in reset and for four cycles after
+its own reset ends, so that the setup unit's reset synchronizer has released
+its counter, even if the two synchronizers resolve a cycle apart. It then holds
+``prim_credit`` high for CREDITS (128) consecutive cycles, and afterwards pulses
+it once for each record that the walker takes from the queue.
+
+The setup unit may send one record in each cycle for which it holds a credit.
+The queue then never overflows.
+
+2.2 Ordering
+------------
+
+Primitives are processed in arrival order. The depth-bound table sees the
+groups of each primitive after all groups of the primitives before it, so a
+quad's new bounds are seen by the next primitive that touches it, in the
+following cycle.
+
+3. Bin-list protocol
+====================
+
+The writer takes an entry in each cycle in which ``bin_valid`` and
+``bin_ready`` are high. Once raised, ``bin_valid`` stays high and ``bin_data``
+constant until the entry is taken. ``bin_ready`` may be low for any number of
+cycles, and the tiler then stalls without loss.
+
+The first entry sent for a primitive has ``first`` set. An end marker
+(``end`` set, both masks clear) closes the open primitive when the tiler runs
+out of work. The entries of one primitive are in no defined order, and a
+primitive whose tiles are all outside or occluded sends nothing.
+
+4. Registers
+============
+
+4.1 Access rules
+----------------
+
+Registers are 32 bits wide at word addresses. The slave accepts only 32-bit
+transfers (``hsize`` = 2). Every transfer waits, with ``hreadyout`` low, until
+the core has done the access. The slave gives a two-cycle ERROR response to
+the transfers below, and the access has no effect.
+
+- A size other than 32 bits, or an address that is not a multiple of 4.
+- An address that is not in the map, or a write to a read-only register.
+- Any transfer while the fabric side sees the core in reset, and a transfer in
+  flight when the core enters reset.
+
+IDLE and BUSY transfers get a zero-wait OKAY response. A register takes its
+reset value on ``core_rst_n``. ``hresetn`` resets only the slave.
+
+4.2 Map
+-------
+
+The registers are listed below. Reserved bits read as zero and ignore writes.
+
+======= ============ ====== ============ ======================================
+Offset  Name         Access Reset        Fields
+======= ============ ====== ============ ======================================
+0x000   CONFIG       RO     see fields   [3:0] LANES, [15:8] CREDITS,
+                                         [16] revision (0 = A, 1 = B)
+0x004   TARGET       RW     0x1000_2000  [13:0] width in pixels,
+                                         [29:16] height in pixels
+0x008   TILER        RW     0x0000_0000  [1:0] tiler ID
+0x00C   CLEAR_VALUE  RW     0x0000_FFFF  [15:0] value written by a clear
+0x010   COMMAND      WO     0x0000_0000  [0] CLEAR: 1 requests a clear
+0x014   STATUS       RO     see fields   [0] IDLE, [1] CLEAR_BUSY,
+                                         [15:8] records in the queue
+0x018   PRIM_COUNT   RO     0            Records taken by the walker
+0x01C   ENTRY_COUNT  RO     0            Entries sent, end markers excluded
+0x020   CULL_COUNT   RO     0            Tiles dropped by the depth test
+======= ============ ====== ============ ======================================
+
+A width above 8192 or a height above 4096 is treated as 8192 or 4096. A width
+or height of zero gives an empty target, and every primitive then produces
+nothing. COMMAND reads as zero. The counters count modulo 2^32.
+
+IDLE is 1 when the queue, the walker, the tile tester, the table pipeline and
+the skid buffer are empty, no end marker is owed and no clear is requested or
+running. CLEAR_BUSY is 1 from the write of CLEAR until the clear has written
+the last word.
+
+4.3 Crossing
+------------
+
+Each transfer crosses into the core clock domain by a four-phase handshake. The
+slave holds the address, the write flag and the data, and raises a request
+level. The request passes a two-flop synchronizer, the core performs the
+access once and raises an acknowledge level with the read data held, and the
+slave completes the transfer when the acknowledge has passed its own two-flop
+synchronizer. Each side lowers its level after seeing the other's. Both levels
+reset to 0, which means idle.
+
+A transfer takes about three hclk cycles and three core_clk cycles of
+synchronizer and access time, so at the nominal clocks a register access
+completes in four to five hclk cycles.
+
+5. Conflicts
+============
+
+The outcome wherever two requests can meet on one address or resource is
+given below.
+
+=============================== =============================================
+Case                            Outcome
+=============================== =============================================
+Two primitives on one quad,     The second is compared against the bounds
+back to back                    that the first wrote, in the following cycle
+Read and write on one table     The write goes first and the read waits one
+bank in one cycle               cycle
+Read and write on one queue     The write goes first and the read waits one
+bank in one cycle               cycle
+Clear against primitives in     The walker finishes its current primitive.
+flight                          Which later primitives come before the clear
+                                is decided by the crossing and is not
+                                defined. Software waits for IDLE first
+Register write against the      TARGET and TILER apply to the records that
+primitive stream                the walker unpacks after the core has done
+                                the write. Which record that is, is not
+                                defined. Software changes them only while
+                                IDLE is 1
+AHB access during core reset    ERROR response, no effect
+AHB access in flight when the   Either the completed result or ERROR, and a
+core enters reset               write takes effect at most once
+AHB access in flight when       Completed once or dropped, never repeated
+hresetn is asserted
+Transfer in the first cycle     Accepted and completed normally
+after hresetn rises
+Transfer in the first cycles    ERROR until the core's state has crossed to
+after core_rst_n rises          the fabric side, then normal
+=============================== =============================================

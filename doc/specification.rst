@@ -1,0 +1,516 @@
+=====================================
+Wakatipu-TLR Block Specification
+=====================================
+
+1. Design
+=========
+
+Wakatipu-TLR is one of the four binning tilers of the GPU. It takes primitive
+records from the setup unit, walks the 128 x 128-pixel super-tiles that it owns
+inside each primitive's bounding box, classifies their 32 x 32-pixel tiles
+against the three edge equations, culls tiles against a table of conservative
+depth bounds, and sends each surviving group of tiles to the parameter-buffer
+writer as one bin-list entry.
+
+The block is one flat level, ``wakatipu_tlr``, closed in ASAP7 at 1.1 GHz at
+the SS corner (0.63 V, 100 C). Revision A is the base design. Revision B is a
+functional ECO on revision A's routed database (section 12).
+
+The ports and registers are given in the interface description. This document
+gives the behaviour behind them and the derivation of the main sizes.
+
+1.1 Parameters
+--------------
+
+The parameters below are fixed at synthesis. Only ``LANES`` may change, and it
+is set once from the trial synthesis (section 10).
+
+========== ======= =========================================================
+Name       Value   Meaning
+========== ======= =========================================================
+LANES      4       Tiles classified per cycle (2, 4 or 8)
+CREDITS    128     Credits returned after reset, equal to the queue depth
+========== ======= =========================================================
+
+A *group* is the set of tiles tested together and reported in one entry. It is
+one quad (2 x 2 tiles) when LANES is 2 or 4, and two horizontally adjacent
+quads of one super-tile when LANES is 8. At LANES = 2 a group takes two cycles
+in the tile tester.
+
+1.2 Pipeline
+------------
+
+The data flow is a single pipeline in the core clock domain.
+
+================== ==========================================================
+Unit               Function
+================== ==========================================================
+tlr_prim_in        Captures the record at the west pins and returns credits
+tlr_prim_queue     Holds 128 records in four 64 x 256 macros
+tlr_walker         Unpacks and clips the record and descends the box
+tlr_coarse_test    Accepts or rejects rectangles of super-tiles and quads
+tlr_tile_test      Classifies the tiles of a group in LANES lanes
+tlr_depth_range    Gives each tile's conservative depth range
+tlr_depth_table    Reads, merges, compares and writes back the bounds
+tlr_bin_out        Builds entries and holds them in a skid buffer
+tlr_ahb_slave      AHB-Lite slave, request side of the register handshake
+tlr_regs           Registers and counters in the core clock domain
+================== ==========================================================
+
+2. Coordinates and ownership
+============================
+
+2.1 Units
+---------
+
+Pixel coordinates run from the top-left corner of the render target, x to the
+right and y down. The units of the tiler are listed below.
+
+============= ============== ===================== =====================
+Unit          Size (pixels)  Index range at 8192   Index range at 4096
+============= ============== ===================== =====================
+Tile          32 x 32        tx 0 to 255           ty 0 to 127
+Quad          64 x 64        qx 0 to 127           qy 0 to 63
+Super-tile    128 x 128      gx 0 to 63            gy 0 to 31
+============= ============== ===================== =====================
+
+A quad holds tiles 0 to 3, numbered ``2*(ty mod 2) + (tx mod 2)``. A super-tile
+holds quads 0 to 3, numbered ``q = 2*(qy mod 2) + (qx mod 2)``.
+
+2.2 Ownership
+-------------
+
+The tiler with tiler ID ``t`` owns the super-tiles with ``gx mod 2 = t[0]`` and
+``gy mod 2 = t[1]``. Its local super-tile indices are ``x = gx >> 1`` (0 to 31)
+and ``y = gy >> 1`` (0 to 15). At 8192 x 4096 that is 512 super-tiles, 8,192
+tiles and 2,048 quads, which is the capacity of the depth-bound table.
+
+2.3 Clipping
+------------
+
+The target width and height in pixels come from the TARGET register. The
+target in tiles is ``WT = ceil(width / 32)`` by ``HT = ceil(height / 32)``. The
+clipped box of a primitive is ``[x0, min(x1, WT-1)] x [y0, min(y1, HT-1)]`` in
+tiles. A primitive whose clipped box is empty (x0 greater than the clipped x1,
+or y0 greater than the clipped y1) produces no entries. Tiles outside the
+clipped box are classified as outside.
+
+3. Primitive record
+===================
+
+3.1 Fields
+----------
+
+A record is 364 bits, least significant field first. The setup unit snaps the
+vertices to a grid of a quarter pixel and clips each primitive to the target,
+so every vertex lies within [0, 8192] x [0, 4096] pixels.
+
+========= =========== ======== ==============================================
+Bits      Field       Format   Meaning
+========= =========== ======== ==============================================
+15:0      e0_a        s16      Edge 0, coefficient of X
+32:16     e0_b        s17      Edge 0, coefficient of Y
+63:33     e0_c        s31      Edge 0, constant
+79:64     e1_a        s16      Edge 1, coefficient of X
+96:80     e1_b        s17      Edge 1, coefficient of Y
+127:97    e1_c        s31      Edge 1, constant
+158:128   e2_c        s31      Edge 2, constant
+192:159   z0          s34.8    Depth at the centre of the box origin pixel
+227:193   dzdx        s35.12   Depth step per pixel in x
+262:228   dzdy        s35.12   Depth step per pixel in y
+263       plane_off   flag     1: the plane is not given, use the vertex range
+287:264   zv_min      u24      Least vertex depth
+311:288   zv_max      u24      Greatest vertex depth
+319:312   x0          u8       Box, first tile column
+327:320   x1          u8       Box, last tile column (inclusive)
+334:328   y0          u7       Box, first tile row
+341:335   y1          u7       Box, last tile row (inclusive)
+355:342   prim_id     u14      Primitive ID
+362:356   tag         u7       Draw tag, carried to the entry
+363       discard     flag     The draw's shader discards pixels
+========= =========== ======== ==============================================
+
+The format ``sN.F`` is an N-bit two's complement number with F fractional
+bits. Depths are 24-bit unsigned normalised values, so 0xFFFFFF is the far
+plane.
+
+3.2 Edge equations
+------------------
+
+For a sample at (X, Y) in quarter pixels, edge i has the value
+``E_i = a_i*X + b_i*Y + c_i``. For the edge from vertex j to vertex k, with
+vertices in quarter pixels, ``a = yj - yk``, ``b = xk - xj`` and
+``c = xj*yk - xk*yj`` (in sixteenths of a square pixel). The third edge's
+coefficients are not sent: ``e2_a = -(e0_a + e1_a)`` and
+``e2_b = -(e0_b + e1_b)``, because each sums to zero over a triangle's edges.
+
+A sample is inside the primitive when all three values are zero or positive.
+The setup unit applies its fill rule by subtracting 1 from the c of each edge
+that is not a top or left edge.
+
+The ranges follow from the vertex limits: ``|a|`` is at most 16,384, ``|b|`` at
+most 32,768 (so b needs 17 bits, as at a full-width edge), and ``|c|`` at most
+2^29. The tiler evaluates edges in 34-bit two's complement, which cannot
+overflow at any sample of a target up to 8192 x 4096 (the largest value is
+below 2.5 x 2^30).
+
+The sample of pixel (px, py) is at its centre, ``X = 4*px + 2`` and
+``Y = 4*py + 2``.
+
+3.3 Depth plane
+---------------
+
+The depth of the sample of pixel (px, py) is
+
+``z(px, py) = z0 + (px - 32*x0)*dzdx + (py - 32*y0)*dzdy``
+
+so z0 is the plane's value at the centre of the first pixel of the box. The
+tiler evaluates the plane with 12 fractional bits in 48-bit two's complement,
+which cannot overflow within the box.
+
+The setup unit rounds z0, dzdx and dzdy to the nearest value of their formats.
+The error of the evaluated plane is then at most ``2^-9 + (8192 + 4096)*2^-13``,
+which is less than 1.51 depth units anywhere on the target. The tiler widens
+every plane bound by a margin of 2 units (section 5.2).
+
+Where the plane cannot be expressed (a z0 outside plus or minus 2^25 at the box
+origin, or a gradient outside plus or minus 2^22 per pixel), the setup unit sets
+``plane_off``, and every tile of the primitive takes the vertex range.
+
+4. Walker and coarse test
+=========================
+
+4.1 Record handling
+-------------------
+
+The walker takes one record at a time from the queue. It unpacks it, clips the
+box (section 2.3), and computes the edge and depth values at the first sample of
+the owned grid, the per-level step constants, and the corner offsets. While it
+descends one primitive, it holds the next record, so that a new descent starts
+in the cycle after the previous one ends.
+
+4.2 Descent
+-----------
+
+The walker descends the grid of local super-tiles (32 x 16) in three levels.
+Each step takes one cycle and tests all children of one cell.
+
+====== =============== ================== ===================================
+Level  Cell            Children           Child
+====== =============== ================== ===================================
+0      32 x 16         4 x 4              8 x 4 local super-tiles
+1      8 x 4           4 x 4              2 x 1 local super-tiles
+2      2 x 1           2 x 4              One quad of each super-tile
+====== =============== ================== ===================================
+
+A child is rejected when it lies wholly outside the clipped box, or when one
+edge is negative at all samples of the child's pixel extent. The pixel extent
+of a child of w x h local super-tiles at local (x, y) runs from global
+super-tile ``2x + t[0]`` to ``2(x + w - 1) + t[0]``, and likewise in y, so it
+includes the foreign super-tiles between the owned ones. An edge's greatest
+value over a rectangle of samples is taken at the corner chosen by the signs
+of a and b, so each child needs one sum per edge.
+
+Accepted children are visited depth first, each level in row-major order
+(children of lower y first, then lower x). Accepted quads leave level 2 in the
+order of their super-tile (left first) and their quad number. The order of the
+quads of a primitive carries no meaning beyond that, and the entries of one
+primitive may be taken by the writer in any order.
+
+4.3 Search cost
+---------------
+
+The descent always takes three cycles to its first quad. A branch whose
+children are all rejected costs one cycle. The worst case from the start of a
+primitive to its first accepted quad is therefore three cycles when the first
+accepted level-0 and level-1 children contain an accepted quad, and grows by one
+cycle for each level-1 or level-2 cell that is accepted and then yields nothing.
+For both halves of the full-screen pair at 8192 x 4096 the search adds three
+cycles.
+
+5. Tile test and depth range
+============================
+
+5.1 Tile classification
+-----------------------
+
+For each tile of a group and each edge, the tiler computes the edge's least and
+greatest values over the tile's samples (the corners at X = 128*tx + 2 and
+128*tx + 126, Y = 128*ty + 2 and 128*ty + 126, chosen by the signs of a and b).
+
+========= =================================================================
+Class     Condition
+========= =================================================================
+outside   The tile is outside the clipped box, or some edge's greatest
+          value is negative
+covered   Not outside, and every edge's least value is zero or positive
+partial   Otherwise
+========= =================================================================
+
+An outside tile takes no part in the depth test.
+
+5.2 Depth range
+---------------
+
+For each tile, the plane's least and greatest values over the tile's samples are
+taken at its corner samples (pixels 32*tx and 32*tx + 31, and likewise in y),
+chosen by the signs of dzdx and dzdy. Then, in 24-bit depth units:
+
+1. ``pmin = floor(plane least) - 2`` and ``pmax = ceil(plane greatest) + 2``.
+2. Each is clamped to [zv_min, zv_max]. With ``plane_off`` set, pmin is zv_min
+   and pmax is zv_max.
+3. The 16-bit bounds are ``tzmin = pmin >> 8`` and
+   ``tzmax = min((pmax + 255) >> 8, 0xFFFF)``.
+
+Rounding is outward, and tzmax saturates, so depths within 256 of full scale
+never wrap to zero.
+
+5.3 Discard draws in revision A
+-------------------------------
+
+A primitive with ``discard`` set is passed untested. Its tiles that are not
+outside get the range tzmin = tzmax = 0 and are classified partial, never
+covered. None of its tiles is dropped by the depth test, each lowers zmin to
+zero, and none tightens zmax.
+
+6. Depth-bound table
+====================
+
+6.1 Organisation
+----------------
+
+The table holds a 16-bit zmin and zmax for each tile. A word holds one quad,
+and the table is eight banks of 256 words (fakeram_256x128).
+
+====================== ===================================================
+Bits                   Content
+====================== ===================================================
+32*i + 15 : 32*i       zmin of tile i of the quad (i = 0 to 3)
+32*i + 31 : 32*i + 16  zmax of tile i of the quad
+====================== ===================================================
+
+For local super-tile (x, y) and quad q, the bank is ``{x[0] xor y[0], q}`` and
+the word is ``{x[4:1], y[3:0]}``. The four quads of a super-tile fall in four
+different banks, and so do the quads of its neighbours in x and in y.
+
+6.2 Depth test and update
+-------------------------
+
+The depth test is less-than. For each tile of a group that is not outside,
+with stored bounds (zmin, zmax):
+
+======================= ===================================================
+Condition               Result
+======================= ===================================================
+tzmin > zmax            Occluded: the tile is dropped, the bounds stay
+otherwise, partial      Survivor: zmin becomes min(zmin, tzmin)
+otherwise, covered      Survivor: zmin becomes min(zmin, tzmin), zmax
+                        becomes min(zmax, tzmax)
+======================= ===================================================
+
+A group with at least one survivor produces an entry. The entry carries the
+survivor and covered masks (a covered bit is set only for a survivor) and the
+group's least zmin and greatest zmax over all its tiles after the update.
+
+6.3 Pipeline
+------------
+
+At LANES = 4 a group is read, compared and written back in three cycles.
+
+======= ==================================================================
+Cycle   Action
+======= ==================================================================
+T1      The group's bank and word are registered and drive the bank's
+        ``ce_in`` and ``addr_in``, unless the quad is in flight
+T2      ``rd_out`` of the bank, or the forwarded update, is compared and
+        the new bounds are registered
+T3      The new bounds are written back, and the result goes to the
+        entry builder
+======= ==================================================================
+
+A quad is in flight when it is in T2 or T3 as the group enters T1. Its read
+is then not issued, and T2 takes the update register of the newer of the two
+matches. A read and a write that meet on one bank in one cycle are resolved by
+the write, and the read waits one cycle. A quad touched by back-to-back
+primitives is therefore compared against its new bounds in the following cycle,
+with no stall.
+
+At LANES = 8 the two quads of a group are in different banks (their quad
+numbers differ) and are handled by two copies of this pipeline that share the
+banks.
+
+6.4 Clear
+---------
+
+A write of 1 to the CLEAR bit of the COMMAND register requests a clear. The
+walker finishes the primitive that it is descending, takes no new one, and waits
+until the tile tester and the table are empty. The table then writes the clear
+value to the zmin and zmax of every tile, all eight banks at once, in 256
+cycles, and the walker resumes. Which primitives come before the clear is
+decided by the register crossing and is not defined, so software waits for
+STATUS to show the tiler idle before it requests a clear.
+
+7. Bin-list stream
+==================
+
+7.1 Entry
+---------
+
+An entry is 128 bits. The masks hold one bit a tile, tile i of the first quad
+in bit i and tile i of the second quad (LANES = 8 only) in bit 4 + i.
+
+========= ============ =====================================================
+Bits      Field        Meaning
+========= ============ =====================================================
+6:0       qx           Global quad column of the group's first quad
+12:7      qy           Global quad row
+26:13     prim_id      Primitive ID
+33:27     tag          Draw tag bits 6 to 0
+41:34     survivors    Survivor mask
+49:42     covered      Covered mask (survivors only)
+50        first        First entry of its primitive
+51        end          End marker
+67:52     zmin         Least zmin of the group after the update
+83:68     zmax         Greatest zmax of the group after the update
+85:84     tiler_id     Tiler ID from the TILER register
+127:86    reserved     Driven to zero
+========= ============ =====================================================
+
+The reserved bits are constant outputs. They keep the entry at the width of the
+writer's port.
+
+7.2 First entry and end marker
+------------------------------
+
+The first entry sent for each primitive has ``first`` set. The writer closes a
+primitive when the next primitive's first entry arrives.
+
+When the tiler runs out of work while a primitive is open (an entry has been
+sent for it and neither a first entry nor an end marker since), it sends one
+end marker. Out of work means that the queue, the walker, the tile tester, the
+table and the skid buffer are all empty. The marker has ``end`` set, ``first``
+and both masks clear, the ID and tag of the open primitive, and zero in qx, qy,
+zmin and zmax. STATUS shows the tiler idle only once no marker is owed.
+
+7.3 Handshake
+-------------
+
+An entry is transferred in each cycle in which ``bin_valid`` and ``bin_ready``
+are both high. ``bin_valid`` stays high and ``bin_data`` stays constant until
+the transfer. Entries keep the order in which groups leave the table.
+
+8. Primitive input and queue
+============================
+
+8.1 Credits
+-------------
+
+The setup unit sends a record only against a credit. ``prim_credit`` returns
+one credit for each cycle in which it is high. After the core reset ends, the
+tiler returns nothing for four cycles, then CREDITS credits on consecutive
+cycles, and after that one credit each time the walker takes a record from the
+queue. No credit is returned while the core is in reset.
+
+A record arrives in a cycle with ``prim_valid`` high, and is captured at the
+west pins in that cycle's closing edge. A record sent without a credit is
+outside the protocol and its handling is not defined.
+
+8.2 Queue
+-------------
+
+The queue holds 128 records in two banks of 64. Each bank is two 64 x 256
+macros, one for record bits 181:0 and one for bits 363:182. Record k of the
+stream goes to bank k mod 2. When the queue and the walker's next-record
+register are empty, an arriving record bypasses the macros. A read and a write
+that meet on one bank in one cycle are resolved by the write, and the read
+waits one cycle.
+
+9. Clocks, resets and modes
+===========================
+
+9.1 Clocks
+----------
+
+========== ============== ============ ============ ============
+Clock      func           shift        Setup unc.   Hold unc.
+========== ============== ============ ============ ============
+core_clk   909 ps         10 ns        27.3 ps      8 ps
+hclk       2.5 ns         10 ns        75 ps        8 ps
+========== ============== ============ ============ ============
+
+core_clk and hclk are asynchronous to each other. In scan shift both run from
+the tester at 100 MHz, with ``scan_en`` and ``test_mode`` at 1.
+
+9.2 Resets
+----------
+
+``core_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer. ``hresetn`` is released on an hclk edge, as AHB-Lite requires,
+and the hclk logic uses it directly as a synchronous reset. Every other flop
+takes a synchronous reset or none. The synchronized core reset is ORed into the
+enable of every clock gate, so that gated registers see their reset.
+``test_mode`` holds the core reset inactive and enables every clock gate.
+
+The two resets are independent.
+
+=========================== ================================================
+Event                       Behaviour
+=========================== ================================================
+core_rst_n alone            The queue, walker, pipeline, table pipeline,
+                            skid buffer and registers return to reset. The
+                            table contents are kept. Register accesses get an
+                            ERROR response while the fabric side sees the core
+                            in reset. An access in flight completes with its
+                            result or with ERROR.
+hresetn alone               The slave returns to idle. The core keeps tiling.
+                            An access in flight is completed once or dropped,
+                            never repeated.
+both                        Both of the above.
+=========================== ================================================
+
+The minimum lengths follow from the synchronizer depths and from the longest
+handshake that each reset must clear.
+
+============ ================================= ==============================
+Reset        Minimum low time                  Reason
+============ ================================= ==============================
+core_rst_n   4 hclk periods and 4 core_clk     The fabric side must see the
+             periods (10 ns in func)           core in reset through its two
+                                               stages before the core leaves
+                                               it, so that a pending access
+                                               ends in ERROR
+hresetn      3 hclk periods                    The synchronizers of the
+                                               acknowledge and of the core's
+                                               state settle
+============ ================================= ==============================
+
+After the core reset ends, the first register access may complete in the
+fabric's first cycle after the core's state has crossed (two hclk edges).
+
+9.3 Modes
+---------
+
+``func`` has ``scan_en`` and ``test_mode`` at 0. ``shift`` has both at 1 and
+both clocks at 100 MHz. Sixteen scan chains are inserted after synthesis:
+chains 0 to 14 hold the core_clk flops and chain 15 the hclk flops. ASAP7's scan
+flop has only an inverted output, so the data is inverted at every flop of a
+chain. The reset synchronizers' flops stay off the chains.
+
+10. Latency and throughput
+==========================
+
+10.1 Latency
+------------
+
+The latency of a primitive is the number of core_clk cycles from the edge that
+captures it at the west pins to the edge on which its first entry is
+transferred. It is measured on an idle tiler with a cleared table and
+``bin_ready`` held high, over primitives that include both halves of a
+full-screen pair at 8192 x 4096. It is at most 16 cycles.
+
+10.2 Throughput
+---------------
+
+The tile rate is the number of tiles classified by the tile tester per cycle,
+over a sustained front-to-back scene of depth complexity four with
+``bin_ready`` held high. It is at least 0.9 tiles per lane per cycle.
