@@ -1,0 +1,79 @@
+=====================================
+Wakatipu-TLR Design Review Record
+=====================================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second review of the plan
+added three cases (R2-1 to R2-3). Each finding below gives the failing case,
+its severity, the fix now in the specification or the reason for none, and the
+bench run, assertion, protocol model or flow run that covers it. Bench runs are
+named by their plusargs.
+
+2. Findings
+===========
+
+The findings of the first review are listed below.
+
+====== ======== ============================================ ================================ ====================================
+ID     Severity Failing case                                 Fix                              Covered by
+====== ======== ============================================ ================================ ====================================
+DR-01  Serious  The entry carried a 128-bit table word on    The entry carries the group's    Scoreboard check of every field of
+                top of 43 other bits (171 bits)              least zmin and greatest zmax;    every entry against the reference
+                                                             the bit table sums to 128        model, in every run
+DR-02  Serious  A last-entry flag held the first entry of a  A first-entry flag, known when   test=latency, with primitives whose
+                primitive back until its last quad was       the entry is built               later quads are all outside or
+                compared (cycle 17 to 20)                                                     occluded
+DR-03  Serious  At eight lanes one entry a cycle capped the  An entry carries the group       test=workload at the chosen LANES;
+                rate at 0.8 tiles per lane                   tested together (a pair of       the trial synthesis compares lane
+                                                             quads at eight lanes)            counts
+DR-04  Serious  Rejected super-tiles cost a cycle each (44   Three-level descent, 16          test=latency and its FIGURE
+                cycles to the first entry at 8192 x 4096)    children a level; latency        first_entry_cycles
+                                                             measured as specified
+DR-05  Serious  Outward-rounded edges let a tile with an     Vertices on a quarter-pixel      test=cases, edge through a tile's
+                uncovered pixel column be classified covered grid, so edges are exact         first pixel column
+DR-06  Serious  The first AHB transfer after hresetn was     hresetn used directly as the     test=ahb, NONSEQ write and read in
+                dropped with OKAY                            hclk synchronous reset           the first cycle after hresetn rises
+DR-07  Serious  A reset on one side of a toggle handshake    Four-phase level handshake,      Register handshake model; test=resets,
+                made a phantom request                       levels reset to idle, payload    each reset in each cycle of a
+                                                             without reset                    transfer
+DR-08  Serious  A synchronous reset behind a closed clock    Reset ORed into every clock      Four-state reset simulation; bench
+                gate had no effect                           gate's enable                    from a random start state
+DR-09  Serious  Vertically adjacent super-tiles shared       bank = {x[0] xor y[0], q}        test=table, tall one-column
+                banks, so a column lost a cycle a row                                         primitive with no table stall
+DR-10  Minor    A credit could be lost at reset release      No credit until four cycles      test=resets, credits counted
+                                                             after reset
+DR-11  Minor    The credit count was not a parameter         CREDITS = 128, stated in the     test=table, queue filled, credits
+                                                             interface                        counted
+DR-12  Minor    The cells setting is twice the estimate      None. The setting bounds         Cell count of the first synthesis
+                                                             synthesis; LANES holds the size  in the run table
+DR-13  Minor    hclk and hresetn were on two edges           Both on the south edge           Floorplan check of pin sides in CI
+DR-14  Minor    Revision B's 400-cell limit was not enforced A goal on cells added plus       Revision B's sign-off run
+                                                             moved
+DR-15  Minor    A queue read and write can meet on one bank  The write wins, and the walker   test=table, one primitive a cycle
+                                                             prefetches                       with the queue part full
+DR-16  Minor    Rounding zmax outward wrapped near the far   zmax saturates at 0xFFFF         test=cases, depths within 256 of
+                plane                                                                         full scale
+====== ======== ============================================ ================================ ====================================
+
+3. Second review
+================
+
+The second review's cases are listed below. Each held for the plan.
+
+====== ======== ============================================ ================================ ====================================
+ID     Severity Failing case                                 Fix                              Covered by
+====== ======== ============================================ ================================ ====================================
+R2-1   Serious  The last primitive before the tiler goes     One end marker closes an open    test=endmarker
+                idle is never closed, because the writer     primitive when the tiler runs
+                waits for the next first entry               out of work; IDLE waits for it
+R2-2   Serious  A full-width edge needs b = +32768, which    b is 17 bits and c 31 bits, so   test=latency, full-screen pair with
+                a signed 16-bit field cannot hold            the edge stays exact             vertices at exactly 8192
+R2-3   Serious  An unsigned z0 at the box origin cannot      Edge 2's a and b are derived;    test=cases, the ramp tile and a
+                hold a plane that is negative there, and     the freed bits give a signed     plane_off primitive
+                gradients had no fraction, so visible tiles  z0 and gradients with 12
+                were culled                                  fractional bits, a margin of 2,
+                                                             and a plane_off code
+====== ======== ============================================ ================================ ====================================
