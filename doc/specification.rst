@@ -342,6 +342,9 @@ banks.
 6.4 Clear
 ---------
 
+The table's contents are not defined after power-up, and a core reset leaves
+them as they are. Software must clear the table before the first primitive.
+
 A write of 1 to the CLEAR bit of the COMMAND register requests a clear. The
 walker finishes the primitive that it is descending, takes no new one, and waits
 until the tile tester and the table are empty. The table then writes the clear

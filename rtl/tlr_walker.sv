@@ -1,0 +1,946 @@
+// ----------------------------------------------------------------------------
+// tlr_walker.sv    Box descent, quad emission and the tile pipeline
+// ----------------------------------------------------------------------------
+
+module tlr_walker #(
+  parameter int LANES       = 4,
+  parameter int GROUP_TILES = (LANES == 8) ? 8 : 4
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        test_mode,
+
+  // Records from the queue
+  input  logic                        rec_valid,
+  input  logic [363:0]                rec_data,
+  output logic                        rec_ready,
+  output logic                        prim_taken,
+
+  // Configuration
+  input  logic [13:0]                 cfg_width_px,
+  input  logic [13:0]                 cfg_height_px,
+  input  logic [1:0]                  cfg_tiler_id,
+
+  // Clear sequencing
+  input  logic                        clear_req,
+  output logic                        clear_start,
+  input  logic                        clear_busy,
+  input  logic                        pipe_empty,
+
+  // Group stream to the table
+  output logic                        grp_valid,
+  input  logic                        grp_ready,
+  output logic [6:0]                  grp_qx,
+  output logic [5:0]                  grp_qy,
+  output logic [GROUP_TILES-1:0]      grp_outside,
+  output logic [GROUP_TILES-1:0]      grp_covered,
+  output logic [16*GROUP_TILES-1:0]   grp_tzmin,
+  output logic [16*GROUP_TILES-1:0]   grp_tzmax,
+  output logic [13:0]                 grp_id,
+  output logic [6:0]                  grp_tag,
+  output logic                        grp_first,
+
+  output logic                        walker_idle
+);
+
+  localparam logic [1:0] SLOT_FREE   = 2'd0;
+  localparam logic [1:0] SLOT_READY  = 2'd1;
+  localparam logic [1:0] SLOT_ACTIVE = 2'd2;
+
+  localparam int LEVEL1_DEPTH = 4;
+  localparam int CELL_DEPTH   = 2;
+
+  // ==========================================================================
+  // Unpack
+  // ==========================================================================
+
+  logic              unpacked_valid;
+  logic              unpack_load;
+  logic              slot_write;
+  logic              write_slot;
+  logic [1:0]        slot_state [2];
+
+  typedef struct packed {
+    logic [2:0][17:0] a;
+    logic [2:0][18:0] b;
+    logic [2:0][19:0] a3;
+    logic [2:0][20:0] b3;
+    logic [2:0][20:0] a5;
+    logic [2:0][33:0] r0;
+    logic [2:0][33:0] r1;
+    logic [2:0][33:0] r2;
+    logic [2:0][33:0] ng2;
+    logic [2:0][33:0] gt;
+    logic [2:0][33:0] lt;
+    logic [47:0]      z_root;
+    logic [34:0]      z_dx;
+    logic [36:0]      z_dx3;
+    logic [37:0]      z_dx5;
+    logic [34:0]      z_dy;
+    logic [36:0]      z_dy3;
+    logic [47:0]      z_least;
+    logic [47:0]      z_greatest;
+    logic [15:0]      floor_low;
+    logic [15:0]      floor_high;
+    logic [15:0]      floor_min;
+    logic [16:0]      ceil_low;
+    logic [15:0]      ceil_high;
+    logic [15:0]      ceil_min;
+    logic [7:0]       box_x0;
+    logic [7:0]       box_x1;
+    logic [6:0]       box_y0;
+    logic [6:0]       box_y1;
+    logic             box_empty;
+    logic             tiler_x;
+    logic             tiler_y;
+    logic             plane_off;
+    logic             discard;
+    logic [13:0]      prim_id;
+    logic [6:0]       tag;
+  } slot_t;
+
+  slot_t             unpack_fields;
+  slot_t             slot [2];
+
+  assign slot_write  = unpacked_valid && (slot_state[write_slot] == SLOT_FREE);
+  assign rec_ready   = !unpacked_valid || slot_write;
+  assign unpack_load = rec_valid && rec_ready;
+  assign prim_taken  = unpack_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unpacked_valid <= 1'b0;
+    end else if (unpack_load) begin
+      unpacked_valid <= 1'b1;
+    end else if (slot_write) begin
+      unpacked_valid <= 1'b0;
+    end
+  end
+
+  tlr_unpack u_unpack (
+    .clk           (clk),
+    .rst           (rst),
+    .test_mode     (test_mode),
+    .load          (unpack_load),
+    .record        (rec_data),
+    .cfg_width_px  (cfg_width_px),
+    .cfg_height_px (cfg_height_px),
+    .cfg_tiler_id  (cfg_tiler_id),
+    .edge_a        (unpack_fields.a),
+    .edge_b        (unpack_fields.b),
+    .edge_a3       (unpack_fields.a3),
+    .edge_b3       (unpack_fields.b3),
+    .edge_a5       (unpack_fields.a5),
+    .edge_r0       (unpack_fields.r0),
+    .edge_r1       (unpack_fields.r1),
+    .edge_r2       (unpack_fields.r2),
+    .edge_ng2      (unpack_fields.ng2),
+    .edge_gt       (unpack_fields.gt),
+    .edge_lt       (unpack_fields.lt),
+    .z_root        (unpack_fields.z_root),
+    .z_dx          (unpack_fields.z_dx),
+    .z_dx3         (unpack_fields.z_dx3),
+    .z_dx5         (unpack_fields.z_dx5),
+    .z_dy          (unpack_fields.z_dy),
+    .z_dy3         (unpack_fields.z_dy3),
+    .z_least       (unpack_fields.z_least),
+    .z_greatest    (unpack_fields.z_greatest),
+    .floor_low     (unpack_fields.floor_low),
+    .floor_high    (unpack_fields.floor_high),
+    .floor_min     (unpack_fields.floor_min),
+    .ceil_low      (unpack_fields.ceil_low),
+    .ceil_high     (unpack_fields.ceil_high),
+    .ceil_min      (unpack_fields.ceil_min),
+    .box_x0        (unpack_fields.box_x0),
+    .box_x1        (unpack_fields.box_x1),
+    .box_y0        (unpack_fields.box_y0),
+    .box_y1        (unpack_fields.box_y1),
+    .box_empty     (unpack_fields.box_empty),
+    .tiler_x       (unpack_fields.tiler_x),
+    .tiler_y       (unpack_fields.tiler_y),
+    .plane_off     (unpack_fields.plane_off),
+    .discard       (unpack_fields.discard),
+    .prim_id       (unpack_fields.prim_id),
+    .tag           (unpack_fields.tag)
+  );
+
+  // ==========================================================================
+  // Primitive slots
+  // ==========================================================================
+
+  logic [1:0]        slot_busy;
+  logic [1:0]        slot_first;
+
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic  slot_clk;
+    slot_t held;
+
+    tlr_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write && (write_slot == 1'(k))),
+      .reset       (rst),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      held <= unpack_fields;
+    end
+
+    assign slot[k] = held;
+  end
+
+  // ==========================================================================
+  // Shared helpers
+  // ==========================================================================
+
+  function automatic logic [33:0] edge_step(input logic [17:0] a,
+                                            input logic [19:0] a3,
+                                            input logic [1:0]  count,
+                                            input int          shift);
+    case (count)
+      2'd0:    edge_step = 34'd0;
+      2'd1:    edge_step = 34'(signed'(a)) <<< shift;
+      2'd2:    edge_step = 34'(signed'(a)) <<< (shift + 1);
+      default: edge_step = 34'(signed'(a3)) <<< shift;
+    endcase
+  endfunction
+
+  function automatic logic [33:0] edge_row_step(input logic [18:0] b,
+                                                input logic [20:0] b3,
+                                                input logic [1:0]  count,
+                                                input int          shift);
+    case (count)
+      2'd0:    edge_row_step = 34'd0;
+      2'd1:    edge_row_step = 34'(signed'(b)) <<< shift;
+      2'd2:    edge_row_step = 34'(signed'(b)) <<< (shift + 1);
+      default: edge_row_step = 34'(signed'(b3)) <<< shift;
+    endcase
+  endfunction
+
+  function automatic logic [47:0] depth_step(input logic [34:0] d,
+                                             input logic [36:0] d3,
+                                             input logic [1:0]  count,
+                                             input int          shift);
+    case (count)
+      2'd0:    depth_step = 48'd0;
+      2'd1:    depth_step = 48'(signed'(d)) <<< shift;
+      2'd2:    depth_step = 48'(signed'(d)) <<< (shift + 1);
+      default: depth_step = 48'(signed'(d3)) <<< shift;
+    endcase
+  endfunction
+
+  // Overlap of the tile span [first, first + length] with the box
+  function automatic logic span_inside(input logic [9:0] first,
+                                       input logic [9:0] length,
+                                       input logic [7:0] box_first,
+                                       input logic [7:0] box_last);
+    span_inside = ((first + length) >= 10'(box_first)) && (first <= 10'(box_last));
+  endfunction
+
+  function automatic logic [3:0] lowest16(input logic [15:0] mask);
+    lowest16 = 4'd0;
+    for (int k = 15; k >= 0; k--) begin
+      if (mask[k]) begin
+        lowest16 = 4'(k);
+      end
+    end
+  endfunction
+
+  function automatic logic [2:0] lowest8(input logic [7:0] mask);
+    lowest8 = 3'd0;
+    for (int k = 7; k >= 0; k--) begin
+      if (mask[k]) begin
+        lowest8 = 3'(k);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Level 0 at the start of a primitive
+  // ==========================================================================
+
+  logic              start_slot;
+  logic              start;
+  logic              clear_hold;
+  logic [15:0]       pending0;
+  logic              pending0_slot;
+  logic [15:0]       level0_accept;
+
+  logic [3:0][2:0][33:0] level0_columns;
+  logic [3:0][2:0][33:0] level0_rows;
+  logic [3:0]            level0_column_inside;
+  logic [3:0]            level0_row_inside;
+
+  assign start = (slot_state[start_slot] == SLOT_READY) && (pending0 == 16'd0) && !clear_hold;
+
+  for (genvar n = 0; n < 4; n++) begin : g_level0
+    for (genvar e = 0; e < 3; e++) begin : g_edge
+      assign level0_columns[n][e] = edge_step(slot[start_slot].a[e], slot[start_slot].a3[e], 2'(n), 13);
+      assign level0_rows[n][e]    = edge_row_step(slot[start_slot].b[e], slot[start_slot].b3[e], 2'(n), 12);
+    end
+
+    assign level0_column_inside[n] = !slot[start_slot].box_empty
+                                  && span_inside(10'(64 * n) + {7'd0, slot[start_slot].tiler_x, 2'd0}, 10'd59,
+                                                 slot[start_slot].box_x0, slot[start_slot].box_x1);
+    assign level0_row_inside[n]    = span_inside(10'(32 * n) + {7'd0, slot[start_slot].tiler_y, 2'd0}, 10'd27,
+                                                 {1'b0, slot[start_slot].box_y0}, {1'b0, slot[start_slot].box_y1});
+  end
+
+  tlr_coarse_test #(
+    .COLUMNS (4),
+    .ROWS    (4)
+  ) u_level0 (
+    .base          (slot[start_slot].r0),
+    .base_x        ('0),
+    .base_y        ('0),
+    .cell_x        ('0),
+    .cell_y        ('0),
+    .column_offset (level0_columns),
+    .row_offset    (level0_rows),
+    .column_inside (level0_column_inside),
+    .row_inside    (level0_row_inside),
+    .accept        (level0_accept)
+  );
+
+  // ==========================================================================
+  // Level 1 select and test
+  // ==========================================================================
+
+  logic              level1_fire;
+  logic [3:0]        level1_pick;
+  logic              level1_valid;
+  logic [1:0]        level1_i;
+  logic [1:0]        level1_j;
+  logic              level1_slot;
+  logic [15:0]       level1_accept;
+  logic [2:0]        fifo1_count;
+
+  logic [3:0][2:0][33:0] level1_columns;
+  logic [3:0][2:0][33:0] level1_rows;
+  logic [2:0][33:0]      level1_base_x;
+  logic [2:0][33:0]      level1_base_y;
+  logic [3:0]            level1_column_inside;
+  logic [3:0]            level1_row_inside;
+
+  assign level1_fire = (pending0 != 16'd0) && ((fifo1_count + 3'(level1_valid)) < 3'(LEVEL1_DEPTH));
+  assign level1_pick = lowest16(pending0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending0 <= 16'd0;
+    end else if (start) begin
+      pending0 <= level0_accept;
+    end else if (level1_fire) begin
+      pending0[level1_pick] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pending0_slot <= start_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level1_valid <= 1'b0;
+    end else begin
+      level1_valid <= level1_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (level1_fire) begin
+      level1_i    <= level1_pick[1:0];
+      level1_j    <= level1_pick[3:2];
+      level1_slot <= pending0_slot;
+    end
+  end
+
+  for (genvar e = 0; e < 3; e++) begin : g_level1_base
+    assign level1_base_x[e] = edge_step(slot[level1_slot].a[e], slot[level1_slot].a3[e], level1_i, 13);
+    assign level1_base_y[e] = edge_row_step(slot[level1_slot].b[e], slot[level1_slot].b3[e], level1_j, 12);
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_level1
+    for (genvar e = 0; e < 3; e++) begin : g_edge
+      assign level1_columns[n][e] = edge_step(slot[level1_slot].a[e], slot[level1_slot].a3[e], 2'(n), 11);
+      assign level1_rows[n][e]    = edge_row_step(slot[level1_slot].b[e], slot[level1_slot].b3[e], 2'(n), 10);
+    end
+
+    assign level1_column_inside[n] = span_inside({2'd0, level1_i, 6'd0} + 10'(16 * n) + {7'd0, slot[level1_slot].tiler_x, 2'd0},
+                                                 10'd11, slot[level1_slot].box_x0, slot[level1_slot].box_x1);
+    assign level1_row_inside[n]    = span_inside({3'd0, level1_j, 5'd0} + 10'(8 * n) + {7'd0, slot[level1_slot].tiler_y, 2'd0},
+                                                 10'd3, {1'b0, slot[level1_slot].box_y0}, {1'b0, slot[level1_slot].box_y1});
+  end
+
+  tlr_coarse_test #(
+    .COLUMNS (4),
+    .ROWS    (4)
+  ) u_level1 (
+    .base          (slot[level1_slot].r1),
+    .base_x        (level1_base_x),
+    .base_y        (level1_base_y),
+    .cell_x        ('0),
+    .cell_y        ('0),
+    .column_offset (level1_columns),
+    .row_offset    (level1_rows),
+    .column_inside (level1_column_inside),
+    .row_inside    (level1_row_inside),
+    .accept        (level1_accept)
+  );
+
+  // ==========================================================================
+  // Level 1 results
+  // ==========================================================================
+
+  logic [15:0]       fifo1_mask [LEVEL1_DEPTH];
+  logic [1:0]        fifo1_i [LEVEL1_DEPTH];
+  logic [1:0]        fifo1_j [LEVEL1_DEPTH];
+  logic              fifo1_slot [LEVEL1_DEPTH];
+  logic [1:0]        fifo1_read;
+  logic [1:0]        fifo1_write;
+  logic              fifo1_push;
+  logic              fifo1_pop;
+  logic [15:0]       fifo1_head;
+
+  logic              level2_fire;
+  logic [3:0]        level2_pick;
+  logic [2:0]        cell_count;
+  logic              level2_valid;
+
+  assign fifo1_push  = level1_valid && (level1_accept != 16'd0);
+  assign fifo1_head  = fifo1_mask[fifo1_read];
+  assign level2_fire = (fifo1_count != 3'd0) && ((cell_count + 3'(level2_valid)) < 3'(CELL_DEPTH));
+  assign level2_pick = lowest16(fifo1_head);
+  assign fifo1_pop   = level2_fire && ((fifo1_head & ~(16'd1 << level2_pick)) == 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo1_read  <= 2'd0;
+      fifo1_write <= 2'd0;
+      fifo1_count <= 3'd0;
+    end else begin
+      fifo1_read  <= fifo1_read + 2'(fifo1_pop);
+      fifo1_write <= fifo1_write + 2'(fifo1_push);
+      fifo1_count <= fifo1_count + 3'(fifo1_push) - 3'(fifo1_pop);
+    end
+  end
+
+  // A push never lands on the head entry while it is being picked, because
+  // the level 1 test fires only with room for its result.
+  always_ff @(posedge clk) begin
+    if (fifo1_push) begin
+      fifo1_mask[fifo1_write] <= level1_accept;
+      fifo1_i[fifo1_write]    <= level1_i;
+      fifo1_j[fifo1_write]    <= level1_j;
+      fifo1_slot[fifo1_write] <= level1_slot;
+    end
+    if (level2_fire) begin
+      fifo1_mask[fifo1_read][level2_pick] <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Level 2 select and test
+  // ==========================================================================
+
+  logic [1:0]        level2_i1;
+  logic [1:0]        level2_j1;
+  logic [1:0]        level2_i2;
+  logic [1:0]        level2_j2;
+  logic              level2_slot;
+  logic [7:0]        level2_accept;
+  logic [7:0]        level2_groups;
+  logic [4:0]        level2_cell_x;
+  logic [3:0]        level2_cell_y;
+
+  logic [3:0][2:0][33:0] level2_columns;
+  logic [1:0][2:0][33:0] level2_rows;
+  logic [2:0][33:0]      level2_base_x;
+  logic [2:0][33:0]      level2_base_y;
+  logic [2:0][33:0]      level2_cell_step_x;
+  logic [2:0][33:0]      level2_cell_step_y;
+  logic [3:0]            level2_column_inside;
+  logic [1:0]            level2_row_inside;
+  logic [2:0][33:0]      level2_origin;
+  logic [47:0]           level2_depth;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level2_valid <= 1'b0;
+    end else begin
+      level2_valid <= level2_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (level2_fire) begin
+      level2_i1   <= fifo1_i[fifo1_read];
+      level2_j1   <= fifo1_j[fifo1_read];
+      level2_i2   <= level2_pick[1:0];
+      level2_j2   <= level2_pick[3:2];
+      level2_slot <= fifo1_slot[fifo1_read];
+    end
+  end
+
+  assign level2_cell_x = {level2_i1, 3'd0} + {2'd0, level2_i2, 1'b0};
+  assign level2_cell_y = {level2_j1, 2'd0} + {2'd0, level2_j2};
+
+  for (genvar e = 0; e < 3; e++) begin : g_level2_base
+    assign level2_base_x[e]      = edge_step(slot[level2_slot].a[e], slot[level2_slot].a3[e], level2_i1, 13);
+    assign level2_base_y[e]      = edge_row_step(slot[level2_slot].b[e], slot[level2_slot].b3[e], level2_j1, 12);
+    assign level2_cell_step_x[e] = edge_step(slot[level2_slot].a[e], slot[level2_slot].a3[e], level2_i2, 11);
+    assign level2_cell_step_y[e] = edge_row_step(slot[level2_slot].b[e], slot[level2_slot].b3[e], level2_j2, 10);
+
+    // Quad columns sit at 0, 64, 256 and 320 pixels, that is 0, 1, 4 and 5 times 256 samples.
+    assign level2_columns[0][e] = 34'd0;
+    assign level2_columns[1][e] = 34'(signed'(slot[level2_slot].a[e])) <<< 8;
+    assign level2_columns[2][e] = 34'(signed'(slot[level2_slot].a[e])) <<< 10;
+    assign level2_columns[3][e] = 34'(signed'(slot[level2_slot].a5[e])) <<< 8;
+    assign level2_rows[0][e]    = 34'd0;
+    assign level2_rows[1][e]    = 34'(signed'(slot[level2_slot].b[e])) <<< 8;
+
+    assign level2_origin[e] = slot[level2_slot].r2[e] + slot[level2_slot].ng2[e]
+                            + level2_base_x[e] + level2_base_y[e]
+                            + level2_cell_step_x[e] + level2_cell_step_y[e];
+  end
+
+  assign level2_depth = slot[level2_slot].z_root
+                      + depth_step(slot[level2_slot].z_dx, slot[level2_slot].z_dx3, level2_i1, 11)
+                      + depth_step(slot[level2_slot].z_dy, slot[level2_slot].z_dy3, level2_j1, 10)
+                      + depth_step(slot[level2_slot].z_dx, slot[level2_slot].z_dx3, level2_i2, 9)
+                      + depth_step(slot[level2_slot].z_dy, slot[level2_slot].z_dy3, level2_j2, 8);
+
+  for (genvar n = 0; n < 4; n++) begin : g_level2_column
+    // Column n is quad column n[0] of super-tile n[1] of the cell.
+    assign level2_column_inside[n] = span_inside({2'd0, level2_cell_x + 5'(n >> 1), 3'd0}
+                                                 + {7'd0, slot[level2_slot].tiler_x, 2'd0} + 10'(2 * (n & 1)),
+                                                 10'd1, slot[level2_slot].box_x0, slot[level2_slot].box_x1);
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : g_level2_row
+    assign level2_row_inside[n] = span_inside({3'd0, level2_cell_y, 3'd0}
+                                              + {7'd0, slot[level2_slot].tiler_y, 2'd0} + 10'(2 * n),
+                                              10'd1, {1'b0, slot[level2_slot].box_y0}, {1'b0, slot[level2_slot].box_y1});
+  end
+
+  tlr_coarse_test #(
+    .COLUMNS (4),
+    .ROWS    (2)
+  ) u_level2 (
+    .base          (slot[level2_slot].r2),
+    .base_x        (level2_base_x),
+    .base_y        (level2_base_y),
+    .cell_x        (level2_cell_step_x),
+    .cell_y        (level2_cell_step_y),
+    .column_offset (level2_columns),
+    .row_offset    (level2_rows),
+    .column_inside (level2_column_inside),
+    .row_inside    (level2_row_inside),
+    .accept        (level2_accept)
+  );
+
+  // Reorder to super-tile, then quad number, and pair the quads at eight lanes.
+  for (genvar s = 0; s < 2; s++) begin : g_group
+    for (genvar q = 0; q < 4; q++) begin : g_quad
+      localparam int TEST_BIT = (q >> 1) * 4 + s * 2 + (q & 1);
+
+      if (LANES == 8) begin : g_pair
+        if ((q & 1) == 0) begin : g_first
+          assign level2_groups[s*4+q] = level2_accept[TEST_BIT] || level2_accept[TEST_BIT+1];
+        end else begin : g_second
+          assign level2_groups[s*4+q] = 1'b0;
+        end
+      end else begin : g_single
+        assign level2_groups[s*4+q] = level2_accept[TEST_BIT];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Cells awaiting emission
+  // ==========================================================================
+
+  logic [7:0]        cell_mask [CELL_DEPTH];
+  logic [2:0][33:0]  cell_origin [CELL_DEPTH];
+  logic [47:0]       cell_depth [CELL_DEPTH];
+  logic [4:0]        cell_x [CELL_DEPTH];
+  logic [3:0]        cell_y [CELL_DEPTH];
+  logic              cell_slot [CELL_DEPTH];
+  logic              cell_first [CELL_DEPTH];
+  logic              cell_read;
+  logic              cell_write;
+  logic              cell_push;
+  logic              cell_pop;
+  logic [7:0]        cell_head;
+  logic              quad_fire;
+  logic [2:0]        quad_pick;
+  logic              quad_ready;
+
+  assign cell_push = level2_valid && (level2_groups != 8'd0);
+  assign cell_head = cell_mask[cell_read];
+  assign quad_fire = (cell_count != 3'd0) && quad_ready;
+  assign quad_pick = lowest8(cell_head);
+  assign cell_pop  = quad_fire && ((cell_head & ~(8'd1 << quad_pick)) == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cell_read  <= 1'b0;
+      cell_write <= 1'b0;
+      cell_count <= 3'd0;
+      slot_first <= 2'b00;
+    end else begin
+      cell_read  <= cell_read ^ cell_pop;
+      cell_write <= cell_write ^ cell_push;
+      cell_count <= cell_count + 3'(cell_push) - 3'(cell_pop);
+      if (start) begin
+        slot_first[start_slot] <= 1'b1;
+      end
+      if (cell_push) begin
+        slot_first[level2_slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cell_push) begin
+      cell_mask[cell_write]   <= level2_groups;
+      cell_origin[cell_write] <= level2_origin;
+      cell_depth[cell_write]  <= level2_depth;
+      cell_x[cell_write]      <= level2_cell_x;
+      cell_y[cell_write]      <= level2_cell_y;
+      cell_slot[cell_write]   <= level2_slot;
+      cell_first[cell_write]  <= slot_first[level2_slot];
+    end
+    if (quad_fire) begin
+      cell_mask[cell_read][quad_pick] <= 1'b0;
+      cell_first[cell_read]           <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Quad register
+  // ==========================================================================
+
+  logic              quad_valid;
+  logic              quad_phase;
+  logic              quad_consume;
+  logic [2:0]        quad_index;
+  logic [2:0][33:0]  quad_origin;
+  logic [47:0]       quad_depth;
+  logic [4:0]        quad_cell_x;
+  logic [3:0]        quad_cell_y;
+  logic              quad_slot;
+  logic              quad_first;
+  logic              quad_clk;
+  logic [6:0]        quad_qx;
+  logic [5:0]        quad_qy;
+
+  assign quad_ready = !quad_valid || quad_consume;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quad_valid <= 1'b0;
+    end else if (quad_fire) begin
+      quad_valid <= 1'b1;
+    end else if (quad_consume) begin
+      quad_valid <= 1'b0;
+    end
+  end
+
+  tlr_clock_gate u_quad_gate (
+    .clk         (clk),
+    .enable      (quad_fire),
+    .reset       (rst),
+    .test_enable (test_mode),
+    .gated_clk   (quad_clk)
+  );
+
+  always_ff @(posedge quad_clk) begin
+    quad_index  <= quad_pick;
+    quad_origin <= cell_origin[cell_read];
+    quad_depth  <= cell_depth[cell_read];
+    quad_cell_x <= cell_x[cell_read];
+    quad_cell_y <= cell_y[cell_read];
+    quad_slot   <= cell_slot[cell_read];
+    quad_first  <= cell_first[cell_read];
+  end
+
+  // Global quad column 4*(x + s) + 2*t0 + qc, row 4*y + 2*t1 + qr
+  assign quad_qx = {quad_cell_x + 5'(quad_index[2]), 2'd0} + {5'd0, slot[quad_slot].tiler_x, 1'b0} + 7'(quad_index[0]);
+  assign quad_qy = {quad_cell_y, 2'd0} + {4'd0, slot[quad_slot].tiler_y, 1'b0} + 6'(quad_index[1]);
+
+  // ==========================================================================
+  // Tile pipeline
+  // ==========================================================================
+
+  logic              stage_valid;
+  logic              stage_phase;
+  logic [6:0]        stage_qx;
+  logic [5:0]        stage_qy;
+  logic              stage_slot;
+  logic              stage_first;
+  logic              stage_advance;
+  logic              stage_load;
+  logic              group_advance;
+  logic              group_load;
+  logic              group_complete;
+
+  logic [2:0][33:0]  quad_x_offset;
+  logic [2:0][33:0]  quad_y_offset;
+  logic [47:0]       quad_depth_x;
+  logic [47:0]       quad_depth_y;
+
+  assign group_advance  = !grp_valid || grp_ready;
+  assign stage_advance  = !stage_valid || group_advance;
+  assign stage_load     = quad_valid && stage_advance;
+  assign group_load     = stage_valid && group_advance;
+  assign group_complete = (LANES != 2) || stage_phase;
+  assign quad_consume   = stage_load && ((LANES != 2) || quad_phase);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quad_phase <= 1'b0;
+    end else if (stage_load && (LANES == 2)) begin
+      quad_phase <= !quad_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else if (stage_advance) begin
+      stage_valid <= quad_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_phase <= quad_phase;
+      stage_qx    <= quad_qx;
+      stage_qy    <= quad_qy;
+      stage_slot  <= quad_slot;
+      stage_first <= quad_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grp_valid <= 1'b0;
+    end else if (group_advance) begin
+      grp_valid <= stage_valid && group_complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_load) begin
+      grp_qx    <= stage_qx;
+      grp_qy    <= stage_qy;
+      grp_id    <= slot[stage_slot].prim_id;
+      grp_tag   <= slot[stage_slot].tag;
+      grp_first <= stage_first;
+    end
+  end
+
+  // Quad offsets inside the cell, as in the level 2 test
+  for (genvar e = 0; e < 3; e++) begin : g_quad_offset
+    always_comb begin
+      case ({quad_index[2], quad_index[0]})
+        2'd0:    quad_x_offset[e] = 34'd0;
+        2'd1:    quad_x_offset[e] = 34'(signed'(slot[quad_slot].a[e])) <<< 8;
+        2'd2:    quad_x_offset[e] = 34'(signed'(slot[quad_slot].a[e])) <<< 10;
+        default: quad_x_offset[e] = 34'(signed'(slot[quad_slot].a5[e])) <<< 8;
+      endcase
+    end
+
+    assign quad_y_offset[e] = quad_index[1] ? (34'(signed'(slot[quad_slot].b[e])) <<< 8) : 34'd0;
+  end
+
+  always_comb begin
+    case ({quad_index[2], quad_index[0]})
+      2'd0:    quad_depth_x = 48'd0;
+      2'd1:    quad_depth_x = 48'(signed'(slot[quad_slot].z_dx)) <<< 6;
+      2'd2:    quad_depth_x = 48'(signed'(slot[quad_slot].z_dx)) <<< 8;
+      default: quad_depth_x = 48'(signed'(slot[quad_slot].z_dx5)) <<< 6;
+    endcase
+  end
+
+  assign quad_depth_y = quad_index[1] ? (48'(signed'(slot[quad_slot].z_dy)) <<< 6) : 48'd0;
+
+  tlr_tile_test #(
+    .LANES (LANES)
+  ) u_tile_test (
+    .clk         (clk),
+    .rst         (rst),
+    .test_mode   (test_mode),
+    .stage_load  (stage_load),
+    .stage_phase (quad_phase),
+    .cell_origin (quad_origin),
+    .quad_x      (quad_x_offset),
+    .quad_y      (quad_y_offset),
+    .edge_a      (slot[quad_slot].a),
+    .edge_a3     (slot[quad_slot].a3),
+    .edge_b      (slot[quad_slot].b),
+    .edge_gt     (slot[quad_slot].gt),
+    .edge_lt     (slot[quad_slot].lt),
+    .tile_x      ({quad_qx, 1'b0}),
+    .tile_y      ({quad_qy, 1'b0}),
+    .box_x0      (slot[quad_slot].box_x0),
+    .box_x1      (slot[quad_slot].box_x1),
+    .box_y0      (slot[quad_slot].box_y0),
+    .box_y1      (slot[quad_slot].box_y1),
+    .box_empty   (slot[quad_slot].box_empty),
+    .group_load  (group_load),
+    .group_phase (stage_phase),
+    .discard     (slot[stage_slot].discard),
+    .grp_outside (grp_outside),
+    .grp_covered (grp_covered)
+  );
+
+  tlr_depth_range #(
+    .LANES (LANES)
+  ) u_depth_range (
+    .clk         (clk),
+    .rst         (rst),
+    .test_mode   (test_mode),
+    .stage_load  (stage_load),
+    .stage_phase (quad_phase),
+    .cell_depth  (quad_depth),
+    .quad_x      (quad_depth_x),
+    .quad_y      (quad_depth_y),
+    .z_dx        (slot[quad_slot].z_dx),
+    .z_dx3       (slot[quad_slot].z_dx3),
+    .z_dy        (slot[quad_slot].z_dy),
+    .z_least     (slot[quad_slot].z_least),
+    .z_greatest  (slot[quad_slot].z_greatest),
+    .group_load  (group_load),
+    .group_phase (stage_phase),
+    .floor_low   (slot[stage_slot].floor_low),
+    .floor_high  (slot[stage_slot].floor_high),
+    .floor_min   (slot[stage_slot].floor_min),
+    .ceil_low    (slot[stage_slot].ceil_low),
+    .ceil_high   (slot[stage_slot].ceil_high),
+    .ceil_min    (slot[stage_slot].ceil_min),
+    .plane_off   (slot[stage_slot].plane_off),
+    .discard     (slot[stage_slot].discard),
+    .grp_tzmin   (grp_tzmin),
+    .grp_tzmax   (grp_tzmax)
+  );
+
+  // ==========================================================================
+  // Slot state
+  // ==========================================================================
+
+  logic [LEVEL1_DEPTH-1:0] fifo1_held;
+  logic [CELL_DEPTH-1:0]   cell_held;
+
+  for (genvar n = 0; n < LEVEL1_DEPTH; n++) begin : g_fifo1_held
+    logic [1:0] distance;
+
+    assign distance      = 2'(n) - fifo1_read;
+    assign fifo1_held[n] = {1'b0, distance} < fifo1_count;
+  end
+
+  for (genvar n = 0; n < CELL_DEPTH; n++) begin : g_cell_held
+    logic distance;
+
+    assign distance     = 1'(n) ^ cell_read;
+    assign cell_held[n] = {2'b00, distance} < cell_count;
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_slot_busy
+    logic [LEVEL1_DEPTH-1:0] in_fifo1;
+    logic [CELL_DEPTH-1:0]   in_cells;
+
+    for (genvar n = 0; n < LEVEL1_DEPTH; n++) begin : g_fifo1
+      assign in_fifo1[n] = fifo1_held[n] && (fifo1_slot[n] == 1'(k));
+    end
+
+    for (genvar n = 0; n < CELL_DEPTH; n++) begin : g_cells
+      assign in_cells[n] = cell_held[n] && (cell_slot[n] == 1'(k));
+    end
+
+    assign slot_busy[k] = ((pending0 != 16'd0) && (pending0_slot == 1'(k)))
+                       || (level1_valid && (level1_slot == 1'(k)))
+                       || (|in_fifo1)
+                       || (level2_valid && (level2_slot == 1'(k)))
+                       || (|in_cells)
+                       || (quad_valid && (quad_slot == 1'(k)))
+                       || (stage_valid && (stage_slot == 1'(k)));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (rst) begin
+        slot_state[k] <= SLOT_FREE;
+      end else if (slot_write && (write_slot == 1'(k))) begin
+        slot_state[k] <= SLOT_READY;
+      end else if (start && (start_slot == 1'(k))) begin
+        slot_state[k] <= SLOT_ACTIVE;
+      end else if ((slot_state[k] == SLOT_ACTIVE) && !slot_busy[k]) begin
+        slot_state[k] <= SLOT_FREE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= 1'b0;
+      start_slot <= 1'b0;
+    end else begin
+      write_slot <= write_slot ^ slot_write;
+      start_slot <= start_slot ^ start;
+    end
+  end
+
+  // ==========================================================================
+  // Clear sequencing
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    CLEAR_IDLE,
+    CLEAR_DRAIN,
+    CLEAR_WAIT
+  } clear_state_t;
+
+  clear_state_t clear_state;
+  logic         descent_empty;
+
+  assign descent_empty = (pending0 == 16'd0) && !level1_valid && (fifo1_count == 3'd0)
+                      && !level2_valid && (cell_count == 3'd0) && !quad_valid
+                      && !stage_valid && !grp_valid;
+  assign clear_hold    = (clear_state != CLEAR_IDLE) || clear_req;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_state <= CLEAR_IDLE;
+      clear_start <= 1'b0;
+    end else begin
+      clear_start <= 1'b0;
+      case (clear_state)
+        CLEAR_IDLE: begin
+          if (clear_req) begin
+            clear_state <= CLEAR_DRAIN;
+          end
+        end
+        CLEAR_DRAIN: begin
+          if (descent_empty && pipe_empty) begin
+            clear_state <= CLEAR_WAIT;
+            clear_start <= 1'b1;
+          end
+        end
+        default: begin
+          if (!clear_busy && !clear_req && !clear_start) begin
+            clear_state <= CLEAR_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign walker_idle = !unpacked_valid && descent_empty
+                    && (slot_state[0] == SLOT_FREE) && (slot_state[1] == SLOT_FREE);
+
+endmodule
