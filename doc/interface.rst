@@ -198,8 +198,8 @@ Case                            Outcome
 =============================== =============================================
 Two primitives on one quad,     The second is compared against the bounds
 back to back                    that the first wrote, in the following cycle
-Read and write on one table     The write goes first and the read waits one
-bank in one cycle               cycle
+Read and write on one table     The write goes first and the read is issued
+bank in one cycle               when its bank is free, one or two cycles later
 Read and write on one queue     The write goes first and the read waits one
 bank in one cycle               cycle
 Clear against primitives in     The walker finishes its current primitive.

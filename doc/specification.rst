@@ -329,11 +329,20 @@ T3      The new bounds are written back, and the result goes to the
 ======= ==================================================================
 
 A quad is in flight when it is in T2 or T3 as the group enters T1. Its read
-is then not issued, and T2 takes the update register of the newer of the two
-matches. A read and a write that meet on one bank in one cycle are resolved by
-the write, and the read waits one cycle. A quad touched by back-to-back
+is then not issued, and T2 takes the newer of two update registers: the one in
+T3, which is written in this cycle, and the last-written register, which holds
+the update written in the cycle before. The last-written register is loaded
+from T3 in every cycle in which T3 holds a group, whatever the bounds, and T3
+writes every group back, changed or not. A quad touched by back-to-back
 primitives is therefore compared against its new bounds in the following cycle,
 with no stall.
+
+A read that meets a write on its bank is not issued. It is issued in the first
+cycle in which its bank is not written, which is one or two cycles later,
+because the groups in T2 and T3 can both write that bank.
+
+A group enters T1 only when the skid buffer can take every group then in T1 to
+T3, so T2 and T3 never stall and ``bin_ready`` holds the table at T1 alone.
 
 At LANES = 8 the two quads of a group are in different banks (their quad
 numbers differ) and are handled by two copies of this pipeline that share the
@@ -487,6 +496,12 @@ hresetn      3 hclk periods                    The synchronizers of the
                                                state settle
 ============ ================================= ==============================
 
+The request and acknowledge synchronizers take no reset, and the slave
+raises a request only while it sees the acknowledge low, also for its first
+request after its own reset. A core reset shorter than four hclk periods can
+let the core serve a request that the slave has already ended with ERROR,
+which is why four hclk periods is the minimum and not a margin.
+
 After the core reset ends, the first register access may complete in the
 fabric's first cycle after the core's state has crossed (two hclk edges).
 
@@ -517,3 +532,63 @@ full-screen pair at 8192 x 4096. It is at most 16 cycles.
 The tile rate is the number of tiles classified by the tile tester per cycle,
 over a sustained front-to-back scene of depth complexity four with
 ``bin_ready`` held high. It is at least 0.9 tiles per lane per cycle.
+
+11. Protocol models
+===================
+
+Two Murphi models are checked with rumur by ``make model``. Neither runs in
+continuous integration. Their sizes and results are listed below.
+
+=================== ========= =========== ========== ====================
+Model               States    Rules fired Time       Result
+=================== ========= =========== ========== ====================
+Table pipeline      146,900   4,005,100   25 s       No error found
+Register handshake  289,264   715,048     5 s        No error found
+=================== ========= =========== ========== ====================
+
+11.1 Table pipeline
+-------------------
+
+The table pipeline at LANES = 4 is modelled cycle by cycle with two banks of
+two quads, a zmin and zmax per quad from 0 to 3, and a cleared value of 3. A
+group may arrive in any cycle, on any quad, with any range and class, which
+covers every order of three primitives in flight in T1, T2 and T3. The model
+holds only the stalls and bypasses of section 6.3. It checks that every
+compare sees the bounds that sequential processing in arrival order would give,
+that groups are compared in order, that a drained table equals the sequential
+result, that the pipeline always drains, and that a group on the quad of the
+group before it is compared in the following cycle against the new bounds.
+
+Depth values are tracked for the two quads of one bank. The other two quads
+take part in every hazard and bank conflict but carry no data, which is sound
+because the control never depends on depth values. The model leaves out LANES
+2 and 8, the clear, back-pressure, discard primitives and more than one tile a
+quad.
+
+The model fails without each of three rules, which are therefore part of
+section 6.3: the forwarding prefers T3 over the last-written register, the
+last-written register exists, and T3 writes back every group even when its
+bounds are unchanged. It also showed that a read can wait two cycles for its
+bank.
+
+11.2 Register handshake
+-----------------------
+
+The crossing of section 9.2 is modelled at the level of the request and
+acknowledge levels, with the held payload and read data, two-flop
+synchronizers whose first flop may settle either way, the core's rule that a
+request is served only after it has been seen low since reset, the slave's
+ERROR when it sees the core in reset, and both resets at any point for at
+least their minimum lengths. Between two hclk edges there are two or three
+core_clk edges. Every transfer carries an identifier, and a double write, a
+read with another transfer's data, OKAY without the access, ERROR for an access
+that took effect, a served transfer that has already finished, a payload that
+changes while the core may sample it, and a transfer that never completes are
+errors.
+
+At the minimum lengths of section 9.2 no error is found. A core reset of three
+hclk periods or less fails, because the core can serve a request that the
+slave has already ended with ERROR. An hresetn of one hclk period fails,
+because the acknowledge of a dropped transfer completes the next one. The
+model leaves out the AHB-Lite phases, sizes, decoding, register values and test
+mode.
