@@ -1,0 +1,168 @@
+# =============================================================================
+# Makefile  Block build from RTL to layout, and the CI flow
+# =============================================================================
+
+TOP       := wakatipu_tlr
+RTL_LIST  ?= rtl/files.f
+SDC       := constraints/func.sdc
+BUILD     := build/flow
+NUM_CORES := 8
+CPU_SET   ?= 0-7
+PIN       := taskset -c $(CPU_SET)
+
+include tools/tools.mk
+
+RTL_SOURCES = $(shell sed -e 's/\#.*//' -e 's|//.*||' $(RTL_LIST))
+FLOW_TCL    = $(wildcard flow/*.tcl)
+SDC_FILES   = $(wildcard constraints/*.sdc)
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stamp holds a hash of the files and settings that its stage reads, and
+# is rewritten only when that hash changes. The third argument names stages
+# that must be built first.
+STAMPS := $(BUILD)/stamps
+
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE $(3)
+	@mkdir -p $$(@D)
+	@{ cat $(2) | sha256sum; echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stamp $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(eval $(call content_stamp,synth,$$(RTL_LIST) $$(RTL_SOURCES) $$(SDC_FILES) $$(SYNTH_SCRIPT),,$$(SYNTH_CMD)))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(PIN) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "cells, " $(SYNTH_DIR)/synth.log | head -1
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+ORFS_WORK := $(BUILD)/orfs
+RESULTS   := $(ORFS_WORK)/results/asap7/$(TOP)/base
+LOGS      := $(ORFS_WORK)/logs/asap7/$(TOP)/base
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS       = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
+               NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_VARS)
+
+FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
+PLACE_DB     := $(RESULTS)/3_6_place_repair_timing.odb
+
+$(eval $(call content_stamp,floorplan,flow/config.mk $$(FLOW_TCL) $$(SDC_FILES) $$(SYNTH_NETLIST),$$(SYNTH_NETLIST),$$(DONT_USE)))
+$(eval $(call content_stamp,place,$$(STAMPS)/floorplan.sha,$$(FLOORPLAN_DB)))
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+$(PLACE_DB): $(STAMPS)/place.sha
+	$(ORFS) do-place do-3_6_place_repair_timing
+
+.PHONY: floorplan place
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB)
+
+# Later stages stand in the plan but are not run yet.
+.PHONY: cts route finish
+cts route finish:
+	@echo "$@: not part of this flow yet" && exit 1
+
+# -----------------------------------------------------------------------------
+# Views of the placed design
+# -----------------------------------------------------------------------------
+VIEWS        := $(BUILD)/views
+PLACED_DEF   := $(VIEWS)/$(TOP)_placed.def
+PLACED_V     := $(VIEWS)/$(TOP)_placed.v
+FLOORPLAN_DEF := $(VIEWS)/$(TOP)_floorplan.def
+
+$(FLOORPLAN_DEF): $(FLOORPLAN_DB)
+	@mkdir -p $(VIEWS)
+	VIEW_DB=$(FLOORPLAN_DB) VIEW_DEF=$@ $(PIN) $(LAYOUT_CMD) flow/write_views.tcl > $(VIEWS)/floorplan_views.log 2>&1
+
+$(PLACED_DEF) $(PLACED_V) &: $(PLACE_DB)
+	@mkdir -p $(VIEWS)
+	VIEW_DB=$(PLACE_DB) VIEW_DEF=$(PLACED_DEF) VIEW_NETLIST=$(PLACED_V) \
+	    $(PIN) $(LAYOUT_CMD) flow/write_views.tcl > $(VIEWS)/placed_views.log 2>&1
+
+.PHONY: views picture
+views: $(FLOORPLAN_DEF) $(PLACED_DEF)
+
+picture: $(PLACED_DEF)
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+.PHONY: check-constraints check-placed-constraints timing equiv early check-floorplan
+
+check-constraints: $(SYNTH_NETLIST)
+	CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_TOP=$(TOP) CHECK_LIBS='$(SYNTH_LIBS)' CHECK_SDC=$(SDC) \
+	    $(PIN) $(LAYOUT_CMD) flow/check_constraints.tcl
+
+check-placed-constraints: $(PLACE_DB)
+	CHECK_DB=$(PLACE_DB) CHECK_LIBS='$(SYNTH_LIBS)' CHECK_SDC=$(SDC) \
+	    $(PIN) $(LAYOUT_CMD) flow/check_constraints.tcl
+
+timing: $(PLACE_DB)
+	TIMING_DB=$(PLACE_DB) TIMING_LIBS='$(SYNTH_LIBS)' TIMING_SDC=$(SDC) TIMING_OUT=$(BUILD)/timing \
+	    $(PIN) $(LAYOUT_CMD) flow/report_timing.tcl
+
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_IN  = $(EQUIV_DIR)/in
+
+equiv: $(PLACED_V) $(SYNTH_NETLIST)
+	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
+	$(PIN) $(REF_CMD) > $(BUILD)/equiv/reference.log 2>&1 || { tail -20 $(BUILD)/equiv/reference.log; exit 1; }
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,\s*//; s/\boutput(\s*\[15:0\]\s*)scan_out;/wire$$1scan_out;/' \
+	    $(PLACED_V) > $(EQUIV_IN)/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_IN)/stages
+	sed -e "s|TOP|$(TOP)|g" -e "s|THREADS|$(NUM_CORES)|" \
+	    -e "s|LIBERTY|$(shell echo $(SYNTH_LIBS) | sed 's/ /, /g')|" $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(PIN) $(EQUIV_CMD) > equiv.out 2>&1; status=$$?; tail -5 equiv.out; exit $$status
+
+SIGNOFF_CONFIG ?= signoff/wakatipu_tlr.toml
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOW_CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl
+	PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# -----------------------------------------------------------------------------
+# CI flow
+# -----------------------------------------------------------------------------
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) check-constraints
+	$(MAKE) place
+	$(MAKE) check-placed-constraints
+	$(MAKE) timing
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)

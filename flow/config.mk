@@ -1,0 +1,68 @@
+# =============================================================================
+# config.mk  Layout settings for wakatipu_tlr
+# =============================================================================
+
+FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+
+export DESIGN_NAME     = wakatipu_tlr
+export DESIGN_NICKNAME = wakatipu_tlr
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# -----------------------------------------------------------------------------
+# Synthesis runs ahead of this flow and leaves its netlist in RESULTS_DIR.
+export VERILOG_FILES   = $(PROJECT_ROOT)/build/flow/synth/wakatipu_tlr.v
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/func.sdc
+export FUNC_SDC        = $(SDC_FILE)
+export CORNER          = WC
+export ASAP7_USE_VT    = RVT LVT SLVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+export STARTING_UTILIZATION = 52
+export OUTLINE_ASPECT       = 1.3333
+export CORE_MARGIN_UM       = 2.16
+export BANK_CHANNEL_UM      = 16
+export QUEUE_CHANNEL_UM     = 20
+export WEST_BAND_UM         = 20
+export MACRO_HALO_UM        = 1
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+export MACRO_ROWS_HALO_X    = $(MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y    = $(MACRO_HALO_UM)
+export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_SCRIPTS)/check_supply.tcl
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/check_supply.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
+export TNS_END_PERCENT        = 100
+export SKIP_REPORT_METRICS    = 0
+
+# -----------------------------------------------------------------------------
+# Clock tree and routing
+# -----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
