@@ -6,16 +6,13 @@ module tlr_coarse_test #(
   parameter int COLUMNS = 4,
   parameter int ROWS    = 4
 ) (
-  input  logic [2:0][33:0]         base,
-  input  logic [2:0][33:0]         base_x,
-  input  logic [2:0][33:0]         base_y,
-  input  logic [2:0][33:0]         cell_x,
-  input  logic [2:0][33:0]         cell_y,
+  input  logic [2:0][33:0]              base_sum,
+  input  logic [2:0][33:0]              base_carry,
   input  logic [COLUMNS-1:0][2:0][33:0] column_offset,
   input  logic [ROWS-1:0][2:0][33:0]    row_offset,
-  input  logic [COLUMNS-1:0]       column_inside,
-  input  logic [ROWS-1:0]          row_inside,
-  output logic [ROWS*COLUMNS-1:0]  accept
+  input  logic [COLUMNS-1:0]            column_inside,
+  input  logic [ROWS-1:0]               row_inside,
+  output logic [ROWS*COLUMNS-1:0]       accept
 );
 
   for (genvar j = 0; j < ROWS; j++) begin : g_row
@@ -28,7 +25,7 @@ module tlr_coarse_test #(
         logic [33:0] greatest;
         /* verilator lint_on UNUSEDSIGNAL */
 
-        assign greatest   = base[e] + base_x[e] + base_y[e] + cell_x[e] + cell_y[e] + column_offset[i][e] + row_offset[j][e];
+        assign greatest   = base_sum[e] + base_carry[e] + column_offset[i][e] + row_offset[j][e];
         assign reached[e] = !greatest[33];
       end
 

@@ -15,14 +15,12 @@ module tlr_depth_range #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                       stage_phase,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [47:0]                cell_depth,
-  input  logic [47:0]                quad_x,
-  input  logic [47:0]                quad_y,
+  input  logic [47:0]                corner_least,
+  input  logic [47:0]                corner_greatest,
+  input  logic [47:0]                quad_offset,
   input  logic [34:0]                z_dx,
   input  logic [36:0]                z_dx3,
   input  logic [34:0]                z_dy,
-  input  logic [47:0]                z_least,
-  input  logic [47:0]                z_greatest,
 
   // Group register
   input  logic                       group_load,
@@ -54,7 +52,6 @@ module tlr_depth_range #(
     logic        row;
     logic [47:0] column_step;
     logic [47:0] row_step;
-    logic [47:0] corner;
     // The low 20 bits only carry into the bound.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [47:0] least;
@@ -83,9 +80,8 @@ module tlr_depth_range #(
     end
 
     assign row_step = row ? (48'(signed'(z_dy)) <<< 5) : 48'd0;
-    assign corner   = cell_depth + quad_x + quad_y + column_step + row_step;
-    assign least    = corner + z_least;
-    assign greatest = corner + z_greatest;
+    assign least    = corner_least + quad_offset + column_step + row_step;
+    assign greatest = corner_greatest + quad_offset + column_step + row_step;
 
     tlr_clock_gate u_stage_gate (
       .clk         (clk),

@@ -15,14 +15,12 @@ module tlr_tile_test #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                     stage_phase,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [2:0][33:0]         cell_origin,
-  input  logic [2:0][33:0]         quad_x,
-  input  logic [2:0][33:0]         quad_y,
+  input  logic [2:0][33:0]         corner_greatest,
+  input  logic [2:0][33:0]         corner_least,
+  input  logic [2:0][33:0]         quad_offset,
   input  logic [2:0][17:0]         edge_a,
   input  logic [2:0][19:0]         edge_a3,
   input  logic [2:0][18:0]         edge_b,
-  input  logic [2:0][33:0]         edge_gt,
-  input  logic [2:0][33:0]         edge_lt,
   input  logic [7:0]               tile_x,
   input  logic [6:0]               tile_y,
   input  logic [7:0]               box_x0,
@@ -74,7 +72,6 @@ module tlr_tile_test #(
     for (genvar e = 0; e < 3; e++) begin : g_edge
       logic [33:0] column_step;
       logic [33:0] row_step;
-      logic [33:0] corner;
       // Only the sign of each sum is used.
       /* verilator lint_off UNUSEDSIGNAL */
       logic [33:0] greatest;
@@ -91,9 +88,8 @@ module tlr_tile_test #(
       end
 
       assign row_step   = row ? (34'(signed'(edge_b[e])) <<< 7) : 34'd0;
-      assign corner     = cell_origin[e] + quad_x[e] + quad_y[e] + column_step + row_step;
-      assign greatest   = corner + edge_gt[e];
-      assign least      = corner + edge_lt[e];
+      assign greatest   = corner_greatest[e] + quad_offset[e] + column_step + row_step;
+      assign least      = corner_least[e] + quad_offset[e] + column_step + row_step;
       assign reached[e] = !greatest[33];
       assign cleared[e] = !least[33];
     end

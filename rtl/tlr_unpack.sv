@@ -20,15 +20,18 @@ module tlr_unpack (
   output logic [2:0][19:0]    edge_a3,
   output logic [2:0][20:0]    edge_b3,
   output logic [2:0][20:0]    edge_a5,
-  output logic [2:0][33:0]    edge_r0,
-  output logic [2:0][33:0]    edge_r1,
-  output logic [2:0][33:0]    edge_r2,
-  output logic [2:0][33:0]    edge_ng2,
+  output logic [2:0][33:0]    edge_r0_sum,
+  output logic [2:0][33:0]    edge_r0_carry,
+  output logic [2:0][33:0]    edge_r1_sum,
+  output logic [2:0][33:0]    edge_r1_carry,
+  output logic [2:0][33:0]    edge_r2_sum,
+  output logic [2:0][33:0]    edge_r2_carry,
   output logic [2:0][33:0]    edge_gt,
   output logic [2:0][33:0]    edge_lt,
 
   // Depth constants
-  output logic [47:0]         z_root,
+  output logic [47:0]         z_root_sum,
+  output logic [47:0]         z_root_carry,
   output logic [34:0]         z_dx,
   output logic [36:0]         z_dx3,
   output logic [37:0]         z_dx5,
@@ -108,8 +111,6 @@ module tlr_unpack (
   logic [47:0]        next_px_carry;
   logic [47:0]        next_py_sum;
   logic [47:0]        next_py_carry;
-  logic signed [35:0] next_ndx;
-  logic signed [35:0] next_ndy;
   logic [16:0]        next_ceil_low;
   logic [16:0]        next_ceil_high;
   logic [8:0]         last_column;
@@ -135,9 +136,6 @@ module tlr_unpack (
   assign next_c[1] = 34'(field_e1_c);
   assign next_c[2] = 34'(field_e2_c);
 
-  assign next_ndx = -36'(field_dzdx);
-  assign next_ndy = -36'(field_dzdy);
-
   assign next_ceil_low  = 17'(({1'b0, field_zv_min} + 25'd255) >> 8);
   assign next_ceil_high = 17'(({1'b0, field_zv_max} + 25'd255) >> 8);
 
@@ -157,6 +155,20 @@ module tlr_unpack (
                                    output logic [47:0] carry);
     sum   = x ^ y ^ z;
     carry = ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // Seven terms to two in four levels of full adders
+  function automatic void compress7(input  logic [6:0][47:0] term,
+                                    output logic [47:0]      sum,
+                                    output logic [47:0]      carry);
+    logic [47:0] level1 [4];
+    logic [47:0] level2 [2];
+    logic [47:0] level3 [2];
+    compress(term[0], term[1], term[2], level1[0], level1[1]);
+    compress(term[3], term[4], term[5], level1[2], level1[3]);
+    compress(level1[0], level1[1], level1[2], level2[0], level2[1]);
+    compress(level2[0], level2[1], level1[3], level3[0], level3[1]);
+    compress(level3[0], level3[1], term[6], sum, carry);
   endfunction
 
   function automatic void product(input  logic [7:0]  count,
@@ -205,8 +217,8 @@ module tlr_unpack (
   logic signed [33:0] stage_z0;
   logic signed [34:0] stage_dx;
   logic signed [34:0] stage_dy;
-  logic signed [35:0] stage_ndx;
-  logic signed [35:0] stage_ndy;
+  logic signed [39:0] stage_dx31;
+  logic signed [39:0] stage_dy31;
   logic [15:0]        stage_floor_low;
   logic [15:0]        stage_floor_high;
   logic [16:0]        stage_ceil_low;
@@ -234,8 +246,8 @@ module tlr_unpack (
     stage_z0         <= field_z0;
     stage_dx         <= field_dzdx;
     stage_dy         <= field_dzdy;
-    stage_ndx        <= next_ndx;
-    stage_ndy        <= next_ndy;
+    stage_dx31       <= (40'(field_dzdx) <<< 5) - 40'(field_dzdx);
+    stage_dy31       <= (40'(field_dzdy) <<< 5) - 40'(field_dzdy);
     stage_floor_low  <= field_zv_min[23:8];
     stage_floor_high <= field_zv_max[23:8];
     stage_ceil_low   <= next_ceil_low;
@@ -284,30 +296,66 @@ module tlr_unpack (
     assign b_shift9   = (tiler_y && !b_positive) ? (b <<< 9)
                       : (!tiler_y && b_positive) ? (nb <<< 9) : 34'sd0;
 
+    logic [6:0][47:0] r0_terms;
+    logic [6:0][47:0] r1_terms;
+    logic [6:0][47:0] r2_terms;
+    // Edge values are 34-bit, so the upper bits are dropped.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [47:0]      r0_sum;
+    logic [47:0]      r0_carry;
+    logic [47:0]      r1_sum;
+    logic [47:0]      r1_carry;
+    logic [47:0]      r2_sum;
+    logic [47:0]      r2_carry;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     // Level 0: children of 8 x 4 super-tiles, 7676 x 3580 samples
-    assign edge_r0[e] = stage_c[e]
-                      + (a_positive ? (a <<< 13) : 34'sd0) + a_shift9 + a_centre
-                      + (b_positive ? (b <<< 12) : 34'sd0) + b_shift9 + b_centre;
+    assign r0_terms[0] = {14'd0, stage_c[e]};
+    assign r0_terms[1] = {14'd0, a_positive ? (a <<< 13) : 34'sd0};
+    assign r0_terms[2] = {14'd0, a_shift9};
+    assign r0_terms[3] = {14'd0, a_centre};
+    assign r0_terms[4] = {14'd0, b_positive ? (b <<< 12) : 34'sd0};
+    assign r0_terms[5] = {14'd0, b_shift9};
+    assign r0_terms[6] = {14'd0, b_centre};
 
     // Level 1: children of 2 x 1 super-tiles, 1532 x 508 samples
-    assign edge_r1[e] = stage_c[e]
-                      + (a_positive ? (a <<< 11) : 34'sd0) + a_shift9 + a_centre
-                      + ((tiler_y && b_positive) ? (b <<< 10) : 34'sd0)
-                      + ((tiler_y ^ b_positive) ? (b <<< 9) : 34'sd0) + b_centre;
+    assign r1_terms[0] = {14'd0, stage_c[e]};
+    assign r1_terms[1] = {14'd0, a_positive ? (a <<< 11) : 34'sd0};
+    assign r1_terms[2] = {14'd0, a_shift9};
+    assign r1_terms[3] = {14'd0, a_centre};
+    assign r1_terms[4] = {14'd0, (tiler_y && b_positive) ? (b <<< 10) : 34'sd0};
+    assign r1_terms[5] = {14'd0, (tiler_y ^ b_positive) ? (b <<< 9) : 34'sd0};
+    assign r1_terms[6] = {14'd0, b_centre};
 
     // Level 2: quads, 252 x 252 samples
-    assign edge_r2[e] = stage_c[e]
-                      + (a_positive ? (a <<< 8) : 34'sd0) + (tiler_x ? (a <<< 9) : 34'sd0) + a_centre
-                      + (b_positive ? (b <<< 8) : 34'sd0) + (tiler_y ? (b <<< 9) : 34'sd0) + b_centre;
+    assign r2_terms[0] = {14'd0, stage_c[e]};
+    assign r2_terms[1] = {14'd0, a_positive ? (a <<< 8) : 34'sd0};
+    assign r2_terms[2] = {14'd0, tiler_x ? (a <<< 9) : 34'sd0};
+    assign r2_terms[3] = {14'd0, a_centre};
+    assign r2_terms[4] = {14'd0, b_positive ? (b <<< 8) : 34'sd0};
+    assign r2_terms[5] = {14'd0, tiler_y ? (b <<< 9) : 34'sd0};
+    assign r2_terms[6] = {14'd0, b_centre};
 
-    assign edge_ng2[e] = (a_positive ? ((na <<< 8) + (a <<< 2)) : 34'sd0)
-                       + (b_positive ? ((nb <<< 8) + (b <<< 2)) : 34'sd0);
+    // Kept in carry-save form, which the descent adds in with its own steps
+    always_comb begin
+      compress7(r0_terms, r0_sum, r0_carry);
+      compress7(r1_terms, r1_sum, r1_carry);
+      compress7(r2_terms, r2_sum, r2_carry);
+    end
 
-    // Tile corners, 124 samples from the first sample
-    assign edge_gt[e] = (a_positive ? ((a <<< 7) + (na <<< 2)) : 34'sd0)
-                      + (b_positive ? ((b <<< 7) + (nb <<< 2)) : 34'sd0);
-    assign edge_lt[e] = (a_positive ? 34'sd0 : ((a <<< 7) + (na <<< 2)))
-                      + (b_positive ? 34'sd0 : ((b <<< 7) + (nb <<< 2)));
+    assign edge_r0_sum[e]   = r0_sum[33:0];
+    assign edge_r0_carry[e] = r0_carry[33:0];
+    assign edge_r1_sum[e]   = r1_sum[33:0];
+    assign edge_r1_carry[e] = r1_carry[33:0];
+    assign edge_r2_sum[e]   = r2_sum[33:0];
+    assign edge_r2_carry[e] = r2_carry[33:0];
+
+    // Tile corners relative to the level 2 corner, which already holds the
+    // quad's greatest-corner offset of 252 samples
+    assign edge_gt[e] = (a_positive ? (na <<< 7) : 34'sd0)
+                      + (b_positive ? (nb <<< 7) : 34'sd0);
+    assign edge_lt[e] = (a_positive ? ((na <<< 8) + (a <<< 2)) : ((a <<< 7) + (na <<< 2)))
+                      + (b_positive ? ((nb <<< 8) + (b <<< 2)) : ((b <<< 7) + (nb <<< 2)));
 
     assign edge_a[e]  = stage_a[e];
     assign edge_b[e]  = stage_b[e];
@@ -320,21 +368,25 @@ module tlr_unpack (
   // Depth constants
   // ==========================================================================
 
-  logic signed [47:0] dx;
-  logic signed [47:0] dy;
   logic signed [47:0] dx31;
   logic signed [47:0] dy31;
+  logic [6:0][47:0]   root_terms;
 
   // Minus 32 times a value is the inverted value shifted by 5, plus 32.
-  assign z_root = (48'(stage_z0) <<< 4)
-                + (~stage_px_sum << 5) + (~stage_px_carry << 5)
-                + (~stage_py_sum << 5) + (~stage_py_carry << 5)
-                + 48'd128;
+  assign root_terms[0] = 48'(stage_z0) <<< 4;
+  assign root_terms[1] = ~stage_px_sum << 5;
+  assign root_terms[2] = ~stage_px_carry << 5;
+  assign root_terms[3] = ~stage_py_sum << 5;
+  assign root_terms[4] = ~stage_py_carry << 5;
+  assign root_terms[5] = 48'd128;
+  assign root_terms[6] = 48'd0;
 
-  assign dx   = 48'(stage_dx);
-  assign dy   = 48'(stage_dy);
-  assign dx31 = (dx <<< 5) + 48'(stage_ndx);
-  assign dy31 = (dy <<< 5) + 48'(stage_ndy);
+  always_comb begin
+    compress7(root_terms, z_root_sum, z_root_carry);
+  end
+
+  assign dx31 = 48'(stage_dx31);
+  assign dy31 = 48'(stage_dy31);
 
   // Floor minus 2 units and ceiling plus 2 units, both folded into the
   // final shift by 20 that gives the 16-bit bound.

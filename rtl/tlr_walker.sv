@@ -46,6 +46,7 @@ module tlr_walker #(
   localparam logic [1:0] SLOT_FREE   = 2'd0;
   localparam logic [1:0] SLOT_READY  = 2'd1;
   localparam logic [1:0] SLOT_ACTIVE = 2'd2;
+  localparam logic [1:0] SLOT_LEVEL0 = 2'd3;
 
   localparam int LEVEL1_DEPTH = 4;
   localparam int CELL_DEPTH   = 2;
@@ -66,13 +67,14 @@ module tlr_walker #(
     logic [2:0][19:0] a3;
     logic [2:0][20:0] b3;
     logic [2:0][20:0] a5;
-    logic [2:0][33:0] r0;
-    logic [2:0][33:0] r1;
-    logic [2:0][33:0] r2;
-    logic [2:0][33:0] ng2;
+    logic [2:0][33:0] r1_sum;
+    logic [2:0][33:0] r1_carry;
+    logic [2:0][33:0] r2_sum;
+    logic [2:0][33:0] r2_carry;
     logic [2:0][33:0] gt;
     logic [2:0][33:0] lt;
-    logic [47:0]      z_root;
+    logic [47:0]      z_root_sum;
+    logic [47:0]      z_root_carry;
     logic [34:0]      z_dx;
     logic [36:0]      z_dx3;
     logic [37:0]      z_dx5;
@@ -100,6 +102,8 @@ module tlr_walker #(
   } slot_t;
 
   slot_t             unpack_fields;
+  logic [2:0][33:0]  unpack_r0_sum;
+  logic [2:0][33:0]  unpack_r0_carry;
   slot_t             slot [2];
 
   assign slot_write  = unpacked_valid && (slot_state[write_slot] == SLOT_FREE);
@@ -131,13 +135,16 @@ module tlr_walker #(
     .edge_a3       (unpack_fields.a3),
     .edge_b3       (unpack_fields.b3),
     .edge_a5       (unpack_fields.a5),
-    .edge_r0       (unpack_fields.r0),
-    .edge_r1       (unpack_fields.r1),
-    .edge_r2       (unpack_fields.r2),
-    .edge_ng2      (unpack_fields.ng2),
+    .edge_r0_sum   (unpack_r0_sum),
+    .edge_r0_carry (unpack_r0_carry),
+    .edge_r1_sum   (unpack_fields.r1_sum),
+    .edge_r1_carry (unpack_fields.r1_carry),
+    .edge_r2_sum   (unpack_fields.r2_sum),
+    .edge_r2_carry (unpack_fields.r2_carry),
     .edge_gt       (unpack_fields.gt),
     .edge_lt       (unpack_fields.lt),
-    .z_root        (unpack_fields.z_root),
+    .z_root_sum    (unpack_fields.z_root_sum),
+    .z_root_carry  (unpack_fields.z_root_carry),
     .z_dx          (unpack_fields.z_dx),
     .z_dx3         (unpack_fields.z_dx3),
     .z_dx5         (unpack_fields.z_dx5),
@@ -230,6 +237,24 @@ module tlr_walker #(
     endcase
   endfunction
 
+  function automatic void compress34(input  logic [33:0] x,
+                                    input  logic [33:0] y,
+                                    input  logic [33:0] z,
+                                    output logic [33:0] sum,
+                                    output logic [33:0] carry);
+    sum   = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  function automatic void compress48(input  logic [47:0] x,
+                                    input  logic [47:0] y,
+                                    input  logic [47:0] z,
+                                    output logic [47:0] sum,
+                                    output logic [47:0] carry);
+    sum   = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
   // Overlap of the tile span [first, first + length] with the box
   function automatic logic span_inside(input logic [9:0] first,
                                        input logic [9:0] length,
@@ -257,45 +282,65 @@ module tlr_walker #(
   endfunction
 
   // ==========================================================================
-  // Level 0 at the start of a primitive
+  // Level 0 after the slot write
   // ==========================================================================
 
-  logic              start_slot;
-  logic              start;
-  logic              clear_hold;
-  logic [15:0]       pending0;
-  logic              pending0_slot;
+  logic              level0_valid;
+  logic              level0_slot;
+  logic              level0_clk;
+  logic [2:0][33:0]  level0_sum;
+  logic [2:0][33:0]  level0_carry;
   logic [15:0]       level0_accept;
+  logic [15:0]       slot_mask [2];
 
   logic [3:0][2:0][33:0] level0_columns;
   logic [3:0][2:0][33:0] level0_rows;
   logic [3:0]            level0_column_inside;
   logic [3:0]            level0_row_inside;
 
-  assign start = (slot_state[start_slot] == SLOT_READY) && (pending0 == 16'd0) && !clear_hold;
+  // The level 0 corner is needed only once, in the cycle after the slot
+  // write, so it is held outside the slots.
+  tlr_clock_gate u_level0_gate (
+    .clk         (clk),
+    .enable      (slot_write),
+    .reset       (rst),
+    .test_enable (test_mode),
+    .gated_clk   (level0_clk)
+  );
+
+  always_ff @(posedge level0_clk) begin
+    level0_sum   <= unpack_r0_sum;
+    level0_carry <= unpack_r0_carry;
+    level0_slot  <= write_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level0_valid <= 1'b0;
+    end else begin
+      level0_valid <= slot_write;
+    end
+  end
 
   for (genvar n = 0; n < 4; n++) begin : g_level0
     for (genvar e = 0; e < 3; e++) begin : g_edge
-      assign level0_columns[n][e] = edge_step(slot[start_slot].a[e], slot[start_slot].a3[e], 2'(n), 13);
-      assign level0_rows[n][e]    = edge_row_step(slot[start_slot].b[e], slot[start_slot].b3[e], 2'(n), 12);
+      assign level0_columns[n][e] = edge_step(slot[level0_slot].a[e], slot[level0_slot].a3[e], 2'(n), 13);
+      assign level0_rows[n][e]    = edge_row_step(slot[level0_slot].b[e], slot[level0_slot].b3[e], 2'(n), 12);
     end
 
-    assign level0_column_inside[n] = !slot[start_slot].box_empty
-                                  && span_inside(10'(64 * n) + {7'd0, slot[start_slot].tiler_x, 2'd0}, 10'd59,
-                                                 slot[start_slot].box_x0, slot[start_slot].box_x1);
-    assign level0_row_inside[n]    = span_inside(10'(32 * n) + {7'd0, slot[start_slot].tiler_y, 2'd0}, 10'd27,
-                                                 {1'b0, slot[start_slot].box_y0}, {1'b0, slot[start_slot].box_y1});
+    assign level0_column_inside[n] = !slot[level0_slot].box_empty
+                                  && span_inside(10'(64 * n) + {7'd0, slot[level0_slot].tiler_x, 2'd0}, 10'd59,
+                                                 slot[level0_slot].box_x0, slot[level0_slot].box_x1);
+    assign level0_row_inside[n]    = span_inside(10'(32 * n) + {7'd0, slot[level0_slot].tiler_y, 2'd0}, 10'd27,
+                                                 {1'b0, slot[level0_slot].box_y0}, {1'b0, slot[level0_slot].box_y1});
   end
 
   tlr_coarse_test #(
     .COLUMNS (4),
     .ROWS    (4)
   ) u_level0 (
-    .base          (slot[start_slot].r0),
-    .base_x        ('0),
-    .base_y        ('0),
-    .cell_x        ('0),
-    .cell_y        ('0),
+    .base_sum      (level0_sum),
+    .base_carry    (level0_carry),
     .column_offset (level0_columns),
     .row_offset    (level0_rows),
     .column_inside (level0_column_inside),
@@ -304,9 +349,14 @@ module tlr_walker #(
   );
 
   // ==========================================================================
-  // Level 1 select and test
+  // Level 1 select
   // ==========================================================================
 
+  logic              walk_slot;
+  logic              walk_open;
+  logic              walk_done;
+  logic [15:0]       walk_mask;
+  logic              clear_hold;
   logic              level1_fire;
   logic [3:0]        level1_pick;
   logic              level1_valid;
@@ -315,30 +365,37 @@ module tlr_walker #(
   logic              level1_slot;
   logic [15:0]       level1_accept;
   logic [2:0]        fifo1_count;
+  logic              level1_clk;
 
+  logic [2:0][33:0]      level1_next_sum;
+  logic [2:0][33:0]      level1_next_carry;
+  logic [2:0][33:0]      level1_sum;
+  logic [2:0][33:0]      level1_carry;
   logic [3:0][2:0][33:0] level1_columns;
   logic [3:0][2:0][33:0] level1_rows;
-  logic [2:0][33:0]      level1_base_x;
-  logic [2:0][33:0]      level1_base_y;
   logic [3:0]            level1_column_inside;
   logic [3:0]            level1_row_inside;
 
-  assign level1_fire = (pending0 != 16'd0) && ((fifo1_count + 3'(level1_valid)) < 3'(LEVEL1_DEPTH));
-  assign level1_pick = lowest16(pending0);
+  // Slots are descended in the order they were written. A ready slot opens
+  // unless a clear is pending, and an active one runs to its end.
+  assign walk_mask   = slot_mask[walk_slot];
+  assign walk_open   = ((slot_state[walk_slot] == SLOT_ACTIVE) && (walk_mask != 16'd0))
+                    || ((slot_state[walk_slot] == SLOT_READY) && !clear_hold);
+  assign level1_fire = walk_open && (walk_mask != 16'd0)
+                    && ((fifo1_count + 3'(level1_valid)) < 3'(LEVEL1_DEPTH));
+  assign level1_pick = lowest16(walk_mask);
+  assign walk_done   = walk_open && ((walk_mask == 16'd0)
+                    || (level1_fire && ((walk_mask & ~(16'd1 << level1_pick)) == 16'd0)));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pending0 <= 16'd0;
-    end else if (start) begin
-      pending0 <= level0_accept;
-    end else if (level1_fire) begin
-      pending0[level1_pick] <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      pending0_slot <= start_slot;
+    for (int k = 0; k < 2; k++) begin
+      if (rst) begin
+        slot_mask[k] <= 16'd0;
+      end else if (level0_valid && (level0_slot == 1'(k))) begin
+        slot_mask[k] <= level0_accept;
+      end else if (level1_fire && (walk_slot == 1'(k))) begin
+        slot_mask[k][level1_pick] <= 1'b0;
+      end
     end
   end
 
@@ -350,18 +407,40 @@ module tlr_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (level1_fire) begin
-      level1_i    <= level1_pick[1:0];
-      level1_j    <= level1_pick[3:2];
-      level1_slot <= pending0_slot;
+  // Corner of the picked cell, kept in carry-save form
+  for (genvar e = 0; e < 3; e++) begin : g_level1_base
+    logic [33:0] partial_sum;
+    logic [33:0] partial_carry;
+
+    always_comb begin
+      compress34(slot[walk_slot].r1_sum[e], slot[walk_slot].r1_carry[e],
+                 edge_step(slot[walk_slot].a[e], slot[walk_slot].a3[e], level1_pick[1:0], 13),
+                 partial_sum, partial_carry);
+      compress34(partial_sum, partial_carry,
+                 edge_row_step(slot[walk_slot].b[e], slot[walk_slot].b3[e], level1_pick[3:2], 12),
+                 level1_next_sum[e], level1_next_carry[e]);
     end
   end
 
-  for (genvar e = 0; e < 3; e++) begin : g_level1_base
-    assign level1_base_x[e] = edge_step(slot[level1_slot].a[e], slot[level1_slot].a3[e], level1_i, 13);
-    assign level1_base_y[e] = edge_row_step(slot[level1_slot].b[e], slot[level1_slot].b3[e], level1_j, 12);
+  tlr_clock_gate u_level1_gate (
+    .clk         (clk),
+    .enable      (level1_fire),
+    .reset       (rst),
+    .test_enable (test_mode),
+    .gated_clk   (level1_clk)
+  );
+
+  always_ff @(posedge level1_clk) begin
+    level1_i     <= level1_pick[1:0];
+    level1_j     <= level1_pick[3:2];
+    level1_slot  <= walk_slot;
+    level1_sum   <= level1_next_sum;
+    level1_carry <= level1_next_carry;
   end
+
+  // ==========================================================================
+  // Level 1 test
+  // ==========================================================================
 
   for (genvar n = 0; n < 4; n++) begin : g_level1
     for (genvar e = 0; e < 3; e++) begin : g_edge
@@ -379,11 +458,8 @@ module tlr_walker #(
     .COLUMNS (4),
     .ROWS    (4)
   ) u_level1 (
-    .base          (slot[level1_slot].r1),
-    .base_x        (level1_base_x),
-    .base_y        (level1_base_y),
-    .cell_x        ('0),
-    .cell_y        ('0),
+    .base_sum      (level1_sum),
+    .base_carry    (level1_carry),
     .column_offset (level1_columns),
     .row_offset    (level1_rows),
     .column_inside (level1_column_inside),
@@ -404,17 +480,25 @@ module tlr_walker #(
   logic              fifo1_push;
   logic              fifo1_pop;
   logic [15:0]       fifo1_head;
+  logic [1:0]        fifo1_head_i;
+  logic [1:0]        fifo1_head_j;
+  logic              fifo1_head_slot;
 
   logic              level2_fire;
   logic [3:0]        level2_pick;
   logic [2:0]        cell_count;
+  logic              cell_room;
   logic              level2_valid;
 
-  assign fifo1_push  = level1_valid && (level1_accept != 16'd0);
-  assign fifo1_head  = fifo1_mask[fifo1_read];
-  assign level2_fire = (fifo1_count != 3'd0) && ((cell_count + 3'(level2_valid)) < 3'(CELL_DEPTH));
-  assign level2_pick = lowest16(fifo1_head);
-  assign fifo1_pop   = level2_fire && ((fifo1_head & ~(16'd1 << level2_pick)) == 16'd0);
+  assign fifo1_push      = level1_valid && (level1_accept != 16'd0);
+  assign fifo1_head      = fifo1_mask[fifo1_read];
+  assign fifo1_head_i    = fifo1_i[fifo1_read];
+  assign fifo1_head_j    = fifo1_j[fifo1_read];
+  assign fifo1_head_slot = fifo1_slot[fifo1_read];
+  assign cell_room       = (cell_count + 3'(level2_valid)) < 3'(CELL_DEPTH);
+  assign level2_fire     = (fifo1_count != 3'd0) && cell_room;
+  assign level2_pick     = lowest16(fifo1_head);
+  assign fifo1_pop       = level2_fire && ((fifo1_head & ~(16'd1 << level2_pick)) == 16'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -428,10 +512,12 @@ module tlr_walker #(
     end
   end
 
-  // A push never lands on the head entry while it is being picked, because
-  // the level 1 test fires only with room for its result.
+  // The entry at the write pointer is always free when a level 1 result
+  // arrives, because the level 1 select fires only with room for it. The
+  // entry is written before the result is known to be non-empty, and only
+  // the pointer waits for that.
   always_ff @(posedge clk) begin
-    if (fifo1_push) begin
+    if (level1_valid) begin
       fifo1_mask[fifo1_write] <= level1_accept;
       fifo1_i[fifo1_write]    <= level1_i;
       fifo1_j[fifo1_write]    <= level1_j;
@@ -443,7 +529,7 @@ module tlr_walker #(
   end
 
   // ==========================================================================
-  // Level 2 select and test
+  // Level 2 select
   // ==========================================================================
 
   logic [1:0]        level2_i1;
@@ -451,21 +537,30 @@ module tlr_walker #(
   logic [1:0]        level2_i2;
   logic [1:0]        level2_j2;
   logic              level2_slot;
+  logic              level2_clk;
   logic [7:0]        level2_accept;
   logic [7:0]        level2_groups;
   logic [4:0]        level2_cell_x;
   logic [3:0]        level2_cell_y;
 
-  logic [3:0][2:0][33:0] level2_columns;
-  logic [1:0][2:0][33:0] level2_rows;
-  logic [2:0][33:0]      level2_base_x;
-  logic [2:0][33:0]      level2_base_y;
-  logic [2:0][33:0]      level2_cell_step_x;
-  logic [2:0][33:0]      level2_cell_step_y;
-  logic [3:0]            level2_column_inside;
-  logic [1:0]            level2_row_inside;
-  logic [2:0][33:0]      level2_origin;
-  logic [47:0]           level2_depth;
+  logic [2:0][33:0]  level2_early_sum;
+  logic [2:0][33:0]  level2_early_carry;
+  logic [2:0][33:0]  level2_late_sum;
+  logic [2:0][33:0]  level2_late_carry;
+  logic [2:0][33:0]  level2_next_sum;
+  logic [2:0][33:0]  level2_next_carry;
+  logic [2:0][33:0]  level2_sum;
+  logic [2:0][33:0]  level2_carry;
+  logic [47:0]       depth_partial_sum;
+  logic [47:0]       depth_partial_carry;
+  logic [47:0]       depth_early_sum;
+  logic [47:0]       depth_early_carry;
+  logic [47:0]       depth_late_sum;
+  logic [47:0]       depth_late_carry;
+  logic [47:0]       depth_next_sum;
+  logic [47:0]       depth_next_carry;
+  logic [47:0]       level2_depth_sum;
+  logic [47:0]       level2_depth_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -475,25 +570,78 @@ module tlr_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (level2_fire) begin
-      level2_i1   <= fifo1_i[fifo1_read];
-      level2_j1   <= fifo1_j[fifo1_read];
-      level2_i2   <= level2_pick[1:0];
-      level2_j2   <= level2_pick[3:2];
-      level2_slot <= fifo1_slot[fifo1_read];
+  // The head's cell index arrives early and the pick late, so the pick's
+  // steps join the carry-save sum last.
+  for (genvar e = 0; e < 3; e++) begin : g_level2_base
+    logic [33:0] partial_sum;
+    logic [33:0] partial_carry;
+
+    always_comb begin
+      compress34(slot[fifo1_head_slot].r2_sum[e], slot[fifo1_head_slot].r2_carry[e],
+                 edge_step(slot[fifo1_head_slot].a[e], slot[fifo1_head_slot].a3[e], fifo1_head_i, 13),
+                 partial_sum, partial_carry);
+      compress34(partial_sum, partial_carry,
+                 edge_row_step(slot[fifo1_head_slot].b[e], slot[fifo1_head_slot].b3[e], fifo1_head_j, 12),
+                 level2_early_sum[e], level2_early_carry[e]);
+      compress34(level2_early_sum[e],
+                 edge_step(slot[fifo1_head_slot].a[e], slot[fifo1_head_slot].a3[e], level2_pick[1:0], 11),
+                 edge_row_step(slot[fifo1_head_slot].b[e], slot[fifo1_head_slot].b3[e], level2_pick[3:2], 10),
+                 level2_late_sum[e], level2_late_carry[e]);
+      compress34(level2_late_sum[e], level2_late_carry[e], level2_early_carry[e],
+                 level2_next_sum[e], level2_next_carry[e]);
     end
   end
+
+  always_comb begin
+    compress48(slot[fifo1_head_slot].z_root_sum, slot[fifo1_head_slot].z_root_carry,
+               depth_step(slot[fifo1_head_slot].z_dx, slot[fifo1_head_slot].z_dx3, fifo1_head_i, 11),
+               depth_partial_sum, depth_partial_carry);
+    compress48(depth_partial_sum, depth_partial_carry,
+               depth_step(slot[fifo1_head_slot].z_dy, slot[fifo1_head_slot].z_dy3, fifo1_head_j, 10),
+               depth_early_sum, depth_early_carry);
+    compress48(depth_early_sum,
+               depth_step(slot[fifo1_head_slot].z_dx, slot[fifo1_head_slot].z_dx3, level2_pick[1:0], 9),
+               depth_step(slot[fifo1_head_slot].z_dy, slot[fifo1_head_slot].z_dy3, level2_pick[3:2], 8),
+               depth_late_sum, depth_late_carry);
+    compress48(depth_late_sum, depth_late_carry, depth_early_carry,
+               depth_next_sum, depth_next_carry);
+  end
+
+  tlr_clock_gate u_level2_gate (
+    .clk         (clk),
+    .enable      (level2_fire),
+    .reset       (rst),
+    .test_enable (test_mode),
+    .gated_clk   (level2_clk)
+  );
+
+  always_ff @(posedge level2_clk) begin
+    level2_i1          <= fifo1_head_i;
+    level2_j1          <= fifo1_head_j;
+    level2_i2          <= level2_pick[1:0];
+    level2_j2          <= level2_pick[3:2];
+    level2_slot        <= fifo1_head_slot;
+    level2_sum         <= level2_next_sum;
+    level2_carry       <= level2_next_carry;
+    level2_depth_sum   <= depth_next_sum;
+    level2_depth_carry <= depth_next_carry;
+  end
+
+  // ==========================================================================
+  // Level 2 test
+  // ==========================================================================
+
+  logic [3:0][2:0][33:0] level2_columns;
+  logic [1:0][2:0][33:0] level2_rows;
+  logic [3:0]            level2_column_inside;
+  logic [1:0]            level2_row_inside;
+  logic [2:0][33:0]      level2_origin;
+  logic [47:0]           level2_depth;
 
   assign level2_cell_x = {level2_i1, 3'd0} + {2'd0, level2_i2, 1'b0};
   assign level2_cell_y = {level2_j1, 2'd0} + {2'd0, level2_j2};
 
-  for (genvar e = 0; e < 3; e++) begin : g_level2_base
-    assign level2_base_x[e]      = edge_step(slot[level2_slot].a[e], slot[level2_slot].a3[e], level2_i1, 13);
-    assign level2_base_y[e]      = edge_row_step(slot[level2_slot].b[e], slot[level2_slot].b3[e], level2_j1, 12);
-    assign level2_cell_step_x[e] = edge_step(slot[level2_slot].a[e], slot[level2_slot].a3[e], level2_i2, 11);
-    assign level2_cell_step_y[e] = edge_row_step(slot[level2_slot].b[e], slot[level2_slot].b3[e], level2_j2, 10);
-
+  for (genvar e = 0; e < 3; e++) begin : g_level2_offset
     // Quad columns sit at 0, 64, 256 and 320 pixels, that is 0, 1, 4 and 5 times 256 samples.
     assign level2_columns[0][e] = 34'd0;
     assign level2_columns[1][e] = 34'(signed'(slot[level2_slot].a[e])) <<< 8;
@@ -502,16 +650,10 @@ module tlr_walker #(
     assign level2_rows[0][e]    = 34'd0;
     assign level2_rows[1][e]    = 34'(signed'(slot[level2_slot].b[e])) <<< 8;
 
-    assign level2_origin[e] = slot[level2_slot].r2[e] + slot[level2_slot].ng2[e]
-                            + level2_base_x[e] + level2_base_y[e]
-                            + level2_cell_step_x[e] + level2_cell_step_y[e];
+    assign level2_origin[e] = level2_sum[e] + level2_carry[e];
   end
 
-  assign level2_depth = slot[level2_slot].z_root
-                      + depth_step(slot[level2_slot].z_dx, slot[level2_slot].z_dx3, level2_i1, 11)
-                      + depth_step(slot[level2_slot].z_dy, slot[level2_slot].z_dy3, level2_j1, 10)
-                      + depth_step(slot[level2_slot].z_dx, slot[level2_slot].z_dx3, level2_i2, 9)
-                      + depth_step(slot[level2_slot].z_dy, slot[level2_slot].z_dy3, level2_j2, 8);
+  assign level2_depth = level2_depth_sum + level2_depth_carry;
 
   for (genvar n = 0; n < 4; n++) begin : g_level2_column
     // Column n is quad column n[0] of super-tile n[1] of the cell.
@@ -530,11 +672,8 @@ module tlr_walker #(
     .COLUMNS (4),
     .ROWS    (2)
   ) u_level2 (
-    .base          (slot[level2_slot].r2),
-    .base_x        (level2_base_x),
-    .base_y        (level2_base_y),
-    .cell_x        (level2_cell_step_x),
-    .cell_y        (level2_cell_step_y),
+    .base_sum      (level2_sum),
+    .base_carry    (level2_carry),
     .column_offset (level2_columns),
     .row_offset    (level2_rows),
     .column_inside (level2_column_inside),
@@ -564,12 +703,12 @@ module tlr_walker #(
   // ==========================================================================
 
   logic [7:0]        cell_mask [CELL_DEPTH];
+  logic              cell_first [CELL_DEPTH];
   logic [2:0][33:0]  cell_origin [CELL_DEPTH];
   logic [47:0]       cell_depth [CELL_DEPTH];
   logic [4:0]        cell_x [CELL_DEPTH];
   logic [3:0]        cell_y [CELL_DEPTH];
   logic              cell_slot [CELL_DEPTH];
-  logic              cell_first [CELL_DEPTH];
   logic              cell_read;
   logic              cell_write;
   logic              cell_push;
@@ -595,8 +734,8 @@ module tlr_walker #(
       cell_read  <= cell_read ^ cell_pop;
       cell_write <= cell_write ^ cell_push;
       cell_count <= cell_count + 3'(cell_push) - 3'(cell_pop);
-      if (start) begin
-        slot_first[start_slot] <= 1'b1;
+      if (slot_write) begin
+        slot_first[write_slot] <= 1'b1;
       end
       if (cell_push) begin
         slot_first[level2_slot] <= 1'b0;
@@ -604,20 +743,48 @@ module tlr_walker #(
     end
   end
 
+  // The entry at the write pointer is always free when a level 2 result
+  // arrives, so it is written before the result is known to be non-empty.
   always_ff @(posedge clk) begin
-    if (cell_push) begin
-      cell_mask[cell_write]   <= level2_groups;
-      cell_origin[cell_write] <= level2_origin;
-      cell_depth[cell_write]  <= level2_depth;
-      cell_x[cell_write]      <= level2_cell_x;
-      cell_y[cell_write]      <= level2_cell_y;
-      cell_slot[cell_write]   <= level2_slot;
-      cell_first[cell_write]  <= slot_first[level2_slot];
+    if (level2_valid) begin
+      cell_mask[cell_write]  <= level2_groups;
+      cell_first[cell_write] <= slot_first[level2_slot];
     end
     if (quad_fire) begin
       cell_mask[cell_read][quad_pick] <= 1'b0;
       cell_first[cell_read]           <= 1'b0;
     end
+  end
+
+  for (genvar n = 0; n < CELL_DEPTH; n++) begin : g_cell
+    logic             cell_clk;
+    logic [2:0][33:0] origin;
+    logic [47:0]      depth;
+    logic [4:0]       x;
+    logic [3:0]       y;
+    logic             slot_index;
+
+    tlr_clock_gate u_cell_gate (
+      .clk         (clk),
+      .enable      (level2_valid && (cell_write == 1'(n))),
+      .reset       (rst),
+      .test_enable (test_mode),
+      .gated_clk   (cell_clk)
+    );
+
+    always_ff @(posedge cell_clk) begin
+      origin     <= level2_origin;
+      depth      <= level2_depth;
+      x          <= level2_cell_x;
+      y          <= level2_cell_y;
+      slot_index <= level2_slot;
+    end
+
+    assign cell_origin[n] = origin;
+    assign cell_depth[n]  = depth;
+    assign cell_x[n]      = x;
+    assign cell_y[n]      = y;
+    assign cell_slot[n]   = slot_index;
   end
 
   // ==========================================================================
@@ -628,8 +795,12 @@ module tlr_walker #(
   logic              quad_phase;
   logic              quad_consume;
   logic [2:0]        quad_index;
-  logic [2:0][33:0]  quad_origin;
-  logic [47:0]       quad_depth;
+  logic [2:0][33:0]  quad_greatest;
+  logic [2:0][33:0]  quad_least;
+  logic [2:0][33:0]  quad_offset;
+  logic [47:0]       quad_depth_least;
+  logic [47:0]       quad_depth_greatest;
+  logic [47:0]       quad_depth_offset;
   logic [4:0]        quad_cell_x;
   logic [3:0]        quad_cell_y;
   logic              quad_slot;
@@ -637,8 +808,19 @@ module tlr_walker #(
   logic              quad_clk;
   logic [6:0]        quad_qx;
   logic [5:0]        quad_qy;
+  logic              head_slot;
+
+  logic [2:0][33:0]  head_greatest;
+  logic [2:0][33:0]  head_least;
+  logic [47:0]       head_depth_least;
+  logic [47:0]       head_depth_greatest;
+  logic [2:0][33:0]  pick_offset;
+  logic [47:0]       pick_depth_column;
+  logic [47:0]       pick_depth_row;
+  logic [47:0]       pick_depth_offset;
 
   assign quad_ready = !quad_valid || quad_consume;
+  assign head_slot  = cell_slot[cell_read];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -650,6 +832,45 @@ module tlr_walker #(
     end
   end
 
+  // Corners of the cell's first tile
+  for (genvar e = 0; e < 3; e++) begin : g_head_corner
+    assign head_greatest[e] = cell_origin[cell_read][e] + slot[head_slot].gt[e];
+    assign head_least[e]    = cell_origin[cell_read][e] + slot[head_slot].lt[e];
+  end
+
+  assign head_depth_least    = cell_depth[cell_read] + slot[head_slot].z_least;
+  assign head_depth_greatest = cell_depth[cell_read] + slot[head_slot].z_greatest;
+
+  // Offset of the picked quad inside the cell
+  for (genvar e = 0; e < 3; e++) begin : g_pick_offset
+    logic [33:0] column;
+    logic [33:0] row;
+
+    always_comb begin
+      case ({quad_pick[2], quad_pick[0]})
+        2'd0:    column = 34'd0;
+        2'd1:    column = 34'(signed'(slot[head_slot].a[e])) <<< 8;
+        2'd2:    column = 34'(signed'(slot[head_slot].a[e])) <<< 10;
+        default: column = 34'(signed'(slot[head_slot].a5[e])) <<< 8;
+      endcase
+    end
+
+    assign row            = quad_pick[1] ? (34'(signed'(slot[head_slot].b[e])) <<< 8) : 34'd0;
+    assign pick_offset[e] = column + row;
+  end
+
+  always_comb begin
+    case ({quad_pick[2], quad_pick[0]})
+      2'd0:    pick_depth_column = 48'd0;
+      2'd1:    pick_depth_column = 48'(signed'(slot[head_slot].z_dx)) <<< 6;
+      2'd2:    pick_depth_column = 48'(signed'(slot[head_slot].z_dx)) <<< 8;
+      default: pick_depth_column = 48'(signed'(slot[head_slot].z_dx5)) <<< 6;
+    endcase
+  end
+
+  assign pick_depth_row    = quad_pick[1] ? (48'(signed'(slot[head_slot].z_dy)) <<< 6) : 48'd0;
+  assign pick_depth_offset = pick_depth_column + pick_depth_row;
+
   tlr_clock_gate u_quad_gate (
     .clk         (clk),
     .enable      (quad_fire),
@@ -659,13 +880,17 @@ module tlr_walker #(
   );
 
   always_ff @(posedge quad_clk) begin
-    quad_index  <= quad_pick;
-    quad_origin <= cell_origin[cell_read];
-    quad_depth  <= cell_depth[cell_read];
-    quad_cell_x <= cell_x[cell_read];
-    quad_cell_y <= cell_y[cell_read];
-    quad_slot   <= cell_slot[cell_read];
-    quad_first  <= cell_first[cell_read];
+    quad_index          <= quad_pick;
+    quad_greatest       <= head_greatest;
+    quad_least          <= head_least;
+    quad_offset         <= pick_offset;
+    quad_depth_least    <= head_depth_least;
+    quad_depth_greatest <= head_depth_greatest;
+    quad_depth_offset   <= pick_depth_offset;
+    quad_cell_x         <= cell_x[cell_read];
+    quad_cell_y         <= cell_y[cell_read];
+    quad_slot           <= head_slot;
+    quad_first          <= cell_first[cell_read];
   end
 
   // Global quad column 4*(x + s) + 2*t0 + qc, row 4*y + 2*t1 + qr
@@ -687,11 +912,6 @@ module tlr_walker #(
   logic              group_advance;
   logic              group_load;
   logic              group_complete;
-
-  logic [2:0][33:0]  quad_x_offset;
-  logic [2:0][33:0]  quad_y_offset;
-  logic [47:0]       quad_depth_x;
-  logic [47:0]       quad_depth_y;
 
   assign group_advance  = !grp_valid || grp_ready;
   assign stage_advance  = !stage_valid || group_advance;
@@ -744,89 +964,60 @@ module tlr_walker #(
     end
   end
 
-  // Quad offsets inside the cell, as in the level 2 test
-  for (genvar e = 0; e < 3; e++) begin : g_quad_offset
-    always_comb begin
-      case ({quad_index[2], quad_index[0]})
-        2'd0:    quad_x_offset[e] = 34'd0;
-        2'd1:    quad_x_offset[e] = 34'(signed'(slot[quad_slot].a[e])) <<< 8;
-        2'd2:    quad_x_offset[e] = 34'(signed'(slot[quad_slot].a[e])) <<< 10;
-        default: quad_x_offset[e] = 34'(signed'(slot[quad_slot].a5[e])) <<< 8;
-      endcase
-    end
-
-    assign quad_y_offset[e] = quad_index[1] ? (34'(signed'(slot[quad_slot].b[e])) <<< 8) : 34'd0;
-  end
-
-  always_comb begin
-    case ({quad_index[2], quad_index[0]})
-      2'd0:    quad_depth_x = 48'd0;
-      2'd1:    quad_depth_x = 48'(signed'(slot[quad_slot].z_dx)) <<< 6;
-      2'd2:    quad_depth_x = 48'(signed'(slot[quad_slot].z_dx)) <<< 8;
-      default: quad_depth_x = 48'(signed'(slot[quad_slot].z_dx5)) <<< 6;
-    endcase
-  end
-
-  assign quad_depth_y = quad_index[1] ? (48'(signed'(slot[quad_slot].z_dy)) <<< 6) : 48'd0;
-
   tlr_tile_test #(
     .LANES (LANES)
   ) u_tile_test (
-    .clk         (clk),
-    .rst         (rst),
-    .test_mode   (test_mode),
-    .stage_load  (stage_load),
-    .stage_phase (quad_phase),
-    .cell_origin (quad_origin),
-    .quad_x      (quad_x_offset),
-    .quad_y      (quad_y_offset),
-    .edge_a      (slot[quad_slot].a),
-    .edge_a3     (slot[quad_slot].a3),
-    .edge_b      (slot[quad_slot].b),
-    .edge_gt     (slot[quad_slot].gt),
-    .edge_lt     (slot[quad_slot].lt),
-    .tile_x      ({quad_qx, 1'b0}),
-    .tile_y      ({quad_qy, 1'b0}),
-    .box_x0      (slot[quad_slot].box_x0),
-    .box_x1      (slot[quad_slot].box_x1),
-    .box_y0      (slot[quad_slot].box_y0),
-    .box_y1      (slot[quad_slot].box_y1),
-    .box_empty   (slot[quad_slot].box_empty),
-    .group_load  (group_load),
-    .group_phase (stage_phase),
-    .discard     (slot[stage_slot].discard),
-    .grp_outside (grp_outside),
-    .grp_covered (grp_covered)
+    .clk             (clk),
+    .rst             (rst),
+    .test_mode       (test_mode),
+    .stage_load      (stage_load),
+    .stage_phase     (quad_phase),
+    .corner_greatest (quad_greatest),
+    .corner_least    (quad_least),
+    .quad_offset     (quad_offset),
+    .edge_a          (slot[quad_slot].a),
+    .edge_a3         (slot[quad_slot].a3),
+    .edge_b          (slot[quad_slot].b),
+    .tile_x          ({quad_qx, 1'b0}),
+    .tile_y          ({quad_qy, 1'b0}),
+    .box_x0          (slot[quad_slot].box_x0),
+    .box_x1          (slot[quad_slot].box_x1),
+    .box_y0          (slot[quad_slot].box_y0),
+    .box_y1          (slot[quad_slot].box_y1),
+    .box_empty       (slot[quad_slot].box_empty),
+    .group_load      (group_load),
+    .group_phase     (stage_phase),
+    .discard         (slot[stage_slot].discard),
+    .grp_outside     (grp_outside),
+    .grp_covered     (grp_covered)
   );
 
   tlr_depth_range #(
     .LANES (LANES)
   ) u_depth_range (
-    .clk         (clk),
-    .rst         (rst),
-    .test_mode   (test_mode),
-    .stage_load  (stage_load),
-    .stage_phase (quad_phase),
-    .cell_depth  (quad_depth),
-    .quad_x      (quad_depth_x),
-    .quad_y      (quad_depth_y),
-    .z_dx        (slot[quad_slot].z_dx),
-    .z_dx3       (slot[quad_slot].z_dx3),
-    .z_dy        (slot[quad_slot].z_dy),
-    .z_least     (slot[quad_slot].z_least),
-    .z_greatest  (slot[quad_slot].z_greatest),
-    .group_load  (group_load),
-    .group_phase (stage_phase),
-    .floor_low   (slot[stage_slot].floor_low),
-    .floor_high  (slot[stage_slot].floor_high),
-    .floor_min   (slot[stage_slot].floor_min),
-    .ceil_low    (slot[stage_slot].ceil_low),
-    .ceil_high   (slot[stage_slot].ceil_high),
-    .ceil_min    (slot[stage_slot].ceil_min),
-    .plane_off   (slot[stage_slot].plane_off),
-    .discard     (slot[stage_slot].discard),
-    .grp_tzmin   (grp_tzmin),
-    .grp_tzmax   (grp_tzmax)
+    .clk             (clk),
+    .rst             (rst),
+    .test_mode       (test_mode),
+    .stage_load      (stage_load),
+    .stage_phase     (quad_phase),
+    .corner_least    (quad_depth_least),
+    .corner_greatest (quad_depth_greatest),
+    .quad_offset     (quad_depth_offset),
+    .z_dx            (slot[quad_slot].z_dx),
+    .z_dx3           (slot[quad_slot].z_dx3),
+    .z_dy            (slot[quad_slot].z_dy),
+    .group_load      (group_load),
+    .group_phase     (stage_phase),
+    .floor_low       (slot[stage_slot].floor_low),
+    .floor_high      (slot[stage_slot].floor_high),
+    .floor_min       (slot[stage_slot].floor_min),
+    .ceil_low        (slot[stage_slot].ceil_low),
+    .ceil_high       (slot[stage_slot].ceil_high),
+    .ceil_min        (slot[stage_slot].ceil_min),
+    .plane_off       (slot[stage_slot].plane_off),
+    .discard         (slot[stage_slot].discard),
+    .grp_tzmin       (grp_tzmin),
+    .grp_tzmax       (grp_tzmax)
   );
 
   // ==========================================================================
@@ -862,7 +1053,7 @@ module tlr_walker #(
       assign in_cells[n] = cell_held[n] && (cell_slot[n] == 1'(k));
     end
 
-    assign slot_busy[k] = ((pending0 != 16'd0) && (pending0_slot == 1'(k)))
+    assign slot_busy[k] = (slot_mask[k] != 16'd0)
                        || (level1_valid && (level1_slot == 1'(k)))
                        || (|in_fifo1)
                        || (level2_valid && (level2_slot == 1'(k)))
@@ -876,8 +1067,10 @@ module tlr_walker #(
       if (rst) begin
         slot_state[k] <= SLOT_FREE;
       end else if (slot_write && (write_slot == 1'(k))) begin
+        slot_state[k] <= SLOT_LEVEL0;
+      end else if (level0_valid && (level0_slot == 1'(k))) begin
         slot_state[k] <= SLOT_READY;
-      end else if (start && (start_slot == 1'(k))) begin
+      end else if (walk_open && (walk_slot == 1'(k))) begin
         slot_state[k] <= SLOT_ACTIVE;
       end else if ((slot_state[k] == SLOT_ACTIVE) && !slot_busy[k]) begin
         slot_state[k] <= SLOT_FREE;
@@ -888,10 +1081,10 @@ module tlr_walker #(
   always_ff @(posedge clk) begin
     if (rst) begin
       write_slot <= 1'b0;
-      start_slot <= 1'b0;
+      walk_slot  <= 1'b0;
     end else begin
       write_slot <= write_slot ^ slot_write;
-      start_slot <= start_slot ^ start;
+      walk_slot  <= walk_slot ^ walk_done;
     end
   end
 
@@ -908,7 +1101,9 @@ module tlr_walker #(
   clear_state_t clear_state;
   logic         descent_empty;
 
-  assign descent_empty = (pending0 == 16'd0) && !level1_valid && (fifo1_count == 3'd0)
+  assign descent_empty = !((slot_state[0] == SLOT_ACTIVE) && (slot_mask[0] != 16'd0))
+                      && !((slot_state[1] == SLOT_ACTIVE) && (slot_mask[1] != 16'd0))
+                      && !level1_valid && (fifo1_count == 3'd0)
                       && !level2_valid && (cell_count == 3'd0) && !quad_valid
                       && !stage_valid && !grp_valid;
   assign clear_hold    = (clear_state != CLEAR_IDLE) || clear_req;
