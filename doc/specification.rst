@@ -183,17 +183,26 @@ origin, or a gradient outside plus or minus 2^22 per pixel), the setup unit sets
 4.1 Record handling
 -------------------
 
-The walker takes one record at a time from the queue. It unpacks it, clips the
-box (section 2.3), and computes the edge and depth values at the first sample of
-the owned grid, the per-level step constants, and the corner offsets. While it
-descends one primitive, it holds the next record, so that a new descent starts
-in the cycle after the previous one ends.
+The walker takes one record at a time from the queue. Two unpack stages clip
+the box (section 2.3), compute the edge and depth values at the first sample of
+the owned grid in carry-save form, and compute the per-level steps, the corner
+offsets and the constant offset of each tile corner of a quad. The results go
+into one of two context slots, so that the walker can start the next primitive
+while the groups of the previous one are still being tested. A group carries
+the number of its slot.
+
+A new primitive starts its descent in the cycle after the previous primitive's
+last level-0 child has passed to level 1, provided that a context slot is free.
+A stream of primitives of one or two quads each therefore runs at about one
+primitive in five or six cycles.
 
 4.2 Descent
 -----------
 
 The walker descends the grid of local super-tiles (32 x 16) in three levels.
-Each step takes one cycle and tests all children of one cell.
+Each level is a select cycle, which takes the next pending cell, and a test
+cycle, which tests all children of that cell. Small queues between the levels
+let the level-1 and level-2 tests each take a new cell in every cycle.
 
 ====== =============== ================== ===================================
 Level  Cell            Children           Child
@@ -213,20 +222,22 @@ of a and b, so each child needs one sum per edge.
 
 Accepted children are visited depth first, each level in row-major order
 (children of lower y first, then lower x). Accepted quads leave level 2 in the
-order of their super-tile (left first) and their quad number. The order of the
-quads of a primitive carries no meaning beyond that, and the entries of one
-primitive may be taken by the writer in any order.
+order of their super-tile (left first) and their quad number. At LANES = 8 a
+group is the pair of quads q and q + 1 (q even) of one super-tile, sent when
+either is accepted. The order of the groups of a primitive carries no meaning
+beyond that, and the entries of one primitive may be taken by the writer in any
+order.
 
 4.3 Search cost
 ---------------
 
-The descent always takes three cycles to its first quad. A branch whose
-children are all rejected costs one cycle. The worst case from the start of a
-primitive to its first accepted quad is therefore three cycles when the first
-accepted level-0 and level-1 children contain an accepted quad, and grows by one
-cycle for each level-1 or level-2 cell that is accepted and then yields nothing.
-For both halves of the full-screen pair at 8192 x 4096 the search adds three
-cycles.
+On an idle tiler the first quad of a primitive leaves level 2 five cycles after
+the level-0 test, which follows the two unpack stages. A level-1 or level-2
+cell that is accepted and then yields nothing costs at most one cycle, and is
+usually hidden behind the test of the next cell. The front end, from the
+capture edge to the group at the table's input, takes 10 cycles at LANES 4
+and 8 and 11 cycles at LANES 2 for both halves of the full-screen pair at
+8192 x 4096.
 
 5. Tile test and depth range
 ============================
@@ -268,9 +279,9 @@ never wrap to zero.
 5.3 Discard draws in revision A
 -------------------------------
 
-A primitive with ``discard`` set is passed untested. Its tiles that are not
-outside get the range tzmin = tzmax = 0 and are classified partial, never
-covered. None of its tiles is dropped by the depth test, each lowers zmin to
+A primitive with ``discard`` set is passed untested. Its tiles get the range
+tzmin = tzmax = 0, and those that are not outside are classified partial,
+never covered. None of its tiles is dropped by the depth test, each lowers zmin to
 zero, and none tightens zmax.
 
 6. Depth-bound table
@@ -358,7 +369,8 @@ A write of 1 to the CLEAR bit of the COMMAND register requests a clear. The
 walker finishes the primitive that it is descending, takes no new one, and waits
 until the tile tester and the table are empty. The table then writes the clear
 value to the zmin and zmax of every tile, all eight banks at once, in 256
-cycles, and the walker resumes. Which primitives come before the clear is
+cycles. The walker resumes when the table has finished and the request has
+been cleared. Which primitives come before the clear is
 decided by the register crossing and is not defined, so software waits for
 STATUS to show the tiler idle before it requests a clear.
 
@@ -432,8 +444,10 @@ outside the protocol and its handling is not defined.
 
 The queue holds 128 records in two banks of 64. Each bank is two 64 x 256
 macros, one for record bits 181:0 and one for bits 363:182. Record k of the
-stream goes to bank k mod 2. When the queue and the walker's next-record
-register are empty, an arriving record bypasses the macros. A read and a write
+stream goes to bank k mod 2. When the queue and its output register are empty
+and the walker can take a record, an arriving record goes from the capture
+register straight to the walker's first unpack stage. Otherwise it is written
+to the macros, which return one record every two cycles. A read and a write
 that meet on one bank in one cycle are resolved by the write, and the read
 waits one cycle.
 
