@@ -183,9 +183,15 @@ slave completes the transfer when the acknowledge has passed its own two-flop
 synchronizer. Each side lowers its level after seeing the other's. Both levels
 reset to 0, which means idle.
 
-A transfer takes about three hclk cycles and three core_clk cycles of
-synchronizer and access time, so at the nominal clocks a register access
-completes in four to five hclk cycles.
+A read raises its request in the address phase, and a write one cycle later,
+once it has captured ``hwdata``. At the nominal clocks an isolated read
+completes after five data-phase cycles and an isolated write after six. A
+transfer that follows another directly waits for the previous acknowledge to
+fall, and completes after seven.
+
+A core reset during a clear that a CLEAR write has started stops the clear,
+and the table is then left partly cleared. Software repeats the clear after
+such a reset.
 
 5. Conflicts
 ============

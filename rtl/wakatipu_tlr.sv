@@ -103,29 +103,29 @@ module wakatipu_tlr #(
   // Walker and tile stages
   //----------------------------------------------------------------------------
 
-  logic [13:0]              cfg_width_px;
-  logic [13:0]              cfg_height_px;
-  logic [1:0]               cfg_tiler_id;
-  logic [15:0]              cfg_clear_value;
-  logic                     clear_req;
-  logic                     clear_start;
-  logic                     clear_busy;
-  logic                     clear_done;
-  logic                     walker_idle;
+  logic [13:0] cfg_width_px;
+  logic [13:0] cfg_height_px;
+  logic [1:0]  cfg_tiler_id;
+  logic [15:0] cfg_clear_value;
+  logic        clear_req;
+  logic        clear_start;
+  logic        clear_busy;
+  logic        clear_done;
+  logic        walker_idle;
 
-  logic                     grp_valid;
-  logic                     grp_ready;
-  logic [6:0]               grp_qx;
-  logic [5:0]               grp_qy;
-  logic [GROUP_TILES-1:0]   grp_outside;
-  logic [GROUP_TILES-1:0]   grp_covered;
+  logic                      grp_valid;
+  logic                      grp_ready;
+  logic [6:0]                grp_qx;
+  logic [5:0]                grp_qy;
+  logic [GROUP_TILES-1:0]    grp_outside;
+  logic [GROUP_TILES-1:0]    grp_covered;
   logic [16*GROUP_TILES-1:0] grp_tzmin;
   logic [16*GROUP_TILES-1:0] grp_tzmax;
-  logic [13:0]              grp_id;
-  logic [6:0]               grp_tag;
-  logic                     grp_first;
+  logic [13:0]               grp_id;
+  logic [6:0]                grp_tag;
+  logic                      grp_first;
 
-  logic                     table_idle;
+  logic table_idle;
 
   // The walker holds the tile tester and depth range stages, so the table is
   // the only part of the pipeline it must be told about
@@ -164,18 +164,18 @@ module wakatipu_tlr #(
   // Depth-bound table
   //----------------------------------------------------------------------------
 
-  logic [3:0]               cull_count_inc;
-  logic                     res_valid;
-  logic                     res_first;
-  logic [6:0]               res_qx;
-  logic [5:0]               res_qy;
-  logic [13:0]              res_id;
-  logic [6:0]               res_tag;
-  logic [GROUP_TILES-1:0]   res_survivors;
-  logic [GROUP_TILES-1:0]   res_covered;
-  logic [15:0]              res_zmin;
-  logic [15:0]              res_zmax;
-  logic [2:0]               res_room;
+  logic [3:0]             cull_count_inc;
+  logic                   res_valid;
+  logic                   res_first;
+  logic [6:0]             res_qx;
+  logic [5:0]             res_qy;
+  logic [13:0]            res_id;
+  logic [6:0]             res_tag;
+  logic [GROUP_TILES-1:0] res_survivors;
+  logic [GROUP_TILES-1:0] res_covered;
+  logic [15:0]            res_zmin;
+  logic [15:0]            res_zmax;
+  logic [2:0]             res_room;
 
   tlr_depth_table #(
     .LANES (LANES)
