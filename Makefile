@@ -22,13 +22,17 @@ SDC_FILES   = $(wildcard constraints/*.sdc)
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stamp holds a hash of the files and settings that its stage reads, and
 # is rewritten only when that hash changes. The third argument names stages
-# that must be built first.
+# that must be built first, and the fifth the sections of flow/config.mk that
+# the stage reads.
 STAMPS := $(BUILD)/stamps
+
+config_sections = awk -v want='^\# ($(1))' \
+    '/^\# [A-Z]/ && rule { on = ($$$$0 ~ want) } { rule = /^\# ---/ } on' flow/config.mk
 
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE $(3)
 	@mkdir -p $$(@D)
-	@{ cat $(2) | sha256sum; echo '$(4)'; } > $$@.new
+	@{ cat $(2) | sha256sum; echo '$(4)'; $(if $(5),$(call config_sections,$(5)) | sha256sum;) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stamp $(1) changed"; fi
 endef
 
@@ -57,16 +61,33 @@ synth: $(SYNTH_NETLIST)
 ORFS_WORK := $(BUILD)/orfs
 RESULTS   := $(ORFS_WORK)/results/asap7/$(TOP)/base
 LOGS      := $(ORFS_WORK)/logs/asap7/$(TOP)/base
+REPORTS   := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS       = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
                NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_VARS)
 
+FLOORPLAN_HOOKS := flow/outline.tcl flow/pins.tcl flow/macro_layout.tcl flow/macro_place.tcl \
+                   flow/check_macros.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_swap.tcl \
+                   flow/parasitics.tcl flow/route_layers.tcl
+PLACE_HOOKS     := flow/scan_stitch.tcl
+CTS_HOOKS       := flow/macro_clocks_off.tcl flow/post_cts.tcl
+FINISH_HOOKS    := flow/final_rc.tcl
+
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 PLACE_DB     := $(RESULTS)/3_6_place_repair_timing.odb
+CTS_DB       := $(RESULTS)/4_cts.odb
+GRT_DB       := $(RESULTS)/5_1_grt.odb
+ROUTE_DB     := $(RESULTS)/5_route.odb
+FINAL_DB     := $(RESULTS)/6_final.odb
+FINAL_GDS    := $(RESULTS)/6_final.gds
 
-$(eval $(call content_stamp,floorplan,flow/config.mk $$(FLOW_TCL) $$(SDC_FILES) $$(SYNTH_NETLIST),$$(SYNTH_NETLIST),$$(DONT_USE)))
-$(eval $(call content_stamp,place,$$(STAMPS)/floorplan.sha,$$(FLOORPLAN_DB)))
+$(eval $(call content_stamp,floorplan,$$(FLOORPLAN_HOOKS) $$(SDC_FILES) $$(SYNTH_NETLIST),$$(SYNTH_NETLIST),$$(DONT_USE),Netlist|Floorplan))
+$(eval $(call content_stamp,place,$$(STAMPS)/floorplan.sha $$(PLACE_HOOKS),$$(FLOORPLAN_DB),,Placement))
+$(eval $(call content_stamp,cts,$$(STAMPS)/place.sha $$(CTS_HOOKS),$$(PLACE_DB),,Clock tree))
+$(eval $(call content_stamp,grt,$$(STAMPS)/cts.sha,$$(CTS_DB),,Global route))
+$(eval $(call content_stamp,route,$$(STAMPS)/grt.sha,$$(GRT_DB),,Detailed route))
+$(eval $(call content_stamp,finish,$$(STAMPS)/route.sha $$(FINISH_HOOKS),$$(ROUTE_DB),,Finishing))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	@mkdir -p $(RESULTS)
@@ -77,14 +98,31 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 $(PLACE_DB): $(STAMPS)/place.sha
 	$(ORFS) do-place do-3_6_place_repair_timing
 
-.PHONY: floorplan place
+# The tree starts from the repaired placement, not the flow's plain copy.
+$(CTS_DB): $(STAMPS)/cts.sha
+	cp $(PLACE_DB) $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(GRT_DB): $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+
+$(ROUTE_DB): $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_DB) $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef &: $(STAMPS)/finish.sha
+	$(ORFS) do-finish
+
+$(FINAL_GDS): $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+.PHONY: floorplan place cts grt route finish gds
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
-
-# Later stages stand in the plan but are not run yet.
-.PHONY: cts route finish
-cts route finish:
-	@echo "$@: not part of this flow yet" && exit 1
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+finish: $(FINAL_DB)
+gds: $(FINAL_GDS)
 
 # -----------------------------------------------------------------------------
 # Views of the placed design
@@ -109,6 +147,61 @@ views: $(FLOORPLAN_DEF) $(PLACED_DEF)
 picture: $(PLACED_DEF)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Timing views are written one corner a session, because with both corners
+# loaded the fast view takes the slow clock-to-output.
+HANDOFF     := $(BUILD)/handoff
+SLOW_LIBS   := $(SYNTH_LIBS)
+FAST_LIBS   := $(subst _SS_,_FF_,$(SS_LIBS)) $(MACRO_LIBS)
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP).lef \
+                 $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib $(HANDOFF)/$(TOP).v \
+                 $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP).sdc
+
+$(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).def: $(RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).spef: $(RESULTS)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).sdc: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.sdc $@
+
+$(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP).lef &: $(FINAL_DB) $(RESULTS)/6_final.spef flow/write_abstract.tcl
+	@mkdir -p $(@D)
+	ABSTRACT_DB=$(FINAL_DB) ABSTRACT_LIBS='$(SLOW_LIBS)' ABSTRACT_SDC=$(SDC) \
+	ABSTRACT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_LIB=$(HANDOFF)/$(TOP)_slow.lib \
+	ABSTRACT_LEF=$(HANDOFF)/$(TOP).lef \
+	    $(PIN) $(LAYOUT_CMD) flow/write_abstract.tcl > $(HANDOFF)/slow.log 2>&1 || { tail -20 $(HANDOFF)/slow.log; exit 1; }
+
+$(HANDOFF)/$(TOP)_fast.lib: $(FINAL_DB) $(RESULTS)/6_final.spef flow/write_abstract.tcl
+	@mkdir -p $(@D)
+	ABSTRACT_DB=$(FINAL_DB) ABSTRACT_LIBS='$(FAST_LIBS)' ABSTRACT_SDC=$(SDC) \
+	ABSTRACT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_LIB=$@ \
+	    $(PIN) $(LAYOUT_CMD) flow/write_abstract.tcl > $(HANDOFF)/fast.log 2>&1 || { tail -20 $(HANDOFF)/fast.log; exit 1; }
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+# Routed layout picture for the documents, drawn at full size so that the
+# cells show, then reduced
+doc/layout.png: $(RESULTS)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/routed.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1
+	convert $(BUILD)/routed.png -resize 720x -colors 64 $@
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -141,6 +234,7 @@ equiv: $(PLACED_V) $(SYNTH_NETLIST)
 	cd $(EQUIV_DIR) && $(PIN) $(EQUIV_CMD) > equiv.out 2>&1; status=$$?; tail -5 equiv.out; exit $$status
 
 SIGNOFF_CONFIG ?= signoff/wakatipu_tlr.toml
+SIGNOFF_OUT    ?= build/signoff/$(TOP)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -148,6 +242,21 @@ early: $(PLACED_DEF)
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOW_CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl
 	PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every stage is rebuilt from its sources where they changed, then judged by
+# the sign-off command and the project's own checks. Each part runs even when
+# an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-reset-x || status=1; \
+	$(MAKE) check-targets || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # CI flow
@@ -166,3 +275,6 @@ ci-flow:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+include scripts/checks.mk
+include ci.mk

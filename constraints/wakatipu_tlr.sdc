@@ -51,18 +51,24 @@ set_false_path -hold -from [get_ports core_rst_n]
 # Test inputs
 # -----------------------------------------------------------------------------
 # test_mode and scan_en are static in both modes. Sign-off holds them by case
-# analysis. The flow leaves them free, so that the scan paths get hold repair
-# and scan_en gets a buffer tree.
+# analysis. The flow holds test_mode at its function level and leaves scan_en
+# free, so that the scan paths get hold repair and scan_en gets a buffer tree.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set test_level [expr {$mode eq "shift" ? 1 : 0}]
     # Static test inputs at their level in this mode
     set_case_analysis $test_level [get_ports {test_mode scan_en}]
+} else {
+    # test_mode at its function level in the flow
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A block timing view leaves the driver out, because the top counts its own.
+if {![info exists ::block_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # -----------------------------------------------------------------------------
@@ -122,3 +128,10 @@ set_output_delay {*}$fabric_outside -max $scan_delay [get_ports {scan_out[15]}]
 set static_test [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core_outside -min 0           $static_test
 set_input_delay  {*}$core_outside -max $scan_delay $static_test
+
+# With the tree built, the crossing bound still counts the core tree's latency
+# at the reference pin into scan_en's arrival, so it cannot be met into hclk
+# registers. Sign-off holds scan_en constant, and the flow cuts these paths.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
+}

@@ -19,6 +19,13 @@ export FUNC_SDC        = $(SDC_FILE)
 export CORNER          = WC
 export ASAP7_USE_VT    = RVT LVT SLVT
 
+# Repair sees the slow corner for setup and the fast one for hold. The SRAM
+# views are typical only and serve both.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
+
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
@@ -47,6 +54,7 @@ export POST_PDN_TCL         = $(FLOW_SCRIPTS)/check_supply.tcl
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/route_layers.tcl
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -61,8 +69,29 @@ export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 0
 
 # -----------------------------------------------------------------------------
-# Clock tree and routing
+# Clock tree
 # -----------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/macro_clocks_off.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -root_buf BUFx16f_ASAP7_75t_R -tree_buf BUFx12_ASAP7_75t_R \
+                                -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+                                -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_rc.tcl

@@ -29,7 +29,11 @@ proc macro_layout {} {
     set abutment   [expr {4 * $site_width}]
 
     set banks [find_macros_named *depth*]
-    set queue [find_macros_named *queue*]
+
+    # Each queue pair holds one half of the record from both banks, so a write
+    # bit reaches both its macros, and a read bit its bank multiplexer, at one
+    # channel.
+    set queue [concat [find_macros_named *queue*u_low*] [find_macros_named *queue*u_high*]]
     if {[llength $banks] != 8 || [llength $queue] != 4} {
         error "expected 8 depth banks and 4 queue macros, found [llength $banks] and [llength $queue]"
     }
@@ -72,8 +76,9 @@ proc macro_layout {} {
     # -------------------------------------------------------------------------
     # Primitive queue
     # -------------------------------------------------------------------------
-    # Two facing pairs, one for each queue bank, in a row flush with the south
-    # edge, starting after the band of capture registers along the west pins.
+    # Two facing pairs, the low and the high half of the record, in a row flush
+    # with the south edge, starting after the band of capture registers along
+    # the west pins.
     set master       [[lindex $queue 0] getMaster]
     set queue_width  [expr {double([$master getWidth]) / $dbu}]
     set queue_height [expr {double([$master getHeight]) / $dbu}]

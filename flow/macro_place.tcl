@@ -21,10 +21,13 @@ dict for {inst place} $layout {
 # -----------------------------------------------------------------------------
 # Pin channels
 # -----------------------------------------------------------------------------
-# Each pair's channel gets a soft blockage, so global placement keeps it for
-# the pin escapes. Repair buffers may still go there.
+# Each pair's channel, between its two macros from west to east, gets a soft
+# blockage, so global placement keeps it for the pin escapes. Repair buffers
+# may still go there.
 foreach pattern {*depth* *queue*} {
-    set macros [find_macros_named $pattern]
+    set macros [lmap entry [lsort -integer -index 0 [lmap inst [find_macros_named $pattern] {
+        list [[$inst getBBox] xMin] $inst
+    }]] { lindex $entry 1 }]
     foreach {left right} $macros {
         set left_box  [$left getBBox]
         set right_box [$right getBBox]

@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl  Image of a placed layout
+# picture.tcl  Image of a placed or routed layout
 # =============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -11,4 +11,13 @@ read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+# Wires of a routed layout hide the cells, so only cells, macros and the
+# supply straps are drawn.
+set options {}
+if {[info exists ::env(PICTURE_ROUTED)]} {
+    set options [list -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        -display_option {{Instances/Physical/Fill cell} false}]
+}
+
+save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)

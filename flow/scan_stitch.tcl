@@ -137,10 +137,21 @@ foreach chain $chains {
         set net [output_net $inst]
     }
 
+    # The last flop's output also feeds logic, so the port gets a buffer of
+    # its own. Repair would take a plain buffer out again, so it is kept.
+    set last [lindex $chain end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+
     # The RTL ties scan_out low; the tie cell goes once nothing else reads it.
     set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $net
+    $scan_out connect $port_net
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
         set loads 0
         foreach iterm [$tied getITerms] {

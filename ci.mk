@@ -1,0 +1,25 @@
+# =============================================================================
+# ci.mk  Test command run on every landing
+# =============================================================================
+
+CI_FUNCTION_OUT    := build/signoff/ci_function
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_RESULTS      := build/ci/results.txt
+
+.PHONY: ci ci-function ci-checks
+ci:
+	@mkdir -p $(dir $(CI_RESULTS))
+	@: > $(CI_RESULTS)
+	-@$(MAKE) --no-print-directory ci-function && echo "pass function" >> $(CI_RESULTS) || echo "fail function" >> $(CI_RESULTS)
+	-@$(MAKE) --no-print-directory ci-flow && echo "pass flow" >> $(CI_RESULTS) || echo "fail flow" >> $(CI_RESULTS)
+	-@$(MAKE) --no-print-directory ci-checks && echo "pass checks" >> $(CI_RESULTS) || echo "fail checks" >> $(CI_RESULTS)
+	@cat $(CI_RESULTS)
+	@echo "$$(grep -c '^pass' $(CI_RESULTS)) passed, $$(grep -c '^fail' $(CI_RESULTS)) failed"
+	@! grep -q '^fail' $(CI_RESULTS)
+
+# Bench, coverage and mutants on the RTL
+ci-function:
+	signoff run signoff/wakatipu_tlr.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_FUNCTION_OUT)
+
+# Own checks that need no layout, and each check on its bad input
+ci-checks: check-reset-x check-negative
