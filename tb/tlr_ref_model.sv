@@ -1,0 +1,386 @@
+// ============================================================================
+// tlr_ref_model.sv
+// Untimed reference model of the tiler
+// ============================================================================
+
+package tlr_ref_model_pkg;
+
+  typedef logic [363:0] record_t;
+  typedef logic [127:0] entry_t;
+
+  localparam int GRID_X      = 32;
+  localparam int GRID_Y      = 16;
+  localparam int QUAD_COUNT  = GRID_X * GRID_Y * 4;
+  localparam int MAX_WIDTH   = 8192;
+  localparam int MAX_HEIGHT  = 4096;
+
+  // --------------------------------------------------------------------------
+  // Record fields
+  // --------------------------------------------------------------------------
+
+  class tlr_prim;
+    longint edge_a [3];
+    longint edge_b [3];
+    longint edge_c [3];
+    longint z0;
+    longint dzdx;
+    longint dzdy;
+    bit     plane_off;
+    longint zv_min;
+    longint zv_max;
+    int     x0;
+    int     x1;
+    int     y0;
+    int     y1;
+    int     prim_id;
+    int     tag;
+    bit     discard;
+  endclass
+
+  function automatic tlr_prim unpack_record(record_t record);
+    tlr_prim prim = new();
+    prim.edge_a[0] = longint'($signed(record[15:0]));
+    prim.edge_b[0] = longint'($signed(record[32:16]));
+    prim.edge_c[0] = longint'($signed(record[63:33]));
+    prim.edge_a[1] = longint'($signed(record[79:64]));
+    prim.edge_b[1] = longint'($signed(record[96:80]));
+    prim.edge_c[1] = longint'($signed(record[127:97]));
+    prim.edge_c[2] = longint'($signed(record[158:128]));
+    prim.edge_a[2] = -(prim.edge_a[0] + prim.edge_a[1]);
+    prim.edge_b[2] = -(prim.edge_b[0] + prim.edge_b[1]);
+    prim.z0        = longint'($signed(record[192:159]));
+    prim.dzdx      = longint'($signed(record[227:193]));
+    prim.dzdy      = longint'($signed(record[262:228]));
+    prim.plane_off = record[263];
+    prim.zv_min    = longint'(record[287:264]);
+    prim.zv_max    = longint'(record[311:288]);
+    prim.x0        = int'(record[319:312]);
+    prim.x1        = int'(record[327:320]);
+    prim.y0        = int'(record[334:328]);
+    prim.y1        = int'(record[341:335]);
+    prim.prim_id   = int'(record[355:342]);
+    prim.tag       = int'(record[362:356]);
+    prim.discard   = record[363];
+    return prim;
+  endfunction
+
+  function automatic record_t pack_record(tlr_prim prim);
+    record_t record = '0;
+    record[15:0]    = prim.edge_a[0][15:0];
+    record[32:16]   = prim.edge_b[0][16:0];
+    record[63:33]   = prim.edge_c[0][30:0];
+    record[79:64]   = prim.edge_a[1][15:0];
+    record[96:80]   = prim.edge_b[1][16:0];
+    record[127:97]  = prim.edge_c[1][30:0];
+    record[158:128] = prim.edge_c[2][30:0];
+    record[192:159] = prim.z0[33:0];
+    record[227:193] = prim.dzdx[34:0];
+    record[262:228] = prim.dzdy[34:0];
+    record[263]     = prim.plane_off;
+    record[287:264] = prim.zv_min[23:0];
+    record[311:288] = prim.zv_max[23:0];
+    record[319:312] = prim.x0[7:0];
+    record[327:320] = prim.x1[7:0];
+    record[334:328] = prim.y0[6:0];
+    record[341:335] = prim.y1[6:0];
+    record[355:342] = prim.prim_id[13:0];
+    record[362:356] = prim.tag[6:0];
+    record[363]     = prim.discard;
+    return record;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Entry fields
+  // --------------------------------------------------------------------------
+
+  function automatic entry_t make_entry(int qx, int qy, int prim_id, int tag,
+                                        int survivors, int covered, bit first,
+                                        bit end_marker, int zmin, int zmax,
+                                        int tiler_id);
+    entry_t entry = '0;
+    entry[6:0]   = qx[6:0];
+    entry[12:7]  = qy[5:0];
+    entry[26:13] = prim_id[13:0];
+    entry[33:27] = tag[6:0];
+    entry[41:34] = survivors[7:0];
+    entry[49:42] = covered[7:0];
+    entry[50]    = first;
+    entry[51]    = end_marker;
+    entry[67:52] = zmin[15:0];
+    entry[83:68] = zmax[15:0];
+    entry[85:84] = tiler_id[1:0];
+    return entry;
+  endfunction
+
+  function automatic int entry_key(entry_t entry);
+    return int'(entry[12:7]) * 128 + int'(entry[6:0]);
+  endfunction
+
+  function automatic string describe_entry(entry_t entry);
+    return $sformatf("qx %0d qy %0d id %0d tag %0d surv %02h cov %02h first %0d end %0d zmin %04h zmax %04h tiler %0d rsvd %0h",
+                     entry[6:0], entry[12:7], entry[26:13], entry[33:27],
+                     entry[41:34], entry[49:42], entry[50], entry[51],
+                     entry[67:52], entry[83:68], entry[85:84], entry[127:86]);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Tiler model
+  // --------------------------------------------------------------------------
+
+  typedef enum int {OUTSIDE, PARTIAL, COVERED} tile_class_t;
+
+  class tlr_ref_model;
+
+    // Configuration and registers
+    int lanes;
+    bit revision_b;
+    int target_word;
+    int tiler_id;
+    int clear_value;
+
+    // Depth-bound table, indexed by ((y * 32) + x) * 4 + quad
+    bit [15:0] table_zmin [QUAD_COUNT][4];
+    bit [15:0] table_zmax [QUAD_COUNT][4];
+    bit        table_known;
+
+    // Counters since the core reset
+    longint unsigned prims_taken;
+    longint unsigned entries_made;
+    longint unsigned tiles_culled;
+    longint unsigned tiles_tested;
+    longint unsigned quads_accepted;
+
+    // Entries of the last primitive, keyed by qy * 128 + qx
+    entry_t entries [int];
+
+    function new();
+      lanes       = 4;
+      revision_b  = 1'b0;
+      table_known = 1'b0;
+      reset_registers();
+    endfunction
+
+    function void reset_registers();
+      target_word    = 32'h1000_2000;
+      tiler_id       = 0;
+      clear_value    = 16'hFFFF;
+      prims_taken    = 0;
+      entries_made   = 0;
+      tiles_culled   = 0;
+      tiles_tested   = 0;
+      quads_accepted = 0;
+    endfunction
+
+    function void clear_table();
+      for (int index = 0; index < QUAD_COUNT; index++) begin
+        for (int tile = 0; tile < 4; tile++) begin
+          table_zmin[index][tile] = clear_value[15:0];
+          table_zmax[index][tile] = clear_value[15:0];
+        end
+      end
+      table_known = 1'b1;
+    endfunction
+
+    function int target_tiles_x();
+      int width = target_word & 16'h3FFF;
+      if (width > MAX_WIDTH) width = MAX_WIDTH;
+      return (width + 31) / 32;
+    endfunction
+
+    function int target_tiles_y();
+      int height = (target_word >> 16) & 16'h3FFF;
+      if (height > MAX_HEIGHT) height = MAX_HEIGHT;
+      return (height + 31) / 32;
+    endfunction
+
+    // Edge extremes over a rectangle of samples
+    static function longint edge_max(tlr_prim prim, int edge_index, longint x_lo, longint x_hi,
+                                     longint y_lo, longint y_hi);
+      longint x = (prim.edge_a[edge_index] >= 0) ? x_hi : x_lo;
+      longint y = (prim.edge_b[edge_index] >= 0) ? y_hi : y_lo;
+      return prim.edge_a[edge_index] * x + prim.edge_b[edge_index] * y + prim.edge_c[edge_index];
+    endfunction
+
+    static function longint edge_min(tlr_prim prim, int edge_index, longint x_lo, longint x_hi,
+                                     longint y_lo, longint y_hi);
+      longint x = (prim.edge_a[edge_index] >= 0) ? x_lo : x_hi;
+      longint y = (prim.edge_b[edge_index] >= 0) ? y_lo : y_hi;
+      return prim.edge_a[edge_index] * x + prim.edge_b[edge_index] * y + prim.edge_c[edge_index];
+    endfunction
+
+    // Coarse test of one quad against the clipped box and the edges
+    static function bit quad_accepted(tlr_prim prim, int qx, int qy, int clip_x1, int clip_y1);
+      longint x_lo = 256 * longint'(qx) + 2;
+      longint x_hi = 256 * longint'(qx) + 254;
+      longint y_lo = 256 * longint'(qy) + 2;
+      longint y_hi = 256 * longint'(qy) + 254;
+      if (2 * qx + 1 < prim.x0 || 2 * qx > clip_x1) return 1'b0;
+      if (2 * qy + 1 < prim.y0 || 2 * qy > clip_y1) return 1'b0;
+      for (int edge_index = 0; edge_index < 3; edge_index++) begin
+        if (edge_max(prim, edge_index, x_lo, x_hi, y_lo, y_hi) < 0) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    static function tile_class_t classify(tlr_prim prim, int tx, int ty, int clip_x1, int clip_y1);
+      longint x_lo = 128 * longint'(tx) + 2;
+      longint x_hi = 128 * longint'(tx) + 126;
+      longint y_lo = 128 * longint'(ty) + 2;
+      longint y_hi = 128 * longint'(ty) + 126;
+      bit all_inside = 1'b1;
+      if (tx < prim.x0 || tx > clip_x1 || ty < prim.y0 || ty > clip_y1) return OUTSIDE;
+      for (int edge_index = 0; edge_index < 3; edge_index++) begin
+        if (edge_max(prim, edge_index, x_lo, x_hi, y_lo, y_hi) < 0) return OUTSIDE;
+        if (edge_min(prim, edge_index, x_lo, x_hi, y_lo, y_hi) < 0) all_inside = 1'b0;
+      end
+      return all_inside ? COVERED : PARTIAL;
+    endfunction
+
+    // Conservative 16-bit depth range of one tile
+    static function void tile_depth(tlr_prim prim, int tx, int ty, output int tzmin,
+                                    output int tzmax);
+      longint px_lo = 32 * longint'(tx) - 32 * longint'(prim.x0);
+      longint px_hi = px_lo + 31;
+      longint py_lo = 32 * longint'(ty) - 32 * longint'(prim.y0);
+      longint py_hi = py_lo + 31;
+      longint base = prim.z0 * 16;
+      longint plane_lo;
+      longint plane_hi;
+      longint pmin;
+      longint pmax;
+
+      plane_lo = base + ((prim.dzdx >= 0) ? px_lo : px_hi) * prim.dzdx
+                      + ((prim.dzdy >= 0) ? py_lo : py_hi) * prim.dzdy;
+      plane_hi = base + ((prim.dzdx >= 0) ? px_hi : px_lo) * prim.dzdx
+                      + ((prim.dzdy >= 0) ? py_hi : py_lo) * prim.dzdy;
+
+      if (prim.plane_off) begin
+        pmin = prim.zv_min;
+        pmax = prim.zv_max;
+      end else begin
+        pmin = (plane_lo >>> 12) - 2;
+        pmax = ((plane_hi + 4095) >>> 12) + 2;
+      end
+
+      if (pmin < prim.zv_min) pmin = prim.zv_min;
+      if (pmin > prim.zv_max) pmin = prim.zv_max;
+      if (pmax < prim.zv_min) pmax = prim.zv_min;
+      if (pmax > prim.zv_max) pmax = prim.zv_max;
+
+      tzmin = int'(pmin >> 8);
+      tzmax = int'((pmax + 255) >> 8);
+      if (tzmax > 16'hFFFF) tzmax = 16'hFFFF;
+    endfunction
+
+    // Tile test, depth test and update of one group
+    function void test_group(tlr_prim prim, int local_x, int local_y, int quads [$],
+                             int clip_x1, int clip_y1);
+      int global_x = 2 * local_x + (tiler_id & 1);
+      int global_y = 2 * local_y + ((tiler_id >> 1) & 1);
+      int survivors = 0;
+      int covered = 0;
+      int group_zmin = 16'hFFFF;
+      int group_zmax = 0;
+      int first_qx = 2 * global_x + (quads[0] & 1);
+      int first_qy = 2 * global_y + (quads[0] >> 1);
+
+      for (int slot = 0; slot < quads.size(); slot++) begin
+        int quad = quads[slot];
+        int index = (local_y * GRID_X + local_x) * 4 + quad;
+        int qx = 2 * global_x + (quad & 1);
+        int qy = 2 * global_y + (quad >> 1);
+
+        for (int tile = 0; tile < 4; tile++) begin
+          int tx = 2 * qx + (tile & 1);
+          int ty = 2 * qy + (tile >> 1);
+          tile_class_t tile_class = classify(prim, tx, ty, clip_x1, clip_y1);
+          int tzmin;
+          int tzmax;
+          bit tightens;
+
+          if (tile_class != OUTSIDE) begin
+            if (prim.discard && !revision_b) begin
+              tzmin = 0;
+              tzmax = 0;
+              tile_class = PARTIAL;
+            end else begin
+              tile_depth(prim, tx, ty, tzmin, tzmax);
+            end
+
+            if (tzmin > int'(table_zmax[index][tile])) begin
+              tiles_culled++;
+            end else begin
+              tightens = (tile_class == COVERED) && !prim.discard;
+              survivors |= 1 << (4 * slot + tile);
+              if (tile_class == COVERED) covered |= 1 << (4 * slot + tile);
+              if (tzmin < int'(table_zmin[index][tile])) table_zmin[index][tile] = tzmin[15:0];
+              if (tightens && tzmax < int'(table_zmax[index][tile]))
+                table_zmax[index][tile] = tzmax[15:0];
+            end
+          end
+
+          if (int'(table_zmin[index][tile]) < group_zmin) group_zmin = table_zmin[index][tile];
+          if (int'(table_zmax[index][tile]) > group_zmax) group_zmax = table_zmax[index][tile];
+        end
+      end
+
+      tiles_tested += (lanes == 8) ? 8 : 4;
+
+      if (survivors != 0) begin
+        entry_t entry = make_entry(first_qx, first_qy, prim.prim_id, prim.tag, survivors,
+                                   covered, 1'b0, 1'b0, group_zmin, group_zmax, tiler_id);
+        entries[first_qy * 128 + first_qx] = entry;
+        entries_made++;
+      end
+    endfunction
+
+    // One record taken by the walker
+    function void take(record_t record);
+      tlr_prim prim = unpack_record(record);
+      int clip_x1;
+      int clip_y1;
+      int tiles_x = target_tiles_x();
+      int tiles_y = target_tiles_y();
+
+      entries.delete();
+      prims_taken++;
+
+      clip_x1 = (prim.x1 < tiles_x - 1) ? prim.x1 : tiles_x - 1;
+      clip_y1 = (prim.y1 < tiles_y - 1) ? prim.y1 : tiles_y - 1;
+      if (prim.x0 > clip_x1 || prim.y0 > clip_y1) return;
+
+      for (int local_y = 0; local_y < GRID_Y; local_y++) begin
+        for (int local_x = 0; local_x < GRID_X; local_x++) begin
+          int global_x = 2 * local_x + (tiler_id & 1);
+          int global_y = 2 * local_y + ((tiler_id >> 1) & 1);
+          bit accepted [4];
+          int quads [$];
+
+          for (int quad = 0; quad < 4; quad++) begin
+            accepted[quad] = quad_accepted(prim, 2 * global_x + (quad & 1),
+                                           2 * global_y + (quad >> 1), clip_x1, clip_y1);
+            if (accepted[quad]) quads_accepted++;
+          end
+
+          if (lanes == 8) begin
+            for (int pair = 0; pair < 2; pair++) begin
+              if (accepted[2 * pair] || accepted[2 * pair + 1]) begin
+                quads = '{2 * pair, 2 * pair + 1};
+                test_group(prim, local_x, local_y, quads, clip_x1, clip_y1);
+              end
+            end
+          end else begin
+            for (int quad = 0; quad < 4; quad++) begin
+              if (accepted[quad]) begin
+                quads = '{quad};
+                test_group(prim, local_x, local_y, quads, clip_x1, clip_y1);
+              end
+            end
+          end
+        end
+      end
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1867 @@
+// ============================================================================
+// tlr_test.sv
+// Stimulus, checks and runs of the testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package tlr_test_pkg;
+
+  import tlr_ref_model_pkg::*;
+  import tlr_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+
+  localparam logic [11:0] REG_CONFIG      = 12'h000;
+  localparam logic [11:0] REG_TARGET      = 12'h004;
+  localparam logic [11:0] REG_TILER       = 12'h008;
+  localparam logic [11:0] REG_CLEAR_VALUE = 12'h00C;
+  localparam logic [11:0] REG_COMMAND     = 12'h010;
+  localparam logic [11:0] REG_STATUS      = 12'h014;
+  localparam logic [11:0] REG_PRIM_COUNT  = 12'h018;
+  localparam logic [11:0] REG_ENTRY_COUNT = 12'h01C;
+  localparam logic [11:0] REG_CULL_COUNT  = 12'h020;
+
+  localparam logic [1:0]  TRANS_IDLE      = 2'b00;
+  localparam logic [1:0]  TRANS_BUSY      = 2'b01;
+  localparam logic [1:0]  TRANS_NONSEQ    = 2'b10;
+  localparam logic [2:0]  SIZE_WORD       = 3'd2;
+
+  localparam int          RESP_OKAY       = 0;
+  localparam int          RESP_ERROR      = 1;
+  localparam int          RESP_ABORTED    = 2;
+  localparam int          RESP_TIMEOUT    = 3;
+
+  localparam int          CREDITS         = 128;
+  localparam real         CORE_RESET_NS   = 10.0;
+  localparam int          HRESET_CYCLES   = 3;
+  localparam int          AHB_WAIT_LIMIT  = 300;
+  localparam int          ACCESS_WAITS    = 6;
+  localparam real         CROSSING_NS     = 30.0;
+  localparam int          ERROR_LIMIT     = 40;
+
+  localparam longint      FULL_X          = 32768;
+  localparam longint      FULL_Y          = 16384;
+
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+
+  // The bench runs as methods of one object, which reach the pins through
+  // the interface, so that each procedure is compiled once.
+  class tlr_test;
+
+    virtual tlr_tb_if vif;
+
+    real core_period_ns;
+    real hclk_period_ns;
+    int  seed;
+
+    // ------------------------------------------------------------------------
+    // Bench state
+    // ------------------------------------------------------------------------
+
+    tlr_ref_model model;
+    tlr_random    rng;
+    tlr_random    ready_rng;
+    tlr_random    gap_rng;
+    tlr_expect    prims [$];
+    record_t      send_queue [$];
+
+    string        test_name;
+    int           errors;
+    longint       cycle;
+    int           next_capture;
+    int           head;
+    int           open_prim;
+    int           next_prim_id;
+    logic [31:0]  config_value;
+
+    // Setup unit
+    int           credits;
+    int           initial_credits;
+    longint       returned_credits;
+    longint       captured_since_reset;
+    longint       release_edges;
+    bit           credit_previous;
+    int           send_gap_max;
+    int           send_gap_left;
+    bit           core_low_previous;
+    realtime      core_release_time;
+
+    // Bin-list side
+    ready_mode_t  ready_mode;
+    int           ready_percent;
+    bit           hold_markers;
+    bit           bin_waiting;
+    entry_t       bin_waiting_data;
+    longint       entries_since_reset;
+    longint       markers_received;
+    longint       last_entry_cycle;
+    longint       last_marker_cycle;
+
+    // Fabric side
+    bit           hreset_low_previous;
+
+    // ------------------------------------------------------------------------
+    // Reporting
+    // ------------------------------------------------------------------------
+
+    function void finish_run();
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL with %0d errors in test %s", errors, test_name);
+        $error("test %s failed with %0d errors", test_name, errors);
+      end
+      $finish;
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      $display("ERROR at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
+      if (errors >= ERROR_LIMIT) finish_run();
+    endfunction
+
+    task watchdog();
+      real limit_us = 400.0;
+      void'($value$plusargs("watchdog_us=%f", limit_us));
+      #(limit_us * 1000.0);
+      fail("watchdog expired");
+      finish_run();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core clock side: setup unit, credits and bin-list monitor
+    // ------------------------------------------------------------------------
+
+    function void drop_traffic();
+      bit table_safe = 1'b1;
+      for (int index = head; index < prims.size(); index++) begin
+        if (prims[index].expected_count != 0 && !prims[index].complete()) table_safe = 1'b0;
+      end
+      if (!table_safe) model.table_known = 1'b0;
+      send_queue.delete();
+      head         = prims.size();
+      next_capture = prims.size();
+      open_prim    = -1;
+    endfunction
+
+    function void take_marker(entry_t entry);
+      tlr_expect prim;
+      markers_received++;
+      last_marker_cycle = cycle;
+      if (entry[50] || entry[41:34] != 0 || entry[49:42] != 0 || entry[12:0] != 0 ||
+          entry[83:52] != 0 || entry[127:86] != 0)
+        fail($sformatf("end marker fields: %s", describe_entry(entry)));
+      if (entry[85:84] != model.tiler_id[1:0])
+        fail($sformatf("end marker tiler ID: %s", describe_entry(entry)));
+      if (open_prim < 0) begin
+        fail($sformatf("end marker with no open primitive: %s", describe_entry(entry)));
+        return;
+      end
+      prim = prims[open_prim];
+      if (entry[26:13] != prim.prim_id[13:0] || entry[33:27] != prim.tag[6:0])
+        fail($sformatf("end marker for ID %0d tag %0d, open primitive has ID %0d tag %0d",
+                       entry[26:13], entry[33:27], prim.prim_id, prim.tag));
+      if (!prim.complete())
+        fail($sformatf("end marker for primitive %0d with %0d of %0d entries received",
+                       prim.serial, prim.received_count, prim.expected_count));
+      open_prim = -1;
+    endfunction
+
+    function void take_entry(entry_t entry);
+      tlr_expect prim;
+      entry_t    compare;
+      int        key;
+
+      if (entry[51]) begin
+        take_marker(entry);
+        return;
+      end
+
+      entries_since_reset++;
+      last_entry_cycle = cycle;
+      while (head < prims.size() && prims[head].complete()) head++;
+      if (head >= prims.size()) begin
+        fail($sformatf("entry with no primitive outstanding: %s", describe_entry(entry)));
+        return;
+      end
+
+      prim = prims[head];
+      key = entry_key(entry);
+      if (entry[26:13] != prim.prim_id[13:0] || !prim.expected.exists(key) || prim.received.exists(key)) begin
+        string reason = "not expected";
+        for (int later = head + 1; later < prims.size(); later++) begin
+          if (prims[later].prim_id[13:0] == entry[26:13] && prims[later].expected.exists(key)) begin
+            reason = $sformatf("belongs to primitive %0d, before primitive %0d (ID %0d) is complete",
+                               later, head, prim.prim_id);
+            break;
+          end
+        end
+        if (prim.received.exists(key)) reason = "repeated";
+        fail($sformatf("entry %s: %s", reason, describe_entry(entry)));
+        return;
+      end
+
+      if (prim.capture_cycle < 0) fail($sformatf("entry of primitive %0d before its capture", head));
+      compare = entry;
+      compare[50] = 1'b0;
+      if (compare !== prim.expected[key])
+        fail($sformatf("entry mismatch in primitive %0d\n  got      %s\n  expected %s",
+                       head, describe_entry(entry), describe_entry(prim.expected[key])));
+      if (entry[50] !== !prim.first_seen)
+        fail($sformatf("first flag %0d on entry %0d of primitive %0d: %s", entry[50],
+                       prim.received_count, head, describe_entry(entry)));
+      if (!prim.first_seen) prim.first_cycle = cycle;
+      prim.first_seen = 1'b1;
+      prim.received[key] = 1'b1;
+      prim.got[key] = entry;
+      prim.received_count++;
+      prim.last_cycle = cycle;
+      open_prim = head;
+    endfunction
+
+    task core_side();
+      bit core_high;
+      bit ready;
+      forever begin
+        @(posedge vif.core_clk);
+        core_high = (vif.core_rst_pin === 1'b1);
+      cycle = cycle + 1;
+
+      // Outputs held in reset
+      if (core_low_previous) begin
+        if (vif.prim_credit !== 1'b0) fail("prim_credit not low in core reset");
+        if (vif.bin_valid !== 1'b0) fail("bin_valid not low in core reset");
+      end
+
+      if (!core_high) begin
+        if (!core_low_previous) drop_traffic();
+        credits              = 0;
+        initial_credits      = 0;
+        returned_credits     = 0;
+        captured_since_reset = 0;
+        entries_since_reset  = 0;
+        release_edges        = 0;
+        credit_previous      = 1'b0;
+        bin_waiting          = 1'b0;
+        send_gap_left        = 0;
+        vif.prim_valid          <= 1'b0;
+        model.reset_registers();
+      end else begin
+        release_edges++;
+
+        // Credits
+        if (vif.prim_credit === 1'b1) begin
+          if (release_edges <= 4) fail("credit within four cycles of the core reset ending");
+          credits++;
+          if (initial_credits < CREDITS) begin
+            if (initial_credits > 0 && !credit_previous) fail("initial credits not on consecutive cycles");
+            initial_credits++;
+          end else begin
+            returned_credits++;
+            if (returned_credits > captured_since_reset)
+              fail($sformatf("credit %0d returned with %0d records sent", returned_credits, captured_since_reset));
+          end
+        end else if (vif.prim_credit !== 1'b0) begin
+          fail("prim_credit unknown");
+        end else if (initial_credits > 0 && initial_credits < CREDITS) begin
+          fail($sformatf("initial credits broken off after %0d", initial_credits));
+          initial_credits = CREDITS;
+        end
+        credit_previous = (vif.prim_credit === 1'b1);
+
+        // Record captured at this edge
+        if (vif.prim_valid === 1'b1) begin
+          captured_since_reset++;
+          if (next_capture < prims.size()) begin
+            prims[next_capture].capture_cycle = cycle;
+            next_capture++;
+          end
+        end
+
+        // Bin-list handshake
+        if (vif.bin_valid !== 1'b0 && vif.bin_valid !== 1'b1) fail("bin_valid unknown");
+        if (bin_waiting) begin
+          if (vif.bin_valid !== 1'b1) fail("bin_valid fell before the entry was taken");
+          else if (vif.bin_data !== bin_waiting_data)
+            fail($sformatf("bin_data changed while waiting\n  was %s\n  now %s",
+                           describe_entry(bin_waiting_data), describe_entry(vif.bin_data)));
+        end
+        bin_waiting = (vif.bin_valid === 1'b1) && (vif.bin_ready !== 1'b1);
+        bin_waiting_data = vif.bin_data;
+        if (vif.bin_valid === 1'b1 && vif.bin_ready === 1'b1) take_entry(vif.bin_data);
+
+        // Next record
+        if (send_gap_left > 0) begin
+          send_gap_left--;
+          vif.prim_valid <= 1'b0;
+        end else if (send_queue.size() > 0 && credits > 0) begin
+          vif.prim_valid <= 1'b1;
+          vif.prim_data  <= send_queue.pop_front();
+          credits--;
+          send_gap_left = (send_gap_max > 0) ? gap_rng.range(0, send_gap_max) : 0;
+        end else begin
+          vif.prim_valid <= 1'b0;
+        end
+      end
+
+      // Writer readiness
+      case (ready_mode)
+        READY_HIGH:   ready = 1'b1;
+        READY_LOW:    ready = 1'b0;
+        READY_RANDOM: ready = ready_rng.chance(ready_percent);
+        default:      ready = 1'b1;
+      endcase
+
+      // Once every expected entry is in, only a marker can follow
+      if (hold_markers && send_queue.size() == 0 && next_capture == prims.size() && all_complete())
+        ready = 1'b0;
+      vif.bin_ready <= ready;
+
+      core_low_previous = !core_high;
+      end
+    endtask
+
+    task release_tracker();
+      forever begin
+        @(vif.core_rst_n);
+        core_release_time = (vif.core_rst_n === 1'b1) ? $realtime : 1.0e9;
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Fabric clock side
+    // ------------------------------------------------------------------------
+
+    task fabric_side();
+      forever begin
+      @(posedge vif.hclk);
+      if (hreset_low_previous) begin
+        if (vif.hreadyout !== 1'b1 || vif.hresp !== 1'b0) fail("AHB outputs not idle in hresetn");
+      end else if (vif.hresetn === 1'b1) begin
+        if (vif.hreadyout !== 1'b0 && vif.hreadyout !== 1'b1) fail("hreadyout unknown");
+        if (vif.hresp !== 1'b0 && vif.hresp !== 1'b1) fail("hresp unknown");
+      end
+      hreset_low_previous = (vif.hresetn !== 1'b1);
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // AHB-Lite master
+    // ------------------------------------------------------------------------
+
+    function ahb_request_t request(bit write, logic [11:0] address, logic [31:0] wdata = 0,
+                                             logic [2:0] size = SIZE_WORD,
+                                             logic [1:0] trans = TRANS_NONSEQ, bit selected = 1'b1);
+      ahb_request_t item;
+      item.selected = selected;
+      item.trans    = trans;
+      item.write    = write;
+      item.address  = address;
+      item.size     = size;
+      item.wdata    = wdata;
+      return item;
+    endfunction
+
+    task ahb_drive(ahb_request_t item);
+      vif.hsel   <= item.selected;
+      vif.htrans <= item.trans;
+      vif.hwrite <= item.write;
+      vif.haddr  <= item.address;
+      vif.hsize  <= item.size;
+    endtask
+
+    task ahb_drive_idle();
+      vif.hsel   <= 1'b0;
+      vif.htrans <= TRANS_IDLE;
+      vif.hwrite <= 1'b0;
+    endtask
+
+    // Runs a pipelined sequence. It is entered just after a rising edge of vif.hclk
+    // with no transfer in its data phase, and gives up on vif.hresetn.
+    task ahb_run(tlr_ahb_job job);
+      int address_index = -1;
+      int data_index = -1;
+      int next_index = 0;
+      bit zero_wait = 1'b0;
+      bit error_first = 1'b0;
+      int waits = 0;
+
+      job.results = {};
+      for (int index = 0; index < job.requests.size(); index++) job.results.push_back('{RESP_ABORTED, 32'h0, 0});
+      if (job.requests.size() == 0) return;
+      ahb_drive(job.requests[0]);
+      address_index = 0;
+      next_index = 1;
+
+      while (address_index >= 0 || data_index >= 0) begin
+        @(posedge vif.hclk);
+        if (vif.hresetn !== 1'b1) begin
+          ahb_drive_idle();
+          return;
+        end
+
+        // Data phase
+        if (data_index >= 0) begin
+          if (zero_wait) begin
+            if (vif.hreadyout !== 1'b1 || vif.hresp !== 1'b0)
+              fail($sformatf("no zero-wait OKAY for an idle or unselected transfer at %03h",
+                             job.requests[data_index].address));
+            job.results[data_index].status = RESP_OKAY;
+            data_index = -1;
+          end else if (vif.hreadyout === 1'b1) begin
+            if (vif.hresp === 1'b1 && !error_first) fail("ERROR response without its first cycle");
+            if (vif.hresp !== 1'b1 && error_first) fail("ERROR response without its second cycle");
+            job.results[data_index].status = (vif.hresp === 1'b1) ? RESP_ERROR : RESP_OKAY;
+            job.results[data_index].rdata  = vif.hrdata;
+            job.results[data_index].waits  = waits;
+            data_index = -1;
+          end else if (vif.hreadyout === 1'b0) begin
+            waits++;
+            if (vif.hresp === 1'b1) begin
+              if (error_first) fail("ERROR first cycle repeated");
+              error_first = 1'b1;
+            end else if (error_first) begin
+              fail("ERROR response broken off");
+            end
+            if (waits > AHB_WAIT_LIMIT) begin
+              fail($sformatf("transfer at %03h not completed", job.requests[data_index].address));
+              job.results[data_index].status = RESP_TIMEOUT;
+              ahb_drive_idle();
+              return;
+            end
+          end else begin
+            fail("hreadyout unknown in a data phase");
+            job.results[data_index].status = RESP_TIMEOUT;
+            ahb_drive_idle();
+            return;
+          end
+        end
+
+        // Address phase taken
+        if (vif.hreadyout === 1'b1) begin
+          if (address_index >= 0) begin
+            data_index  = address_index;
+            zero_wait   = !(job.requests[address_index].selected && job.requests[address_index].trans[1]);
+            error_first = 1'b0;
+            waits       = 0;
+            vif.hwdata     <= job.requests[address_index].wdata;
+            address_index = -1;
+          end
+          if (next_index < job.requests.size()) begin
+            ahb_drive(job.requests[next_index]);
+            address_index = next_index;
+            next_index++;
+          end else begin
+            ahb_drive_idle();
+          end
+        end
+      end
+    endtask
+
+    // The one bus master: it runs the queued jobs in order
+    tlr_ahb_job ahb_jobs [$];
+
+    task ahb_agent();
+      tlr_ahb_job job;
+      forever begin
+        @(posedge vif.hclk);
+        job = null;
+        if (vif.hresetn === 1'b1 && ahb_jobs.size() > 0) begin
+          job = ahb_jobs.pop_front();
+        end else begin
+          for (int index = 0; index < ahb_jobs.size(); index++) begin
+            if (ahb_jobs[index].release_hreset) begin
+              job = ahb_jobs[index];
+              ahb_jobs.delete(index);
+              break;
+            end
+          end
+        end
+        if (job != null) begin
+          if (job.release_hreset) vif.hresetn <= 1'b1;
+          job.started = 1'b1;
+          job.start_time = $realtime;
+          ahb_run(job);
+          job.done = 1'b1;
+        end
+      end
+    endtask
+
+    task ahb_submit(tlr_ahb_job job);
+      ahb_jobs.push_back(job);
+      while (!job.done) @(posedge vif.hclk);
+    endtask
+
+    task reg_access(bit write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size,
+                              output int status, output logic [31:0] rdata, output int waits);
+      tlr_ahb_job job = new();
+      job.requests.push_back(request(write, address, wdata, size));
+      ahb_submit(job);
+      status = job.results[0].status;
+      rdata  = job.results[0].rdata;
+      waits  = job.results[0].waits;
+    endtask
+
+    function void mirror_write(logic [11:0] address, logic [31:0] data);
+      case (address)
+        REG_TARGET:      model.target_word = data & 32'h3FFF_3FFF;
+        REG_TILER:       model.tiler_id    = data & 3;
+        REG_CLEAR_VALUE: model.clear_value = data & 16'hFFFF;
+        default: ;
+      endcase
+    endfunction
+
+    task reg_write(logic [11:0] address, logic [31:0] data);
+      int status;
+      int waits;
+      logic [31:0] unused;
+      reg_access(1'b1, address, data, SIZE_WORD, status, unused, waits);
+      if (status != RESP_OKAY) fail($sformatf("write of %08h to %03h answered %0d", data, address, status));
+      else mirror_write(address, data);
+    endtask
+
+    task reg_read(logic [11:0] address, output logic [31:0] data);
+      int status;
+      int waits;
+      reg_access(1'b0, address, 32'h0, SIZE_WORD, status, data, waits);
+      if (status != RESP_OKAY) fail($sformatf("read of %03h answered %0d", address, status));
+    endtask
+
+    task expect_read(logic [11:0] address, logic [31:0] expected, string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== expected) fail($sformatf("%s: %03h read %08h, expected %08h", what, address, data, expected));
+    endtask
+
+    task expect_error(bit write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size,
+                                string what);
+      int status;
+      int waits;
+      logic [31:0] rdata;
+      reg_access(write, address, wdata, size, status, rdata, waits);
+      if (status != RESP_ERROR)
+        fail($sformatf("%s: %s of %03h size %0d answered %0d, expected ERROR", what,
+                       write ? "write" : "read", address, size, status));
+    endtask
+
+    // Accesses until the fabric side sees the core out of reset
+    task wait_core_access(output logic [31:0] config_read);
+      int status;
+      int waits;
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        reg_access(1'b0, REG_CONFIG, 32'h0, SIZE_WORD, status, config_read, waits);
+        if (status == RESP_OKAY) return;
+        if (status != RESP_ERROR) fail($sformatf("CONFIG read after core reset answered %0d", status));
+        if ($realtime - core_release_time > CROSSING_NS)
+          fail($sformatf("ERROR %0.1f ns after the core reset ended", $realtime - core_release_time));
+      end
+      fail("no register access after the core reset");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Scoreboard helpers
+    // ------------------------------------------------------------------------
+
+    function bit all_complete();
+      while (head < prims.size() && prims[head].complete()) head++;
+      return head >= prims.size();
+    endfunction
+
+    task send_record(record_t record);
+      tlr_expect item;
+      longint tiles_before;
+      if (!model.table_known) fail("bench sent a primitive with the table contents unknown");
+      record[355:342] = next_prim_id[13:0];
+      next_prim_id = (next_prim_id + 1) % 16384;
+      tiles_before = model.tiles_tested;
+      model.take(record);
+      item = new(prims.size(), record, model);
+      item.tiles_tested = int'(model.tiles_tested - tiles_before);
+      prims.push_back(item);
+      send_queue.push_back(record);
+    endtask
+
+    task send_triangle(tlr_triangle triangle);
+      send_record(triangle.to_record());
+    endtask
+
+    task report_missing();
+      int shown = 0;
+      for (int index = head; index < prims.size() && shown < 4; index++) begin
+        tlr_expect item = prims[index];
+        if (!item.complete()) begin
+          fail($sformatf("primitive %0d (ID %0d) has %0d of %0d entries, captured at cycle %0d",
+                         index, item.prim_id, item.received_count, item.expected_count,
+                         item.capture_cycle));
+          foreach (item.expected[key]) begin
+            if (!item.received.exists(key) && shown < 4) begin
+              $display("  missing %s", describe_entry(item.expected[key]));
+              shown++;
+            end
+          end
+          shown++;
+        end
+      end
+    endtask
+
+    // Every record sent and every expected entry taken
+    task wait_drained(int limit_cycles = 60000);
+      longint start = cycle;
+      while (send_queue.size() > 0 || next_capture < prims.size() || !all_complete()) begin
+        @(posedge vif.core_clk);
+        if (cycle - start > limit_cycles) begin
+          fail("entries still outstanding");
+          report_missing();
+          drop_traffic();
+          return;
+        end
+      end
+    endtask
+
+    // The end marker of the open primitive, with vif.bin_ready high. It comes
+    // only once the walker has finished every queued primitive, and culled
+    // primitives after the open one can keep it busy for thousands of cycles.
+    task wait_marker(int limit_cycles = 60000);
+      longint start = cycle;
+      while (open_prim >= 0) begin
+        @(posedge vif.core_clk);
+        if (cycle - start > limit_cycles) begin
+          fail($sformatf("no end marker for primitive %0d", open_prim));
+          open_prim = -1;
+          return;
+        end
+      end
+    endtask
+
+    task wait_idle(int limit_reads = 400);
+      logic [31:0] status;
+      wait_drained();
+      repeat (4) @(posedge vif.core_clk);
+      for (int read = 0; read < limit_reads; read++) begin
+        reg_read(REG_STATUS, status);
+        if (status[0] === 1'b1) begin
+          if (open_prim >= 0) fail($sformatf("STATUS IDLE with an end marker owed for primitive %0d", open_prim));
+          if (!all_complete()) fail("STATUS IDLE with entries outstanding");
+          if (status[1] !== 1'b0) fail("STATUS IDLE and CLEAR_BUSY together");
+          if (status[15:8] !== 8'h00) fail($sformatf("STATUS IDLE with %0d records queued", status[15:8]));
+          if (status[31:16] !== 16'h0 || status[7:2] !== 6'h0) fail($sformatf("STATUS reserved bits %08h", status));
+          return;
+        end
+      end
+      fail("tiler never idle");
+    endtask
+
+    task clear_table(int value);
+      logic [31:0] status;
+      reg_write(REG_CLEAR_VALUE, value);
+      reg_write(REG_COMMAND, 32'h1);
+      model.clear_table();
+      for (int read = 0; read < 400; read++) begin
+        reg_read(REG_STATUS, status);
+        if (status[1] === 1'b0 && status[0] === 1'b1) return;
+      end
+      fail("clear never finished");
+    endtask
+
+    task set_tiler(int tiler_id);
+      reg_write(REG_TILER, tiler_id);
+    endtask
+
+    task set_target(int width, int height);
+      reg_write(REG_TARGET, (height << 16) | width);
+    endtask
+
+    task check_counters();
+      logic [31:0] value;
+      reg_read(REG_PRIM_COUNT, value);
+      if (value !== model.prims_taken[31:0])
+        fail($sformatf("PRIM_COUNT %0d, expected %0d", value, model.prims_taken));
+      reg_read(REG_ENTRY_COUNT, value);
+      if (value !== entries_since_reset[31:0] || value !== model.entries_made[31:0])
+        fail($sformatf("ENTRY_COUNT %0d, received %0d, model %0d", value, entries_since_reset, model.entries_made));
+      reg_read(REG_CULL_COUNT, value);
+      if (value !== model.tiles_culled[31:0])
+        fail($sformatf("CULL_COUNT %0d, expected %0d", value, model.tiles_culled));
+      if (returned_credits != model.prims_taken)
+        fail($sformatf("%0d credits returned for %0d records taken", returned_credits, model.prims_taken));
+      if (initial_credits != CREDITS) fail($sformatf("%0d credits after reset", initial_credits));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    task core_reset_pulse(real length_ns = CORE_RESET_NS);
+      vif.core_rst_n <= 1'b0;
+      #(length_ns);
+      vif.core_rst_n <= 1'b1;
+    endtask
+
+    // Entered just after a rising edge of vif.hclk. The agent raises vif.hresetn and
+    // starts the given job on one edge, so that its first transfer is in the
+    // first cycle after the reset.
+    task hreset_pulse(tlr_ahb_job first = null);
+      tlr_ahb_job job = first;
+      if (job == null) job = new();
+      vif.hresetn <= 1'b0;
+      repeat (HRESET_CYCLES - 1) @(posedge vif.hclk);
+      #(0.1);
+      job.release_hreset = 1'b1;
+      ahb_submit(job);
+    endtask
+
+    task wait_initial_credits();
+      longint start = cycle;
+      while (initial_credits < CREDITS) begin
+        @(posedge vif.core_clk);
+        if (cycle - start > 400) begin
+          fail($sformatf("%0d credits after reset", initial_credits));
+          return;
+        end
+      end
+    endtask
+
+    // Register state after a core reset, and the first access after it
+    task recover_core(bit table_expected_kept);
+      logic [31:0] value;
+      wait_core_access(value);
+      if (value !== config_value) fail($sformatf("CONFIG %08h after reset, was %08h", value, config_value));
+      expect_read(REG_TARGET, 32'h1000_2000, "TARGET after core reset");
+      expect_read(REG_TILER, 32'h0, "TILER after core reset");
+      expect_read(REG_CLEAR_VALUE, 32'h0000_FFFF, "CLEAR_VALUE after core reset");
+      expect_read(REG_PRIM_COUNT, 32'h0, "PRIM_COUNT after core reset");
+      expect_read(REG_ENTRY_COUNT, 32'h0, "ENTRY_COUNT after core reset");
+      expect_read(REG_CULL_COUNT, 32'h0, "CULL_COUNT after core reset");
+      wait_initial_credits();
+      if (table_expected_kept && !model.table_known) fail("bench lost the table contents");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Stimulus
+    // ------------------------------------------------------------------------
+
+    function longint clamp(longint value, longint low, longint high);
+      if (value < low) return low;
+      if (value > high) return high;
+      return value;
+    endfunction
+
+    function tlr_triangle triangle(longint x0, longint y0, longint z0,
+                                             longint x1, longint y1, longint z1,
+                                             longint x2, longint y2, longint z2);
+      tlr_triangle item = new();
+      item.set_vertex(0, x0, y0, z0);
+      item.set_vertex(1, x1, y1, z1);
+      item.set_vertex(2, x2, y2, z2);
+      item.tag = rng.range(0, 127);
+      return item;
+    endfunction
+
+    // Half-screen triangle cut down by its box. The half is chosen so that it
+    // covers the box wherever one half can.
+    function tlr_triangle boxed(int x0, int x1, int y0, int y1, longint z0, longint z1 = -1,
+                                          longint z2 = -1);
+      longint near_x = 128 * longint'(x0);
+      longint near_y = 128 * longint'(y0);
+      tlr_triangle item;
+      if (near_x * FULL_Y + near_y * FULL_X >= FULL_X * FULL_Y)
+        item = triangle(FULL_X, 0, z0, FULL_X, FULL_Y, (z1 < 0) ? z0 : z1, 0, FULL_Y, (z2 < 0) ? z0 : z2);
+      else
+        item = triangle(0, 0, z0, FULL_X, 0, (z1 < 0) ? z0 : z1, 0, FULL_Y, (z2 < 0) ? z0 : z2);
+      item.box_x0 = x0;
+      item.box_x1 = x1;
+      item.box_y0 = y0;
+      item.box_y1 = y1;
+      return item;
+    endfunction
+
+    function tlr_triangle random_triangle(int size_class);
+      tlr_triangle item;
+      longint span;
+      longint centre_x = rng.range(0, int'(FULL_X));
+      longint centre_y = rng.range(0, int'(FULL_Y));
+      longint depth = rng.range(0, 24'hFFFFFF);
+      longint spread;
+      longint x [3];
+      longint y [3];
+      longint z [3];
+
+      case (size_class)
+        0:       span = rng.range(8, 512);
+        1:       span = rng.range(512, 4096);
+        2:       span = rng.range(4096, 32768);
+        default: span = rng.range(8, 32768);
+      endcase
+      spread = rng.chance(30) ? 0 : rng.range(0, 24'h200000);
+      for (int k = 0; k < 3; k++) begin
+        x[k] = clamp(centre_x + rng.range(-int'(span), int'(span)), 0, FULL_X);
+        y[k] = clamp(centre_y + rng.range(-int'(span), int'(span)), 0, FULL_Y);
+        z[k] = clamp(depth + rng.range(-int'(spread), int'(spread)), 0, 24'hFFFFFF);
+      end
+      if (size_class == 3) begin
+        x[2] = clamp(x[0] + rng.range(-8, 8), 0, FULL_X);
+        y[2] = clamp(y[0] + rng.range(-8, 8), 0, FULL_Y);
+      end
+      item = triangle(x[0], y[0], z[0], x[1], y[1], z[1], x[2], y[2], z[2]);
+      item.discard   = rng.chance(5);
+      item.plane_off = rng.chance(5);
+      item.first_edge = rng.range(0, 2);
+      if (rng.chance(10)) begin
+        item.box_x0 = rng.range(0, 255);
+        item.box_x1 = rng.range(0, 255);
+        item.box_y0 = rng.range(0, 127);
+        item.box_y1 = rng.range(0, 127);
+      end
+      return item;
+    endfunction
+
+    task send_random(int count, int size_mix);
+      for (int index = 0; index < count; index++) begin
+        int size_class = (size_mix >= 0) ? size_mix : (rng.chance(60) ? 0 : rng.range(1, 3));
+        send_triangle(random_triangle(size_class));
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Start-up
+    // ------------------------------------------------------------------------
+
+    task start_up();
+      tlr_ahb_job job = new();
+
+      // Both resets from time zero, each at its minimum length
+      fork
+        begin
+          #(CORE_RESET_NS);
+          vif.core_rst_n <= 1'b1;
+        end
+      join_none
+
+      // First access in the first cycle after vif.hresetn rises
+      job.requests.push_back(request(1'b0, REG_CONFIG));
+      job.release_hreset = 1'b1;
+      repeat (HRESET_CYCLES - 1) @(posedge vif.hclk);
+      #(0.1);
+      ahb_submit(job);
+      if (job.results[0].status != RESP_OKAY && job.results[0].status != RESP_ERROR)
+        fail($sformatf("first access after reset answered %0d", job.results[0].status));
+      while (vif.core_rst_n !== 1'b1) @(posedge vif.hclk);
+      wait_core_access(config_value);
+      model.lanes = int'(config_value[3:0]);
+      model.revision_b = config_value[16];
+      if (!(model.lanes inside {2, 4, 8})) fail($sformatf("CONFIG LANES %0d", model.lanes));
+      if (config_value[15:8] !== CREDITS[7:0]) fail($sformatf("CONFIG CREDITS %0d", config_value[15:8]));
+      if (config_value[7:4] !== 4'h0 || config_value[31:17] !== 15'h0)
+        fail($sformatf("CONFIG reserved bits %08h", config_value));
+      wait_initial_credits();
+      clear_table(16'hFFFF);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: workload
+    // ------------------------------------------------------------------------
+
+    // Four screen-covering meshes, nearest first, each cut into 2048-pixel cells
+    task run_workload();
+      int columns = 4;
+      int rows = 2;
+      longint point_x [5][3];
+      longint point_y [5][3];
+      longint point_z [5][3];
+      int first_prim = prims.size();
+      longint tiles = 0;
+      longint span;
+      longint end_cycle;
+      real rate;
+
+      for (int layer = 0; layer < 4; layer++) begin
+        for (int column = 0; column <= columns; column++) begin
+          for (int row = 0; row <= rows; row++) begin
+            point_x[column][row] = column * (FULL_X / columns);
+            point_y[column][row] = row * (FULL_Y / rows);
+            if (column > 0 && column < columns) point_x[column][row] += rng.range(-1024, 1024);
+            if (row > 0 && row < rows) point_y[column][row] += rng.range(-1024, 1024);
+            point_z[column][row] = 24'h100000 + layer * 24'h380000 + rng.range(0, 24'h300000);
+          end
+        end
+        for (int row = 0; row < rows; row++) begin
+          for (int column = 0; column < columns; column++) begin
+            tlr_triangle upper;
+            tlr_triangle lower;
+            if ((layer + column + row) % 2 == 0) begin
+              upper = triangle(point_x[column][row], point_y[column][row], point_z[column][row],
+                               point_x[column + 1][row], point_y[column + 1][row], point_z[column + 1][row],
+                               point_x[column + 1][row + 1], point_y[column + 1][row + 1], point_z[column + 1][row + 1]);
+              lower = triangle(point_x[column][row], point_y[column][row], point_z[column][row],
+                               point_x[column + 1][row + 1], point_y[column + 1][row + 1], point_z[column + 1][row + 1],
+                               point_x[column][row + 1], point_y[column][row + 1], point_z[column][row + 1]);
+            end else begin
+              upper = triangle(point_x[column][row], point_y[column][row], point_z[column][row],
+                               point_x[column + 1][row], point_y[column + 1][row], point_z[column + 1][row],
+                               point_x[column][row + 1], point_y[column][row + 1], point_z[column][row + 1]);
+              lower = triangle(point_x[column + 1][row], point_y[column + 1][row], point_z[column + 1][row],
+                               point_x[column + 1][row + 1], point_y[column + 1][row + 1], point_z[column + 1][row + 1],
+                               point_x[column][row + 1], point_y[column][row + 1], point_z[column][row + 1]);
+            end
+            upper.first_edge = rng.range(0, 2);
+            lower.first_edge = rng.range(0, 2);
+            send_triangle(upper);
+            send_triangle(lower);
+          end
+        end
+      end
+
+      wait_drained();
+      wait_marker();
+      for (int index = first_prim; index < prims.size(); index++) tiles += prims[index].tiles_tested;
+      end_cycle = (last_marker_cycle > last_entry_cycle) ? last_marker_cycle : last_entry_cycle;
+      span = end_cycle - prims[first_prim].capture_cycle;
+      rate = real'(tiles) / real'(span);
+      $display("workload: %0d primitives, %0d tiles tested, %0d entries, %0d tiles culled",
+               prims.size() - first_prim, tiles, entries_since_reset, model.tiles_culled);
+      $display("FIGURE lanes %0d", model.lanes);
+      $display("FIGURE tiles_per_cycle %0.4f", rate);
+      $display("FIGURE cycles %0d", span);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: latency
+    // ------------------------------------------------------------------------
+
+    int  worst_latency;
+    bit  wide_edge_positive;
+    bit  wide_edge_negative;
+
+    task measure(tlr_triangle item, string what);
+      record_t record = item.to_record();
+      tlr_expect prim;
+      longint b0 = longint'($signed(record[32:16]));
+      longint b1 = longint'($signed(record[96:80]));
+      if (b0 == 32768 || b1 == 32768) wide_edge_positive = 1'b1;
+      if (b0 == -32768 || b1 == -32768) wide_edge_negative = 1'b1;
+      send_record(record);
+      prim = prims[prims.size() - 1];
+      wait_drained();
+      wait_marker();
+      repeat (8) @(posedge vif.core_clk);
+      if (prim.expected_count == 0) begin
+        $display("latency: %s sends nothing", what);
+        return;
+      end
+      $display("latency: %s, %0d cycles, %0d entries", what, prim.first_cycle - prim.capture_cycle,
+               prim.expected_count);
+      if (prim.first_cycle - prim.capture_cycle > worst_latency)
+        worst_latency = int'(prim.first_cycle - prim.capture_cycle);
+    endtask
+
+    // Each half of a full-screen pair on a cleared table, rotated so that the
+    // full-width edge (b = +/-32768) is sent in edge 0 or edge 1
+    task measure_full_screen(bit other_diagonal, int rotations);
+      tlr_triangle half [2];
+      if (!other_diagonal) begin
+        half[0] = triangle(0, 0, 24'h400000, FULL_X, 0, 24'h500000, FULL_X, FULL_Y, 24'h600000);
+        half[1] = triangle(0, 0, 24'h400000, FULL_X, FULL_Y, 24'h600000, 0, FULL_Y, 24'h500000);
+      end else begin
+        half[0] = triangle(FULL_X, 0, 24'h300000, FULL_X, FULL_Y, 24'h200000, 0, FULL_Y, 24'h300000);
+        half[1] = triangle(0, 0, 24'h100000, FULL_X, 0, 24'h300000, 0, FULL_Y, 24'h300000);
+      end
+      for (int which = 0; which < 2; which++) begin
+        for (int rotation = 0; rotation < rotations; rotation++) begin
+          half[which].first_edge = rotation;
+          wait_idle();
+          clear_table(16'hFFFF);
+          measure(half[which], $sformatf("full-screen half %0d%s, rotation %0d", which,
+                                         other_diagonal ? " of the other diagonal" : "", rotation));
+        end
+      end
+    endtask
+
+    task run_latency();
+      worst_latency = 0;
+      wide_edge_positive = 1'b0;
+      wide_edge_negative = 1'b0;
+
+      for (int tiler = 0; tiler < 4; tiler += 3) begin
+        wait_idle();
+        set_tiler(tiler);
+        measure_full_screen(1'b0, (tiler == 0) ? 2 : 1);
+        measure_full_screen(1'b1, (tiler == 0) ? 2 : 1);
+        clear_table(16'hFFFF);
+
+        // Small primitives found by the search
+        measure(triangle(2, 2, 24'h100000, 60, 2, 24'h100000, 2, 60, 24'h100000), "top-left corner");
+        measure(triangle(FULL_X - 600, FULL_Y - 700, 24'h200000, FULL_X - 10, FULL_Y - 600, 24'h200000,
+                         FULL_X - 300, FULL_Y - 20, 24'h200000), "bottom-right corner");
+        begin
+          tlr_triangle item = triangle(FULL_X - 600, FULL_Y - 700, 24'h300000, FULL_X - 10, FULL_Y - 600,
+                                       24'h300000, FULL_X - 300, FULL_Y - 20, 24'h300000);
+          item.box_x0 = 0;
+          item.box_x1 = 255;
+          item.box_y0 = 0;
+          item.box_y1 = 127;
+          measure(item, "bottom-right corner in a full box");
+        end
+        measure(triangle(FULL_X / 2 - 6, FULL_Y / 2 - 6, 24'h200000, FULL_X / 2 + 6, FULL_Y / 2, 24'h200000,
+                         FULL_X / 2, FULL_Y / 2 + 6, 24'h200000), "centre");
+      end
+
+      // Later quads occluded: the first quad of super-tile 0 is left open, the
+      // rest of super-tiles 0 and 2 is covered near, and a far primitive spans both.
+      wait_idle();
+      set_tiler(0);
+      clear_table(16'hFFFF);
+      measure(boxed(2, 3, 0, 3, 24'h100000), "occluder, quads 1 and 3");
+      measure(boxed(0, 1, 2, 3, 24'h100000), "occluder, quad 2");
+      measure(boxed(8, 11, 0, 3, 24'h100000), "occluder, second super-tile");
+      measure(boxed(0, 11, 0, 3, 24'h800000), "later quads occluded");
+
+      // Later quads outside
+      begin
+        tlr_triangle item = triangle(0, 0, 24'h400000, 160, 0, 24'h400000, 0, 160, 24'h400000);
+        item.box_x0 = 0;
+        item.box_x1 = 11;
+        item.box_y0 = 0;
+        item.box_y1 = 3;
+        measure(item, "later quads outside");
+      end
+      begin
+        tlr_triangle item = triangle(0, 0, 24'h400000, 4 * 200, 0, 24'h400000, 0, 4 * 40, 24'h400000);
+        item.box_x0 = 0;
+        item.box_x1 = 31;
+        item.box_y0 = 0;
+        item.box_y1 = 7;
+        measure(item, "thin sliver in a wide box");
+      end
+
+      if (!wide_edge_positive || !wide_edge_negative)
+        fail("the full-screen pair did not send both b = +32768 and b = -32768");
+      $display("FIGURE first_entry_cycles %0d", worst_latency);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: table and queue
+    // ------------------------------------------------------------------------
+
+    // Flat or sloped depth from a few bands, so that later primitives are
+    // often occluded by earlier ones
+    function tlr_triangle local_primitive(int tile_x0, int tile_x1, int tile_y0, int tile_y1);
+      longint band = 24'h100000 * rng.range(1, 12);
+      tlr_triangle item = boxed(tile_x0, tile_x1, tile_y0, tile_y1, band,
+                                band + (rng.chance(50) ? 0 : rng.range(0, 24'h80000)),
+                                band + (rng.chance(50) ? 0 : rng.range(0, 24'h80000)));
+      if (rng.chance(30)) begin
+        longint x = 128 * tile_x0 + rng.range(0, 128 * (tile_x1 - tile_x0 + 1));
+        longint y = 128 * tile_y0 + rng.range(0, 128 * (tile_y1 - tile_y0 + 1));
+        item = triangle(x, y, band, x + rng.range(-600, 600), y + rng.range(0, 600), band,
+                        x + rng.range(-600, 600), y - rng.range(0, 600), band + 24'h10000);
+        for (int k = 0; k < 3; k++) begin
+          item.vx[k] = clamp(item.vx[k], 0, FULL_X);
+          item.vy[k] = clamp(item.vy[k], 0, FULL_Y);
+        end
+      end
+      item.discard = rng.chance(5);
+      return item;
+    endfunction
+
+    task run_table();
+      tlr_expect column;
+      longint span;
+      logic [31:0] status;
+      logic [31:0] taken;
+      longint start;
+
+      // Tall one-quad-wide and one-super-tile-wide columns
+      for (int width = 2; width <= 4; width += 2) begin
+        send_triangle(boxed(0, width - 1, 0, 127, 24'h200000));
+        column = prims[prims.size() - 1];
+        wait_drained();
+        wait_marker();
+        span = column.last_cycle - column.first_cycle + 1;
+        $display("table: column %0d tiles wide, %0d entries in %0d cycles", width, column.expected_count, span);
+        if (span * 4 > longint'(column.expected_count) * 5 * ((model.lanes == 2) ? 2 : 1))
+          fail($sformatf("column of %0d entries took %0d cycles", column.expected_count, span));
+      end
+      wait_idle();
+      clear_table(16'hFFFF);
+
+      // One super-tile, one primitive a cycle
+      for (int index = 0; index < 96; index++) begin
+        int x0 = rng.range(0, 3);
+        int y0 = rng.range(0, 3);
+        send_triangle(local_primitive(x0, rng.range(x0, 3), y0, rng.range(y0, 3)));
+      end
+      wait_drained();
+
+      // Single quads, the same quad and quads of one bank in turn
+      for (int index = 0; index < 96; index++) begin
+        int choice = rng.range(0, 5);
+        case (choice)
+          0: send_triangle(local_primitive(0, 1, 0, 1));
+          1: send_triangle(local_primitive(2, 3, 2, 3));
+          2: send_triangle(local_primitive(8, 9, 0, 1));
+          3: send_triangle(local_primitive(8, 11, 8, 11));
+          4: send_triangle(local_primitive(0, 3, 0, 3));
+          default: send_triangle(local_primitive(0, 11, 0, 11));
+        endcase
+      end
+      wait_drained();
+
+      // Two super-tiles in x and y
+      for (int index = 0; index < 96; index++) begin
+        int x0 = rng.range(0, 15);
+        int y0 = rng.range(0, 15);
+        send_triangle(local_primitive(x0, rng.range(x0, 15), y0, rng.range(y0, 15)));
+      end
+      wait_idle();
+      check_counters();
+
+      // Queue filled behind a stalled writer
+      ready_mode = READY_LOW;
+      for (int index = 0; index < 300; index++) begin
+        int x0 = rng.range(0, 15);
+        int y0 = rng.range(0, 7);
+        send_triangle(local_primitive(x0, x0, y0, y0));
+      end
+      start = cycle;
+      while (credits > 0 || cycle - start < 200) begin
+        @(posedge vif.core_clk);
+        if (cycle - start > 2000) break;
+      end
+      if (credits != 0) fail($sformatf("%0d credits left behind a stalled writer", credits));
+      reg_read(REG_STATUS, status);
+      reg_read(REG_PRIM_COUNT, taken);
+      $display("table: stalled with %0d records queued, %0d taken, %0d credits returned",
+               status[15:8], taken, returned_credits);
+      if (status[15:8] !== 8'd128) fail($sformatf("STATUS shows %0d records in a full queue", status[15:8]));
+      if (status[0] !== 1'b0) fail("STATUS IDLE with a full queue");
+      if (taken !== returned_credits[31:0])
+        fail($sformatf("PRIM_COUNT %0d with %0d credits returned", taken, returned_credits));
+      ready_mode = READY_HIGH;
+      wait_drained();
+
+      // One record a cycle into a part-full queue
+      for (int index = 0; index < 300; index++) begin
+        int x0 = rng.range(0, 63);
+        int y0 = rng.range(0, 31);
+        send_triangle(local_primitive(x0, x0 + rng.range(0, 1), y0, y0 + rng.range(0, 1)));
+      end
+      wait_idle();
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: back-pressure
+    // ------------------------------------------------------------------------
+
+    task run_backpressure();
+      int percents [4] = '{50, 10, 90, 30};
+      for (int phase = 0; phase < 4; phase++) begin
+        ready_mode = READY_RANDOM;
+        ready_percent = percents[phase];
+        send_gap_max = (phase == 3) ? 6 : 0;
+        send_random(40, -1);
+        wait_drained();
+        send_gap_max = 0;
+      end
+
+      // Long stalls with a full skid buffer
+      for (int stall = 0; stall < 4; stall++) begin
+        ready_mode = READY_HIGH;
+        send_random(10, 1);
+        repeat (rng.range(5, 60)) @(posedge vif.core_clk);
+        ready_mode = READY_LOW;
+        repeat (rng.range(50, 300)) @(posedge vif.core_clk);
+      end
+      ready_mode = READY_RANDOM;
+      ready_percent = 20;
+      wait_drained();
+      ready_mode = READY_HIGH;
+      wait_idle();
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: AHB-Lite
+    // ------------------------------------------------------------------------
+
+    task run_ahb();
+      logic [31:0]  value;
+      int           status;
+      int           waits;
+      tlr_ahb_job   job;
+      logic [11:0]  read_only [5] = '{REG_CONFIG, REG_STATUS, REG_PRIM_COUNT, REG_ENTRY_COUNT, REG_CULL_COUNT};
+      logic [11:0]  unmapped [6] = '{12'h024, 12'h028, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+
+      // Reset values
+      expect_read(REG_CONFIG, config_value, "CONFIG");
+      expect_read(REG_TARGET, 32'h1000_2000, "TARGET reset");
+      expect_read(REG_TILER, 32'h0, "TILER reset");
+      expect_read(REG_CLEAR_VALUE, 32'h0000_FFFF, "CLEAR_VALUE reset");
+      expect_read(REG_COMMAND, 32'h0, "COMMAND");
+      expect_read(REG_STATUS, 32'h1, "STATUS idle");
+      expect_read(REG_PRIM_COUNT, 32'h0, "PRIM_COUNT reset");
+      expect_read(REG_ENTRY_COUNT, 32'h0, "ENTRY_COUNT reset");
+      expect_read(REG_CULL_COUNT, 32'h0, "CULL_COUNT reset");
+
+      // Access time at rest
+      reg_access(1'b0, REG_TILER, 32'h0, SIZE_WORD, status, value, waits);
+      $display("ahb: register read with %0d wait cycles", waits);
+      if (waits > ACCESS_WAITS) fail($sformatf("register read took %0d wait cycles", waits));
+
+      // Fields and reserved bits
+      reg_write(REG_TARGET, 32'hFFFF_FFFF);
+      expect_read(REG_TARGET, 32'h3FFF_3FFF, "TARGET fields");
+      reg_write(REG_TARGET, 32'h0ABC_1DEF);
+      expect_read(REG_TARGET, 32'h0ABC_1DEF & 32'h3FFF_3FFF, "TARGET fields");
+      reg_write(REG_TILER, 32'hFFFF_FFFF);
+      expect_read(REG_TILER, 32'h3, "TILER field");
+      reg_write(REG_TILER, 32'h5555_5556);
+      expect_read(REG_TILER, 32'h2, "TILER field");
+      reg_write(REG_CLEAR_VALUE, 32'h1234_5678);
+      expect_read(REG_CLEAR_VALUE, 32'h0000_5678, "CLEAR_VALUE field");
+      for (int trial = 0; trial < 8; trial++) begin
+        logic [31:0] pattern = rng.next();
+        reg_write(REG_TARGET, pattern);
+        reg_write(REG_TILER, ~pattern);
+        reg_write(REG_CLEAR_VALUE, pattern ^ 32'h5A5A_A5A5);
+        expect_read(REG_TARGET, pattern & 32'h3FFF_3FFF, "TARGET pattern");
+        expect_read(REG_TILER, ~pattern & 32'h3, "TILER pattern");
+        expect_read(REG_CLEAR_VALUE, (pattern ^ 32'h5A5A_A5A5) & 32'hFFFF, "CLEAR_VALUE pattern");
+      end
+      reg_write(REG_TARGET, 32'h1000_2000);
+      reg_write(REG_TILER, 32'h1);
+      reg_write(REG_CLEAR_VALUE, 32'hFFFF);
+
+      // Writes to read-only registers
+      foreach (read_only[index]) begin
+        logic [31:0] prior_value;
+        reg_read(read_only[index], prior_value);
+        expect_error(1'b1, read_only[index], 32'hFFFF_FFFF, SIZE_WORD, "read-only write");
+        if (read_only[index] != REG_STATUS) expect_read(read_only[index], prior_value, "read-only after write");
+      end
+
+      // COMMAND without CLEAR does nothing
+      reg_write(REG_COMMAND, 32'hFFFF_FFFE);
+      expect_read(REG_STATUS, 32'h1, "STATUS after COMMAND without CLEAR");
+      expect_read(REG_COMMAND, 32'h0, "COMMAND reads zero");
+
+      // Sizes, alignment and holes
+      for (int size = 0; size < 8; size++) begin
+        if (size == 2) continue;
+        expect_error(1'b1, REG_TILER, 32'h2, size[2:0], "size");
+        expect_error(1'b0, REG_TILER, 32'h0, size[2:0], "size");
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        expect_error(1'b1, REG_TILER + offset, 32'h2, SIZE_WORD, "unaligned");
+        expect_error(1'b0, REG_TILER + offset, 32'h0, SIZE_WORD, "unaligned");
+        expect_error(1'b1, REG_TILER + offset, 32'h2, 3'd0, "unaligned byte");
+      end
+      foreach (unmapped[index]) begin
+        expect_error(1'b1, unmapped[index], 32'hFFFF_FFFF, SIZE_WORD, "unmapped");
+        expect_error(1'b0, unmapped[index], 32'h0, SIZE_WORD, "unmapped");
+      end
+      expect_read(REG_TILER, 32'h1, "TILER after refused writes");
+
+      // IDLE, BUSY and an unselected NONSEQ
+      job = new();
+      job.requests.push_back(request(1'b0, REG_TILER, 32'h0, SIZE_WORD, TRANS_IDLE));
+      job.requests.push_back(request(1'b1, REG_TILER, 32'h2, SIZE_WORD, TRANS_BUSY));
+      job.requests.push_back(request(1'b1, REG_TILER, 32'h3, SIZE_WORD, TRANS_NONSEQ, 1'b0));
+      job.requests.push_back(request(1'b0, REG_TILER, 32'h0, SIZE_WORD, TRANS_NONSEQ));
+      job.requests.push_back(request(1'b0, REG_TILER, 32'h0, SIZE_WORD, TRANS_IDLE));
+      ahb_submit(job);
+      if (job.results[3].status != RESP_OKAY || job.results[3].rdata !== 32'h1)
+        fail($sformatf("TILER after IDLE, BUSY and unselected transfers: %0d %08h",
+                       job.results[3].status, job.results[3].rdata));
+
+      // Pipelined transfers
+      job = new();
+      job.requests.push_back(request(1'b1, REG_TILER, 32'h2));
+      job.requests.push_back(request(1'b0, REG_TILER));
+      job.requests.push_back(request(1'b1, REG_CLEAR_VALUE, 32'h0000_0123));
+      job.requests.push_back(request(1'b0, REG_CLEAR_VALUE));
+      job.requests.push_back(request(1'b0, 12'h030));
+      job.requests.push_back(request(1'b0, REG_TILER));
+      job.requests.push_back(request(1'b1, REG_TILER, 32'h0));
+      job.requests.push_back(request(1'b0, REG_CONFIG));
+      ahb_submit(job);
+      if (job.results[0].status != RESP_OKAY || job.results[2].status != RESP_OKAY || job.results[6].status != RESP_OKAY)
+        fail("pipelined writes refused");
+      if (job.results[1].status != RESP_OKAY || job.results[1].rdata !== 32'h2) fail("pipelined read after write");
+      if (job.results[3].status != RESP_OKAY || job.results[3].rdata !== 32'h123) fail("pipelined read of CLEAR_VALUE");
+      if (job.results[4].status != RESP_ERROR) fail("pipelined unmapped read not refused");
+      if (job.results[5].status != RESP_OKAY || job.results[5].rdata !== 32'h2) fail("pipelined read after ERROR");
+      if (job.results[7].status != RESP_OKAY || job.results[7].rdata !== config_value) fail("pipelined CONFIG read");
+      model.tiler_id = 0;
+      model.clear_value = 16'h0123;
+
+      // Clear and STATUS
+      reg_write(REG_COMMAND, 32'h1);
+      model.clear_table();
+      reg_read(REG_STATUS, value);
+      if (value[1] !== 1'b1 || value[0] !== 1'b0)
+        fail($sformatf("STATUS %08h just after CLEAR, expected CLEAR_BUSY and not IDLE", value));
+      for (int read = 0; read < 400 && value[1] === 1'b1; read++) begin
+        reg_read(REG_STATUS, value);
+        if (value[1] === 1'b1 && value[0] === 1'b1) fail("STATUS IDLE with CLEAR_BUSY");
+      end
+      if (value !== 32'h1) fail($sformatf("STATUS %08h after the clear", value));
+
+      // Probes of the cleared value and traffic for the counters
+      for (int index = 0; index < 8; index++) begin
+        tlr_triangle probe = boxed(4 * index, 4 * index + 3, 0, 3, 24'h010000);
+        probe.discard = 1'b1;
+        send_triangle(probe);
+      end
+      send_random(30, -1);
+      wait_idle();
+      check_counters();
+
+      // STATUS and counters while busy
+      ready_mode = READY_LOW;
+      send_random(20, 1);
+      repeat (100) @(posedge vif.core_clk);
+      reg_read(REG_STATUS, value);
+      if (value[0] !== 1'b0) fail($sformatf("STATUS %08h IDLE behind a stalled writer", value));
+      ready_mode = READY_HIGH;
+      wait_idle();
+      check_counters();
+
+      // NONSEQ write, then read, in the first cycle after vif.hresetn rises
+      for (int trial = 0; trial < 2; trial++) begin
+        job = new();
+        if (trial == 0) job.requests.push_back(request(1'b1, REG_TILER, 32'h3));
+        else            job.requests.push_back(request(1'b0, REG_TILER));
+        job.requests.push_back(request(1'b0, REG_TILER));
+        @(posedge vif.hclk);
+        hreset_pulse(job);
+        if (job.results[0].status != RESP_OKAY)
+          fail($sformatf("first transfer after hresetn answered %0d", job.results[0].status));
+        if (job.results[0].status == RESP_OKAY && trial == 1 && job.results[0].rdata !== 32'h3)
+          fail($sformatf("first read after hresetn gave %08h", job.results[0].rdata));
+        if (job.results[1].status != RESP_OKAY || job.results[1].rdata !== 32'h3)
+          fail($sformatf("TILER after the first write after hresetn: %0d %08h", job.results[1].status,
+                         job.results[1].rdata));
+      end
+      reg_write(REG_TILER, 32'h0);
+      reg_write(REG_CLEAR_VALUE, 32'hFFFF);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: directed cases
+    // ------------------------------------------------------------------------
+
+    // Class of tile (tx, ty) in the entries of the last primitive: 0 outside or
+    // occluded, 1 partial survivor, 2 covered survivor
+    function int received_class(int tx, int ty);
+      tlr_expect prim = prims[prims.size() - 1];
+      int qx = tx / 2;
+      int qy = ty / 2;
+      int slot = 0;
+      int bit_index;
+      int key;
+      if (model.lanes == 8) begin
+        slot = qx & 1;
+        qx = qx & ~1;
+      end
+      key = qy * 128 + qx;
+      bit_index = 4 * slot + 2 * (ty & 1) + (tx & 1);
+      if (!prim.got.exists(key)) return 0;
+      if (!prim.got[key][34 + bit_index]) return 0;
+      return prim.got[key][42 + bit_index] ? 2 : 1;
+    endfunction
+
+    task run_case_file(string path);
+      int    file;
+      string line;
+      string word;
+      int    line_number = 0;
+      int    count;
+
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        fail($sformatf("cannot open %s", path));
+        return;
+      end
+      while (!$feof(file)) begin
+        line = "";
+        void'($fgets(line, file));
+        line_number++;
+        word = "";
+        count = $sscanf(line, "%s", word);
+        if (count < 1 || word.len() == 0 || word[0] == "#") continue;
+
+        if (word == "tiler") begin
+          int value;
+          void'($sscanf(line, "%s %d", word, value));
+          wait_idle();
+          set_tiler(value);
+        end else if (word == "target") begin
+          int width;
+          int height;
+          void'($sscanf(line, "%s %d %d", word, width, height));
+          wait_idle();
+          set_target(width, height);
+        end else if (word == "clear") begin
+          int value;
+          void'($sscanf(line, "%s %h", word, value));
+          wait_idle();
+          clear_table(value);
+        end else if (word == "tri") begin
+          longint x [3];
+          longint y [3];
+          longint z [3];
+          int flags;
+          int box [4];
+          tlr_triangle item;
+          count = $sscanf(line, "%s %d %d %h %d %d %h %d %d %h %d %d %d %d %d", word,
+                          x[0], y[0], z[0], x[1], y[1], z[1], x[2], y[2], z[2], flags,
+                          box[0], box[1], box[2], box[3]);
+          if (count != 15) begin
+            fail($sformatf("%s line %0d: tri needs 14 values", path, line_number));
+            continue;
+          end
+          item = triangle(x[0], y[0], z[0], x[1], y[1], z[1], x[2], y[2], z[2]);
+          item.discard   = flags[0];
+          item.plane_off = flags[1];
+          item.box_x0    = box[0];
+          item.box_x1    = box[1];
+          item.box_y0    = box[2];
+          item.box_y1    = box[3];
+          send_triangle(item);
+        end else if (word == "expect" || word == "expect_a") begin
+          int tx;
+          int ty;
+          int expected;
+          int found;
+          void'($sscanf(line, "%s %d %d %d", word, tx, ty, expected));
+          wait_drained();
+          found = received_class(tx, ty);
+          if (found != expected && !(word == "expect_a" && model.revision_b))
+            fail($sformatf("%s line %0d: tile (%0d, %0d) class %0d, expected %0d", path, line_number,
+                           tx, ty, found, expected));
+        end else if (word == "wait") begin
+          wait_idle();
+        end else begin
+          fail($sformatf("%s line %0d: unknown command %s", path, line_number, word));
+        end
+      end
+      $fclose(file);
+    endtask
+
+    task run_cases();
+      int sizes [8][2] = '{'{1920, 1080}, '{1000, 700}, '{33, 33}, '{16383, 16383},
+                           '{0, 4096}, '{8192, 0}, '{4000, 1}, '{8192, 4096}};
+
+      run_case_file("tests/cases/geometry.txt");
+      wait_idle();
+      check_counters();
+
+      // Target sizes at every tiler ID
+      for (int index = 0; index < 8; index++) begin
+        wait_idle();
+        set_target(sizes[index][0], sizes[index][1]);
+        set_tiler(index % 4);
+        clear_table(rng.range(0, 16'hFFFF));
+        send_triangle(triangle(0, 0, 24'h800000, FULL_X, 0, 24'h800000, 0, FULL_Y, 24'h800000));
+        send_triangle(triangle(FULL_X, 0, 24'h700000, FULL_X, FULL_Y, 24'h700000, 0, FULL_Y, 24'h700000));
+        begin
+          tlr_triangle item = random_triangle(2);
+          item.box_x0 = rng.range(0, 255);
+          item.box_x1 = 255;
+          item.box_y0 = rng.range(0, 127);
+          item.box_y1 = 127;
+          send_triangle(item);
+        end
+        send_random(12, -1);
+      end
+      wait_idle();
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: resets
+    // ------------------------------------------------------------------------
+
+    // Near quad whose zmax a repeated clear would undo
+    task tighten_probe();
+      send_triangle(boxed(0, 1, 0, 1, 24'h200000));
+      wait_drained();
+      wait_marker();
+    endtask
+
+    task check_probe();
+      tlr_triangle probe = boxed(0, 1, 0, 1, 24'h0);
+      probe.discard = 1'b1;
+      send_triangle(probe);
+      wait_drained();
+      wait_marker();
+    endtask
+
+    // Register transfer cut by a core reset 'step' core periods after its
+    // address phase starts
+    task core_reset_in_transfer(int step, bit write);
+      tlr_ahb_job   job = new();
+      logic [31:0]  prior_value = 32'h0000_C000 + step;
+      logic [31:0]  value;
+
+      reg_write(REG_CLEAR_VALUE, prior_value);
+      reg_write(REG_COMMAND, 32'h1);
+      model.clear_table();
+      tighten_probe();
+
+      job.requests.push_back(write ? request(1'b1, REG_CLEAR_VALUE, 32'h0000_ABCD) : request(1'b0, REG_CLEAR_VALUE));
+      fork
+        ahb_submit(job);
+        begin
+          while (!job.started) #(0.1);
+          #(job.start_time + (real'(step) + 0.37) * core_period_ns - $realtime);
+          core_reset_pulse();
+        end
+      join
+
+      if (job.results[0].status == RESP_OKAY) begin
+        if (!write && job.results[0].rdata !== prior_value)
+          fail($sformatf("read cut by core reset at step %0d returned %08h, expected %08h",
+                         step, job.results[0].rdata, prior_value));
+      end else if (job.results[0].status != RESP_ERROR) begin
+        fail($sformatf("transfer cut by core reset at step %0d answered %0d", step, job.results[0].status));
+      end
+      recover_core(1'b1);
+      reg_read(REG_CLEAR_VALUE, value);
+      if (value !== 32'h0000_FFFF)
+        fail($sformatf("CLEAR_VALUE %08h after a write cut by core reset at step %0d", value, step));
+      check_probe();
+    endtask
+
+    // Register transfer cut by vif.hresetn 'step' vif.hclk cycles after its address phase
+    task hreset_in_transfer(int step, bit write);
+      tlr_ahb_job   job = new();
+      tlr_ahb_job   first = new();
+      logic [31:0]  prior_value = 32'h0000_C100 + step;
+      logic [31:0]  value;
+
+      reg_write(REG_CLEAR_VALUE, prior_value);
+      reg_write(REG_COMMAND, 32'h1);
+      model.clear_table();
+      tighten_probe();
+
+      job.requests.push_back(write ? request(1'b1, REG_CLEAR_VALUE, 32'h0000_5678) : request(1'b0, REG_CLEAR_VALUE));
+      first.requests.push_back(request(1'b0, REG_TILER));
+      fork
+        ahb_submit(job);
+        begin
+          while (!job.started) #(0.1);
+          #(job.start_time + real'(step) * hclk_period_ns + 0.1 - $realtime);
+          hreset_pulse(first);
+        end
+      join
+
+      if (job.results[0].status == RESP_OKAY && !write && job.results[0].rdata !== prior_value)
+        fail($sformatf("read cut by hresetn at step %0d returned %08h", step, job.results[0].rdata));
+      if (job.results[0].status == RESP_ERROR || job.results[0].status == RESP_TIMEOUT)
+        fail($sformatf("transfer cut by hresetn at step %0d answered %0d", step, job.results[0].status));
+      if (first.results[0].status != RESP_OKAY || first.results[0].rdata !== 32'h0)
+        fail($sformatf("first read after hresetn answered %0d with %08h", first.results[0].status,
+                       first.results[0].rdata));
+      reg_read(REG_CLEAR_VALUE, value);
+      if (write) begin
+        if (value !== prior_value && value !== 32'h5678)
+          fail($sformatf("CLEAR_VALUE %08h after a write cut by hresetn", value));
+        if (job.results[0].status == RESP_OKAY && value !== 32'h5678)
+          fail("write completed before hresetn did not take effect");
+        model.clear_value = value;
+      end else if (value !== prior_value) begin
+        fail($sformatf("CLEAR_VALUE %08h after a read cut by hresetn", value));
+      end
+      check_probe();
+    endtask
+
+    task run_resets();
+      logic [31:0] value;
+      int status;
+      int waits;
+
+      // Core reset alone in mid-traffic, with a register access running
+      for (int trial = 0; trial < 3; trial++) begin
+        set_tiler(trial);
+        reg_write(REG_TARGET, 32'h0800_1000);
+        clear_table(16'hFFFF);
+        ready_mode = READY_RANDOM;
+        ready_percent = 60;
+        send_random(60, -1);
+        repeat (rng.range(20, 400)) @(posedge vif.core_clk);
+        #(rng.range(0, 900) / 1000.0);
+        fork
+          core_reset_pulse();
+          begin
+            for (int read = 0; read < 6; read++) begin
+              reg_access(1'b0, REG_TILER, 32'h0, SIZE_WORD, status, value, waits);
+              if (status == RESP_OKAY && value !== trial && value !== 0)
+                fail($sformatf("TILER read %08h around a core reset", value));
+            end
+          end
+        join
+        ready_mode = READY_HIGH;
+        recover_core(1'b0);
+        clear_table(16'hFFFF);
+        send_random(20, -1);
+        wait_idle();
+        check_counters();
+      end
+
+      // vif.hresetn alone in mid-traffic: the core keeps tiling
+      set_tiler(2);
+      clear_table(16'h8000);
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+      send_random(60, -1);
+      repeat (rng.range(50, 200)) @(posedge vif.core_clk);
+      fork
+        begin
+          repeat (rng.range(2, 6)) @(posedge vif.hclk);
+          hreset_pulse();
+        end
+        begin
+          reg_access(1'b0, REG_STATUS, 32'h0, SIZE_WORD, status, value, waits);
+          if (status == RESP_ERROR || status == RESP_TIMEOUT)
+            fail($sformatf("STATUS read cut by hresetn answered %0d", status));
+        end
+      join
+      reg_access(1'b0, REG_TILER, 32'h0, SIZE_WORD, status, value, waits);
+      if (status != RESP_OKAY || value !== 32'h2) fail($sformatf("TILER %08h after hresetn", value));
+      ready_mode = READY_HIGH;
+      wait_idle();
+      expect_read(REG_CLEAR_VALUE, 32'h8000, "CLEAR_VALUE after hresetn");
+      check_counters();
+
+      // Both resets in mid-traffic
+      ready_mode = READY_RANDOM;
+      send_random(40, -1);
+      repeat (rng.range(20, 200)) @(posedge vif.core_clk);
+      @(posedge vif.hclk);
+      fork
+        core_reset_pulse();
+        hreset_pulse();
+      join
+      ready_mode = READY_HIGH;
+      recover_core(1'b0);
+      clear_table(16'hFFFF);
+      send_random(20, -1);
+      wait_idle();
+      check_counters();
+
+      // Each reset in each cycle of a transfer
+      for (int step = 0; step < 16; step++) begin
+        core_reset_in_transfer(step, step % 2 == 0);
+        core_reset_in_transfer(step, step % 2 == 1);
+      end
+      for (int step = 0; step < 7; step++) begin
+        hreset_in_transfer(step, 1'b1);
+        hreset_in_transfer(step, 1'b0);
+      end
+      wait_idle();
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: end marker
+    // ------------------------------------------------------------------------
+
+    task run_endmarker();
+      logic [31:0] status;
+      longint markers_before;
+      tlr_triangle hidden;
+
+      // One primitive, one marker
+      markers_before = markers_received;
+      send_triangle(boxed(0, 7, 0, 7, 24'h400000));
+      wait_idle();
+      if (markers_received != markers_before + 1)
+        fail($sformatf("%0d end markers for one primitive", markers_received - markers_before));
+
+      // A primitive with no entries after one with entries
+      markers_before = markers_received;
+      send_triangle(boxed(0, 7, 8, 15, 24'h300000));
+      hidden = boxed(0, 7, 8, 15, 24'h600000);
+      send_triangle(hidden);
+      begin
+        tlr_triangle outside = boxed(200, 100, 0, 3, 24'h100000);
+        send_triangle(outside);
+      end
+      wait_idle();
+      if (prims[prims.size() - 2].expected_count != 0) fail("bench: hidden primitive has entries");
+      if (markers_received != markers_before + 1)
+        fail($sformatf("%0d end markers for a primitive followed by empty ones", markers_received - markers_before));
+
+      // An empty primitive alone owes nothing
+      markers_before = markers_received;
+      send_triangle(boxed(0, 7, 8, 15, 24'h700000));
+      wait_idle();
+      if (markers_received != markers_before) fail("end marker after a primitive with no entries");
+
+      // Marker held by the writer: IDLE stays low until it is taken
+      hold_markers = 1'b1;
+      send_triangle(boxed(16, 23, 0, 7, 24'h400000));
+      wait_drained();
+      repeat (20) @(posedge vif.core_clk);
+      for (int read = 0; read < 4; read++) begin
+        reg_read(REG_STATUS, status);
+        if (status[0] !== 1'b0) fail("STATUS IDLE before the end marker was taken");
+      end
+      if (open_prim < 0) fail("primitive closed while its marker was held");
+      if (vif.bin_valid !== 1'b1 || vif.bin_data[51] !== 1'b1) fail("no end marker waiting");
+      hold_markers = 1'b0;
+      wait_idle();
+
+      // Primitives spaced so that the tiler runs dry between them
+      for (int index = 0; index < 6; index++) begin
+        markers_before = markers_received;
+        send_random(1, 0);
+        wait_drained();
+        repeat (60) @(posedge vif.core_clk);
+        if (prims[prims.size() - 1].expected_count > 0 && markers_received != markers_before + 1)
+          fail("no end marker after the tiler ran dry");
+      end
+
+      // Back-to-back primitives close with one marker, with any in between
+      markers_before = markers_received;
+      send_random(40, -1);
+      wait_idle();
+      $display("endmarker: %0d markers for 40 primitives sent together", markers_received - markers_before);
+      if (markers_received == markers_before) fail("no end marker after primitives sent together");
+
+      // A marker is not owed across a core reset
+      ready_mode = READY_LOW;
+      send_triangle(boxed(0, 15, 0, 15, 24'h080000));
+      repeat (100) @(posedge vif.core_clk);
+      core_reset_pulse();
+      ready_mode = READY_HIGH;
+      markers_before = markers_received;
+      recover_core(1'b0);
+      clear_table(16'hFFFF);
+      repeat (100) @(posedge vif.core_clk);
+      if (markers_received != markers_before) fail("end marker after a core reset");
+      wait_idle();
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: random traffic
+    // ------------------------------------------------------------------------
+
+    task run_random();
+      for (int round = 0; round < 6; round++) begin
+        wait_idle();
+        if (rng.chance(60)) set_tiler(rng.range(0, 3));
+        if (rng.chance(40)) set_target(rng.range(0, 8192 + 200), rng.range(0, 4096 + 100));
+        else set_target(8192, 4096);
+        if (rng.chance(70)) clear_table(rng.chance(50) ? 16'hFFFF : rng.range(0, 16'hFFFF));
+        ready_mode = rng.chance(50) ? READY_HIGH : READY_RANDOM;
+        ready_percent = rng.range(20, 95);
+        send_gap_max = rng.chance(50) ? 0 : rng.range(1, 10);
+        send_random(rng.range(40, 80), -1);
+      end
+      ready_mode = READY_HIGH;
+      send_gap_max = 0;
+      wait_idle();
+      check_counters();
+    endtask
+
+
+    function new(virtual tlr_tb_if bus);
+      vif = bus;
+    endfunction
+
+    task run();
+      // Every bench variable is set here, before time advances
+      vif.core_rst_n           = 1'b0;
+      vif.hresetn              = 1'b0;
+      vif.prim_valid           = 1'b0;
+      vif.prim_data            = '0;
+      vif.bin_ready            = 1'b1;
+      hold_markers             = 1'b0;
+      vif.hsel                 = 1'b0;
+      vif.haddr                = 12'h0;
+      vif.htrans               = TRANS_IDLE;
+      vif.hwrite               = 1'b0;
+      vif.hsize                = SIZE_WORD;
+      vif.hwdata               = 32'h0;
+      vif.scan_en              = 1'b0;
+      vif.test_mode            = 1'b0;
+      vif.scan_in              = 16'h0;
+      errors               = 0;
+      cycle                = 0;
+      next_capture         = 0;
+      head                 = 0;
+      open_prim            = -1;
+      next_prim_id         = 0;
+      credits              = 0;
+      initial_credits      = 0;
+      returned_credits     = 0;
+      captured_since_reset = 0;
+      release_edges        = 0;
+      credit_previous      = 1'b0;
+      send_gap_max         = 0;
+      send_gap_left        = 0;
+      core_low_previous    = 1'b0;
+      core_release_time    = 1.0e9;
+      ready_mode           = READY_HIGH;
+      ready_percent        = 100;
+      bin_waiting          = 1'b0;
+      bin_waiting_data     = '0;
+      entries_since_reset  = 0;
+      markers_received     = 0;
+      last_entry_cycle     = 0;
+      last_marker_cycle    = 0;
+      hreset_low_previous  = 1'b0;
+
+      test_name = "workload";
+      void'($value$plusargs("test=%s", test_name));
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      rng       = new(seed);
+      ready_rng = new(seed + 7919);
+      gap_rng   = new(seed + 104729);
+      model     = new();
+
+      core_period_ns = 0.909;
+      void'($value$plusargs("period_ns=%f", core_period_ns));
+      hclk_period_ns = 2.5;
+
+      fork
+        watchdog();
+        core_side();
+        fabric_side();
+        release_tracker();
+        ahb_agent();
+      join_none
+
+      start_up();
+
+      case (test_name)
+        "workload":     run_workload();
+        "latency":      run_latency();
+        "table":        run_table();
+        "backpressure": run_backpressure();
+        "ahb":          run_ahb();
+        "cases":        run_cases();
+        "resets":       run_resets();
+        "endmarker":    run_endmarker();
+        "random":       run_random();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      wait_idle();
+      $display("%s: %0d primitives, %0d entries, %0d end markers, %0d cycles", test_name, prims.size(),
+               entries_since_reset, markers_received, cycle);
+      finish_run();
+    endtask
+
+
+  endclass
+
+endpackage
