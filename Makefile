@@ -72,6 +72,7 @@ FLOORPLAN_HOOKS := flow/outline.tcl flow/pins.tcl flow/macro_layout.tcl flow/mac
                    flow/parasitics.tcl flow/route_layers.tcl
 PLACE_HOOKS     := flow/scan_stitch.tcl
 CTS_HOOKS       := flow/macro_clocks_off.tcl flow/post_cts.tcl
+ROUTE_HOOKS     := flow/eco_timing.tcl
 FINISH_HOOKS    := flow/final_rc.tcl
 
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
@@ -86,7 +87,7 @@ $(eval $(call content_stamp,floorplan,$$(FLOORPLAN_HOOKS) $$(SDC_FILES) $$(SYNTH
 $(eval $(call content_stamp,place,$$(STAMPS)/floorplan.sha $$(PLACE_HOOKS),$$(FLOORPLAN_DB),,Placement))
 $(eval $(call content_stamp,cts,$$(STAMPS)/place.sha $$(CTS_HOOKS),$$(PLACE_DB),,Clock tree))
 $(eval $(call content_stamp,grt,$$(STAMPS)/cts.sha,$$(CTS_DB),,Global route))
-$(eval $(call content_stamp,route,$$(STAMPS)/grt.sha,$$(GRT_DB),,Detailed route))
+$(eval $(call content_stamp,route,$$(STAMPS)/grt.sha $$(ROUTE_HOOKS),$$(GRT_DB),,Detailed route))
 $(eval $(call content_stamp,finish,$$(STAMPS)/route.sha $$(FINISH_HOOKS),$$(ROUTE_DB),,Finishing))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha

@@ -90,6 +90,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
 # -----------------------------------------------------------------------------
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/eco_timing.tcl
+export ROUTED_HOLD_MARGIN_PS        = 5
 
 # -----------------------------------------------------------------------------
 # Finishing
