@@ -45,7 +45,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$sources
+# SYNTH_PARAMETERS (name=value ...) overrides top parameters, for the lane
+# count study of the specification's section 10.3
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach assignment $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $assignment }
+}
+
+read_rtl -top $top {*}$parameters {*}$sources
 link_design $top
 
 # -----------------------------------------------------------------------------
