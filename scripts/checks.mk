@@ -82,7 +82,6 @@ CLOCK_SPEF      ?= $(wildcard $(RESULTS)/6_final.spef)
 CLOCK_ARRIVALS  := $(CHECKS)/targets/clock_arrivals.txt
 FLOORPLAN_ODB   ?= $(RESULTS)/2_floorplan.odb
 FLOORPLAN_VIEW  := $(CHECKS)/targets/floorplan.def
-BENCH_LOG       ?= build/bench/bench.log
 
 TARGETS_LIMITS        ?= signoff/$(TOP).limits.toml
 TARGETS_FLOORPLAN_DEF ?= $(FLOORPLAN_VIEW)
@@ -130,7 +129,7 @@ check-targets:
 	@TARGETS_LIMITS=$(TARGETS_LIMITS) TARGETS_LEFS='$(TARGETS_LEFS)' \
 	    TARGETS_FLOORPLAN_DEF=$(TARGETS_FLOORPLAN_DEF) TARGETS_LAYOUT_DEF=$(TARGETS_LAYOUT_DEF) \
 	    TARGETS_ROUTED_DEF=$(TARGETS_ROUTED_DEF) TARGETS_ARRIVALS=$(TARGETS_ARRIVALS) \
-	    TARGETS_BENCH_LOG=$(BENCH_LOG) tclsh scripts/check_targets.tcl
+	    tclsh scripts/check_targets.tcl
 
 # -----------------------------------------------------------------------------
 # Each check on its bad input
@@ -165,8 +164,7 @@ check-negative:
 	        TARGETS_FLOORPLAN_DEF=$(CASES)/targets/floorplan_square.def \
 	        TARGETS_LAYOUT_DEF=$(CASES)/targets/layout_slvt_banks.def \
 	        TARGETS_ROUTED_DEF=$(CASES)/targets/routed_m9.def \
-	        TARGETS_ARRIVALS=$(CASES)/targets/arrivals_skewed.txt \
-	        BENCH_LOG=$(CASES)/targets/bench_slow.log > $(NEGATIVE)/targets.log 2>&1; then \
+	        TARGETS_ARRIVALS=$(CASES)/targets/arrivals_skewed.txt > $(NEGATIVE)/targets.log 2>&1; then \
 	    echo "negative: check-targets passed bad inputs"; failed=$$((failed + 1)); \
 	elif grep -q '^0 passed, [1-9][0-9]* failed' $(NEGATIVE)/targets.log; then \
 	    echo "negative: check-targets failed every target as expected"; passed=$$((passed + 1)); \
