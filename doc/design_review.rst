@@ -35,10 +35,15 @@ DR-04  Serious  Rejected super-tiles cost a cycle each (44   Three-level descent
 DR-05  Serious  Outward-rounded edges let a tile with an     Vertices on a quarter-pixel      test=cases, edge through a tile's
                 uncovered pixel column be classified covered grid, so edges are exact         first pixel column
 DR-06  Serious  The first AHB transfer after hresetn was     hresetn used directly as the     test=ahb, NONSEQ write and read in
-                dropped with OKAY                            hclk synchronous reset           the first cycle after hresetn rises
+                dropped with OKAY                            hclk synchronous reset           the first cycle after hresetn rises;
+                                                                                              test=resets, TILER read in the first
+                                                                                              cycle after an hresetn that cut a
+                                                                                              transfer, at each clock phase
 DR-07  Serious  A reset on one side of a toggle handshake    Four-phase level handshake,      Register handshake model; test=resets,
                 made a phantom request                       levels reset to idle, payload    each reset in each cycle of a
-                                                             without reset                    transfer
+                                                             without reset                    transfer, a core reset swept over
+                                                                                              a TARGET write's request, and the
+                                                                                              transfers that follow a core reset
 DR-08  Serious  A synchronous reset behind a closed clock    Reset ORed into every clock      Four-state reset simulation; bench
                 gate had no effect                           gate's enable                    from a random start state
 DR-09  Serious  Vertically adjacent super-tiles shared       bank = {x[0] xor y[0], q}        test=table, tall one-column

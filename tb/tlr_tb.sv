@@ -19,6 +19,13 @@ module tlr_tb;
   logic core_rst_n;
   logic test_mode;
 
+  // Reset from time zero, so that no output is judged before it has acted
+  initial begin
+    core_rst_n       = 1'b0;
+    test_mode        = 1'b0;
+    bus.core_rst_pin = 1'b0;
+  end
+
   always @(negedge bus.core_clk or posedge bus.hclk or negedge bus.hclk) begin
     core_rst_n       = bus.core_rst_n;
     test_mode        = bus.test_mode;

@@ -248,6 +248,7 @@ package tlr_tb_pkg;
     longint last_cycle;
     int     tiles_tested;
     entry_t got [int];
+    longint got_cycle [int];
 
     function new(int serial_number, record_t record, tlr_ref_model model);
       serial         = serial_number;

@@ -102,6 +102,7 @@ package tlr_test_pkg;
 
     // Fabric side
     bit           hreset_low_previous;
+    realtime      last_core_reset_ns;
 
     // ------------------------------------------------------------------------
     // Reporting
@@ -217,6 +218,7 @@ package tlr_test_pkg;
       prim.first_seen = 1'b1;
       prim.received[key] = 1'b1;
       prim.got[key] = entry;
+      prim.got_cycle[key] = cycle;
       prim.received_count++;
       prim.last_cycle = cycle;
       open_prim = head;
@@ -694,10 +696,20 @@ package tlr_test_pkg;
     // Resets
     // ------------------------------------------------------------------------
 
+    // The pin follows the bench's reset at the next clock edge of the bench,
+    // so the length is timed from the pin and ends up to one core period
+    // longer than asked.
     task core_reset_pulse(real length_ns = CORE_RESET_NS);
+      realtime asserted;
       vif.core_rst_n <= 1'b0;
+      while (vif.core_rst_pin !== 1'b0) @(vif.core_rst_pin);
+      asserted = $realtime;
       #(length_ns);
-      vif.core_rst_n <= 1'b1;
+      vif.core_rst_n = 1'b1;
+      while (vif.core_rst_pin !== 1'b1) @(vif.core_rst_pin);
+      last_core_reset_ns = $realtime - asserted;
+      if (last_core_reset_ns < length_ns)
+        fail($sformatf("bench: core reset of %0.3f ns at the pin", last_core_reset_ns));
     endtask
 
     // Entered just after a rising edge of vif.hclk. The agent raises vif.hresetn and
@@ -835,6 +847,7 @@ package tlr_test_pkg;
       // Both resets from time zero, each at its minimum length
       fork
         begin
+          while (vif.core_rst_pin !== 1'b0) @(vif.core_rst_pin);
           #(CORE_RESET_NS);
           vif.core_rst_n <= 1'b1;
         end
@@ -1148,6 +1161,147 @@ package tlr_test_pkg;
         int y0 = rng.range(0, 31);
         send_triangle(local_primitive(x0, x0 + rng.range(0, 1), y0, y0 + rng.range(0, 1)));
       end
+      wait_idle();
+      check_counters();
+
+      run_table_hazards();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: table, quads and banks in flight
+    // ------------------------------------------------------------------------
+
+    // One quad of tiler 0 with all four tiles covered, or all four partial
+    function tlr_triangle quad_covered(int qx, int qy, longint depth);
+      return boxed(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, depth);
+    endfunction
+
+    function tlr_triangle quad_partial(int qx, int qy, longint depth);
+      longint x = 256 * longint'(qx) + 8;
+      longint y = 256 * longint'(qy) + 8;
+      tlr_triangle item = triangle(x, y, depth, x + 480, y, depth, x, y + 480, depth);
+      item.box_x0 = 2 * qx;
+      item.box_x1 = 2 * qx + 1;
+      item.box_y0 = 2 * qy;
+      item.box_y1 = 2 * qy + 1;
+      return item;
+    endfunction
+
+    // Covered box whose depth rises by step_x a quad column and step_y a quad
+    // row, so that every quad of it ends with bounds of its own
+    function tlr_triangle ramp(int x0, int x1, int y0, int y1, longint depth, longint step_x,
+                               longint step_y);
+      longint left = 128 * longint'(x0);
+      longint top = 128 * longint'(y0);
+      longint width = 384 * longint'(x1 - x0 + 1);
+      longint height = 384 * longint'(y1 - y0 + 1);
+      tlr_triangle item = triangle(left, top, depth, left + width, top, depth + step_x * width / 256,
+                                   left, top + height, depth + step_y * height / 256);
+      item.box_x0 = x0;
+      item.box_x1 = x1;
+      item.box_y0 = y0;
+      item.box_y1 = y1;
+      return item;
+    endfunction
+
+    // Cycles between the entries of two primitives on one quad, or -1
+    function longint entry_spacing(int first, int second, int qx, int qy);
+      int key = qy * 128 + qx;
+      if (!prims[first].got_cycle.exists(key) || !prims[second].got_cycle.exists(key)) return -1;
+      return prims[second].got_cycle[key] - prims[first].got_cycle[key];
+    endfunction
+
+    task settle(int value);
+      wait_idle();
+      clear_table(value);
+    endtask
+
+    // The box of tiles 0 to 11 by 0 to 3 holds super-tiles 0 and 2 of tiler 0,
+    // whose quads leave the walker in the order (0,0) (1,0) (0,1) (1,1) (4,0)
+    // (5,0) (4,1) (5,1). A small primitive sent right behind it reaches the
+    // table while the last of these quads are still in T2 and T3.
+    task run_table_hazards();
+      int big;
+      logic [31:0] status;
+
+      wait_idle();
+      set_tiler(0);
+      set_target(8192, 4096);
+
+      // Newest bounds win. The covered quad follows the box's last quad in the
+      // next cycle and takes the update in T3, and the partial one behind it
+      // is occluded only by those new bounds. It cannot come a cycle later
+      // still, because its walker slot frees only when the box has left.
+      settle(16'hFFFF);
+      big = prims.size();
+      send_triangle(ramp(0, 11, 0, 3, 24'h600000, 24'h020000, 24'h100000));
+      send_triangle(quad_covered(5, 1, 24'h400000));
+      send_triangle(quad_partial(5, 1, 24'h480000));
+      wait_drained();
+      if (prims[big + 2].expected_count != 0) fail("bench: third primitive on quad (5,1) is not occluded");
+      $display("table: quad (5,1) again %0d cycles after the box", entry_spacing(big, big + 1, 5, 1));
+
+      // Bounds from the last-written register: same quad two groups apart
+      settle(16'hFFFF);
+      big = prims.size();
+      send_triangle(ramp(0, 11, 0, 3, 24'h600000, 24'h020000, 24'h100000));
+      send_triangle(quad_partial(4, 1, 24'h100000));
+      wait_drained();
+      $display("table: quad (4,1) again %0d cycles after the box", entry_spacing(big, big + 1, 4, 1));
+
+      // An unchanged group is written back too: (4,1) keeps its bounds under
+      // the box while (5,0) before it and (5,1) after it change
+      settle(16'hFFFF);
+      send_triangle(quad_covered(4, 1, 24'h500000));
+      send_triangle(quad_partial(4, 1, 24'h010000));
+      wait_drained();
+      wait_marker();
+      big = prims.size();
+      send_triangle(boxed(0, 11, 0, 3, 24'h500000));
+      send_triangle(quad_partial(4, 1, 24'h020000));
+      wait_drained();
+      $display("table: unchanged quad (4,1) again %0d cycles after the box", entry_spacing(big, big + 1, 4, 1));
+
+      // A read that waits two cycles for its bank. The sliver along x + y =
+      // 960 pixels meets owned quads only in (13,1), (9,5), (5,9) and (1,13),
+      // which are all in bank 7. Five entries held by the writer stop the
+      // table, so that the sliver's quads queue in the walker and then enter
+      // T1 on consecutive cycles, and the read of (5,9) meets the writes of
+      // the two quads before it.
+      settle(16'hFFFF);
+      send_triangle(quad_covered(5, 9, 24'h700000));
+      wait_drained();
+      wait_marker();
+      ready_mode = READY_LOW;
+      send_triangle(boxed(0, 3, 40, 43, 24'h500000));
+      send_triangle(quad_covered(4, 20, 24'h500000));
+      big = prims.size();
+      send_triangle(triangle(3840, 0, 24'h300000, 400, 3440, 24'h300000, 440, 3480, 24'h380000));
+      repeat (100) @(posedge vif.core_clk);
+      ready_mode = READY_HIGH;
+      wait_drained();
+      if (prims[big].expected_count != 4) fail("bench: the sliver does not meet four quads");
+
+      // A clear written while a primitive is descending, with the writer
+      // stopped, waits for that primitive to leave the table
+      settle(16'hFFFF);
+      big = prims.size();
+      send_triangle(boxed(0, 31, 0, 15, 24'h400000));
+      while (!prims[big].first_seen) @(posedge vif.core_clk);
+      ready_mode = READY_LOW;
+      reg_write(REG_CLEAR_VALUE, 32'h0000_9000);
+      reg_write(REG_COMMAND, 32'h1);
+      model.clear_table();
+      repeat (100) @(posedge vif.core_clk);
+      reg_read(REG_STATUS, status);
+      if (status[1:0] !== 2'b10)
+        fail($sformatf("STATUS %08h with a clear waiting behind a primitive", status));
+      ready_mode = READY_HIGH;
+      wait_drained();
+      for (int read = 0; read < 400 && status[1:0] !== 2'b01; read++) reg_read(REG_STATUS, status);
+      if (status[1:0] !== 2'b01) fail("clear behind a primitive never finished");
+      send_triangle(quad_partial(0, 0, 24'h100000));
+      send_triangle(quad_partial(15, 7, 24'h100000));
       wait_idle();
       check_counters();
     endtask
@@ -1502,33 +1656,45 @@ package tlr_test_pkg;
     endtask
 
     // Register transfer cut by a core reset 'step' core periods after its
-    // address phase starts
-    task core_reset_in_transfer(int step, bit write);
+    // address phase starts. With 'behind' it follows a TILER read directly
+    // and waits for that read's acknowledge to fall. Negative steps reach the
+    // slave while it still sees the core out of reset.
+    task core_reset_in_transfer(int step, bit write, bit behind = 1'b0);
       tlr_ahb_job   job = new();
       logic [31:0]  prior_value = 32'h0000_C000 + step;
       logic [31:0]  value;
+      realtime      start;
+      int           last;
 
       reg_write(REG_CLEAR_VALUE, prior_value);
       reg_write(REG_COMMAND, 32'h1);
       model.clear_table();
       tighten_probe();
 
+      if (behind) job.requests.push_back(request(1'b0, REG_TILER));
       job.requests.push_back(write ? request(1'b1, REG_CLEAR_VALUE, 32'h0000_ABCD) : request(1'b0, REG_CLEAR_VALUE));
+      last = job.requests.size() - 1;
+      @(posedge vif.hclk);
+      #(0.1);
+      start = $realtime + hclk_period_ns - 0.1;
       fork
         ahb_submit(job);
         begin
-          while (!job.started) #(0.1);
-          #(job.start_time + (real'(step) + 0.37) * core_period_ns - $realtime);
+          #(start + (real'(step) + 0.37) * core_period_ns - $realtime);
           core_reset_pulse();
         end
       join
+      if (job.start_time - start > 0.01) fail("bench: transfer cut by a core reset started late");
 
-      if (job.results[0].status == RESP_OKAY) begin
-        if (!write && job.results[0].rdata !== prior_value)
+      if (behind && job.results[0].status != RESP_OKAY && job.results[0].status != RESP_ERROR)
+        fail($sformatf("first of two transfers cut by core reset at step %0d answered %0d", step,
+                       job.results[0].status));
+      if (job.results[last].status == RESP_OKAY) begin
+        if (!write && job.results[last].rdata !== prior_value)
           fail($sformatf("read cut by core reset at step %0d returned %08h, expected %08h",
-                         step, job.results[0].rdata, prior_value));
-      end else if (job.results[0].status != RESP_ERROR) begin
-        fail($sformatf("transfer cut by core reset at step %0d answered %0d", step, job.results[0].status));
+                         step, job.results[last].rdata, prior_value));
+      end else if (job.results[last].status != RESP_ERROR) begin
+        fail($sformatf("transfer cut by core reset at step %0d answered %0d", step, job.results[last].status));
       end
       recover_core(1'b1);
       reg_read(REG_CLEAR_VALUE, value);
@@ -1537,20 +1703,138 @@ package tlr_test_pkg;
       check_probe();
     endtask
 
-    // Register transfer cut by vif.hresetn 'step' vif.hclk cycles after its address phase
-    task hreset_in_transfer(int step, bit write);
+    // Core reset of the minimum length whose start is swept over a TARGET
+    // write, from well before the write raises its request to just after.
+    // A write that ends in ERROR must never be done, and one that starts its
+    // reset less than a core period after the request cannot have been seen
+    // by the core and must end in ERROR. A shorter reset lets the core serve
+    // a request that the slave has already ended with ERROR.
+    task core_reset_on_write(real offset_ns);
+      tlr_ahb_job   job = new();
+      realtime      start;
+      logic [31:0]  value;
+      int           lead;
+
+      job.requests.push_back(request(1'b1, REG_TARGET, 32'h0123_0456));
+      lead = int'($ceil((0.2 - offset_ns) / hclk_period_ns));
+      if (lead < 0) lead = 0;
+      @(posedge vif.hclk);
+      #(0.1);
+      start = $realtime + real'(lead + 1) * hclk_period_ns - 0.1;
+      fork
+        begin
+          repeat (lead) @(posedge vif.hclk);
+          #(0.1);
+          ahb_submit(job);
+        end
+        begin
+          #(start + 2.0 * hclk_period_ns + offset_ns - $realtime);
+          core_reset_pulse();
+        end
+      join
+      if (job.start_time - start > 0.01) fail("bench: write cut by a core reset started late");
+
+      if (job.results[0].status != RESP_ERROR && job.results[0].status != RESP_OKAY)
+        fail($sformatf("TARGET write cut by a core reset at %0.2f ns answered %0d", offset_ns,
+                       job.results[0].status));
+      if (job.results[0].status != RESP_ERROR && offset_ns >= -2.0 && offset_ns <= 1.0)
+        fail($sformatf("TARGET write with a core reset %0.2f ns from its request was not refused", offset_ns));
+      wait_core_access(value);
+      wait_initial_credits();
+      repeat (20) @(posedge vif.hclk);
+      reg_read(REG_TARGET, value);
+      if (job.results[0].status == RESP_ERROR && value !== 32'h1000_2000)
+        fail($sformatf("TARGET %08h after a write ended with ERROR, core reset at %0.2f ns", value, offset_ns));
+      if (value !== 32'h1000_2000 && value !== 32'h0123_0456)
+        fail($sformatf("TARGET %08h after a write cut by a core reset", value));
+      model.reset_registers();
+      model.target_word = value;
+    endtask
+
+    // Transfers back to back from the first fabric cycle after a core reset.
+    // They end in ERROR while the fabric side sees the core in reset, and from
+    // the first OKAY on each is done once, with its own data.
+    task traffic_after_core_reset();
+      tlr_ahb_job   job = new();
+      logic [31:0]  tiler_value = 32'h0;
+      logic [31:0]  clear_value = 32'h0000_FFFF;
+      int           first_okay = -1;
+      realtime      released;
+
+      for (int index = 0; index < 10; index++) begin
+        job.requests.push_back(request(1'b1, REG_TILER, (index % 3) + 1));
+        job.requests.push_back(request(1'b0, REG_TILER));
+        job.requests.push_back(request(1'b1, REG_CLEAR_VALUE, 32'h0000_7700 + index));
+        job.requests.push_back(request(1'b0, REG_CLEAR_VALUE));
+      end
+      core_reset_pulse();
+      released = $realtime;
+      ahb_submit(job);
+      if (job.start_time - released > hclk_period_ns)
+        fail("bench: transfers after the core reset started late");
+
+      foreach (job.results[index]) begin
+        ahb_request_t item = job.requests[index];
+        ahb_result_t  result = job.results[index];
+        if (result.status == RESP_ERROR) begin
+          if (first_okay >= 0)
+            fail($sformatf("transfer %0d after the core reset ended in ERROR after an OKAY", index));
+          continue;
+        end
+        if (result.status != RESP_OKAY) begin
+          fail($sformatf("transfer %0d after the core reset answered %0d", index, result.status));
+          continue;
+        end
+        if (first_okay < 0) first_okay = index;
+        if (item.write && item.address == REG_TILER) tiler_value = item.wdata;
+        else if (item.write) clear_value = item.wdata;
+        else if (item.address == REG_TILER && result.rdata !== tiler_value)
+          fail($sformatf("TILER read %0d after the core reset gave %08h, expected %08h", index,
+                         result.rdata, tiler_value));
+        else if (item.address == REG_CLEAR_VALUE && result.rdata !== clear_value)
+          fail($sformatf("CLEAR_VALUE read %0d after the core reset gave %08h, expected %08h", index,
+                         result.rdata, clear_value));
+      end
+      $display("resets: first OKAY at transfer %0d after the core reset", first_okay);
+      if (first_okay < 0) fail("no transfer done after the core reset");
+      if (first_okay == 0) fail("transfer in the first cycle after the core reset was not refused");
+      model.tiler_id = tiler_value;
+      model.clear_value = clear_value;
+      wait_initial_credits();
+    endtask
+
+    // Waits for a rising edge of vif.hclk that falls in the given quarter of
+    // the core clock period. The ratio of the clocks gives four such phases.
+    task wait_hclk_phase(int quarter);
+      real first_rise = core_period_ns - $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+      for (int edge_count = 0; edge_count < 8; edge_count++) begin
+        real offset;
+        @(posedge vif.hclk);
+        offset = $realtime - first_rise;
+        offset = offset - core_period_ns * $floor(offset / core_period_ns);
+        if (int'($floor(4.0 * offset / core_period_ns)) == quarter) return;
+      end
+    endtask
+
+    // Register transfer cut by vif.hresetn 'step' vif.hclk cycles after its
+    // address phase, which starts in the given quarter of the core period
+    task hreset_in_transfer(int step, bit write, int quarter = 0);
       tlr_ahb_job   job = new();
       tlr_ahb_job   first = new();
       logic [31:0]  prior_value = 32'h0000_C100 + step;
+      logic [31:0]  tiler_value = 32'h1 + (step % 3);
       logic [31:0]  value;
 
       reg_write(REG_CLEAR_VALUE, prior_value);
+      reg_write(REG_TILER, tiler_value);
       reg_write(REG_COMMAND, 32'h1);
       model.clear_table();
       tighten_probe();
 
       job.requests.push_back(write ? request(1'b1, REG_CLEAR_VALUE, 32'h0000_5678) : request(1'b0, REG_CLEAR_VALUE));
       first.requests.push_back(request(1'b0, REG_TILER));
+      wait_hclk_phase(quarter);
+      #(0.1);
       fork
         ahb_submit(job);
         begin
@@ -1564,7 +1848,7 @@ package tlr_test_pkg;
         fail($sformatf("read cut by hresetn at step %0d returned %08h", step, job.results[0].rdata));
       if (job.results[0].status == RESP_ERROR || job.results[0].status == RESP_TIMEOUT)
         fail($sformatf("transfer cut by hresetn at step %0d answered %0d", step, job.results[0].status));
-      if (first.results[0].status != RESP_OKAY || first.results[0].rdata !== 32'h0)
+      if (first.results[0].status != RESP_OKAY || first.results[0].rdata !== tiler_value)
         fail($sformatf("first read after hresetn answered %0d with %08h", first.results[0].status,
                        first.results[0].rdata));
       reg_read(REG_CLEAR_VALUE, value);
@@ -1655,14 +1939,27 @@ package tlr_test_pkg;
       check_counters();
 
       // Each reset in each cycle of a transfer
-      for (int step = 0; step < 16; step++) begin
+      for (int step = -2; step < 16; step++) begin
         core_reset_in_transfer(step, step % 2 == 0);
-        core_reset_in_transfer(step, step % 2 == 1);
+        core_reset_in_transfer(step, step % 2 != 0);
       end
-      for (int step = 0; step < 7; step++) begin
-        hreset_in_transfer(step, 1'b1);
-        hreset_in_transfer(step, 1'b0);
+      for (int step = 4; step < 20; step += 2) begin
+        core_reset_in_transfer(step, step % 4 == 0, 1'b1);
       end
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        for (int step = 0; step < 7; step++) begin
+          hreset_in_transfer(step, 1'b1, quarter);
+          hreset_in_transfer(step, 1'b0, quarter);
+        end
+      end
+
+      // Core reset at its minimum length around a write's request, and the
+      // transfers that follow a core reset
+      for (real offset = -(CORE_RESET_NS + 3.0 * hclk_period_ns); offset < 1.6; offset += 0.45)
+        core_reset_on_write(offset);
+      set_target(8192, 4096);
+      traffic_after_core_reset();
+      traffic_after_core_reset();
       wait_idle();
       check_counters();
     endtask
