@@ -4,7 +4,7 @@
 //------------------------------------------------------------------------------
 
 module wakatipu_tlr #(
-  parameter int LANES   = 4,
+  parameter int LANES   = 8,
   parameter int CREDITS = 128
 ) (
   // Primitive input

@@ -84,10 +84,9 @@ names  = [
   "bin_data[102]", "bin_data[103]", "bin_data[104]", "bin_data[105]", "bin_data[106]", "bin_data[107]", "bin_data[108]", "bin_data[109]",
   "bin_data[110]", "bin_data[111]", "bin_data[112]", "bin_data[113]", "bin_data[114]", "bin_data[115]", "bin_data[116]", "bin_data[117]",
   "bin_data[118]", "bin_data[119]", "bin_data[120]", "bin_data[121]", "bin_data[122]", "bin_data[123]", "bin_data[124]", "bin_data[125]",
-  "bin_data[126]", "bin_data[127]", "bin_data[46]", "bin_data[47]", "bin_data[48]", "bin_data[49]", "bin_data[38]", "bin_data[39]",
-  "bin_data[40]", "bin_data[41]",
+  "bin_data[126]", "bin_data[127]",
 ]
-reason = "reserved bits of the bin-list entry, and the upper four survivor and covered bits, which only LANES = 8 uses"
+reason = "reserved bits of the bin-list entry"
 
 [[allow]]
 what   = "unread_input"

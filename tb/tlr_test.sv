@@ -93,6 +93,7 @@ package tlr_test_pkg;
     ready_mode_t  ready_mode;
     int           ready_percent;
     bit           hold_markers;
+    bit           send_paused;
     bit           bin_waiting;
     entry_t       bin_waiting_data;
     longint       entries_since_reset;
@@ -299,7 +300,7 @@ package tlr_test_pkg;
         if (send_gap_left > 0) begin
           send_gap_left--;
           vif.prim_valid <= 1'b0;
-        end else if (send_queue.size() > 0 && credits > 0) begin
+        end else if (send_queue.size() > 0 && credits > 0 && !send_paused) begin
           vif.prim_valid <= 1'b1;
           vif.prim_data  <= send_queue.pop_front();
           credits--;
@@ -1085,6 +1086,8 @@ package tlr_test_pkg;
       logic [31:0] status;
       logic [31:0] taken;
       longint start;
+      longint quiet_start;
+      longint credits_seen;
 
       // Tall one-quad-wide and one-super-tile-wide columns
       for (int width = 2; width <= 4; width += 2) begin
@@ -1144,14 +1147,31 @@ package tlr_test_pkg;
         if (cycle - start > 2000) break;
       end
       if (credits != 0) fail($sformatf("%0d credits left behind a stalled writer", credits));
+
+      // Culled records still pass the walker with the writer stalled, and each
+      // returns a credit. Sending stops here until no credit has come for 200
+      // cycles, so that the queue, its credits and PRIM_COUNT are read at rest.
+      send_paused = 1'b1;
+      quiet_start = cycle;
+      credits_seen = returned_credits;
+      while (cycle - quiet_start < 200) begin
+        @(posedge vif.core_clk);
+        if (returned_credits != credits_seen) begin
+          credits_seen = returned_credits;
+          quiet_start = cycle;
+        end
+        if (cycle - start > 20000) break;
+      end
       reg_read(REG_STATUS, status);
       reg_read(REG_PRIM_COUNT, taken);
-      $display("table: stalled with %0d records queued, %0d taken, %0d credits returned",
-               status[15:8], taken, returned_credits);
-      if (status[15:8] !== 8'd128) fail($sformatf("STATUS shows %0d records in a full queue", status[15:8]));
+      $display("table: stalled with %0d records queued, %0d credits held, %0d taken, %0d credits returned",
+               status[15:8], credits, taken, returned_credits);
+      if (status[15:8] + credits !== 128)
+        fail($sformatf("STATUS shows %0d records queued with %0d credits held", status[15:8], credits));
       if (status[0] !== 1'b0) fail("STATUS IDLE with a full queue");
       if (taken !== returned_credits[31:0])
         fail($sformatf("PRIM_COUNT %0d with %0d credits returned", taken, returned_credits));
+      send_paused = 1'b0;
       ready_mode = READY_HIGH;
       wait_drained();
 
@@ -2081,6 +2101,7 @@ package tlr_test_pkg;
       vif.prim_data            = '0;
       vif.bin_ready            = 1'b1;
       hold_markers             = 1'b0;
+      send_paused              = 1'b0;
       vif.hsel                 = 1'b0;
       vif.haddr                = 12'h0;
       vif.htrans               = TRANS_IDLE;
