@@ -238,7 +238,7 @@ SIGNOFF_CONFIG ?= signoff/wakatipu_tlr.toml
 SIGNOFF_OUT    ?= build/signoff/$(TOP)
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOW_CONFIG=flow/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -272,6 +272,13 @@ ci-flow:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# -----------------------------------------------------------------------------
+# Protocol models, outside CI
+# -----------------------------------------------------------------------------
+.PHONY: model
+model:
+	$(MAKE) -C model
 
 .PHONY: clean
 clean:

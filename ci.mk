@@ -3,7 +3,7 @@
 # =============================================================================
 
 CI_FUNCTION_OUT    := build/signoff/ci_function
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_RESULTS      := build/ci/results.txt
 
 .PHONY: ci ci-function ci-checks
@@ -17,9 +17,10 @@ ci:
 	@echo "$$(grep -c '^pass' $(CI_RESULTS)) passed, $$(grep -c '^fail' $(CI_RESULTS)) failed"
 	@! grep -q '^fail' $(CI_RESULTS)
 
-# Bench, coverage and mutants on the RTL
+# Bench, coverage and mutants on the RTL, at a fixed thread count so that
+# runs repeat
 ci-function:
-	signoff run signoff/wakatipu_tlr.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_FUNCTION_OUT)
+	signoff run signoff/wakatipu_tlr.toml --only $(CI_FUNCTION_CHECKS) -j 4 --out $(CI_FUNCTION_OUT)
 
 # Own checks that need no layout, and each check on its bad input
 ci-checks: check-reset-x check-negative

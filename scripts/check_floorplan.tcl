@@ -304,18 +304,19 @@ proc scan_loads {net {inversions 0}} {
     return $found
 }
 
-# Output port fed by a net through repeaters, with the inversions on the way
-proc port_load {net {inversions 0}} {
-    foreach bterm [$net getBTerms] { return [list [$bterm getName] $inversions] }
+# Output ports fed by a net through repeaters, each with the inversions on
+# the way. A chain's last flop can also drive a functional output.
+proc port_loads {net {inversions 0}} {
+    set found {}
+    foreach bterm [$net getBTerms] { lappend found [list [$bterm getName] $inversions] }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
         set next [repeater_output [$iterm getInst]]
         if {$next ne ""} {
-            set port [port_load [lindex $next 0] [expr {$inversions + [lindex $next 1]}]]
-            if {$port ne ""} { return $port }
+            lappend found {*}[port_loads [lindex $next 0] [expr {$inversions + [lindex $next 1]}]]
         }
     }
-    return ""
+    return $found
 }
 
 set scan_flops {}
@@ -332,8 +333,11 @@ for {set index 0} {$index < 16} {incr index} {
     set last ""
     set ended ""
     while {$net ne "NULL"} {
-        set port [port_load $net]
-        if {[lindex $port 0] eq "scan_out\[$index\]"} {
+        set port {}
+        foreach candidate [port_loads $net] {
+            if {[lindex $candidate 0] eq "scan_out\[$index\]"} { set port $candidate }
+        }
+        if {$port ne ""} {
             set ended [lindex $port 0]
             if {[lindex $port 1] % 2} {
                 fail "chain $index: an odd number of inverters before scan_out\[$index\]"

@@ -139,7 +139,7 @@ check-targets:
 NEGATIVE := $(CHECKS)/negative
 CASES    := tests/cases
 
-check-negative:
+check-negative: $(PLACED_DEF)
 	@rm -rf $(NEGATIVE) && mkdir -p $(NEGATIVE)
 	@passed=0; failed=0; \
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan SCAN_NETLIST=$(CASES)/scan_enable_missing.v \
@@ -172,5 +172,17 @@ check-negative:
 	    echo "negative: check-targets passed some target on bad inputs"; failed=$$((failed + 1)); \
 	fi; \
 	sed 's/^/    | /' $(NEGATIVE)/targets.log; \
+	sed -e '/g_bank\\\[0\\\]\.u_depth_ram\.u_fakeram fakeram_256x128/s/) FN ;/) N ;/' \
+	    $(PLACED_DEF) > $(NEGATIVE)/placed_bank_turned.def; \
+	sed -e 's/^\(export MAX_ROUTING_LAYER *= *\)M7/\1M9/' flow/config.mk > $(NEGATIVE)/config_m9.mk; \
+	if PLACED_DEF=$(NEGATIVE)/placed_bank_turned.def FLOW_CONFIG=$(NEGATIVE)/config_m9.mk \
+	        openroad -no_splash -exit scripts/check_floorplan.tcl > $(NEGATIVE)/floorplan.log 2>&1; then \
+	    echo "negative: check-floorplan passed a turned bank and routing to M9"; failed=$$((failed + 1)); \
+	elif grep -q 'not MY and R0' $(NEGATIVE)/floorplan.log && grep -q 'routing ends on M9' $(NEGATIVE)/floorplan.log; then \
+	    echo "negative: check-floorplan failed on the bank and the layer as expected"; passed=$$((passed + 1)); \
+	else \
+	    echo "negative: check-floorplan failed for another reason"; failed=$$((failed + 1)); \
+	fi; \
+	sed 's/^/    | /' $(NEGATIVE)/floorplan.log; \
 	echo "negative: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
