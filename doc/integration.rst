@@ -13,18 +13,19 @@ pins on M9.
 2. Views
 ========
 
-The hand-off views are built by ``make views`` from the routed database. Each
-is written under ``build/`` and none is committed.
+The hand-off views are built by ``make handoff`` from the routed database.
+Each is written under ``build/flow/handoff/`` and none is committed.
 
 ============ =========================================================
 View         Content
 ============ =========================================================
 GDS          Final layout with fill
 LEF          Abstract with pins, obstructions and supply pins on M9
-Liberty      One view per corner (SS, TT, FF), each written alone
+Liberty      One view per corner (SS and FF), each written alone
 Netlist      Final Verilog netlist with scan chains
 SPEF         Extracted parasitics of the final layout
-SDC          Constraints of each mode (func, shift)
+SDC          Function-mode constraints as read by the flow after the
+             clock tree (``constraints/`` holds both modes)
 ============ =========================================================
 
 3. Start-up

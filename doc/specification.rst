@@ -14,7 +14,7 @@ writer as one bin-list entry.
 
 The block is one flat level, ``wakatipu_tlr``, closed in ASAP7 at 1.1 GHz at
 the SS corner (0.63 V, 100 C). Revision A is the base design. Revision B is a
-functional ECO on revision A's routed database (section 12).
+functional ECO on revision A's routed database (section 14).
 
 The ports and registers are given in the interface description. This document
 gives the behaviour behind them and the derivation of the main sizes.
@@ -28,7 +28,7 @@ is set once from the trial synthesis (section 10).
 ========== ======= =========================================================
 Name       Value   Meaning
 ========== ======= =========================================================
-LANES      4       Tiles classified per cycle (2, 4 or 8)
+LANES      8       Tiles classified per cycle (2, 4 or 8)
 CREDITS    128     Credits returned after reset, equal to the queue depth
 ========== ======= =========================================================
 
@@ -547,6 +547,29 @@ The tile rate is the number of tiles classified by the tile tester per cycle,
 over a sustained front-to-back scene of depth complexity four with
 ``bin_ready`` held high. It is at least 0.9 tiles per lane per cycle.
 
+10.3 Lane count
+---------------
+
+``LANES`` is set once, from a trial synthesis of the block at the 909 ps
+period with the function-mode constraints. Of the lane counts that meet the
+tile rate of section 10.2, the one whose cell count comes nearest 50,000 is
+taken. The cell and register counts below are those of the synthesized
+netlist, before the flops are replaced by scan flops, and the tile rates come
+from the workload run of the testbench.
+
+====== ======== =========== ================= ================
+LANES  Cells    Registers   Tiles per cycle   Tiles per lane
+====== ======== =========== ================= ================
+2      40,950   7,781       not recorded      not recorded
+4      42,061   7,905       3.94              0.99
+8      50,699   8,893       7.46              0.93
+====== ======== =========== ================= ================
+
+LANES = 8 meets the limit of 0.9 tiles per lane and comes nearest 50,000
+cells, so it is chosen. No tile rate is recorded for LANES = 2. It cannot
+change the choice, because its cell count lies farther from 50,000 than that
+of LANES = 8.
+
 11. Protocol models
 ===================
 
@@ -606,3 +629,312 @@ slave has already ended with ERROR. An hresetn of one hclk period fails,
 because the acknowledge of a dropped transfer completes the next one. The
 model leaves out the AHB-Lite phases, sizes, decoding, register values and test
 mode.
+
+12. Physical design
+===================
+
+The block is laid out as one flat level in ASAP7, and its floorplan follows the
+data flow. Records enter on the west edge, and entries leave on the east edge.
+The eight depth-bound banks stand in a row along the north edge, and the four
+queue macros in a row along the south edge, east of a band kept for the capture
+registers. The clock, reset and test pins share the middle of the north edge,
+and the AHB-Lite pins take the south edge east of the queue. The standard cells
+are placed by the layout tool around these fixed objects. Each figure taken
+from a log names the stage of the layout run at LANES = 8 that gave it.
+
+12.1 Outline
+------------
+
+The outline is a 4:3 rectangle whose core holds the standard cells and macros
+at 52% utilization at the start of placement. The cell area is taken from the
+synthesized netlist, with every flop counted as the scan flop that replaces it
+after the floorplan (section 12.6), because that is the area placement starts
+from. The macro area is that of eight fakeram_256x128 banks of the depth-bound
+table (16.72 x 84.0 um each) and four fakeram7_64x256 macros of the queue
+(33.25 x 46.8 um each). A core margin of 2.16 um, which is eight rows, is kept
+on every side. Rows are 0.270 um high and sites 0.054 um wide.
+
+With cell area C, macro area M, starting utilization U, aspect ratio a and
+core margin m, the die height h is the positive root of
+
+``(a*h - 2*m) * (h - 2*m) = (C + M) / U``
+
+The core height is then rounded to whole rows and the core width to whole
+sites. The die is the core with the margin added on each side, and the starting
+utilization is computed again on the rounded core. The results at LANES = 8 are
+listed below (floorplan stage).
+
+================================ ==========================
+Quantity                         Value
+================================ ==========================
+Cell area C, flops as scan flops 7,812.6 um2
+Macro area M                     17,460.2 um2
+Core area needed, (C + M) / U    48,601.5 um2
+Core                             255.258 x 190.350 um
+Rows                             705 rows of 4,727 sites
+Die                              259.578 x 194.670 um
+Die aspect ratio                 1.3334
+Starting utilization             52.01%
+================================ ==========================
+
+The floorplan report of the layout tool gives 50.7% for the same core, because
+it counts the flops before they are replaced.
+
+12.2 Macro placement
+--------------------
+
+All twelve macro positions are computed from the core outline by one script.
+It finds the macros by instance name and stops unless it finds eight depth
+banks and four queue macros. Pin placement uses the same positions for the
+north pin gap and the south pin region (section 12.3). Every macro is fixed
+once placed.
+
+The depth banks stand in one row flush with the north edge of the core, as four
+facing pairs in bank order. The pins of a bank are on one side, so the first
+bank of each pair is mirrored (MY) and both pin edges face a 16 um channel
+between the two banks. All eight banks' 128-bit read and write buses meet the
+compare-and-merge logic, so these channels and the macro pin edges are where
+routing congests first. Neighbouring pairs stand back to back, about four
+sites (0.22 um) apart, where neither bank has pins. A 16 um gap at the middle
+of the row, between the second and third pairs, is kept for the north pins.
+The row is 214.624 um long and centred in the core, which leaves about 20.4 um
+on each side. The script requires at least 14 um there.
+
+The queue macros stand in one row flush with the south edge of the core. The
+row starts 20 um east of the west core edge, which leaves a band along the west
+pins for the capture registers of the 364-bit record. Its macros form two
+facing pairs, mirrored like the bank pairs, with a 20 um channel. The first
+pair holds the low half of the record (bits 181:0) of both queue banks and the
+second pair the high half (bits 363:182), so each write bit reaches both of its
+macros, and each read bit its bank multiplexer, at one channel. At least 14 um
+must remain between the queue row and the bank row (59.3 um at LANES = 8) and
+east of the queue row.
+
+The first arrangement of the floorplan placed the two queue pairs one above the
+other at mid-height, west of the centre. In the layout they form one row on the
+south edge, which ends at x = 195.5 um. The centre of the row stays west of the
+centre of the core (108.9 um against 129.8 um), and the AHB-Lite pins move to
+the part of the south edge east of the row.
+
+Every macro has a halo of 1 um, at which the standard-cell rows end and which
+the macro power grid also uses (section 12.4). The channel of each pair, over
+the height that its two macros share, carries a soft placement blockage, so
+global placement keeps it free for the pin escapes. Timing repair may still
+place buffers there. The placed macros at LANES = 8 are listed below (floorplan
+macro placement stage). The banks are the instances
+``u_depth_table.g_bank[i].u_depth_ram.u_fakeram`` and the queue macros
+``u_prim_queue.g_bank[b].u_low.u_macro`` and
+``u_prim_queue.g_bank[b].u_high.u_macro``.
+
+============= =============== ====== ================== ==================
+Macro         Master          Orient x (um)             y (um)
+============= =============== ====== ================== ==================
+Depth bank 0  fakeram_256x128 MY      22.518 to  39.238 108.288 to 192.288
+Depth bank 1  fakeram_256x128 R0      55.242 to  71.962 108.288 to 192.288
+Depth bank 2  fakeram_256x128 MY      72.198 to  88.918 108.288 to 192.288
+Depth bank 3  fakeram_256x128 R0     104.922 to 121.642 108.288 to 192.288
+Depth bank 4  fakeram_256x128 MY     137.862 to 154.582 108.288 to 192.288
+Depth bank 5  fakeram_256x128 R0     170.586 to 187.306 108.288 to 192.288
+Depth bank 6  fakeram_256x128 MY     187.542 to 204.262 108.288 to 192.288
+Depth bank 7  fakeram_256x128 R0     220.266 to 236.986 108.288 to 192.288
+Queue 0, low  fakeram7_64x256 MY      22.194 to  55.444   2.160 to  48.960
+Queue 1, low  fakeram7_64x256 R0      75.492 to 108.742   2.160 to  48.960
+Queue 0, high fakeram7_64x256 MY     108.972 to 142.222   2.160 to  48.960
+Queue 1, high fakeram7_64x256 R0     162.270 to 195.520   2.160 to  48.960
+============= =============== ====== ================== ==================
+
+12.3 Pins
+---------
+
+Each interface has its own edge, and its pins are placed in a fixed order by
+script. Pins on the west and east edges are on M4, and pins on the north and
+south edges on M5. The supply pins are the M9 straps of section 12.4. The signal
+pins are listed below, with positions along the edge at LANES = 8 (floorplan
+stage).
+
+====== ======================================= ===== ======================
+Edge   Pins, in order                          Layer Position (um)
+====== ======================================= ===== ======================
+West   prim_credit, prim_valid, prim_data[0]   M4    Even over the core
+       to prim_data[363]                             height, 0.52 apart,
+                                                     from the bottom
+East   bin_ready, bin_valid, bin_data[0] to    M4    Even over the core
+       bin_data[127]                                 height, 1.46 apart,
+                                                     from the bottom
+South  hclk, hresetn, hsel, hready, hwrite,    M5    199.74 to 255.58
+       htrans, hsize, haddr, hwdata, hrdata,
+       hreadyout, hresp
+North  scan_out[15] to scan_out[0],            M5    122.86 to 129.36
+       test_mode, scan_en
+North  core_clk                                M5    129.85
+North  core_rst_n, scan_in[0] to scan_in[15]   M5    130.36 to 136.86
+====== ======================================= ===== ======================
+
+The west and east pins are snapped to M4 tracks. The bank row covers the north
+edge apart from its ends and the middle gap, so core_clk is placed at the middle
+of that gap, which is the middle of the edge, and the test pins and core_rst_n
+fill the gap on either side of it. The AHB-Lite pins run from 4 um east of the
+queue row to 4 um short of the east die edge.
+
+12.4 Power grid
+---------------
+
+The grid runs from rails on M1 and M2 along the rows to a mesh on M8 and M9,
+whose M9 straps are the supply pins of the block. VDD and VSS alternate in every
+layer. The layers are listed below, with width, spacing between a VDD and a VSS
+strap, pitch and offset in um.
+
+====== ================================== ======= ======== ======= ========
+Layer  Use                                Width   Spacing  Pitch   Offset
+====== ================================== ======= ======== ======= ========
+M1     Rails along the rows               0.018            0.54    0
+M2     Rails along the rows               0.018            0.54    0
+M5     Straps over the core               0.120   0.072    5.4     0.3
+M6     Straps over the core               0.288   0.096    5.4     0.513
+M7     Straps over the core               0.544   0.128    10.8    1.0
+M8     Mesh                               1.600   1.000    21.6    4.0
+M9     Mesh and supply pins               1.600   1.000    21.6    4.0
+M5     Straps over each macro             0.120   0.072    2.7     1.0
+====== ================================== ======= ======== ======= ========
+
+Vias join M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9. The
+via arrays from M6 to M7 and from M8 to M9 use cut pitches of 0.078 um and
+0.114 um, because the default arrays break the cut spacing rules above M6. The
+macros have their supply pins on M4. The M5 straps of the macro grid cross
+them over each macro and join the M6 straps of the core grid above. The macro
+grid uses the 1 um macro halo.
+
+The static IR drop must stay within 3% of the supply on each rail at the
+typical corner. The analysis adds 5 mW for each depth bank and 3 mW for each
+queue macro, 52 mW in all. The platform gives M8 and M9 no resistance, so the
+final stage of the layout run sets the values of the extraction rules for both
+layers before its own analysis. At LANES = 8 that analysis is made at the slow
+corner (0.63 V, 165 mW in all) and gives 3.19% on VDD and 3.31% on VSS (final
+report stage). It is not the analysis that the limit applies to. The drop at
+the typical corner with the macro power above is measured by sign-off.
+
+12.5 Clock trees
+----------------
+
+core_clk enters at the middle of the north edge, and hclk on the south edge as
+the first pin of the AHB-Lite group. Each clock gets its own tree, built after
+placement from RVT buffers. The root buffer is BUFx16f, the tree buffer BUFx12,
+and the tree may also use BUFx4 and BUFx8. The tree builder is given a skew
+bound of 25 ps. Clock nets are routed on M4 to M7.
+
+The tree builder would put the SRAMs on a tree of their own and clock them well
+ahead of the registers around them. The clock pins of the twelve SRAMs are
+therefore disconnected before the tree is built. Afterwards each SRAM gets a
+copy of the nearest ungated leaf buffer of its clock, which is a buffer that
+drives register clock pins and reaches the clock port through buffers alone.
+The copy is driven from the same net as that leaf and placed just outside the
+macro at its pin edge, so the SRAM is clocked with the registers around it.
+
+Port delays count from the mean clock arrival at the block's registers, which
+exists only once the tree is built. The function-mode constraints are therefore
+read again after the tree, with propagated clocks, before timing is repaired
+again. The trees at LANES = 8 are listed below (clock tree stage, on placement
+estimates of the wires, before the SRAM clock buffers are added). Sinks
+include the two flops of the core reset synchronizer.
+
+========== ====== ======== ====== ================ ========= ===============
+Clock      Sinks  Buffers  Leaves Insertion (ps)   Skew (ps) Slew at a
+                                                             register (ps)
+========== ====== ======== ====== ================ ========= ===============
+core_clk   8,808  795      652    426.7 to 450.6   23.9      37.4
+hclk       85     4        3      101.1 to 102.4   1.3       33.7
+========== ====== ======== ====== ================ ========= ===============
+
+With the timing derates of section 12.7, the timer places the core_clk
+registers within 89.5 ps of one another at this stage.
+
+12.6 Scan
+---------
+
+After the floorplan, every flop of the netlist is replaced by the ASAP7 scan
+flop of the same drive strength and threshold voltage, under its own name and
+with the same connections, and its scan enable is joined to scan_en. The two
+flops of the core reset synchronizer have an asynchronous reset and no scan
+equivalent, so they stay off the chains. At LANES = 8, 8,891 flops are
+replaced (floorplan stage).
+
+The chains are stitched after global placement, from the placed locations.
+The flops are sorted by the clock port that reaches them through buffers,
+inverters and clock gates. The core_clk flops are split by x into 15 columns of
+equal count, which become chains 0 to 14, and the hclk flops form chain 15.
+Each chain runs down the west half of its column and back up the east half, so
+both of its ends lie near the north pins. The last flop of a chain drives its
+scan_out pin through a buffer of its own, because its output also feeds logic.
+Timing repair is not allowed to remove that buffer.
+
+A flop whose data comes from a flop of the other clock is the first stage of a
+synchronizer, and no chain may end on one. Where a chain would, its last flop
+that is not a first stage is moved to its end. The chains at LANES = 8 are
+listed below (global placement stage).
+
+========== ========== ================
+Chain      Clock      Flops per chain
+========== ========== ================
+0 to 13    core_clk   587
+14         core_clk   588
+15         hclk       85
+========== ========== ================
+
+The layout flow leaves scan_en free, with an input delay of half the core
+period, so that the scan paths get hold repair and scan_en gets a short buffer
+tree of its own. Its paths into hclk registers are cut in the flow, because the
+crossing bound would count the core tree's latency into its arrival. Sign-off
+holds scan_en and test_mode at their level in each mode.
+
+12.7 Routing and timing repair
+------------------------------
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7, within the limit of
+M1 to M7 for signal layers. M8 and M9 carry only the supply mesh. Global routing
+keeps 25% of the capacity of each layer in reserve, except M6, which keeps
+15%. No cell or macro pin lies on M6, so the detailed router needs less reserve
+there for pin access. With the full reserve, single tracks were short at the
+macro pin edges, where M6 is the only horizontal layer over a macro.
+
+Setup is repaired at the slow corner and hold at the fast corner. The SRAM
+views are typical only and serve both corners, so every timing figure of a path
+through an SRAM is an estimate. The constraints derate cells and wires by 5%
+early and late, and the SRAM cells by 10%. Repair may use RVT, LVT and SLVT
+cells, and SLVT cells must stay at or below 32% of all cells. Before the clock
+tree, repair works with ideal clocks. After it, repair runs on every violating
+endpoint with propagated clocks, to a setup margin of 0 and a hold margin of
+15 ps.
+
+Hold is repaired on global-route estimates, and in the first routed run the
+detailed routes of a few short input paths came out faster than estimated.
+After detailed routing the wires are therefore extracted, and the constraints
+are read again so that the port delays take the extracted mean clock arrival.
+Where the worst hold slack is below 5 ps, hold is repaired to a 5 ps margin
+without pin swaps, and the changed nets are routed again, globally and in
+detail. The first routed run,
+at LANES = 4, went from -1.05 ps to +13.47 ps of hold with this step. At
+LANES = 8 the routed design had 4.65 ps of hold, and 787 hold buffers raised it
+to 13.76 ps with no routing violations left (detailed route stage).
+
+13. RTL freeze
+==============
+
+The RTL is frozen at LANES = 8, and the outline of section 12.1 is derived from
+the netlist of the frozen RTL. After the freeze, a change to the RTL needs a
+reason from a report, a review or a failing test, and the commit that makes the
+change names that reason.
+
+14. Revision B
+==============
+
+In revision A a primitive with ``discard`` set is passed untested (section
+5.3). Revision B tests these primitives like any other and suppresses only
+their zmax tightening. One bit, the record's discard flag, is carried down the
+pipeline to the table, and the zmax write enables and the forwarding match
+beside the banks are changed.
+
+Revision B is to be made as a functional ECO on the routed database of
+revision A.
+The macro placement, the clock tree and the power grid are frozen. At most 400
+cells may be added or moved, and new flops join existing clock leaves and scan
+chains. Revision B has not been built yet.
