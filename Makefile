@@ -71,7 +71,7 @@ FLOORPLAN_HOOKS := flow/outline.tcl flow/pins.tcl flow/macro_layout.tcl flow/mac
                    flow/check_macros.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_swap.tcl \
                    flow/parasitics.tcl flow/route_layers.tcl
 PLACE_HOOKS     := flow/scan_stitch.tcl
-CTS_HOOKS       := flow/macro_clocks_off.tcl flow/post_cts.tcl
+CTS_HOOKS       := flow/macro_clocks_off.tcl flow/post_cts.tcl flow/scan_reorder.tcl
 ROUTE_HOOKS     := flow/eco_timing.tcl
 FINISH_HOOKS    := flow/final_rc.tcl
 

@@ -91,6 +91,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # -----------------------------------------------------------------------------
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/eco_timing.tcl
+export ROUTED_SETUP_MARGIN_PS       = 5
 export ROUTED_HOLD_MARGIN_PS        = 5
 
 # -----------------------------------------------------------------------------

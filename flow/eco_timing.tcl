@@ -2,9 +2,10 @@
 # eco_timing.tcl  Hold repair on the detailed routes
 # =============================================================================
 
-# Hold was repaired on global-route estimates. The detailed routes of a few
-# short input paths came out faster than estimated, so hold is checked again
-# on extracted wires and the few failing paths get buffers and new routes.
+# Timing was repaired on global-route estimates. The detailed routes of a
+# few paths came out faster or slower than estimated, so setup and hold are
+# checked again on extracted wires, and the few failing paths are resized or
+# get buffers and new routes.
 # Extracted wires reach the timer through a SPEF
 proc annotate_routes {spef} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -22,14 +23,18 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-set hold_margin $::env(ROUTED_HOLD_MARGIN_PS)
-set hold_before [worst_slack -min]
+set setup_margin $::env(ROUTED_SETUP_MARGIN_PS)
+set hold_margin  $::env(ROUTED_HOLD_MARGIN_PS)
+set setup_before [worst_slack -max]
+set hold_before  [worst_slack -min]
+puts [format "Routed setup before repair: %.2f ps" $setup_before]
 puts [format "Routed hold before repair: %.2f ps" $hold_before]
+report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
-report_checks -path_delay min -fields {slew cap} -digits 1
 
-if {$hold_before < $hold_margin} {
+if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
     detailed_placement
     check_placement
@@ -39,5 +44,6 @@ if {$hold_before < $hold_margin} {
     annotate_routes $spef
     read_sdc $::env(FUNC_SDC)
     read_spef $spef
+    puts [format "Routed setup after repair: %.2f ps" [worst_slack -max]]
     puts [format "Routed hold after repair: %.2f ps" [worst_slack -min]]
 }

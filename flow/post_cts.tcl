@@ -98,6 +98,8 @@ dict for {name root} $::macro_clock_roots {
 }
 global_connect
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # -----------------------------------------------------------------------------
 # Port budgets and repair
 # -----------------------------------------------------------------------------
