@@ -222,6 +222,77 @@ package tlr_ref_model_pkg;
       return 1'b1;
     endfunction
 
+    // Walker child of w x h local super-tiles at local (x, y), tested over its
+    // pixel extent, which takes in the foreign super-tiles between owned ones
+    function bit child_accepted(tlr_prim prim, int x, int y, int w, int h, int clip_x1,
+                                int clip_y1);
+      int     gx_lo = 2 * x + (tiler_id & 1);
+      int     gx_hi = 2 * (x + w - 1) + (tiler_id & 1);
+      int     gy_lo = 2 * y + ((tiler_id >> 1) & 1);
+      int     gy_hi = 2 * (y + h - 1) + ((tiler_id >> 1) & 1);
+      longint x_lo  = 512 * longint'(gx_lo) + 2;
+      longint x_hi  = 512 * longint'(gx_hi) + 510;
+      longint y_lo  = 512 * longint'(gy_lo) + 2;
+      longint y_hi  = 512 * longint'(gy_hi) + 510;
+      if (4 * gx_hi + 3 < prim.x0 || 4 * gx_lo > clip_x1) return 1'b0;
+      if (4 * gy_hi + 3 < prim.y0 || 4 * gy_lo > clip_y1) return 1'b0;
+      for (int edge_index = 0; edge_index < 3; edge_index++) begin
+        if (edge_max(prim, edge_index, x_lo, x_hi, y_lo, y_hi) < 0) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // True when the first child accepted at levels 0 and 1 of the descent
+    // leads to a quad, and the first group to leave level 2 makes an entry.
+    // Only then is the first entry free of search cost. Call after take().
+    function bit descent_direct(record_t record);
+      tlr_prim prim = unpack_record(record);
+      int clip_x1 = (prim.x1 < target_tiles_x() - 1) ? prim.x1 : target_tiles_x() - 1;
+      int clip_y1 = (prim.y1 < target_tiles_y() - 1) ? prim.y1 : target_tiles_y() - 1;
+      int cell_x = -1;
+      int cell_y = -1;
+      int pair_x = -1;
+      int pair_y = -1;
+
+      if (prim.x0 > clip_x1 || prim.y0 > clip_y1) return 1'b0;
+
+      // Level 0
+      for (int index = 0; index < 16 && cell_x < 0; index++) begin
+        if (child_accepted(prim, 8 * (index % 4), 4 * (index / 4), 8, 4, clip_x1, clip_y1)) begin
+          cell_x = 8 * (index % 4);
+          cell_y = 4 * (index / 4);
+        end
+      end
+      if (cell_x < 0) return 1'b0;
+
+      // Level 1
+      for (int index = 0; index < 16 && pair_x < 0; index++) begin
+        if (child_accepted(prim, cell_x + 2 * (index % 4), cell_y + index / 4, 2, 1, clip_x1, clip_y1)) begin
+          pair_x = cell_x + 2 * (index % 4);
+          pair_y = cell_y + index / 4;
+        end
+      end
+      if (pair_x < 0) return 1'b0;
+
+      // Level 2, super-tiles left first, then groups in quad order
+      for (int side = 0; side < 2; side++) begin
+        int global_x = 2 * (pair_x + side) + (tiler_id & 1);
+        int global_y = 2 * pair_y + ((tiler_id >> 1) & 1);
+        int step = (lanes == 8) ? 2 : 1;
+        for (int quad = 0; quad < 4; quad += step) begin
+          bit accepted = 1'b0;
+          for (int member = quad; member < quad + step; member++) begin
+            if (quad_accepted(prim, 2 * global_x + (member & 1), 2 * global_y + (member >> 1),
+                              clip_x1, clip_y1))
+              accepted = 1'b1;
+          end
+          if (accepted)
+            return entries.exists((2 * global_y + (quad >> 1)) * 128 + 2 * global_x + (quad & 1));
+        end
+      end
+      return 1'b0;
+    endfunction
+
     static function tile_class_t classify(tlr_prim prim, int tx, int ty, int clip_x1, int clip_y1);
       longint x_lo = 128 * longint'(tx) + 2;
       longint x_hi = 128 * longint'(tx) + 126;

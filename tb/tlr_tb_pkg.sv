@@ -247,6 +247,7 @@ package tlr_tb_pkg;
     longint first_cycle;
     longint last_cycle;
     int     tiles_tested;
+    bit     direct;
     entry_t got [int];
     longint got_cycle [int];
 
@@ -262,6 +263,7 @@ package tlr_tb_pkg;
       first_cycle    = -1;
       last_cycle     = -1;
       tiles_tested   = 0;
+      direct         = 1'b0;
     endfunction
 
     function bit complete();

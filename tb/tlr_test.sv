@@ -583,6 +583,7 @@ package tlr_test_pkg;
       model.take(record);
       item = new(prims.size(), record, model);
       item.tiles_tested = int'(model.tiles_tested - tiles_before);
+      item.direct = model.descent_direct(record);
       prims.push_back(item);
       send_queue.push_back(record);
     endtask
@@ -945,13 +946,22 @@ package tlr_test_pkg;
     // Run: latency
     // ------------------------------------------------------------------------
 
+    localparam int LATENCY_LIMIT = 16;
+
     int  worst_latency;
+    int  direct_latency;
+    int  direct_count;
     bit  wide_edge_positive;
     bit  wide_edge_negative;
 
-    task measure(tlr_triangle item, string what);
+    // On an idle tiler the first quad leaves level 2 a fixed time after the
+    // capture, and the table and entry stages after it are fixed too. Every
+    // primitive whose first entry comes without search cost therefore has
+    // the latency of the first such one, the full-screen pair included.
+    task measure(tlr_triangle item, string what, bit quiet = 1'b0);
       record_t record = item.to_record();
       tlr_expect prim;
+      int latency;
       longint b0 = longint'($signed(record[32:16]));
       longint b1 = longint'($signed(record[96:80]));
       if (b0 == 32768 || b1 == 32768) wide_edge_positive = 1'b1;
@@ -962,13 +972,22 @@ package tlr_test_pkg;
       wait_marker();
       repeat (8) @(posedge vif.core_clk);
       if (prim.expected_count == 0) begin
-        $display("latency: %s sends nothing", what);
+        if (!quiet) $display("latency: %s sends nothing", what);
         return;
       end
-      $display("latency: %s, %0d cycles, %0d entries", what, prim.first_cycle - prim.capture_cycle,
-               prim.expected_count);
-      if (prim.first_cycle - prim.capture_cycle > worst_latency)
-        worst_latency = int'(prim.first_cycle - prim.capture_cycle);
+      latency = int'(prim.first_cycle - prim.capture_cycle);
+      if (!quiet)
+        $display("latency: %s, %0d cycles, %0d entries%s", what, latency, prim.expected_count,
+                 prim.direct ? "" : ", after search");
+      if (latency > worst_latency) worst_latency = latency;
+      if (latency > LATENCY_LIMIT) fail($sformatf("%s: first entry after %0d cycles", what, latency));
+
+      if (!prim.direct) return;
+      direct_count++;
+      if (direct_latency < 0) direct_latency = latency;
+      else if (latency != direct_latency)
+        fail($sformatf("%s: first entry after %0d cycles on an idle tiler, other primitives %0d",
+                       what, latency, direct_latency));
     endtask
 
     // Each half of a full-screen pair on a cleared table, rotated so that the
@@ -993,8 +1012,29 @@ package tlr_test_pkg;
       end
     endtask
 
+    // One quad at each level-1 child of two level-0 children, so that every
+    // child position of the search leads straight to the first quad
+    task measure_search_positions(int tiler);
+      wait_idle();
+      set_tiler(tiler);
+      clear_table(16'hFFFF);
+      for (int parent = 0; parent < 2; parent++) begin
+        for (int child = 0; child < 16; child++) begin
+          int local_x = 24 * parent + 2 * (child % 4) + (child / 4) % 2;
+          int local_y = 12 * parent + child / 4;
+          int tile_x = 4 * (2 * local_x + (tiler & 1)) + 2 * (child % 2);
+          int tile_y = 4 * (2 * local_y + ((tiler >> 1) & 1)) + 2 * ((child / 2) % 2);
+          measure(boxed(tile_x, tile_x + 1, tile_y, tile_y + 1, 24'h200000),
+                  $sformatf("tiler %0d, quad at level-1 child %0d of level-0 child %0d", tiler,
+                            child, 15 * parent), 1'b1);
+        end
+      end
+    endtask
+
     task run_latency();
       worst_latency = 0;
+      direct_latency = -1;
+      direct_count = 0;
       wide_edge_positive = 1'b0;
       wide_edge_negative = 1'b0;
 
@@ -1050,8 +1090,13 @@ package tlr_test_pkg;
         measure(item, "thin sliver in a wide box");
       end
 
+      // Search positions at each tiler
+      for (int tiler = 0; tiler < 4; tiler++) measure_search_positions(tiler);
+
       if (!wide_edge_positive || !wide_edge_negative)
         fail("the full-screen pair did not send both b = +32768 and b = -32768");
+      $display("latency: %0d primitives without search cost, all at %0d cycles", direct_count,
+               direct_latency);
       $display("FIGURE first_entry_cycles %0d", worst_latency);
     endtask
 
@@ -1626,11 +1671,46 @@ package tlr_test_pkg;
       $fclose(file);
     endtask
 
+    // Slivers whose short left edge lies on the last sample column of a tile,
+    // or a quarter pixel past it, where the tile's greatest value for that
+    // edge is 0 or -32. The sweep takes every tile of a group, and the three
+    // rotations put the edge in each edge slot of the record.
+    task run_edge_sweep();
+      int count = 0;
+      wait_idle();
+      set_tiler(0);
+      set_target(8192, 4096);
+      clear_table(16'hFFFF);
+      for (int rotation = 0; rotation < 3; rotation++) begin
+        for (int tile = 0; tile < 16; tile++) begin
+          for (int past = 0; past < 2; past++) begin
+            int super_x = 2 * (count % 16);
+            int super_y = 2 * (count / 16);
+            int tile_x = 4 * super_x + tile % 4;
+            int tile_y = 4 * super_y + tile / 4;
+            longint edge_x = 128 * longint'(tile_x) + 126 + past;
+            longint centre_y = 128 * longint'(tile_y) + 64;
+            tlr_triangle item = triangle(edge_x, centre_y - 16, 24'h400000, edge_x, centre_y + 16,
+                                         24'h400000, edge_x + 640, centre_y, 24'h400000);
+            item.first_edge = rotation;
+            item.box_x0 = 4 * super_x;
+            item.box_x1 = 4 * super_x + 3;
+            item.box_y0 = 4 * super_y;
+            item.box_y1 = 4 * super_y + 3;
+            send_triangle(item);
+            count++;
+          end
+        end
+      end
+      wait_idle();
+    endtask
+
     task run_cases();
       int sizes [8][2] = '{'{1920, 1080}, '{1000, 700}, '{33, 33}, '{16383, 16383},
                            '{0, 4096}, '{8192, 0}, '{4000, 1}, '{8192, 4096}};
 
       run_case_file("tests/cases/geometry.txt");
+      run_edge_sweep();
       wait_idle();
       check_counters();
 
