@@ -55,8 +55,8 @@ DR-11  Minor    The credit count was not a parameter         CREDITS = 128, stat
 DR-12  Minor    The cells setting is twice the estimate      None. The setting bounds         Cell count of the first synthesis
                                                              synthesis; LANES holds the size  in the run table
 DR-13  Minor    hclk and hresetn were on two edges           Both on the south edge           Floorplan check of pin sides in CI
-DR-14  Minor    Revision B's 400-cell limit was not enforced A goal on cells added plus       Revision B's sign-off run
-                                                             moved
+DR-14  Minor    Revision B's 400-cell limit was not enforced A goal on cells added plus       Revision B's sign-off run, not run
+                                                             moved                            yet because revision B is not built
 DR-15  Minor    A queue read and write can meet on one bank  The write wins, and the walker   test=table, one primitive a cycle
                                                              prefetches                       with the queue part full
 DR-16  Minor    Rounding zmax outward wrapped near the far   zmax saturates at 0xFFFF         test=cases, depths within 256 of

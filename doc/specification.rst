@@ -355,9 +355,23 @@ because the groups in T2 and T3 can both write that bank.
 A group enters T1 only when the skid buffer can take every group then in T1 to
 T3, so T2 and T3 never stall and ``bin_ready`` holds the table at T1 alone.
 
-At LANES = 8 the two quads of a group are in different banks (their quad
-numbers differ) and are handled by two copies of this pipeline that share the
-banks.
+At LANES = 8 the two quads of a group are handled by two copies of this
+pipeline, which share the stage control and the eight banks. Copy 0 takes the
+quad in the even quad column of the pair and copy 1 the quad in the odd
+column. Bit 0 of the bank number is that column, so each copy reads and writes
+only the four banks whose bit 0 equals its number, and a read of one copy
+never meets a write of the other. Each copy makes its own in-flight test
+against the quads of the same copy in T2 and T3, and forwards only from its own
+half of the T3 and last-written registers.
+
+The two quads of a group have the same word and the same bank bits 2 and 1, so
+both copies always make the same in-flight and bank-conflict decisions. A group
+on the pair of the group before it is therefore compared in the following
+cycle, as at LANES = 4. A bank conflict in either copy holds the whole group in
+T1, and a held group repeats its in-flight test in every cycle that it waits.
+With this address map a held group never has a quad in flight, so the repeated
+test is not needed, but it keeps the forwarding correct for any pairing of
+quads.
 
 6.4 Clear
 ---------
@@ -573,13 +587,14 @@ of LANES = 8.
 11. Protocol models
 ===================
 
-Two Murphi models are checked with rumur by ``make model``. Neither runs in
+Three Murphi models are checked with rumur by ``make model``. None runs in
 continuous integration. Their sizes and results are listed below.
 
 =================== ========= =========== ========== ====================
 Model               States    Rules fired Time       Result
 =================== ========= =========== ========== ====================
 Table pipeline      146,900   4,005,100   25 s       No error found
+Table pipeline pair 146,900   4,005,100   99 s       No error found
 Register handshake  289,264   715,048     5 s        No error found
 =================== ========= =========== ========== ====================
 
@@ -599,8 +614,8 @@ group before it is compared in the following cycle against the new bounds.
 Depth values are tracked for the two quads of one bank. The other two quads
 take part in every hazard and bank conflict but carry no data, which is sound
 because the control never depends on depth values. The model leaves out LANES
-2 and 8, the clear, back-pressure, discard primitives and more than one tile a
-quad.
+2 and 8 (section 11.3), the clear, back-pressure, discard primitives and more
+than one tile a quad.
 
 The model fails without each of three rules, which are therefore part of
 section 6.3: the forwarding prefers T3 over the last-written register, the
@@ -629,6 +644,90 @@ slave has already ended with ERROR. An hresetn of one hclk period fails,
 because the acknowledge of a dropped transfer completes the next one. The
 model leaves out the AHB-Lite phases, sizes, decoding, register values and test
 mode.
+
+11.3 Table pipeline pair
+------------------------
+
+The table pipeline at LANES = 8 is modelled cycle by cycle in the same way as
+in section 11.1, with the two copies of section 6.3 in one set of stages. The
+table has two bank pairs of two banks with two words each, which gives four
+banks and eight quads in four pairs. Copy c takes the quad in bank 2p + c of
+bank pair p, at the pair's word. A group may arrive in any cycle on any pair,
+with any range and class for each tracked quad, which covers every order of
+three groups in flight in T1, T2 and T3. Each copy makes its own in-flight
+test and forwarding choice, and looks for a bank conflict only against its own
+T3 write, as the design does. The banks are one shared array in which every
+read and write is counted.
+
+The model checks the properties of section 11.1 for both copies. It also
+checks that no bank takes two reads, two writes, or a read and a write in one
+cycle, and that the two copies of a group make the same in-flight and conflict
+decisions in every cycle.
+
+Depth values are tracked for the two copy 0 quads of bank 0, with zmin and
+zmax from 0 to 3 and a cleared value of 3. The other six quads take part in
+every hazard and bank conflict but carry no data. This is sound because the
+control never depends on depth values, bank pair 1 maps onto bank pair 0 by
+renaming, and copy 1 takes the same decisions as copy 0 in every cycle, which
+the model checks, so its data path is that of copy 0 on the neighbouring bank.
+A first version tracked all four quads of bank pair 0. It had passed six
+million states with its queue still growing when it was stopped after ten
+minutes, and it was cut down to this size. The model leaves out LANES 2 and 4,
+the clear, back-pressure, discard primitives and more than one tile a quad.
+
+The model explores 146,900 states and fires 4,005,100 rules in 99 s, with no
+error found. These are the figures of section 11.1, because in every reachable
+state the copy 1 half of each stage follows from the copy 0 half.
+
+The model was also run with one rule removed at a time. Each failing run stops
+at its first error, and the results are listed below.
+
+===================================== ==========================================
+Rule removed                          First error
+===================================== ==========================================
+Copy c takes the quad in column c     A read and a write on one bank
+Both quads of a group at one word     A group on a quad of the group before it
+                                      compared two cycles later
+Held group repeats its in-flight      No error found (146,900 states)
+test
+Same, with any pairing of quads and   Forwarding from a last-written register
+without the back-to-back check        that no longer holds the quad
+T3 preferred over the last-written    Stale bounds compared
+register
+Last-written register                 No update to forward
+T3 writes every group                 The copies of one group decide
+                                      differently
+===================================== ==========================================
+
+Without the column rule a copy looks only at its own T3 for the quad in flight
+and for a write on its bank. In the shortest failing case a group puts the
+quad at bank 1, word 0 in copy 1, and two cycles later another group puts the
+same quad in copy 0. As the first group writes bank 1 from T3, copy 0 of the
+second group neither finds its quad in flight nor sees a conflict, and reads
+bank 1 in the same cycle.
+
+When the copy 1 quad may come from any pair, a group on the quads at (bank 2,
+word 0) and (bank 1, word 0) is followed by one on (bank 0, word 0) and
+(bank 1, word 0) and then by one on (bank 2, word 1) and (bank 1, word 0). The
+third group's quad in bank 1 is in flight, but its quad in bank 2 meets the
+first group's write of bank 2, so the whole group waits a cycle and is compared
+two cycles after the group before it. Its bounds are still correct, because the
+held group repeats its in-flight test. Without that repeat, a group whose quad
+in bank 1 is in T3 as it enters T1 while its quad in bank 0 waits two cycles
+for bank 0 would forward from the last-written register after the quad's
+update has left it.
+
+Without write-back of every group, one quad of a group can be written and the
+other not, so the two copies no longer see the same bank conflicts. With that
+check taken out, the run fails as in section 11.1, because the last-written
+register then misses an unchanged quad.
+
+The free pairing of quads, with the in-flight test repeated, was also run
+without the back-to-back check and the drain property, to check the bounds for
+any pairing. It was stopped after 15 minutes with 13.7 million states explored,
+no error found and 1.9 million states still queued, so it is not complete and
+is not part of ``make model``.
+
 
 12. Physical design
 ===================

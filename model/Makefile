@@ -4,7 +4,7 @@
 # =============================================================================
 
 BUILD   ?= ../build/model
-MODELS  := table_pipeline register_handshake
+MODELS  := table_pipeline table_pipeline_pair register_handshake
 RUMUR   ?= rumur
 CC      := cc
 CFLAGS  := -O2 -mcx16
@@ -19,7 +19,7 @@ all: $(MODELS:%=$(BUILD)/%.pass)
 $(BUILD):
 	mkdir -p $@
 
-# Both models always have a clock edge enabled, so a hang is found by their
+# Every model always has a clock edge enabled, so a hang is found by its
 # liveness properties and the stuck-state search is turned off.
 $(BUILD)/%.c: %.m | $(BUILD)
 	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection off --output $@ $<
