@@ -1,0 +1,42 @@
+==========================================
+Wakatipu-TLR Runs
+==========================================
+
+Every run that decided something is listed below, with the stage it reached.
+Slacks are sign-off's at the slow corner for setup and the worst corner for
+hold where the run reached sign-off, and otherwise the flow's own view at that
+stage. Overflow is the global route's count of gcell edges over their derated
+capacity at its end (none was short of real tracks). Cell area is the standard
+cells' area without fill and taps, and cells are the placed cells of the final
+layout, or the netlist's cells for the synthesis run.
+
+=================== ======= ========= ======== ====== ======= ======== === ======== ======
+Run                 Commit  Stage     Setup ps TNS ps Hold ps Overflow DRC Cell um2 Cells
+=================== ======= ========= ======== ====== ======= ======== === ======== ======
+lanes4_first_route  b3325c2 sign-off  +8.7     0      -1.2    not kept 0   7,729    56,493
+lanes4_hold_repair  cecf7e3 sign-off  +4.4     0      +13.6   not kept 0   7,742    56,931
+lane_count          27c836b synthesis +1       0      n/a     n/a      n/a n/a      50,699
+lanes8_first_route  8ba2d89 sign-off  -0.7     -0.7   +13.7   not kept 0   9,153    69,443
+lanes8_scan_regroup e9db4e0 sign-off  +7.1     0      +13.0   22       0   8,608    62,726
+=================== ======= ========= ======== ====== ======= ======== === ======== ======
+
+The records are:
+
+- lanes4_first_route.rst: the first pass to GDS and sign-off, hold missed on
+  a detailed route, gate simulation judged before reset
+- lanes4_hold_repair.rst: hold repaired on the extracted detailed routes
+- lane_count.rst: cell counts at LANES 2, 4 and 8, and the choice of 8
+- lanes8_first_route.rst: setup missed by 0.7 ps on the record capture, and
+  most hold buffers on scan inputs
+- lanes8_scan_regroup.rst: chains regrouped by clock leaf and setup repaired
+  on the detailed routes
+
+runs/signoff.csv holds the figures that sign-off recorded (``signoff run
+--record``) from build/signoff/full4, which the record check of later runs
+compares with.
+
+The trial placements before these runs were not recorded. The first LANES 4
+placement of the earlier walker missed setup by about 109 ps in the walker,
+which was then re-pipelined (commit 7712b91). The trial placement at LANES 8
+(build/flow_l8) reached +23.6 ps of setup and +0.4 ps of hold in the flow's
+own view after repair.
