@@ -554,6 +554,16 @@ transferred. It is measured on an idle tiler with a cleared table and
 ``bin_ready`` held high, over primitives that include both halves of a
 full-screen pair at 8192 x 4096. It is at most 16 cycles.
 
+A primitive whose first quad is found without an accepted cell that yields
+nothing takes 15 cycles at LANES 8 on an idle tiler. The coarse test is
+conservative, so a cell can be accepted that holds no tile of the primitive,
+and each such cell, or group whose tiles are all outside, adds a cycle or two
+(section 4.3). A sliver that lies in the gap between the tile sample
+rectangles of a row of quads was measured at 61 cycles at 8192 x 4096, in a
+simulation outside the testbench. The 16-cycle limit therefore holds for the
+latency run and for every primitive whose search is direct, but not for every
+primitive.
+
 10.2 Throughput
 ---------------
 
