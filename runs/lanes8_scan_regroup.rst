@@ -29,7 +29,17 @@ In full4 every check passed but two. The mutants check ran on the bench as it
 stood before the latency and edge-sweep cases were added, and caught 24 of 30.
 The gate simulation found the bench half edited (a syntax error at
 tb/tlr_test.sv line 1020), because the bench was changed while the run was
-going. Both ran again on the committed bench in full5.
+going. Both ran again on the committed bench in full5, a whole sign-off run
+on the same layout, which ended as below.
+
+    PASS  gatesim      20 of 20 items passed, 1289 s
+    PASS  mutants      2 of 2 items passed, 1993 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS wakatipu_tlr: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The mutants check caught 26 of 30 drawn mutants and 20 of 20 in control
+logic. Every other figure equals full4's.
 
 The project's own scripts passed on this layout: the scan shift simulation
 (16 chains, 716 shifts), the four-state reset simulation on the synthesized
