@@ -80,3 +80,9 @@ max    = 16
 figure = "tile_rate_per_lane"           # sustained tile-test rate over the lane count
 value  = "bench_tiles_per_cycle / bench_lanes"
 min    = 0.9
+
+# Outline, fixed at RTL freeze: 4:3 at 52% starting utilization (die 259.578 x 194.670 um)
+[[goal]]
+figure = "die_area_um2"
+min    = 50000
+max    = 50600
