@@ -101,6 +101,13 @@ it once for each record that the walker takes from the queue.
 The setup unit may send one record in each cycle for which it holds a credit.
 The queue then never overflows.
 
+The credits are sized to the latency from capture to first entry, on an idle
+tiler with ``bin_ready`` high, as derived in the specification, section 10.1.
+It is 15 cycles for a primitive whose search is direct, which includes both
+halves of a full-screen pair, and at most 44 cycles for any primitive that
+yields an entry. A primitive that yields no entry delays the first entry of the
+next one by at most 29 cycles.
+
 2.2 Ordering
 ------------
 

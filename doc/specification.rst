@@ -186,10 +186,10 @@ origin, or a gradient outside plus or minus 2^22 per pixel), the setup unit sets
 The walker takes one record at a time from the queue. Two unpack stages clip
 the box (section 2.3), compute the edge and depth values at the first sample of
 the owned grid in carry-save form, and compute the per-level steps, the corner
-offsets and the constant offset of each tile corner of a quad. The results go
-into one of two context slots, so that the walker can start the next primitive
-while the groups of the previous one are still being tested. A group carries
-the number of its slot.
+offsets and the offset from the greatest to the least corner of a tile. The
+results go into one of two context slots, so that the walker can start the next
+primitive while the groups of the previous one are still being tested. A group
+carries the number of its slot.
 
 A new primitive starts its descent in the cycle after the previous primitive's
 last level-0 child has passed to level 1, provided that a context slot is free.
@@ -204,6 +204,8 @@ Each level is a select cycle, which takes the next pending cell, and a test
 cycle, which tests all children of that cell. Small queues between the levels
 let the level-1 and level-2 tests each take a new cell in every cycle.
 
+The levels are listed below.
+
 ====== =============== ================== ===================================
 Level  Cell            Children           Child
 ====== =============== ================== ===================================
@@ -212,13 +214,27 @@ Level  Cell            Children           Child
 2      2 x 1           2 x 4              One quad of each super-tile
 ====== =============== ================== ===================================
 
-A child is rejected when it lies wholly outside the clipped box, or when one
-edge is negative at all samples of the child's pixel extent. The pixel extent
-of a child of w x h local super-tiles at local (x, y) runs from global
-super-tile ``2x + t[0]`` to ``2(x + w - 1) + t[0]``, and likewise in y, so it
-includes the foreign super-tiles between the owned ones. An edge's greatest
-value over a rectangle of samples is taken at the corner chosen by the signs
-of a and b, so each child needs one sum per edge.
+Every test in the descent is made on a rectangle of tiles. The rectangle is
+rejected when it lies wholly outside the clipped box, or when one edge's
+greatest value over the tile sample rectangles of section 5.1 is negative at
+every tile of the rectangle. That greatest value is taken at the corner tile
+chosen by the signs of a and b, so a rectangle needs one sum per edge.
+
+At levels 0 and 1 a child is tested as one rectangle. The rectangle of a child
+of w x h local super-tiles at local (x, y) runs from global super-tile
+``2x + t[0]`` to ``2(x + w - 1) + t[0]``, and likewise in y, so it includes the
+foreign super-tiles between the owned ones.
+
+At level 2 each super-tile of the cell is tested as eight narrow rectangles:
+its four tile rows, each four tiles wide, and its four tile columns in each
+half, each two tiles tall. A quad is accepted when one of its two tile rows and
+one of its two half-columns are accepted. A row holds one tile in y and a
+half-column one tile in x, so the test is exact in each of those directions.
+A primitive that passes between the sample rectangles of two tile rows or two
+tile columns is therefore rejected at level 2. The half-column that accepts a
+quad lies inside it, so level 2 never accepts a quad that a test of the whole
+quad would reject, and it never rejects a quad that holds a tile that is not
+outside.
 
 Accepted children are visited depth first, each level in row-major order
 (children of lower y first, then lower x). Accepted quads leave level 2 in the
@@ -232,12 +248,61 @@ order.
 ---------------
 
 On an idle tiler the first quad of a primitive leaves level 2 five cycles after
-the level-0 test, which follows the two unpack stages. A level-1 or level-2
-cell that is accepted and then yields nothing costs at most one cycle, and is
-usually hidden behind the test of the next cell. The front end, from the
-capture edge to the group at the table's input, takes 10 cycles at LANES 4
-and 8 and 11 cycles at LANES 2 for both halves of the full-screen pair at
-8192 x 4096.
+the level-0 test, which follows the two unpack stages. The front end, from the
+capture edge to the group at the table's input, takes 10 cycles at LANES 4 and
+8 and 11 cycles at LANES 2 for both halves of the full-screen pair at
+8192 x 4096. With the table and entry stages this gives the direct latency
+D = 15 cycles at LANES 8 (section 10.1).
+
+A cell or group is accepted in vain when it holds no tile that the tile test
+of section 5.1 keeps. Each of the three selects (level 1, level 2 and the
+group select) takes one item a cycle in the order of section 4.2, so each item
+accepted in vain ahead of the first entry delays that entry by at most one
+cycle. With N0, N1 and N2 such items at levels 0, 1 and 2, the first entry
+leaves after at most D + N0 + N1 + N2 cycles.
+
+A tile is kept when its centre lies in the primitive with every edge moved
+outward by half the sample rectangle (62 samples times ``|a| + |b|``). This
+widened primitive is at least 31 pixels across in every direction, and tile
+centres are 32 pixels apart. For a rectangle of tile centres, the per-edge
+test and the box test together are exact for the whole rectangle, because the
+only other separating directions are x and y. An item is therefore accepted in
+vain only where the widened primitive meets its rectangle between tile
+centres, that is:
+
+1. inside a foreign super-tile that the rectangle spans,
+2. in the 1-pixel gap between two rows or two columns of tile sample
+   rectangles, which a primitive can follow only where it is less than one
+   pixel wide and within 1/L of the axis over a length L, or
+3. within a tile pitch of a corner of the widened primitive.
+
+The counts follow from these cases.
+
+============ ================================================================
+Count        Reasoning
+============ ================================================================
+N2 <= 6      Rows and half-columns are exact in y and x, so only case 3
+             remains. A corner can make at most two groups vain.
+N1 <= 16     A thin part that follows a gap stays inside one owned row of
+             super-tiles, which holds 16 children of level 1. One that
+             crosses owned rows does so inside a foreign column or along the
+             45-degree diagonal through super-tile corners, and meets at most
+             one child in each of the 16 owned rows.
+N0 <= 7      A thin straight part crosses at most 4 + 4 - 1 children of the
+             4 x 4 grid of level 0.
+============ ================================================================
+
+The first entry therefore leaves at most 15 + 7 + 16 + 6 = 44 cycles after the
+capture at LANES 8. This bound comes from the reasoning above and has not been
+proved formally. It exceeds the limit of 16 cycles, because a level-1 child
+that the widened primitive meets only in a gap or in a foreign column still
+costs a cycle of the level-2 select. Removing that cost needs a row test per
+tile row at level 1, which is 64 more rectangles.
+
+A primitive that yields no entry still visits its accepted items. The next
+primitive waits behind them in the level-1 queue and the level-2 select, so it
+is delayed by at most N0 + N1 + N2 <= 29 cycles, with the counts taken over
+every item of the primitive that yields nothing.
 
 5. Tile test and depth range
 ============================
@@ -550,19 +615,36 @@ chain. The reset synchronizers' flops stay off the chains.
 
 The latency of a primitive is the number of core_clk cycles from the edge that
 captures it at the west pins to the edge on which its first entry is
-transferred. It is measured on an idle tiler with a cleared table and
-``bin_ready`` held high, over primitives that include both halves of a
-full-screen pair at 8192 x 4096. It is at most 16 cycles.
+transferred. It is defined over every primitive that yields an entry, on an
+idle tiler with a cleared table and ``bin_ready`` held high.
 
-A primitive whose first quad is found without an accepted cell that yields
-nothing takes 15 cycles at LANES 8 on an idle tiler. The coarse test is
-conservative, so a cell can be accepted that holds no tile of the primitive,
-and each such cell, or group whose tiles are all outside, adds a cycle or two
-(section 4.3). A sliver that lies in the gap between the tile sample
-rectangles of a row of quads was measured at 61 cycles at 8192 x 4096, in a
-simulation outside the testbench. The 16-cycle limit therefore holds for the
-latency run and for every primitive whose search is direct, but not for every
-primitive.
+A primitive whose first entry is found without an item accepted in vain
+(section 4.3) takes 15 cycles at LANES 8. Both halves of the full-screen pair
+at 8192 x 4096 are such primitives. Any other primitive takes at most 44
+cycles, by the reasoning of section 4.3. The limit of 16 cycles therefore
+holds for every primitive whose search is direct, but not for every primitive.
+
+A primitive that yields no entry delays the first entry of the primitive
+behind it by at most 29 cycles, so the latency of that primitive is at most 44
+cycles as well.
+
+The table below gives the worst latency measured for each kind of thin
+primitive at 8192 x 4096 over all four tiler IDs, in a simulation of the RTL
+outside the testbench. Each case ends in an owned tile, so that its entries
+lie at the far end of the descent.
+
+================================================== =========
+Primitive                                          Cycles
+================================================== =========
+Sliver in the gap between two tile rows              30
+Sliver in the gap between two tile columns           30
+Sliver along a foreign row of super-tiles            18
+Sliver along a foreign column of super-tiles         30
+Diagonal sliver through foreign super-tiles only     21
+Sliver ending at an acute vertex in a corner cell    15
+Thin triangles from a seeded search (1,440)          24
+Small primitive behind a sliver with no entry        30
+================================================== =========
 
 10.2 Throughput
 ---------------

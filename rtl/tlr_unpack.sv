@@ -26,7 +26,6 @@ module tlr_unpack (
   output logic [2:0][33:0]    edge_r1_carry,
   output logic [2:0][33:0]    edge_r2_sum,
   output logic [2:0][33:0]    edge_r2_carry,
-  output logic [2:0][33:0]    edge_gt,
   output logic [2:0][33:0]    edge_lt,
 
   // Depth constants
@@ -327,12 +326,12 @@ module tlr_unpack (
     assign r1_terms[5] = {14'd0, (tiler_y ^ b_positive) ? (b <<< 9) : 34'sd0};
     assign r1_terms[6] = {14'd0, b_centre};
 
-    // Level 2: quads, 252 x 252 samples
+    // Level 2: the greatest corner of the first tile, 124 x 124 samples
     assign r2_terms[0] = {14'd0, stage_c[e]};
-    assign r2_terms[1] = {14'd0, a_positive ? (a <<< 8) : 34'sd0};
+    assign r2_terms[1] = {14'd0, a_positive ? (a <<< 7) : 34'sd0};
     assign r2_terms[2] = {14'd0, tiler_x ? (a <<< 9) : 34'sd0};
     assign r2_terms[3] = {14'd0, a_centre};
-    assign r2_terms[4] = {14'd0, b_positive ? (b <<< 8) : 34'sd0};
+    assign r2_terms[4] = {14'd0, b_positive ? (b <<< 7) : 34'sd0};
     assign r2_terms[5] = {14'd0, tiler_y ? (b <<< 9) : 34'sd0};
     assign r2_terms[6] = {14'd0, b_centre};
 
@@ -350,12 +349,9 @@ module tlr_unpack (
     assign edge_r2_sum[e]   = r2_sum[33:0];
     assign edge_r2_carry[e] = r2_carry[33:0];
 
-    // Tile corners relative to the level 2 corner, which already holds the
-    // quad's greatest-corner offset of 252 samples
-    assign edge_gt[e] = (a_positive ? (na <<< 7) : 34'sd0)
-                      + (b_positive ? (nb <<< 7) : 34'sd0);
-    assign edge_lt[e] = (a_positive ? ((na <<< 8) + (a <<< 2)) : ((a <<< 7) + (na <<< 2)))
-                      + (b_positive ? ((nb <<< 8) + (b <<< 2)) : ((b <<< 7) + (nb <<< 2)));
+    // Least corner of a tile relative to its greatest corner
+    assign edge_lt[e] = (a_positive ? ((na <<< 7) + (a <<< 2)) : ((a <<< 7) + (na <<< 2)))
+                      + (b_positive ? ((nb <<< 7) + (b <<< 2)) : ((b <<< 7) + (nb <<< 2)));
 
     assign edge_a[e]  = stage_a[e];
     assign edge_b[e]  = stage_b[e];

@@ -71,7 +71,6 @@ module tlr_walker #(
     logic [2:0][33:0] r1_carry;
     logic [2:0][33:0] r2_sum;
     logic [2:0][33:0] r2_carry;
-    logic [2:0][33:0] gt;
     logic [2:0][33:0] lt;
     logic [47:0]      z_root_sum;
     logic [47:0]      z_root_carry;
@@ -141,7 +140,6 @@ module tlr_walker #(
     .edge_r1_carry (unpack_fields.r1_carry),
     .edge_r2_sum   (unpack_fields.r2_sum),
     .edge_r2_carry (unpack_fields.r2_carry),
-    .edge_gt       (unpack_fields.gt),
     .edge_lt       (unpack_fields.lt),
     .z_root_sum    (unpack_fields.z_root_sum),
     .z_root_carry  (unpack_fields.z_root_carry),
@@ -538,7 +536,6 @@ module tlr_walker #(
   logic [1:0]        level2_j2;
   logic              level2_slot;
   logic              level2_clk;
-  logic [7:0]        level2_accept;
   logic [7:0]        level2_groups;
   logic [4:0]        level2_cell_x;
   logic [3:0]        level2_cell_y;
@@ -549,8 +546,16 @@ module tlr_walker #(
   logic [2:0][33:0]  level2_late_carry;
   logic [2:0][33:0]  level2_next_sum;
   logic [2:0][33:0]  level2_next_carry;
-  logic [2:0][33:0]  level2_sum;
-  logic [2:0][33:0]  level2_carry;
+  logic [2:0][33:0]  level2_near_next;
+  logic [2:0][33:0]  level2_far_next_sum;
+  logic [2:0][33:0]  level2_far_next_carry;
+  logic [2:0][33:0]  level2_far_next;
+  logic [2:0][33:0]  level2_near;
+  logic [2:0][33:0]  level2_far;
+  logic [2:0][17:0]  level2_a;
+  logic [2:0][19:0]  level2_a3;
+  logic [2:0][18:0]  level2_b;
+  logic [2:0][20:0]  level2_b3;
   logic [47:0]       depth_partial_sum;
   logic [47:0]       depth_partial_carry;
   logic [47:0]       depth_early_sum;
@@ -589,7 +594,15 @@ module tlr_walker #(
                  level2_late_sum[e], level2_late_carry[e]);
       compress34(level2_late_sum[e], level2_late_carry[e], level2_early_carry[e],
                  level2_next_sum[e], level2_next_carry[e]);
+      compress34(level2_next_sum[e], level2_next_carry[e],
+                 34'(signed'(slot[fifo1_head_slot].a[e])) <<< 10,
+                 level2_far_next_sum[e], level2_far_next_carry[e]);
     end
+
+    // Both corners are resolved here, so that each sum of the test has
+    // three terms.
+    assign level2_near_next[e] = level2_next_sum[e] + level2_next_carry[e];
+    assign level2_far_next[e]  = level2_far_next_sum[e] + level2_far_next_carry[e];
   end
 
   always_comb begin
@@ -621,8 +634,14 @@ module tlr_walker #(
     level2_i2          <= level2_pick[1:0];
     level2_j2          <= level2_pick[3:2];
     level2_slot        <= fifo1_head_slot;
-    level2_sum         <= level2_next_sum;
-    level2_carry       <= level2_next_carry;
+    level2_near        <= level2_near_next;
+    level2_far         <= level2_far_next;
+    // The edge steps are held here, away from the slot select, which would
+    // otherwise fan out to every sum of the test.
+    level2_a           <= slot[fifo1_head_slot].a;
+    level2_a3          <= slot[fifo1_head_slot].a3;
+    level2_b           <= slot[fifo1_head_slot].b;
+    level2_b3          <= slot[fifo1_head_slot].b3;
     level2_depth_sum   <= depth_next_sum;
     level2_depth_carry <= depth_next_carry;
   end
@@ -631,69 +650,125 @@ module tlr_walker #(
   // Level 2 test
   // ==========================================================================
 
-  logic [3:0][2:0][33:0] level2_columns;
-  logic [1:0][2:0][33:0] level2_rows;
-  logic [3:0]            level2_column_inside;
-  logic [1:0]            level2_row_inside;
-  logic [2:0][33:0]      level2_origin;
-  logic [47:0]           level2_depth;
+  logic [2:0][33:0] level2_origin;
+  logic [47:0]      level2_depth;
+  logic [1:0][3:0]  level2_row_accept;
+  logic [1:0][7:0]  level2_column_accept;
 
   assign level2_cell_x = {level2_i1, 3'd0} + {2'd0, level2_i2, 1'b0};
   assign level2_cell_y = {level2_j1, 2'd0} + {2'd0, level2_j2};
 
-  for (genvar e = 0; e < 3; e++) begin : g_level2_offset
-    // Quad columns sit at 0, 64, 256 and 320 pixels, that is 0, 1, 4 and 5 times 256 samples.
-    assign level2_columns[0][e] = 34'd0;
-    assign level2_columns[1][e] = 34'(signed'(slot[level2_slot].a[e])) <<< 8;
-    assign level2_columns[2][e] = 34'(signed'(slot[level2_slot].a[e])) <<< 10;
-    assign level2_columns[3][e] = 34'(signed'(slot[level2_slot].a5[e])) <<< 8;
-    assign level2_rows[0][e]    = 34'd0;
-    assign level2_rows[1][e]    = 34'(signed'(slot[level2_slot].b[e])) <<< 8;
-
-    assign level2_origin[e] = level2_sum[e] + level2_carry[e];
-  end
+  assign level2_origin = level2_near;
 
   assign level2_depth = level2_depth_sum + level2_depth_carry;
 
-  for (genvar n = 0; n < 4; n++) begin : g_level2_column
-    // Column n is quad column n[0] of super-tile n[1] of the cell.
-    assign level2_column_inside[n] = span_inside({2'd0, level2_cell_x + 5'(n >> 1), 3'd0}
-                                                 + {7'd0, slot[level2_slot].tiler_x, 2'd0} + 10'(2 * (n & 1)),
-                                                 10'd1, slot[level2_slot].box_x0, slot[level2_slot].box_x1);
+  // Each super-tile is tested as four tile rows and as the tile columns of
+  // each half. A quad needs both a row and a column of its own, so a sliver
+  // that runs between the tile sample rectangles is rejected here. The
+  // half-column lies inside the quad, so no quad is accepted that the test of
+  // its whole extent would reject.
+  for (genvar s = 0; s < 2; s++) begin : g_level2_side
+    logic [2:0][33:0]      base;
+    logic [0:0][2:0][33:0] row_columns;
+    logic [3:0][2:0][33:0] row_rows;
+    logic [3:0][2:0][33:0] column_columns;
+    logic [1:0][2:0][33:0] column_rows;
+    logic [9:0]            first_column;
+    logic [9:0]            first_row;
+    logic [0:0]            row_columns_inside;
+    logic [3:0]            row_rows_inside;
+    logic [3:0]            column_columns_inside;
+    logic [1:0]            column_rows_inside;
+
+    if (s == 0) begin : g_near
+      assign base = level2_near;
+    end else begin : g_far
+      assign base = level2_far;
+    end
+
+    for (genvar e = 0; e < 3; e++) begin : g_edge
+      logic a_positive;
+      logic b_positive;
+
+      assign a_positive = !level2_a[e][17];
+      assign b_positive = !level2_b[e][18];
+
+      assign row_columns[0][e] = a_positive ? (34'(signed'(level2_a3[e])) <<< 7) : 34'd0;
+
+      for (genvar n = 0; n < 4; n++) begin : g_step
+        assign row_rows[n][e]       = edge_row_step(level2_b[e], level2_b3[e], 2'(n), 7);
+        assign column_columns[n][e] = edge_step(level2_a[e], level2_a3[e], 2'(n), 7);
+      end
+
+      assign column_rows[0][e] = b_positive ? (34'(signed'(level2_b[e])) <<< 7) : 34'd0;
+      assign column_rows[1][e] = b_positive ? (34'(signed'(level2_b3[e])) <<< 7) : (34'(signed'(level2_b[e])) <<< 8);
+    end
+
+    assign first_column = {2'd0, level2_cell_x + 5'(s), 3'd0} + {7'd0, slot[level2_slot].tiler_x, 2'd0};
+    assign first_row    = {3'd0, level2_cell_y, 3'd0} + {7'd0, slot[level2_slot].tiler_y, 2'd0};
+
+    assign row_columns_inside[0] = span_inside(first_column, 10'd3, slot[level2_slot].box_x0, slot[level2_slot].box_x1);
+
+    for (genvar n = 0; n < 2; n++) begin : g_half_inside
+      assign column_rows_inside[n] = span_inside(first_row + 10'(2 * n), 10'd1,
+                                                 {1'b0, slot[level2_slot].box_y0}, {1'b0, slot[level2_slot].box_y1});
+    end
+
+    for (genvar n = 0; n < 4; n++) begin : g_inside
+      assign row_rows_inside[n]       = span_inside(first_row + 10'(n), 10'd0,
+                                                    {1'b0, slot[level2_slot].box_y0}, {1'b0, slot[level2_slot].box_y1});
+      assign column_columns_inside[n] = span_inside(first_column + 10'(n), 10'd0,
+                                                    slot[level2_slot].box_x0, slot[level2_slot].box_x1);
+    end
+
+    tlr_coarse_test #(
+      .COLUMNS (1),
+      .ROWS    (4)
+    ) u_rows (
+      .base_sum      (base),
+      .base_carry    ('0),
+      .column_offset (row_columns),
+      .row_offset    (row_rows),
+      .column_inside (row_columns_inside),
+      .row_inside    (row_rows_inside),
+      .accept        (level2_row_accept[s])
+    );
+
+    tlr_coarse_test #(
+      .COLUMNS (4),
+      .ROWS    (2)
+    ) u_columns (
+      .base_sum      (base),
+      .base_carry    ('0),
+      .column_offset (column_columns),
+      .row_offset    (column_rows),
+      .column_inside (column_columns_inside),
+      .row_inside    (column_rows_inside),
+      .accept        (level2_column_accept[s])
+    );
   end
 
-  for (genvar n = 0; n < 2; n++) begin : g_level2_row
-    assign level2_row_inside[n] = span_inside({3'd0, level2_cell_y, 3'd0}
-                                              + {7'd0, slot[level2_slot].tiler_y, 2'd0} + 10'(2 * n),
-                                              10'd1, {1'b0, slot[level2_slot].box_y0}, {1'b0, slot[level2_slot].box_y1});
-  end
-
-  tlr_coarse_test #(
-    .COLUMNS (4),
-    .ROWS    (2)
-  ) u_level2 (
-    .base_sum      (level2_sum),
-    .base_carry    (level2_carry),
-    .column_offset (level2_columns),
-    .row_offset    (level2_rows),
-    .column_inside (level2_column_inside),
-    .row_inside    (level2_row_inside),
-    .accept        (level2_accept)
-  );
-
-  // Reorder to super-tile, then quad number, and pair the quads at eight lanes.
+  // Groups in super-tile, then quad order, paired at eight lanes
   for (genvar s = 0; s < 2; s++) begin : g_group
     for (genvar q = 0; q < 4; q++) begin : g_quad
-      localparam int TEST_BIT = (q >> 1) * 4 + s * 2 + (q & 1);
+      localparam int HALF   = q >> 1;
+      localparam int COLUMN = 2 * (q & 1);
+
+      logic row_hit;
+      logic column_hit;
+
+      assign row_hit = level2_row_accept[s][2*HALF] || level2_row_accept[s][2*HALF+1];
 
       if (LANES == 8) begin : g_pair
+        assign column_hit = |level2_column_accept[s][4*HALF +: 4];
         if ((q & 1) == 0) begin : g_first
-          assign level2_groups[s*4+q] = level2_accept[TEST_BIT] || level2_accept[TEST_BIT+1];
+          assign level2_groups[s*4+q] = row_hit && column_hit;
         end else begin : g_second
           assign level2_groups[s*4+q] = 1'b0;
         end
       end else begin : g_single
-        assign level2_groups[s*4+q] = level2_accept[TEST_BIT];
+        assign column_hit = level2_column_accept[s][4*HALF+COLUMN] || level2_column_accept[s][4*HALF+COLUMN+1];
+        assign level2_groups[s*4+q] = row_hit && column_hit;
       end
     end
   end
@@ -718,7 +793,13 @@ module tlr_walker #(
   logic [2:0]        quad_pick;
   logic              quad_ready;
 
-  assign cell_push = level2_valid && (level2_groups != 8'd0);
+  logic [2:0]        count_kept;
+  logic [2:0]        count_pushed;
+
+  // The push is known last in the cycle, so it only selects between counts.
+  assign cell_push    = level2_valid && (level2_groups != 8'd0);
+  assign count_kept   = cell_count - 3'(cell_pop);
+  assign count_pushed = cell_count + 3'd1 - 3'(cell_pop);
   assign cell_head = cell_mask[cell_read];
   assign quad_fire = (cell_count != 3'd0) && quad_ready;
   assign quad_pick = lowest8(cell_head);
@@ -733,7 +814,7 @@ module tlr_walker #(
     end else begin
       cell_read  <= cell_read ^ cell_pop;
       cell_write <= cell_write ^ cell_push;
-      cell_count <= cell_count + 3'(cell_push) - 3'(cell_pop);
+      cell_count <= cell_push ? count_pushed : count_kept;
       if (slot_write) begin
         slot_first[write_slot] <= 1'b1;
       end
@@ -804,6 +885,7 @@ module tlr_walker #(
   logic [4:0]        quad_cell_x;
   logic [3:0]        quad_cell_y;
   logic              quad_slot;
+  logic              quad_edge_slot;
   logic              quad_first;
   logic              quad_clk;
   logic [6:0]        quad_qx;
@@ -834,7 +916,7 @@ module tlr_walker #(
 
   // Corners of the cell's first tile
   for (genvar e = 0; e < 3; e++) begin : g_head_corner
-    assign head_greatest[e] = cell_origin[cell_read][e] + slot[head_slot].gt[e];
+    assign head_greatest[e] = cell_origin[cell_read][e];
     assign head_least[e]    = cell_origin[cell_read][e] + slot[head_slot].lt[e];
   end
 
@@ -890,6 +972,9 @@ module tlr_walker #(
     quad_cell_x         <= cell_x[cell_read];
     quad_cell_y         <= cell_y[cell_read];
     quad_slot           <= head_slot;
+    // A copy of the slot number selects the tile tester's edge steps, which
+    // halves the fanout of each select.
+    quad_edge_slot      <= head_slot;
     quad_first          <= cell_first[cell_read];
   end
 
@@ -975,9 +1060,9 @@ module tlr_walker #(
     .corner_greatest (quad_greatest),
     .corner_least    (quad_least),
     .quad_offset     (quad_offset),
-    .edge_a          (slot[quad_slot].a),
-    .edge_a3         (slot[quad_slot].a3),
-    .edge_b          (slot[quad_slot].b),
+    .edge_a          (slot[quad_edge_slot].a),
+    .edge_a3         (slot[quad_edge_slot].a3),
+    .edge_b          (slot[quad_edge_slot].b),
     .tile_x          ({quad_qx, 1'b0}),
     .tile_y          ({quad_qy, 1'b0}),
     .box_x0          (slot[quad_slot].box_x0),
