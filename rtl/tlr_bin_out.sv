@@ -147,6 +147,15 @@ module tlr_bin_out #(
     end
 
     assign skid[j] = slot;
+
+`ifndef SYNTHESIS
+    // The slot clock must rise only with the core clock. A slot that loaded
+    // half a cycle early would still hold the right entry when read, so no
+    // output shows it.
+    always @(posedge slot_clk) begin
+      slot_clock_in_phase : assert (clk !== 1'b0);
+    end
+`endif
   end
 
   //----------------------------------------------------------------------------

@@ -21,4 +21,16 @@ module tlr_depth_ram (
     .ce_in   (ce)
   );
 
+  //----------------------------------------------------------------------------
+  // Assertions
+  //----------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // Read data changes only after a read that the table issued. A chip enable
+  // that is high at the macro in any other cycle makes an extra read, which
+  // the table never uses, so this is where it shows.
+  read_only_when_enabled : assert property (@(posedge clk)
+    !$stable(rdata) |-> $past(ce && !we));
+`endif
+
 endmodule

@@ -951,6 +951,10 @@ package tlr_test_pkg;
     int  worst_latency;
     int  direct_latency;
     int  direct_count;
+    int  worst_behind;
+    int  behind_count;
+    int  last_latency;
+    int  over_limit;
     bit  wide_edge_positive;
     bit  wide_edge_negative;
 
@@ -971,6 +975,7 @@ package tlr_test_pkg;
       wait_drained();
       wait_marker();
       repeat (8) @(posedge vif.core_clk);
+      last_latency = -1;
       if (prim.expected_count == 0) begin
         if (!quiet) $display("latency: %s sends nothing", what);
         return;
@@ -979,8 +984,14 @@ package tlr_test_pkg;
       if (!quiet)
         $display("latency: %s, %0d cycles, %0d entries%s", what, latency, prim.expected_count,
                  prim.direct ? "" : ", after search");
+      last_latency = latency;
       if (latency > worst_latency) worst_latency = latency;
-      if (latency > LATENCY_LIMIT) fail($sformatf("%s: first entry after %0d cycles", what, latency));
+
+      // Counted rather than failed one by one, so that every case is measured
+      if (latency > LATENCY_LIMIT) begin
+        over_limit++;
+        if (!quiet) $display("latency: over the limit of %0d cycles", LATENCY_LIMIT);
+      end
 
       if (!prim.direct) return;
       direct_count++;
@@ -1031,10 +1042,125 @@ package tlr_test_pkg;
       end
     endtask
 
+    // The probe is a direct primitive on the first owned quad, sent in the
+    // cycle after the empty one, so its wait is what the empty one costs.
+    task measure_behind(tlr_triangle item, string what);
+      int tile_x = 4 * (model.tiler_id & 1);
+      int tile_y = 4 * ((model.tiler_id >> 1) & 1);
+      tlr_expect probe;
+      int latency;
+      send_triangle(item);
+      send_triangle(boxed(tile_x, tile_x + 1, tile_y, tile_y + 1, 24'h200000));
+      probe = prims[prims.size() - 1];
+      if (prims[prims.size() - 2].expected_count != 0)
+        fail($sformatf("%s: the model gives %0d entries", what, prims[prims.size() - 2].expected_count));
+      wait_drained();
+      wait_marker();
+      repeat (8) @(posedge vif.core_clk);
+      if (prims[prims.size() - 2].capture_cycle + 1 != probe.capture_cycle)
+        fail($sformatf("%s: probe captured %0d cycles behind", what,
+                       probe.capture_cycle - prims[prims.size() - 2].capture_cycle));
+      latency = int'(probe.first_cycle - probe.capture_cycle);
+      behind_count++;
+      if (latency > worst_behind) worst_behind = latency;
+      $display("latency: %s sends nothing, the primitive behind it waits %0d cycles (%0d more than on an idle tiler)",
+               what, latency, latency - direct_latency);
+    endtask
+
+    // Case file of the latency run. Every primitive is sent alone to an idle
+    // tiler with a table cleared to 0xFFFF. One that makes no entry is
+    // measured through the primitive sent behind it.
+    task run_latency_file(string path);
+      int    file;
+      string line;
+      string word;
+      int    line_number = 0;
+      int    count;
+
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        fail($sformatf("cannot open %s", path));
+        return;
+      end
+      while (!$feof(file)) begin
+        line = "";
+        void'($fgets(line, file));
+        line_number++;
+        word = "";
+        count = $sscanf(line, "%s", word);
+        if (count < 1 || word.len() == 0 || word[0] == "#") continue;
+
+        if (word == "tiler") begin
+          int value;
+          void'($sscanf(line, "%s %d", word, value));
+          wait_idle();
+          set_tiler(value);
+        end else if (word == "target") begin
+          int width;
+          int height;
+          void'($sscanf(line, "%s %d %d", word, width, height));
+          wait_idle();
+          set_target(width, height);
+        end else if (word == "tri" || word == "empty") begin
+          longint x [3];
+          longint y [3];
+          longint z [3];
+          int flags;
+          int box [4];
+          tlr_triangle item;
+          string what;
+          int case_index;
+          count = $sscanf(line, "%s %d %d %h %d %d %h %d %d %h %d %d %d %d %d", word,
+                          x[0], y[0], z[0], x[1], y[1], z[1], x[2], y[2], z[2], flags,
+                          box[0], box[1], box[2], box[3]);
+          if (count != 15) begin
+            fail($sformatf("%s line %0d: %s needs 14 values", path, line_number, word));
+            continue;
+          end
+          item = triangle(x[0], y[0], z[0], x[1], y[1], z[1], x[2], y[2], z[2]);
+          item.discard   = flags[0];
+          item.plane_off = flags[1];
+          item.box_x0    = box[0];
+          item.box_x1    = box[1];
+          item.box_y0    = box[2];
+          item.box_y1    = box[3];
+          what = $sformatf("%s line %0d, tiler %0d", path, line_number, model.tiler_id);
+          wait_idle();
+          clear_table(16'hFFFF);
+          case_index = prims.size();
+          if (word == "tri" && !makes_entry(item.to_record()))
+            fail($sformatf("%s line %0d: case makes no entry", path, line_number));
+          if (makes_entry(item.to_record()))
+            measure(item, what);
+          else
+            measure_behind(item, what);
+          if (word == "empty" && prims[case_index].expected_count != 0)
+            fail($sformatf("%s line %0d: expected no entry, the model gives %0d", path, line_number,
+                           prims[case_index].expected_count));
+        end else if (word == "expect") begin
+          int tx;
+          int ty;
+          int expected;
+          int found;
+          void'($sscanf(line, "%s %d %d %d", word, tx, ty, expected));
+          found = received_class(tx, ty);
+          if (found != expected)
+            fail($sformatf("%s line %0d: tile (%0d, %0d) class %0d, expected %0d", path, line_number,
+                           tx, ty, found, expected));
+        end else begin
+          fail($sformatf("%s line %0d: unknown command %s", path, line_number, word));
+        end
+      end
+      $fclose(file);
+    endtask
+
     task run_latency();
       worst_latency = 0;
       direct_latency = -1;
       direct_count = 0;
+      worst_behind = 0;
+      behind_count = 0;
+      over_limit = 0;
       wide_edge_positive = 1'b0;
       wide_edge_negative = 1'b0;
 
@@ -1093,11 +1219,230 @@ package tlr_test_pkg;
       // Search positions at each tiler
       for (int tiler = 0; tiler < 4; tiler++) measure_search_positions(tiler);
 
+      // Slivers and search results
+      run_latency_file("tests/cases/latency.txt");
+
       if (!wide_edge_positive || !wide_edge_negative)
         fail("the full-screen pair did not send both b = +32768 and b = -32768");
       $display("latency: %0d primitives without search cost, all at %0d cycles", direct_count,
                direct_latency);
+      if (behind_count > 0)
+        $display("latency: %0d primitives behind one that sends nothing, worst %0d cycles", behind_count,
+                 worst_behind);
       $display("FIGURE first_entry_cycles %0d", worst_latency);
+      if (over_limit > 0)
+        fail($sformatf("%0d primitives over %0d cycles to their first entry, worst %0d", over_limit,
+                       LATENCY_LIMIT, worst_latency));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Search for slow primitives
+    // ------------------------------------------------------------------------
+
+    // Not in the run list. Run with +test=search +seed=N +count=M and a
+    // watchdog of about 0.5 us a primitive (+watchdog_us). The slowest
+    // primitives are printed as lines of a case file.
+
+    localparam int SEARCH_KEEP = 8;
+
+    // Position near a tile, quad or super-tile boundary, or anywhere
+    function longint search_anchor(longint limit);
+      case (rng.range(0, 3))
+        0:       return clamp(128 * longint'(rng.range(0, int'(limit / 128))) + rng.range(-5, 5), 0, limit);
+        1:       return clamp(256 * longint'(rng.range(0, int'(limit / 256))) + rng.range(-5, 5), 0, limit);
+        2:       return clamp(512 * longint'(rng.range(0, int'(limit / 512))) + rng.range(-5, 5), 0, limit);
+        default: return longint'(rng.range(0, int'(limit)));
+      endcase
+    endfunction
+
+    // Thin triangle from an apex to a short base across the long axis
+    function tlr_triangle search_sliver();
+      longint from_x;
+      longint from_y;
+      longint to_x;
+      longint to_y;
+      longint width = rng.range(1, 8);
+      longint shift = rng.range(-4, 4);
+      bit     steep;
+      tlr_triangle item;
+
+      case (rng.range(0, 3))
+        0: begin
+          from_x = rng.chance(50) ? 0 : rng.range(0, int'(FULL_X / 2));
+          to_x   = rng.range(int'(from_x + FULL_X / 4), int'(FULL_X));
+          from_y = search_anchor(FULL_Y);
+          to_y   = from_y + (rng.chance(50) ? rng.range(-8, 8) : rng.range(-600, 600));
+        end
+        1: begin
+          from_y = rng.chance(50) ? 0 : rng.range(0, int'(FULL_Y / 2));
+          to_y   = rng.range(int'(from_y + FULL_Y / 4), int'(FULL_Y));
+          from_x = search_anchor(FULL_X);
+          to_x   = from_x + (rng.chance(50) ? rng.range(-8, 8) : rng.range(-600, 600));
+        end
+        2: begin
+          longint length = rng.range(int'(FULL_Y / 4), int'(FULL_Y));
+          longint offset = 512 * longint'(rng.range(-32, 64)) + rng.range(-6, 6);
+          bit     rising = rng.chance(30);
+          from_y = rng.range(0, int'(FULL_Y - length));
+          to_y   = from_y + length;
+          from_x = rising ? offset - from_y : from_y + offset;
+          to_x   = (rising ? offset - to_y : to_y + offset) + rng.range(-8, 8);
+        end
+        default: begin
+          from_x = rng.range(0, int'(FULL_X));
+          from_y = rng.range(0, int'(FULL_Y));
+          to_x   = rng.range(0, int'(FULL_X));
+          to_y   = rng.range(0, int'(FULL_Y));
+        end
+      endcase
+      from_x = clamp(from_x, 0, FULL_X);
+      from_y = clamp(from_y, 0, FULL_Y);
+      to_x   = clamp(to_x, 0, FULL_X);
+      to_y   = clamp(to_y, 0, FULL_Y);
+
+      // Base at the far end, or at the near end with the apex far
+      if (rng.chance(30)) begin
+        longint swap_x = from_x;
+        longint swap_y = from_y;
+        from_x = to_x;
+        from_y = to_y;
+        to_x   = swap_x;
+        to_y   = swap_y;
+      end
+      steep = (to_y - from_y) * (to_y - from_y) > (to_x - from_x) * (to_x - from_x);
+      if (steep)
+        item = triangle(from_x, from_y, 24'h400000, clamp(to_x + shift, 0, FULL_X), to_y, 24'h400000,
+                        clamp(to_x + shift + width, 0, FULL_X), to_y, 24'h400000);
+      else
+        item = triangle(from_x, from_y, 24'h400000, to_x, clamp(to_y + shift, 0, FULL_Y), 24'h400000,
+                        to_x, clamp(to_y + shift + width, 0, FULL_Y), 24'h400000);
+      item.tag = 0;
+      return item;
+    endfunction
+
+    // Copy of a kept primitive with one vertex moved a little, or far
+    function tlr_triangle search_variant(tlr_triangle parent);
+      tlr_triangle item = triangle(parent.vx[0], parent.vy[0], 24'h400000, parent.vx[1], parent.vy[1],
+                                   24'h400000, parent.vx[2], parent.vy[2], 24'h400000);
+      int vertex = rng.range(0, 2);
+      int reach = rng.chance(20) ? 600 : 6;
+      item.vx[vertex] = clamp(item.vx[vertex] + rng.range(-reach, reach), 0, FULL_X);
+      item.vy[vertex] = clamp(item.vy[vertex] + rng.range(-reach, reach), 0, FULL_Y);
+      item.tag = 0;
+      return item;
+    endfunction
+
+    // True when some owned tile in the clipped box is not outside
+    function bit makes_entry(record_t record);
+      tlr_prim prim = unpack_record(record);
+      int clip_x1 = (prim.x1 < model.target_tiles_x() - 1) ? prim.x1 : model.target_tiles_x() - 1;
+      int clip_y1 = (prim.y1 < model.target_tiles_y() - 1) ? prim.y1 : model.target_tiles_y() - 1;
+      for (int tile_y = prim.y0; tile_y <= clip_y1; tile_y++) begin
+        if (((tile_y >> 2) & 1) != ((model.tiler_id >> 1) & 1)) continue;
+        for (int tile_x = prim.x0; tile_x <= clip_x1; tile_x++) begin
+          if (((tile_x >> 2) & 1) != (model.tiler_id & 1)) continue;
+          if (tlr_ref_model::classify(prim, tile_x, tile_y, clip_x1, clip_y1) != OUTSIDE) return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Tile of the first entry of the last primitive, as an expect line
+    function string first_entry_expect();
+      tlr_expect prim = prims[prims.size() - 1];
+      foreach (prim.got[key]) begin
+        if (prim.got_cycle[key] == prim.first_cycle) begin
+          entry_t entry = prim.got[key];
+          for (int index = 0; index < 8; index++) begin
+            if (entry[34 + index]) begin
+              int tile_x = 2 * int'(entry[6:0]) + 2 * (index / 4) + (index % 2);
+              int tile_y = 2 * int'(entry[12:7]) + (index % 4) / 2;
+              return $sformatf("expect %0d %0d %0d", tile_x, tile_y, entry[42 + index] ? 2 : 1);
+            end
+          end
+        end
+      end
+      return "";
+    endfunction
+
+    task run_search();
+      int          count = 400;
+      int          measured = 0;
+      int          keep_latency [SEARCH_KEEP];
+      int          keep_index [SEARCH_KEEP];
+      int          keep_tiler [SEARCH_KEEP];
+      tlr_triangle keep_item [SEARCH_KEEP];
+      string       keep_expect [SEARCH_KEEP];
+
+      void'($value$plusargs("count=%d", count));
+      worst_latency = 0;
+      direct_latency = -1;
+      direct_count = 0;
+      over_limit = 0;
+      for (int slot = 0; slot < SEARCH_KEEP; slot++) keep_latency[slot] = -1;
+      wait_idle();
+      set_target(8192, 4096);
+
+      // Random slivers for the first half, then mostly variants of the
+      // slowest kept so far, each on the tiler that it was kept for
+      for (int index = 0; index < count; index++) begin
+        int          tiler = rng.range(0, 3);
+        tlr_triangle item;
+        int          lowest = 0;
+        int          parent = rng.range(0, SEARCH_KEEP - 1);
+
+        if (index >= count / 2 && keep_latency[parent] >= 0 && rng.chance(75)) begin
+          tiler = keep_tiler[parent];
+          item = search_variant(keep_item[parent]);
+        end else begin
+          item = search_sliver();
+        end
+
+        if (tiler != model.tiler_id) begin
+          wait_idle();
+          set_tiler(tiler);
+        end
+        if (!makes_entry(item.to_record())) continue;
+        wait_idle();
+        clear_table(16'hFFFF);
+        measure(item, "", 1'b1);
+        measured++;
+
+        // One kept primitive for each tile of a first entry, so that the
+        // variants do not all settle on one primitive
+        begin
+          string entry_tile = first_entry_expect();
+          bit    seen = 1'b0;
+          for (int slot = 0; slot < SEARCH_KEEP; slot++) begin
+            if (keep_latency[slot] >= 0 && keep_tiler[slot] == tiler && keep_expect[slot] == entry_tile) begin
+              lowest = slot;
+              seen = 1'b1;
+            end
+          end
+          if (!seen)
+            for (int slot = 1; slot < SEARCH_KEEP; slot++)
+              if (keep_latency[slot] < keep_latency[lowest]) lowest = slot;
+        end
+        if (last_latency > keep_latency[lowest]) begin
+          keep_latency[lowest] = last_latency;
+          keep_index[lowest]   = index;
+          keep_tiler[lowest]   = tiler;
+          keep_item[lowest]    = item;
+          keep_expect[lowest]  = first_entry_expect();
+        end
+      end
+
+      $display("search: seed %0d, %0d of %0d primitives make an entry, worst %0d cycles, %0d over %0d",
+               seed, measured, count, worst_latency, over_limit, LATENCY_LIMIT);
+      for (int slot = 0; slot < SEARCH_KEEP; slot++) begin
+        if (keep_latency[slot] < 0) continue;
+        $display("# Seed %0d, primitive %0d, %0d cycles", seed, keep_index[slot], keep_latency[slot]);
+        $display("tiler %0d", keep_tiler[slot]);
+        $display("tri %0d %0d 400000 %0d %0d 400000 %0d %0d 400000 0 -1 -1 -1 -1", keep_item[slot].vx[0],
+                 keep_item[slot].vy[0], keep_item[slot].vx[1], keep_item[slot].vy[1], keep_item[slot].vx[2],
+                 keep_item[slot].vy[2]);
+        $display("%s", keep_expect[slot]);
+      end
     endtask
 
     // ------------------------------------------------------------------------
@@ -2250,6 +2595,7 @@ package tlr_test_pkg;
         "resets":       run_resets();
         "endmarker":    run_endmarker();
         "random":       run_random();
+        "search":       run_search();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
 
