@@ -68,6 +68,7 @@
       "+test=cases",
       "+test=resets",
       "+test=endmarker",
+      "+test=discard",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

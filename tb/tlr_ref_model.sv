@@ -150,6 +150,10 @@ package tlr_ref_model_pkg;
     longint unsigned tiles_tested;
     longint unsigned quads_accepted;
 
+    // Discard tiles inside every edge and in front of zmax, whose zmax
+    // revision B keeps, by bank
+    longint unsigned zmax_kept [8];
+
     // Entries of the last primitive, keyed by qy * 128 + qx
     entry_t entries [int];
 
@@ -169,6 +173,7 @@ package tlr_ref_model_pkg;
       tiles_culled   = 0;
       tiles_tested   = 0;
       quads_accepted = 0;
+      foreach (zmax_kept[bank]) zmax_kept[bank] = 0;
     endfunction
 
     function void clear_table();
@@ -365,28 +370,31 @@ package tlr_ref_model_pkg;
           int tx = 2 * qx + (tile & 1);
           int ty = 2 * qy + (tile >> 1);
           tile_class_t tile_class = classify(prim, tx, ty, clip_x1, clip_y1);
+          bit within_edges = (tile_class == COVERED);
           int tzmin;
           int tzmax;
-          bit tightens;
 
           if (tile_class != OUTSIDE) begin
+            // Revision A passes a discard draw untested. Revision B tests it
+            // but reports no tile covered, so it never tightens zmax.
             if (prim.discard && !revision_b) begin
               tzmin = 0;
               tzmax = 0;
-              tile_class = PARTIAL;
             end else begin
               tile_depth(prim, tx, ty, tzmin, tzmax);
             end
+            if (prim.discard) tile_class = PARTIAL;
 
             if (tzmin > int'(table_zmax[index][tile])) begin
               tiles_culled++;
             end else begin
-              tightens = (tile_class == COVERED) && !prim.discard;
               survivors |= 1 << (4 * slot + tile);
               if (tile_class == COVERED) covered |= 1 << (4 * slot + tile);
               if (tzmin < int'(table_zmin[index][tile])) table_zmin[index][tile] = tzmin[15:0];
-              if (tightens && tzmax < int'(table_zmax[index][tile]))
+              if (tile_class == COVERED && tzmax < int'(table_zmax[index][tile]))
                 table_zmax[index][tile] = tzmax[15:0];
+              if (revision_b && prim.discard && within_edges && tzmax < int'(table_zmax[index][tile]))
+                zmax_kept[{local_x[0] ^ local_y[0], quad[1:0]}]++;
             end
           end
 

@@ -1922,20 +1922,36 @@ package tlr_test_pkg;
     // occluded, 1 partial survivor, 2 covered survivor
     function int received_class(int tx, int ty);
       tlr_expect prim = prims[prims.size() - 1];
-      int qx = tx / 2;
-      int qy = ty / 2;
-      int slot = 0;
-      int bit_index;
-      int key;
-      if (model.lanes == 8) begin
-        slot = qx & 1;
-        qx = qx & ~1;
-      end
-      key = qy * 128 + qx;
-      bit_index = 4 * slot + 2 * (ty & 1) + (tx & 1);
+      int slot = (model.lanes == 8) ? (tx / 2) & 1 : 0;
+      int bit_index = 4 * slot + 2 * (ty & 1) + (tx & 1);
+      int key = group_key(tx, ty);
       if (!prim.got.exists(key)) return 0;
       if (!prim.got[key][34 + bit_index]) return 0;
       return prim.got[key][42 + bit_index] ? 2 : 1;
+    endfunction
+
+    // Entry key of the group that holds tile (tx, ty)
+    function int group_key(int tx, int ty);
+      int qx = tx / 2;
+      if (model.lanes == 8) qx = qx & ~1;
+      return (ty / 2) * 128 + qx;
+    endfunction
+
+    function bit received_entry(int tx, int ty, output entry_t entry);
+      tlr_expect prim = prims[prims.size() - 1];
+      int key = group_key(tx, ty);
+      entry = '0;
+      if (!prim.got.exists(key)) return 1'b0;
+      entry = prim.got[key];
+      return 1'b1;
+    endfunction
+
+    // A command ending in _a or _b is checked in that revision only
+    function bit revision_applies(string word);
+      string suffix = (word.len() > 2) ? word.substr(word.len() - 2, word.len() - 1) : "";
+      if (suffix == "_a") return !model.revision_b;
+      if (suffix == "_b") return model.revision_b;
+      return 1'b1;
     endfunction
 
     task run_case_file(string path);
@@ -1996,7 +2012,7 @@ package tlr_test_pkg;
           item.box_y0    = box[2];
           item.box_y1    = box[3];
           send_triangle(item);
-        end else if (word == "expect" || word == "expect_a") begin
+        end else if (word inside {"expect", "expect_a", "expect_b"}) begin
           int tx;
           int ty;
           int expected;
@@ -2004,9 +2020,45 @@ package tlr_test_pkg;
           void'($sscanf(line, "%s %d %d %d", word, tx, ty, expected));
           wait_drained();
           found = received_class(tx, ty);
-          if (found != expected && !(word == "expect_a" && model.revision_b))
+          if (found != expected && revision_applies(word))
             fail($sformatf("%s line %0d: tile (%0d, %0d) class %0d, expected %0d", path, line_number,
                            tx, ty, found, expected));
+        end else if (word inside {"bounds", "bounds_a", "bounds_b"}) begin
+          int tx;
+          int ty;
+          int zmin;
+          int zmax;
+          entry_t entry;
+          count = $sscanf(line, "%s %d %d %h %h", word, tx, ty, zmin, zmax);
+          if (count != 5) begin
+            fail($sformatf("%s line %0d: bounds needs 4 values", path, line_number));
+            continue;
+          end
+          wait_drained();
+          if (!revision_applies(word)) continue;
+          if (!received_entry(tx, ty, entry))
+            fail($sformatf("%s line %0d: no entry holds tile (%0d, %0d)", path, line_number, tx, ty));
+          else if (entry[67:52] != zmin[15:0] || entry[83:68] != zmax[15:0])
+            fail($sformatf("%s line %0d: tile (%0d, %0d) group bounds %04h %04h, expected %04h %04h",
+                           path, line_number, tx, ty, entry[67:52], entry[83:68], zmin, zmax));
+        end else if (word == "apart") begin
+          int lanes;
+          int tx;
+          int ty;
+          int expected;
+          longint found;
+          count = $sscanf(line, "%s %d %d %d %d", word, lanes, tx, ty, expected);
+          if (count != 5) begin
+            fail($sformatf("%s line %0d: apart needs 4 values", path, line_number));
+            continue;
+          end
+          wait_drained();
+          if (lanes != model.lanes) continue;
+          found = entry_spacing(prims.size() - 2, prims.size() - 1, group_key(tx, ty) % 128,
+                                group_key(tx, ty) / 128);
+          if (found != expected)
+            fail($sformatf("%s line %0d: entries on tile (%0d, %0d) %0d cycles apart, expected %0d",
+                           path, line_number, tx, ty, found, expected));
         end else if (word == "wait") begin
           wait_idle();
         end else begin
@@ -2514,6 +2566,112 @@ package tlr_test_pkg;
     endtask
 
 
+    // ------------------------------------------------------------------------
+    // Run: discard draws
+    // ------------------------------------------------------------------------
+
+    // Counts pairs of primitives that left entries on one group 1 or 2 cycles
+    // apart, by the order of discard and opaque draws. With vif.bin_ready high
+    // the entry spacing is the spacing of the groups in the table.
+    task count_discard_pairs(int first, output int pairs [2][2][2]);
+      foreach (pairs[order, later, gap]) pairs[order][later][gap] = 0;
+      for (int index = first; index < prims.size(); index++) begin
+        for (int other = index + 1; other < prims.size() && other <= index + 3; other++) begin
+          foreach (prims[other].got_cycle[key]) begin
+            longint gap;
+            if (!prims[index].got_cycle.exists(key)) continue;
+            gap = prims[other].got_cycle[key] - prims[index].got_cycle[key];
+            if (gap == 1 || gap == 2)
+              pairs[prims[index].discard][prims[other].discard][gap - 1]++;
+          end
+        end
+      end
+    endtask
+
+    function tlr_triangle mixed_primitive(int tile_x0, int tile_x1, int tile_y0, int tile_y1);
+      tlr_triangle item = local_primitive(tile_x0, tile_x1, tile_y0, tile_y1);
+      item.discard = rng.chance(50);
+      return item;
+    endfunction
+
+    // A box over part of super-tiles 0 and 2, and one or two one-quad draws on
+    // its last groups, which reach the table one and two cycles behind them.
+    // Each box lies in front of the last, so that it is not occluded.
+    task send_mixed_burst(int index);
+      longint depth = 24'hF00000 - 24'h018000 * index + rng.range(0, 24'h020000);
+      tlr_triangle box = boxed(0, rng.range(9, 11), 0, rng.range(1, 3), depth);
+      box.discard = rng.chance(50);
+      send_triangle(box);
+      repeat (rng.range(1, 2)) begin
+        int qx = rng.range(4, 5);
+        int qy = rng.range(0, (box.box_y1 >= 2) ? 1 : 0);
+        longint near = clamp(depth + rng.range(-24'h100000, 24'h060000), 0, 24'hFFFFFF);
+        tlr_triangle item = rng.chance(50) ? quad_covered(qx, qy, near) : quad_partial(qx, qy, near);
+        item.discard = rng.chance(50);
+        send_triangle(item);
+      end
+    endtask
+
+    task run_discard();
+      int first;
+      int pairs [2][2][2];
+      longint kept;
+      longint kept_before;
+
+      $display("discard: revision %s", model.revision_b ? "B" : "A");
+      run_case_file("tests/cases/discard.txt");
+      if (model.revision_b) begin
+        foreach (model.zmax_kept[bank]) begin
+          if (model.zmax_kept[bank] == 0)
+            fail($sformatf("bench: no discard tile inside every edge kept its zmax in bank %0d", bank));
+        end
+      end
+
+      // Discard and opaque draws mixed, one a cycle, on the eight banks of
+      // super-tiles 0 and 2
+      wait_idle();
+      set_tiler(0);
+      set_target(8192, 4096);
+      clear_table(16'hFFFF);
+      first = prims.size();
+      kept_before = 0;
+      foreach (model.zmax_kept[bank]) kept_before += model.zmax_kept[bank];
+      for (int index = 0; index < 150; index++) send_mixed_burst(index);
+      wait_drained();
+      count_discard_pairs(first, pairs);
+      for (int gap = 0; gap < 2; gap++) begin
+        $display("discard: entries on one group at spacing %0d, opaque then discard %0d, discard then opaque %0d, both discard %0d",
+                 gap + 1, pairs[0][1][gap], pairs[1][0][gap], pairs[1][1][gap]);
+        if (pairs[0][1][gap] == 0 || pairs[1][0][gap] == 0)
+          fail($sformatf("bench: no opaque and discard pair at spacing %0d in each order", gap + 1));
+      end
+
+      // Mixed draws under back-pressure, then spread over the target
+      ready_mode = READY_RANDOM;
+      ready_percent = 60;
+      for (int index = 0; index < 120; index++) begin
+        int x0 = rng.range(0, 11);
+        int y0 = rng.range(0, 3);
+        send_triangle(mixed_primitive(x0, rng.range(x0, 11), y0, rng.range(y0, 3)));
+      end
+      wait_drained();
+      send_gap_max = 3;
+      for (int index = 0; index < 60; index++) begin
+        tlr_triangle item = random_triangle(rng.chance(60) ? 0 : rng.range(1, 3));
+        item.discard = rng.chance(40);
+        send_triangle(item);
+      end
+      ready_mode = READY_HIGH;
+      send_gap_max = 0;
+      wait_idle();
+      check_counters();
+
+      kept = -kept_before;
+      foreach (model.zmax_kept[bank]) kept += model.zmax_kept[bank];
+      $display("discard: mixed traffic, %0d discard tiles inside every edge kept a zmax that they lie in front of", kept);
+      if (model.revision_b && kept == 0) fail("bench: mixed traffic kept no zmax");
+    endtask
+
     function new(virtual tlr_tb_if bus);
       vif = bus;
     endfunction
@@ -2596,6 +2754,7 @@ package tlr_test_pkg;
         "endmarker":    run_endmarker();
         "random":       run_random();
         "search":       run_search();
+        "discard":      run_discard();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
 
