@@ -1,0 +1,116 @@
+# =============================================================================
+# eco.mk  Revision B, a functional ECO on revision A's routed database
+# =============================================================================
+
+REVB          := build/revb
+REVB_SRC      := $(REVB)/src
+REVB_RTL_LIST := $(REVB_SRC)/files.f
+REVB_PATCH    := eco/revision_b.patch
+REVB_SYNTH    := $(REVB)/synth
+REVB_RESULTS  := $(REVB)/results
+REVB_FINAL    := $(REVB_RESULTS)/6_final.odb
+REVB_BUDGET   := 400
+
+# Revision A's routed database is the start. Another run may be named with
+# REVA_RESULTS, whose 6_final.odb, .sdc and .def are read.
+REVA_RESULTS  ?= $(RESULTS)
+REVA_DB       := $(REVA_RESULTS)/6_final.odb
+REVA_SDC      := $(REVA_RESULTS)/6_final.sdc
+REVA_DEF      := $(REVA_RESULTS)/6_final.def
+
+REVB_ORFS = $(ORFS) NUM_CORES=1 WORK_HOME=$(CURDIR)/$(REVB)/orfs \
+              RESULTS_DIR=$(CURDIR)/$(REVB_RESULTS) REPORTS_DIR=$(CURDIR)/$(REVB)/reports \
+              LOG_DIR=$(CURDIR)/$(REVB)/logs OBJECTS_DIR=$(CURDIR)/$(REVB)/objects
+
+.PHONY: revb revb-src revb-synth revb-eco revb-gds revb-count revb-equiv check-negative-eco
+
+revb: revb-synth revb-eco revb-gds revb-count revb-equiv
+
+# -----------------------------------------------------------------------------
+# Patched sources
+# -----------------------------------------------------------------------------
+# The frozen RTL stays as it is, and the patch is applied to a copy.
+REVA_RTL ?= rtl
+
+$(REVB_RTL_LIST): $(REVB_PATCH) $(wildcard $(REVA_RTL)/*)
+	rm -rf $(REVB_SRC) && mkdir -p $(REVB_SRC)
+	cp -r $(REVA_RTL) $(REVB_SRC)/rtl
+	patch -p1 -d $(REVB_SRC) --no-backup-if-mismatch < $(REVB_PATCH)
+	sed -e 's|^rtl/|$(REVB_SRC)/rtl/|' $(REVB_SRC)/rtl/files.f > $@
+
+revb-src: $(REVB_RTL_LIST)
+
+# -----------------------------------------------------------------------------
+# Reference synthesis
+# -----------------------------------------------------------------------------
+# The layout is not built from this netlist. It is the equivalence reference
+# of sign-off and the source of the hints for the equivalence check.
+$(REVB_SYNTH)/$(TOP).v: RTL_LIST  = $(REVB_RTL_LIST)
+$(REVB_SYNTH)/$(TOP).v: SYNTH_DIR = $(REVB_SYNTH)
+$(REVB_SYNTH)/$(TOP).v: $(REVB_RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT)
+	@mkdir -p $(REVB_SYNTH)
+	$(PIN) $(SYNTH_CMD) > $(REVB_SYNTH)/synth.log 2>&1 || { tail -20 $(REVB_SYNTH)/synth.log; exit 1; }
+
+revb-synth: $(REVB_SYNTH)/$(TOP).v
+
+# -----------------------------------------------------------------------------
+# Patch, placement, routing and fill
+# -----------------------------------------------------------------------------
+ECO_SCRIPTS := flow/eco_revision_b.tcl flow/eco_netlist.tcl
+
+$(REVB_FINAL) $(REVB_RESULTS)/6_final.def $(REVB_RESULTS)/6_final.v $(REVB_RESULTS)/6_final.sdc \
+$(REVB_RESULTS)/6_final.spef &: $(REVA_DB) $(REVA_SDC) $(ECO_SCRIPTS)
+	rm -rf $(REVB_RESULTS) $(REVB)/reports $(REVB)/logs
+	mkdir -p $(REVB_RESULTS) $(REVB)/reports $(REVB)/logs
+	$(REVB_ORFS) ECO_START_DB=$(abspath $(REVA_DB)) ECO_START_SDC=$(abspath $(REVA_SDC)) \
+	    RUN_SCRIPT=flow/eco_revision_b.tcl RUN_LOG_NAME_STEM=eco run > /dev/null
+	@grep -q '^ECO stage complete' $(REVB)/logs/eco.log || { tail -20 $(REVB)/logs/eco.log; exit 1; }
+	@grep -e '^New cells' -e '^Tied' -e '^Final' $(REVB)/logs/eco.log
+
+revb-eco: $(REVB_FINAL)
+
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.def
+	$(REVB_ORFS) do-gds > $(REVB)/logs/gds.log 2>&1 || { tail -20 $(REVB)/logs/gds.log; exit 1; }
+
+revb-gds: $(REVB_RESULTS)/6_final.gds
+
+# -----------------------------------------------------------------------------
+# Cell budget
+# -----------------------------------------------------------------------------
+revb-count: $(REVB_FINAL) $(REVA_DEF)
+	COUNT_START_DEF=$(REVA_DEF) COUNT_DB=$(REVB_FINAL) COUNT_LIMIT=$(REVB_BUDGET) \
+	    $(PIN) $(LAYOUT_CMD) scripts/eco_count.tcl
+
+# The count must fail on a patch that moves more cells than the budget.
+ECO_NEGATIVE := $(CHECKS)/negative/eco
+
+check-negative-eco: $(REVA_DB) $(REVA_DEF)
+	@rm -rf $(ECO_NEGATIVE) && mkdir -p $(ECO_NEGATIVE)
+	@COUNT_START_DEF=$(REVA_DEF) CASE_DB=$(REVA_DB) CASE_OUT=$(ECO_NEGATIVE)/over_budget.odb \
+	    $(PIN) $(LAYOUT_CMD) tests/cases/eco_over_budget.tcl > $(ECO_NEGATIVE)/case.log 2>&1 \
+	    || { echo "negative: the over-budget case was not built"; tail -5 $(ECO_NEGATIVE)/case.log; exit 1; }
+	@if COUNT_START_DEF=$(REVA_DEF) COUNT_DB=$(ECO_NEGATIVE)/over_budget.odb COUNT_LIMIT=$(REVB_BUDGET) \
+	        $(PIN) $(LAYOUT_CMD) scripts/eco_count.tcl > $(ECO_NEGATIVE)/count.log 2>&1; then \
+	    echo "negative: the cell count passed a patch over the budget"; status=1; \
+	elif grep -q '^ECO-COUNT FAIL' $(ECO_NEGATIVE)/count.log; then \
+	    echo "negative: the cell count failed on the budget as expected"; status=0; \
+	else \
+	    echo "negative: the cell count failed for another reason"; status=1; \
+	fi; \
+	sed 's/^/    | /' $(ECO_NEGATIVE)/count.log; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Equivalence of the routed netlist with the revision B RTL
+# -----------------------------------------------------------------------------
+revb-equiv: RTL_LIST  = $(REVB_RTL_LIST)
+revb-equiv: EQUIV_DIR = $(realpath $(REVB))/equiv
+revb-equiv: $(REVB_RESULTS)/6_final.v $(REVB_SYNTH)/$(TOP).v
+	rm -rf $(REVB)/equiv && mkdir -p $(REVB)/equiv/in
+	$(PIN) $(REF_CMD) > $(REVB)/equiv/reference.log 2>&1 || { tail -20 $(REVB)/equiv/reference.log; exit 1; }
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,\s*//; s/\boutput(\s*\[15:0\]\s*)scan_out;/wire$$1scan_out;/' \
+	    $(REVB_RESULTS)/6_final.v > $(EQUIV_IN)/netlist.v
+	cp -r $(REVB_SYNTH)/stages $(EQUIV_IN)/stages
+	sed -e "s|TOP|$(TOP)|g" -e "s|THREADS|$(NUM_CORES)|" \
+	    -e "s|LIBERTY|$(shell echo $(SYNTH_LIBS) | sed 's/ /, /g')|" $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(PIN) $(EQUIV_CMD) > equiv.out 2>&1; status=$$?; tail -5 equiv.out; exit $$status
