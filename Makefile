@@ -152,51 +152,11 @@ picture: $(PLACED_DEF)
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# Timing views are written one corner a session, because with both corners
-# loaded the fast view takes the slow clock-to-output.
-HANDOFF     := $(BUILD)/handoff
-SLOW_LIBS   := $(SYNTH_LIBS)
-FAST_LIBS   := $(subst _SS_,_FF_,$(SS_LIBS)) $(MACRO_LIBS)
-HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP).lef \
-                 $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib $(HANDOFF)/$(TOP).v \
-                 $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP).sdc
+include handoff.mk
 
-$(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(TOP).def: $(RESULTS)/6_final.def
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(TOP).v: $(RESULTS)/6_final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(TOP).spef: $(RESULTS)/6_final.spef
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(TOP).sdc: $(FINAL_DB)
-	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.sdc $@
-
-$(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP).lef &: $(FINAL_DB) $(RESULTS)/6_final.spef flow/write_abstract.tcl
-	@mkdir -p $(@D)
-	ABSTRACT_DB=$(FINAL_DB) ABSTRACT_LIBS='$(SLOW_LIBS)' ABSTRACT_SDC=$(SDC) \
-	ABSTRACT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_LIB=$(HANDOFF)/$(TOP)_slow.lib \
-	ABSTRACT_LEF=$(HANDOFF)/$(TOP).lef \
-	    $(PIN) $(LAYOUT_CMD) flow/write_abstract.tcl > $(HANDOFF)/slow.log 2>&1 || { tail -20 $(HANDOFF)/slow.log; exit 1; }
-
-$(HANDOFF)/$(TOP)_fast.lib: $(FINAL_DB) $(RESULTS)/6_final.spef flow/write_abstract.tcl
-	@mkdir -p $(@D)
-	ABSTRACT_DB=$(FINAL_DB) ABSTRACT_LIBS='$(FAST_LIBS)' ABSTRACT_SDC=$(SDC) \
-	ABSTRACT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_LIB=$@ \
-	    $(PIN) $(LAYOUT_CMD) flow/write_abstract.tcl > $(HANDOFF)/fast.log 2>&1 || { tail -20 $(HANDOFF)/fast.log; exit 1; }
-
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
-
+# -----------------------------------------------------------------------------
+# Documents
+# -----------------------------------------------------------------------------
 # Routed layout picture for the documents, drawn at full size so that the
 # cells show, then reduced
 doc/layout.png: $(RESULTS)/6_final.def flow/picture.tcl

@@ -6,65 +6,359 @@ Wakatipu-TLR Integration Notes
 ========
 
 Wakatipu-TLR is delivered as one flat hard block, ``wakatipu_tlr``, in ASAP7.
-The GPU instantiates four copies, one per tiler ID. Each copy is a rectangle
-with its pins on the edges given in the interface description and its supply
-pins on M9.
+The GPU instantiates four copies, one per tiler ID, and each copy is set to
+its own quarter of the super-tiles through the TILER register. The block is
+closed at 1.1 GHz at the SS corner (0.63 V, 100 C) and is delivered in two
+revisions, A and B (section 9).
 
-2. Views
-========
+Each figure below names its source. The sign-off run full5 is the whole
+sign-off run on the routed layout of revision A (commit e9db4e0), recorded in
+``runs/lanes8_scan_regroup.rst``. The hand-off run is ``make handoff`` on the
+same layout, whose DEF is the one that full5 read. Figures from the layout
+flow name the specification section that gives them.
 
-The hand-off views are built by ``make handoff`` from the routed database.
-Each is written under ``build/flow/handoff/`` and none is committed.
+2. Outline and pins
+===================
 
-============ =========================================================
-View         Content
-============ =========================================================
-GDS          Final layout with fill
-LEF          Abstract with pins, obstructions and supply pins on M9
-Liberty      One view per corner (SS and FF), each written alone
-Netlist      Final Verilog netlist with scan chains
-SPEF         Extracted parasitics of the final layout
-SDC          Function-mode constraints as read by the flow after the
-             clock tree (``constraints/`` holds both modes)
-============ =========================================================
+2.1 Outline
+-----------
 
-3. Start-up
-===========
+The block is a rectangle of 259.578 x 194.670 um (50,532 um2, sign-off run
+full5). Its core is inset by 2.16 um on every side. The LEF of the hand-off
+run obstructs M1 to M9 over the whole outline, so the top routes no wire over
+the block and reaches it only at its pins.
 
-The sequence below brings a tiler into service.
+2.2 Signal pins
+---------------
 
-1. Hold ``core_rst_n`` low for at least 10 ns and ``hresetn`` low for at least
-   three hclk periods, with both clocks running.
-2. Release both resets. The setup unit receives 128 credits, starting four
-   core cycles after the tiler's reset ends.
+Each interface has its own edge. The pins and their layers are listed below,
+from the LEF of the hand-off run. Their order and positions along each edge
+are given in the specification, section 12.3.
+
+====== ========================================== ===== =====
+Edge   Pins                                       Layer Count
+====== ========================================== ===== =====
+West   prim_credit, prim_valid, prim_data[363:0]  M4    366
+East   bin_ready, bin_valid, bin_data[127:0]      M4    130
+South  hclk and the AHB-Lite slave ports          M5    88
+North  core_clk, core_rst_n, scan_en, test_mode,  M5    36
+       scan_in[15:0], scan_out[15:0]
+====== ========================================== ===== =====
+
+Bits 127 to 86 of ``bin_data`` are reserved and driven low.
+
+3. Supply
+=========
+
+3.1 Pins and grid
+-----------------
+
+The block has one supply, VDD, and one ground, VSS. Each is a pin of twelve
+vertical M9 straps, 1.6 um wide and 21.6 um apart, from y = 2.151 um to
+192.519 um. The first VDD strap lies at x = 7.96 to 9.56 um and the first VSS
+strap at x = 5.36 to 6.96 um. The top must connect every strap, because the drop below was
+analysed with the supply held at all of them.
+
+The grid inside the block is listed below (specification, section 12.4).
+
+====== ===============================================
+Layer  Use
+====== ===============================================
+M1, M2 Rails along the standard-cell rows
+M5     Straps over the core, and over each SRAM macro
+M6, M7 Straps over the core
+M8, M9 Mesh, with the M9 straps as the supply pins
+====== ===============================================
+
+The SRAM macros have their supply pins on M4 and are joined by the M5 macro
+straps.
+
+3.2 IR-drop share
+-----------------
+
+The static IR-drop limit is 3% of the supply on each rail. In the chip the
+drop of the top grid up to the block's straps and the drop inside the block
+add, so the limit is shared out between the two levels. The block takes 1%,
+which covers its measured drop, and leaves 2% to the levels above it, from
+the bumps to the M9 straps.
+
+The measured drop is listed below (sign-off run full5, static, typical corner,
+SRAMs at their stated power of 5 mW for each depth bank and 3 mW for each
+queue macro, supply held at every M9 strap).
+
+===== ========== ===================
+Rail  Drop       Share of 0.70 V
+===== ========== ===================
+VDD   5.98 mV    0.85%
+VSS   6.64 mV    0.95%
+===== ========== ===================
+
+4. Clocks and resets
+====================
+
+4.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other. Each gets its own tree
+inside the block, and the top delivers it to the pin only. The periods and
+uncertainties are those of the constraints, and the mean clock arrival at the
+block's registers is that of the sign-off run full5, in function mode.
+
+========== ===== ======== ======== ========= ========= ======= ======= =======
+Clock      Edge  Period,  Period,  Setup     Hold      Arrival Arrival Arrival
+                 func     shift    unc.      unc.      at SS   at TT   at FF
+========== ===== ======== ======== ========= ========= ======= ======= =======
+core_clk   North 909 ps   10 ns    27.3 ps   8 ps      412 ps  296 ps  229 ps
+hclk       South 2.5 ns   10 ns    75 ps     8 ps      93 ps   64 ps   48 ps
+========== ===== ======== ======== ========= ========= ======= ======= =======
+
+In scan shift both clocks run at 100 MHz from the tester, with a setup
+uncertainty of 300 ps (``constraints/shift.sdc``).
+
+4.2 Resets
+----------
+
+``core_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer inside the block, so the top may release it on any edge.
+``hresetn`` must be released on an hclk edge, as AHB-Lite requires. The two
+resets are independent. The minimum low times follow from the synchronizer
+depths and the register handshake (specification, section 9.2).
+
+============ ===================================== ===============
+Reset        Minimum low time                      In function mode
+============ ===================================== ===============
+core_rst_n   4 hclk periods and 4 core_clk periods 10 ns
+hresetn      3 hclk periods                        7.5 ns
+============ ===================================== ===============
+
+Both clocks must run while a reset is low. A shorter core reset can let the
+core serve a register access that the slave has already ended with ERROR.
+
+4.3 Start-up
+------------
+
+A tiler is brought into service by the steps below.
+
+1. Start both clocks and hold both resets low for at least their minimum
+   times.
+2. Release both resets. Register accesses get an ERROR response until the
+   core's state has crossed to the fabric side, which takes two hclk edges.
 3. Write TARGET and TILER.
-4. Write CLEAR in COMMAND, and wait until STATUS shows IDLE. The table is not
-   defined after power-up.
-5. Send primitives.
+4. Write CLEAR in COMMAND, and wait until STATUS shows IDLE. The depth-bound
+   table is not defined after power-up and is not changed by a core reset.
+5. Send primitives against the credits of section 6.
 
 Between frames, software waits for IDLE before it writes TARGET, TILER or
-CLEAR.
+CLEAR. After a core reset that stops a clear, the clear is repeated.
 
-4. Bin-list stream
+5. Port budgets
+===============
+
+Every budget counts from the mean clock arrival at the block's registers,
+which is the arrival in section 4.1, and not from the clock pin. In the
+delivered constraints each port delay is therefore given against the clock
+pin of one register at that mean arrival (``-reference_pin``). The outside
+share of each path in each mode is listed below, as set in
+``constraints/func.sdc`` and ``constraints/shift.sdc``. The inside share is
+the rest of the period, before uncertainty.
+
+================================ ========= ========== ========== ==========
+Ports                            Clock     Outside,   Inside,    Outside,
+                                           func       func       shift
+================================ ========= ========== ========== ==========
+prim_valid, prim_data,           core_clk  590 ps     319 ps     5 ns
+prim_credit
+bin_valid, bin_data, bin_ready   core_clk  410 ps     499 ps     5 ns
+AHB-Lite inputs and outputs      hclk      1.25 ns    1.25 ns    5 ns
+scan_in, scan_out (0 to 14)      core_clk  454.5 ps   454.5 ps   5 ns
+scan_in[15], scan_out[15]        hclk      454.5 ps   2045.5 ps  5 ns
+================================ ========= ========== ========== ==========
+
+The minimum delay of every port is 0. Inside the block the path from
+``core_rst_n`` to its synchronizer is bounded to one core_clk period, and the
+input has no hold relation. ``scan_en`` and ``test_mode`` are static in each
+mode. Sign-off drives every input from a BUFx2_ASAP7_75t_R and loads every
+output with 5 fF.
+
+6. Primitive credits
+====================
+
+The setup unit sends a record only against a credit. The block keeps
+``prim_credit`` low during its core reset and for four cycles after it, then
+returns CREDITS credits on consecutive cycles, and afterwards one credit each
+time the walker takes a record from the queue. CREDITS is 128, the depth of
+the primitive queue, and is readable in CONFIG[15:8]. The setup unit resets
+its credit counter to zero with ``core_rst_n``.
+
+The credit count is sized to the latency from a primitive's arrival to its
+first bin-list entry. That latency and the cases it covers are defined in the
+specification, section 10.1, and the credit protocol in the interface
+description, section 2.1.
+
+7. Scan and test modes
+======================
+
+Two modes are constrained. In function mode ``scan_en`` and ``test_mode`` are
+held at 0. In scan shift both are held at 1 and both clocks run at 100 MHz.
+``test_mode`` holds the core reset inactive and enables every clock gate. No
+capture mode is constrained and no test patterns are delivered.
+
+Sixteen chains are stitched by location. They are listed below (specification,
+section 12.6, global placement stage of revision A).
+
+========== ========== ================ =================
+Chain      Clock      Flops per chain  Output inverted
+========== ========== ================ =================
+0 to 13    core_clk   587              Yes
+14         core_clk   588              No
+15         hclk       85               Yes
+========== ========== ================ =================
+
+ASAP7's scan flop has only an inverted output, so a chain with an odd number
+of flops delivers its pattern inverted. The two flops of the core reset
+synchronizer are on no chain. A shift through all sixteen chains was
+simulated on the routed netlist of revision A, with 716 shifts
+(``make check-scan``, on the layout of sign-off run full5).
+
+8. SRAM views
+=============
+
+The block holds eight fakeram_256x128 macros for the depth-bound table and
+four fakeram7_64x256 macros for the primitive queue. Their Liberty views are
+typical only (25 C) and serve every corner, in the layout flow, in sign-off
+and in the delivered timing views. The constraints derate the SRAM cells by
+10%, against 5% for other cells and wires. The IR-drop analysis takes their
+stated power of section 3.2. Of the 105.2 mW of the sustained workload,
+sign-off counts 89.4 mW in the SRAMs (sign-off run full5). Every timing figure
+on a path through an SRAM, the power and the IR drop are therefore estimates.
+
+9. Revisions
+============
+
+Revision B differs from revision A only in how draws whose shader discards
+pixels are handled. CONFIG[16] reads 0 in revision A and 1 in revision B.
+
+================== =================================== ===================================
+Item               Revision A                          Revision B
+================== =================================== ===================================
+Discard draws      Passed untested, every tile lowers  Tested like other draws, zmax never
+                   zmin to zero (specification, 5.3)   tightened (specification, 14)
+Layout             Routed database of the flow         ECO on revision A's routed database,
+                                                       at most 400 cells added or moved
+Macros, clock      As built                            Frozen at revision A's
+tree, power grid
+Scan chains        Section 7                           New flops join existing chains,
+                                                       so chain lengths change
+Status             Signed off (sign-off run full5)     Not built
+================== =================================== ===================================
+
+Revision B must keep the outline, pins and supply straps of revision A,
+because its ECO works on revision A's routed database and changes no port.
+This is to be confirmed on revision B's LEF once it is built.
+
+10. Hand-off views
 ==================
 
-Every primitive that has at least one surviving group sends a first entry.
-The writer closes a primitive on the next first entry or on an end marker.
-The tiler sends one end marker when it runs out of work with a primitive open,
-so no primitive stays open while the tiler is idle.
+10.1 Files
+----------
 
-5. Timing at the boundary
-=========================
+``make handoff`` writes the views of each revision into a folder of its own,
+``build/handoff/rev_a`` and ``build/handoff/rev_b``. Revision A's are built
+from the layout flow's final files and revision B's from those of the ECO
+stage, and the build stops while these are missing. The files and the way
+each is made are listed below.
 
-Port delays count from the mean clock arrival at the block's registers. The
-west and east budgets are shares of the core period. The south budget is half
-the hclk period. In scan shift every port has 5 ns outside the block.
+=========================== ==================================================
+File                        Content and origin
+=========================== ==================================================
+``wakatipu_tlr.odb``        Routed database with fill, as the layout tool
+                            wrote it. OpenROAD cannot read it, so the open
+                            tools take the DEF.
+``wakatipu_tlr.def``        Routed layout, copied from the final stage
+``wakatipu_tlr.gds``        Merged layout with fill, copied from the final
+                            stage
+``wakatipu_tlr.lef``        Abstract with pins, supply straps and
+                            obstructions, written in the SS session
+``wakatipu_tlr.v``          Final netlist with scan chains, copied from the
+                            final stage
+``wakatipu_tlr_ss.lib``     Timing model at SS (0.63 V, 100 C)
+``wakatipu_tlr_tt.lib``     Timing model at TT (0.70 V, 25 C)
+``wakatipu_tlr_ff.lib``     Timing model at FF (0.77 V, 0 C)
+``wakatipu_tlr_ss.spef``    Parasitics, extracted in the SS session
+``wakatipu_tlr_tt.spef``    Parasitics, extracted in the TT session
+``wakatipu_tlr_ff.spef``    Parasitics, extracted in the FF session
+``wakatipu_tlr_func.sdc``   Function-mode constraints, resolved on the layout
+``wakatipu_tlr_shift.sdc``  Scan shift constraints, resolved on the layout
+=========================== ==================================================
 
-6. Test
-=======
+Each corner is written in a session of its own, from the routed database,
+with only that corner's cell libraries loaded. With several corners in one
+session the fast view would take the slow clock-to-output and hide hold
+faults at the top.
 
-Sixteen scan chains are stitched by location. Chains 0 to 14 hold the core
-flops and chain 15 the hclk flops. The scan flop has an inverted output, so a
-pattern shifted through a chain of N flops leaves inverted when N is odd. In
-test mode ``test_mode`` holds the core reset inactive and opens every clock
-gate.
+10.2 Parasitics
+---------------
+
+Each SPEF is extracted by OpenROAD's extractor in its corner's session, with
+the extraction rules of the ASAP7 platform (``rcx_patterns.rules``). These
+rules hold a single model, so the same wire resistance and capacitance are
+extracted at SS, TT and FF. The three files of the hand-off run differ only in
+the order of a few nodes and in the last digits of some values, in 137 (TT)
+and 149 (FF) of their 3.1 million lines. Nothing in them follows the
+temperature or the process spread of the wires. The corners differ only in
+the cell libraries. Sign-off extracts once with the same rules and uses that
+extraction at all three corners, with 99.52 pF of wire capacitance at each
+(sign-off run full5).
+
+10.3 Timing views
+-----------------
+
+The timing views are written from the constraints that the layout flow wrote
+with its final database, with every ``set_driving_cell`` line taken out,
+because the top counts its own drivers and a driver inside the model would
+add to every arc. These constraints hold ``test_mode`` at 0 and leave
+``scan_en`` free, so the views also carry the checks of the scan inputs. The
+views contain the clock tree delays, so the top reads them with propagated
+clocks. They leave out path exceptions given with ``-to`` or ``-through``,
+and the cut paths from ``scan_en`` into hclk registers are therefore timed in
+the views.
+
+The three views were read back in OpenSTA as three corners of one session
+(``make check-views``, hand-off run). The clock-to-output arrival of some
+outputs, with propagated clocks and no load beyond the port, is listed below.
+
+============== ========== ========= ========= =========
+Output         Clock      SS        TT        FF
+============== ========== ========= ========= =========
+prim_credit    core_clk   532.2 ps  387.9 ps  303.9 ps
+bin_valid      core_clk   624.3 ps  437.1 ps  328.0 ps
+bin_data[0]    core_clk   567.1 ps  395.3 ps  297.1 ps
+hrdata[0]      hclk       254.8 ps  168.6 ps  120.5 ps
+hreadyout      hclk       244.6 ps  162.1 ps  116.3 ps
+============== ========== ========= ========= =========
+
+10.4 Mode constraints
+---------------------
+
+The SDC of each mode is written on the routed database from
+``constraints/func.sdc`` or ``constraints/shift.sdc``, with the SS libraries
+and the SS parasitics loaded, so each port delay names the reference register
+that this layout gives. ``scan_en`` and ``test_mode`` are held by case
+analysis at their level in the mode, as sign-off holds them. The files keep
+the BUFx2_ASAP7_75t_R drivers and the 5 fF loads of section 5.
+
+11. Open items
+==============
+
+The items below are open and are to be completed at release.
+
+- Revision B is not built, and none of its views exist.
+- The latency figure to which the credits are sized is being reworked
+  (specification, section 10.1).
+- The SRAM views are typical only, so timing through the SRAMs, power and IR
+  drop are estimates (section 8).
+- The SPEF files carry one extraction model at every corner (section 10.2).
+- The views have not been checked against flat timing of a top that
+  instantiates the block, and no top has read the LEF or the GDS.
+- ASAP7 has no LVS deck here. Sign-off traced the GDS's metal to the cells'
+  pins, and its DRC ran on 104 of the die's 520 windows (sign-off run full5).
