@@ -246,3 +246,4 @@ clean:
 
 include scripts/checks.mk
 include ci.mk
+include eco.mk
