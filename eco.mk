@@ -38,7 +38,11 @@ $(REVB_RTL_LIST): $(REVB_PATCH) $(wildcard $(REVA_RTL)/*)
 	patch -p1 -d $(REVB_SRC) --no-backup-if-mismatch < $(REVB_PATCH)
 	sed -e 's|^rtl/|$(REVB_SRC)/rtl/|' $(REVB_SRC)/rtl/files.f > $@
 
-revb-src: $(REVB_RTL_LIST)
+revb-src: $(REVB_RTL_LIST) $(REVB)/design.json
+
+# Revision B's design description for sign-off names the patched copy.
+$(REVB)/design.json: design.json $(REVB_RTL_LIST)
+	sed -e 's|"rtl/|"$(REVB_SRC)/rtl/|' design.json > $@
 
 # -----------------------------------------------------------------------------
 # Reference synthesis
