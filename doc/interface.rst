@@ -211,6 +211,11 @@ Case                            Outcome
 =============================== =============================================
 Two primitives on one quad,     The second is compared against the bounds
 back to back                    that the first wrote, in the following cycle
+Discard and opaque primitives   As for any two primitives, in either order.
+on one quad, back to back       In revision B a discard primitive never
+                                lowers zmax, so it can be occluded by an
+                                opaque primitive just before it, and it
+                                cannot occlude one just after it
 Read and write on one table     The write goes first and the read is issued
 bank in one cycle               when its bank is free, one or two cycles later
 Read and write on one queue     The write goes first and the read waits one
@@ -234,3 +239,42 @@ after hresetn rises
 Transfer in the first cycles    ERROR until the core's state has crossed to
 after core_rst_n rises          the fabric side, then normal
 =============================== =============================================
+
+6. Revisions
+============
+
+Revision B differs from revision A only in CONFIG[16] and in the handling of
+primitives with ``discard`` set. The table below gives, for one tile of such a
+primitive that is not outside, what the table and the entry show.
+
+============================ ====================== ==========================
+Quantity                     Revision A             Revision B
+============================ ====================== ==========================
+Depth range compared         0 to 0                 From the plane and the
+                                                    vertex range, as for any
+                                                    primitive
+Tile dropped and counted in  Never                  When its least depth is
+CULL_COUNT                                          beyond the stored zmax
+Stored zmin after a survivor 0                      Lesser of the stored zmin
+                                                    and the tile's least depth
+Stored zmax                  Unchanged              Unchanged
+Covered bit in the entry     Clear                  As classified
+============================ ====================== ==========================
+
+The example below shows one tile, with stored bounds 0x0100 and 0xFFFF, that is
+covered by an opaque primitive with the 16-bit range 0x2000 to 0x3000 and by a
+discard primitive with the range 0x5000 to 0x6000, in adjacent cycles, in
+revision B. The outcome is the same with any number of cycles between them.
+
+======================= ================================ ================================
+Order                   First primitive                  Second primitive
+======================= ================================ ================================
+Opaque, then discard    Survives, covered bit set.       Dropped, because 0x5000 is
+                        Bounds become 0x0100 and 0x3000  beyond 0x3000. Bounds stay
+                                                         0x0100 and 0x3000
+Discard, then opaque    Survives, covered bit set.       Survives, covered bit set.
+                        Bounds stay 0x0100 and 0xFFFF    Bounds become 0x0100 and 0x3000
+======================= ================================ ================================
+
+In revision A the discard primitive survives in both orders with its covered
+bit clear, and each of its survivors sets the stored zmin to 0.

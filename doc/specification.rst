@@ -349,6 +349,20 @@ tzmin = tzmax = 0, and those that are not outside are classified partial,
 never covered. None of its tiles is dropped by the depth test, each lowers zmin to
 zero, and none tightens zmax.
 
+5.4 Discard draws in revision B
+-------------------------------
+
+In revision B a primitive with ``discard`` set is tested like any other. Its
+tiles get the depth range of section 5.2 and the classes of section 5.1, so a
+covered tile is reported covered. The depth test of section 6.2 drops its
+occluded tiles, and each survivor lowers zmin. Only the zmax tightening is
+suppressed: a covered survivor of a discard primitive leaves zmax as it was,
+because the shader may leave any of its pixels unwritten.
+
+The discard flag travels with the group to the table (section 14.2), so the
+primitive takes the same path and timing as any other, and two primitives on
+one quad in adjacent cycles are compared in arrival order, as in section 6.3.
+
 6. Depth-bound table
 ====================
 
@@ -1118,14 +1132,75 @@ change names that reason.
 14. Revision B
 ==============
 
-In revision A a primitive with ``discard`` set is passed untested (section
-5.3). Revision B tests these primitives like any other and suppresses only
-their zmax tightening. One bit, the record's discard flag, is carried down the
-pipeline to the table, and the zmax write enables and the forwarding match
-beside the banks are changed.
+Revision B tests primitives with ``discard`` set like any other and never lets
+them tighten zmax (section 5.4). It is made as a functional ECO on the routed
+database of revision A. The macro placement, the clock tree and the power grid
+are frozen. At most 400 cells may be added or moved, and new flops join an
+existing clock leaf and scan chain.
 
-Revision B is to be made as a functional ECO on the routed database of
-revision A.
-The macro placement, the clock tree and the power grid are frozen. At most 400
-cells may be added or moved, and new flops join existing clock leaves and scan
-chains. Revision B has not been built yet.
+14.1 Function
+-------------
+
+The two revisions differ only for discard primitives and in the revision bit
+of CONFIG. The table below compares them for a tile of a discard primitive
+that is not outside.
+
+============================ ====================== ==========================
+Quantity                     Revision A             Revision B
+============================ ====================== ==========================
+Depth range (tzmin, tzmax)   0 and 0                Section 5.2
+Class                        Partial                Section 5.1
+Occluded (tzmin > zmax)      Never                  Dropped, counted in
+                                                    CULL_COUNT
+zmin of a survivor           Set to 0               min(zmin, tzmin)
+zmax of a survivor           Unchanged              Unchanged
+Covered bit of the entry     Clear                  As classified
+CONFIG[16]                   0                      1
+============================ ====================== ==========================
+
+14.2 Implementation
+-------------------
+
+The RTL of revision B is revision A's with the patch ``eco/revision_b.patch``,
+which the build applies to a copy of ``rtl/``. Its changes are listed below.
+
+================= ============================================ =============================
+Unit              Change                                       Purpose
+================= ============================================ =============================
+tlr_depth_range   The group register takes the clamped         Normal depth range
+                  bounds for every primitive
+tlr_tile_test     ``held_covered`` no longer clears covered    Normal classification
+                  for a discard primitive
+tlr_walker        New group register ``grp_discard``, loaded   The flag travels with the
+                  with the slot's discard flag like            group
+                  ``grp_tag``
+tlr_depth_table   New registers ``t1_discard`` and             Zmax write enable of each
+                  ``t2_discard``, and ``lower_zmax`` of each   tile
+                  tile is gated by ``!t2_discard``
+wakatipu_tlr      ``grp_discard`` from the walker to the       Wiring, CONFIG[16] reads 1
+                  table, ``u_regs`` with ``REVISION`` = 1
+================= ============================================ =============================
+
+The banks have one write enable for the whole 128-bit word, so the zmax write
+enable of a tile is its ``lower_zmax``, which selects the tile's own zmax into
+the new bounds of T2. T3 writes the new bounds and loads them into the
+last-written register, so the forwarding of section 6.3 passes the bounds as
+written. A group that follows a discard group on the same quad in the next
+cycle therefore sees the zmax that the discard group left, and the forwarding
+match itself needs no change. The three new registers are each clocked with the
+register beside them (``grp_tag``, ``t1_tag``, ``t2_tag``).
+
+14.3 ECO
+--------
+
+The ECO stage (``eco.mk``, ``flow/eco_revision_b.tcl`` and
+``flow/eco_netlist.tcl``) starts from revision A's routed database and finds
+every object by register name, macro pin and cell function. It ties the discard
+inputs of the depth-range and classification cones to their value for a
+primitive without discard, adds the three registers on the clock nets of their
+neighbours and stitches them into a scan chain, gates each tile's zmax select
+with ``t2_discard``, and sets CONFIG[16]. Existing cells are locked while the
+new ones are legalized, the changed nets are routed again, and the routed
+timing repair of section 12.7 runs only where the margin is missed. The
+changed cells are counted against revision A's layout, and the count fails
+above 400. The routed netlist is proved equal to the revision B RTL.
