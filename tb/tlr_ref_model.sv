@@ -375,15 +375,15 @@ package tlr_ref_model_pkg;
           int tzmax;
 
           if (tile_class != OUTSIDE) begin
-            // Revision A passes a discard draw untested. Revision B tests it
-            // but reports no tile covered, so it never tightens zmax.
+            // Revision A passes a discard draw untested and reports it partial.
+            // Revision B tests it like any other draw and only keeps zmax.
             if (prim.discard && !revision_b) begin
               tzmin = 0;
               tzmax = 0;
+              tile_class = PARTIAL;
             end else begin
               tile_depth(prim, tx, ty, tzmin, tzmax);
             end
-            if (prim.discard) tile_class = PARTIAL;
 
             if (tzmin > int'(table_zmax[index][tile])) begin
               tiles_culled++;
@@ -391,7 +391,7 @@ package tlr_ref_model_pkg;
               survivors |= 1 << (4 * slot + tile);
               if (tile_class == COVERED) covered |= 1 << (4 * slot + tile);
               if (tzmin < int'(table_zmin[index][tile])) table_zmin[index][tile] = tzmin[15:0];
-              if (tile_class == COVERED && tzmax < int'(table_zmax[index][tile]))
+              if (tile_class == COVERED && !prim.discard && tzmax < int'(table_zmax[index][tile]))
                 table_zmax[index][tile] = tzmax[15:0];
               if (revision_b && prim.discard && within_edges && tzmax < int'(table_zmax[index][tile]))
                 zmax_kept[{local_x[0] ^ local_y[0], quad[1:0]}]++;
