@@ -264,11 +264,11 @@ leaves after at most D + N0 + N1 + N2 cycles.
 A tile is kept when its centre lies in the primitive with every edge moved
 outward by half the sample rectangle (62 samples times ``|a| + |b|``). This
 widened primitive is at least 31 pixels across in every direction, and tile
-centres are 32 pixels apart. For a rectangle of tile centres, the per-edge
-test and the box test together are exact for the whole rectangle, because the
-only other separating directions are x and y. An item is therefore accepted in
-vain only where the widened primitive meets its rectangle between tile
-centres, that is:
+centres are 32 pixels apart. Where the box is the tile box of the vertices,
+the per-edge test and the box test together are exact for a rectangle of tile
+centres, because the only other separating directions are x and y. An item is
+then accepted in vain only where the widened primitive meets its rectangle
+between tile centres, that is:
 
 1. inside a foreign super-tile that the rectangle spans,
 2. in the 1-pixel gap between two rows or two columns of tile sample
@@ -292,9 +292,18 @@ N0 <= 7      A thin straight part crosses at most 4 + 4 - 1 children of the
              4 x 4 grid of level 0.
 ============ ================================================================
 
-The first entry therefore leaves at most 15 + 7 + 16 + 6 = 44 cycles after the
-capture at LANES 8. This bound comes from the reasoning above and has not been
-proved formally. It exceeds the limit of 16 cycles, because a level-1 child
+For a primitive whose box is the tile box of its vertices, the first entry
+therefore leaves at most 15 + 7 + 16 + 6 = 44 cycles after the capture at
+LANES 8. This bound comes from the reasoning above and has not been proved
+formally.
+
+A box wider than the vertices' tile box is legal, but the box test then no
+longer stands in for the x and y directions. A row or half-column beyond an
+acute vertex, on the line on which the two long edges cross, passes every edge
+test, so N2 is no longer bounded by the corner cases. A 45-degree sliver at
+tiler 3 in a full-screen box took 45 cycles, with 20 groups accepted in vain
+(``tests/cases/latency.txt``), against 15 with its own tile box. No bound below
+the number of groups in the box is stated for such primitives. It exceeds the limit of 16 cycles, because a level-1 child
 that the widened primitive meets only in a gap or in a foreign column still
 costs a cycle of the level-2 select. Removing that cost needs a row test per
 tile row at level 1, which is 64 more rectangles.
@@ -302,7 +311,9 @@ tile row at level 1, which is 64 more rectangles.
 A primitive that yields no entry still visits its accepted items. The next
 primitive waits behind them in the level-1 queue and the level-2 select, so it
 is delayed by at most N0 + N1 + N2 <= 29 cycles, with the counts taken over
-every item of the primitive that yields nothing.
+every item of the primitive that yields nothing and a box that is its vertices'
+tile box. A direct primitive behind it then takes at most 44 cycles, and a
+primitive with its own items in vain at most 15 + 29 + 29 = 73.
 
 5. Tile test and depth range
 ============================
@@ -634,17 +645,17 @@ idle tiler with a cleared table and ``bin_ready`` held high.
 
 A primitive whose first entry is found without an item accepted in vain
 (section 4.3) takes 15 cycles at LANES 8. Both halves of the full-screen pair
-at 8192 x 4096 are such primitives. Any other primitive takes at most 44
-cycles, by the reasoning of section 4.3. The limit of 16 cycles therefore
+at 8192 x 4096 are such primitives. Any other primitive whose box is the tile
+box of its vertices takes at most 44 cycles, by the reasoning of section 4.3.
+A wider box can cost more (45 cycles measured, section 4.3). The limit of 16 cycles therefore
 holds for every primitive whose search is direct, but not for every primitive.
 
 A primitive that yields no entry delays the first entry of the primitive
-behind it by at most 29 cycles, so the latency of that primitive is at most 44
-cycles as well.
+behind it by at most 29 cycles, so a direct primitive behind it takes at most
+44 cycles, and any other at most 73 (section 4.3).
 
 The table below gives the worst latency measured for each kind of thin
-primitive at 8192 x 4096 over all four tiler IDs, in a simulation of the RTL
-outside the testbench. Each case ends in an owned tile, so that its entries
+primitive at 8192 x 4096 over all four tiler IDs, in the latency run of the testbench. Each case ends in an owned tile, so that its entries
 lie at the far end of the descent.
 
 ================================================== =========
