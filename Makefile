@@ -164,6 +164,20 @@ doc/layout.png: $(RESULTS)/6_final.def flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1
 	convert $(BUILD)/routed.png -resize 720x -colors 64 $@
 
+# Overflowed gcell edges at the end of global route, marked on the layout of
+# that stage and reduced for the run records
+GRT_DEF := $(VIEWS)/$(TOP)_grt.def
+
+$(GRT_DEF): $(GRT_DB)
+	@mkdir -p $(VIEWS)
+	VIEW_DB=$(GRT_DB) VIEW_DEF=$@ $(PIN) $(LAYOUT_CMD) flow/write_views.tcl > $(VIEWS)/grt_views.log 2>&1
+
+runs/congestion_grt.png: $(GRT_DEF) flow/picture.tcl flow/congestion_marks.tcl
+	PICTURE_DEF=$(GRT_DEF) PICTURE_PNG=$(BUILD)/grt.png PICTURE_ROUTED=1 PICTURE_AREA='0 0 259.578 194.670' \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/grt_picture.log 2>&1
+	tclsh flow/congestion_marks.tcl $(REPORTS)/congestion_post_recover_power.rpt 194.670 0.25 $(BUILD)/grt_marks.txt
+	convert $(BUILD)/grt.png -draw "$$(cat $(BUILD)/grt_marks.txt)" -resize 720x -colors 64 $@
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------

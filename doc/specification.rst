@@ -861,40 +861,42 @@ from a log names the stage of the layout run at LANES = 8 that gave it.
 12.1 Outline
 ------------
 
-The outline is a 4:3 rectangle whose core holds the standard cells and macros
-at 52% utilization at the start of placement. The cell area is taken from the
-synthesized netlist, with every flop counted as the scan flop that replaces it
-after the floorplan (section 12.6), because that is the area placement starts
-from. The macro area is that of eight fakeram_256x128 banks of the depth-bound
-table (16.72 x 84.0 um each) and four fakeram7_64x256 macros of the queue
-(33.25 x 46.8 um each). A core margin of 2.16 um, which is eight rows, is kept
-on every side. Rows are 0.270 um high and sites 0.054 um wide.
+The outline is a 4:3 rectangle, fixed at RTL freeze, and is written as fixed
+figures in the floorplan script. Netlist changes after freeze therefore leave
+the die, the pins and the LEF where they are. The figures were derived once,
+from the first LANES = 8 netlist, for 52% utilization at the start of
+placement. The cell area was taken from that netlist, with every flop counted
+as the scan flop that replaces it after the floorplan (section 12.6), and the
+macro area is that of eight fakeram_256x128 banks (16.72 x 84.0 um each) and
+four fakeram7_64x256 queue macros (33.25 x 46.8 um each). A core margin of
+2.16 um, which is eight rows, is kept on every side. Rows are 0.270 um high and
+sites 0.054 um wide.
 
 With cell area C, macro area M, starting utilization U, aspect ratio a and
-core margin m, the die height h is the positive root of
+core margin m, the die height h was taken as the positive root of
 
 ``(a*h - 2*m) * (h - 2*m) = (C + M) / U``
 
-The core height is then rounded to whole rows and the core width to whole
-sites. The die is the core with the margin added on each side, and the starting
-utilization is computed again on the rounded core. The results at LANES = 8 are
-listed below (floorplan stage).
+with the core rounded to whole rows and sites. The fixed outline is listed
+below.
 
 ================================ ==========================
 Quantity                         Value
 ================================ ==========================
-Cell area C, flops as scan flops 7,812.6 um2
-Macro area M                     17,460.2 um2
-Core area needed, (C + M) / U    48,601.5 um2
-Core                             255.258 x 190.350 um
-Rows                             705 rows of 4,727 sites
 Die                              259.578 x 194.670 um
+Die area                         50,532 um2
+Core                             255.258 x 190.350 um
+Core origin                      2.160, 2.160 um
+Rows                             705 rows of 4,727 sites
 Die aspect ratio                 1.3334
-Starting utilization             52.01%
 ================================ ==========================
 
-The floorplan report of the layout tool gives 50.7% for the same core, because
-it counts the flops before they are replaced.
+The sign-off limits hold the die area between 50,000 and 50,600 um2. Each
+netlist gives its own starting utilization in this outline, which the
+floorplan stage prints and the targets script reports. The frozen LANES = 8
+netlist gives cells of 7,812.6 um2 and macros of 17,460.2 um2, which is
+52.01%. The floorplan report of the layout tool gives 50.7% for the same core,
+because it counts the flops before they are replaced.
 
 12.2 Macro placement
 --------------------
@@ -936,7 +938,18 @@ Every macro has a halo of 1 um, at which the standard-cell rows end and which
 the macro power grid also uses (section 12.4). The channel of each pair, over
 the height that its two macros share, carries a soft placement blockage, so
 global placement keeps it free for the pin escapes. Timing repair may still
-place buffers there. The placed macros at LANES = 8 are listed below (floorplan
+place buffers there.
+
+Two more soft blockages keep logic away from where the bank buses cross. The
+16 um gap between the two middle pairs faces the backs of banks 3 and 4, so
+logic placed in it can only be reached over those banks, where M6 is the one
+horizontal layer. The gap is blocked over the height of the bank row and keeps
+only the north pins and the clock root. Below each pair channel, a band of the
+channel's width and 8 um deep (CHANNEL_MOUTH_UM) is blocked as well, because
+the buses of two banks fan out to the table logic there. The band also leaves
+room beside the table logic for the revision B change. At LANES = 8 the four
+bands hold 1 to 3% of cell area after global route, against 46 to 50% without
+them. The placed macros at LANES = 8 are listed below (floorplan
 macro placement stage). The banks are the instances
 ``u_depth_table.g_bank[i].u_depth_ram.u_fakeram`` and the queue macros
 ``u_prim_queue.g_bank[b].u_low.u_macro`` and
@@ -1041,10 +1054,18 @@ bound of 25 ps. Clock nets are routed on M4 to M7.
 The tree builder would put the SRAMs on a tree of their own and clock them well
 ahead of the registers around them. The clock pins of the twelve SRAMs are
 therefore disconnected before the tree is built. Afterwards each SRAM gets a
-copy of the nearest ungated leaf buffer of its clock, which is a buffer that
-drives register clock pins and reaches the clock port through buffers alone.
-The copy is driven from the same net as that leaf and placed just outside the
-macro at its pin edge, so the SRAM is clocked with the registers around it.
+BUFx12 of its own, driven from the input net of an ungated buffer of the tree
+(one that reaches the clock port through buffers alone) and placed beside that
+buffer, so that the tap net stays short and the new buffer alone drives the
+wire to the macro. The nearest buffer of each tree level below the first is
+tried, and the one whose arrival at the SRAM clock pin comes nearest the mean
+register arrival less 40 ps (SRAM_CLOCK_LEAD_PS) at the fast corner is kept.
+The lead gives the SRAM inputs part of their 50 ps hold time and the read data
+more of the cycle. The nearest ungated leaf alone, used before, hung six banks
+on one leaf net with wires of 50 to 116 um and clocked them about 70 ps after
+the mean, which cost about 1,300 hold buffers on the write data (run record
+closure_sram_clocks). At LANES = 8 the SRAM clocks now arrive between 182 and
+237 ps against a target of 195 ps (clock tree stage).
 
 Port delays count from the mean clock arrival at the block's registers, which
 exists only once the tree is built. The function-mode constraints are therefore
@@ -1135,8 +1156,8 @@ to 13.76 ps with no routing violations left (detailed route stage).
 13. RTL freeze
 ==============
 
-The RTL is frozen at LANES = 8, and the outline of section 12.1 is derived from
-the netlist of the frozen RTL. After the freeze, a change to the RTL needs a
+The RTL is frozen at LANES = 8, and the outline of section 12.1 was derived from
+the netlist of the frozen RTL and is fixed from then on. After the freeze, a change to the RTL needs a
 reason from a report, a review or a failing test, and the commit that makes the
 change names that reason.
 

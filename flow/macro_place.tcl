@@ -37,3 +37,45 @@ foreach pattern {*depth* *queue*} {
         $blockage setSoft
     }
 }
+
+# -----------------------------------------------------------------------------
+# Middle gap
+# -----------------------------------------------------------------------------
+# The gap between the two middle bank pairs faces the backs of both banks, so
+# logic placed there is reached only over the banks, where M6 is the one
+# horizontal layer. The gap gets a soft blockage, which keeps the table logic
+# below the bank row and leaves the gap to the north pins and the clock root.
+lassign [dict get $layout north_gap] gap_low gap_high
+set banks [find_macros_named *depth*]
+set bank_low  [tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] yMin }]]
+set bank_high [tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] yMax }]]
+set gap_west [tcl::mathfunc::max {*}[lmap inst $banks {
+    expr {[[$inst getBBox] xMax] <= $gap_high * $dbu ? [[$inst getBBox] xMax] : 0}
+}]]
+set gap_east [tcl::mathfunc::min {*}[lmap inst $banks {
+    expr {[[$inst getBBox] xMin] >= $gap_low * $dbu ? [[$inst getBBox] xMin] : 1e12}
+}]]
+set blockage [odb::dbBlockage_create $block $gap_west $bank_low [expr {int($gap_east)}] $bank_high]
+$blockage setSoft
+puts [format "Middle gap: soft blockage %.3f to %.3f um, %.3f to %.3f um" \
+    [expr {double($gap_west) / $dbu}] [expr {double($gap_east) / $dbu}] \
+    [expr {double($bank_low) / $dbu}] [expr {double($bank_high) / $dbu}]]
+
+# -----------------------------------------------------------------------------
+# Channel mouths
+# -----------------------------------------------------------------------------
+# Below each bank channel the read and write buses of two banks fan out to the
+# table logic, and global route overflowed there. A soft blockage of the
+# channel's width keeps a short band under each mouth free of placed logic,
+# which also leaves room there for later changes to the table logic.
+set mouth_depth [expr {int($::env(CHANNEL_MOUTH_UM) * $dbu)}]
+set banks [lmap entry [lsort -integer -index 0 [lmap inst $banks {
+    list [[$inst getBBox] xMin] $inst
+}]] { lindex $entry 1 }]
+foreach {left right} $banks {
+    set left_box  [$left getBBox]
+    set right_box [$right getBBox]
+    set blockage [odb::dbBlockage_create $block [$left_box xMax] \
+        [expr {$bank_low - $mouth_depth}] [$right_box xMin] $bank_low]
+    $blockage setSoft
+}

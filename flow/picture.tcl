@@ -20,4 +20,8 @@ if {[info exists ::env(PICTURE_ROUTED)]} {
         -display_option {{Instances/Physical/Fill cell} false}]
 }
 
+# A fixed area lets other marks be drawn on the picture by coordinate.
+if {[info exists ::env(PICTURE_AREA)]} {
+    lappend options -area $::env(PICTURE_AREA)
+}
 save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)

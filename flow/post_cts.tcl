@@ -27,73 +27,134 @@ proc buffered_root {net} {
     return ""
 }
 
-# -----------------------------------------------------------------------------
-# Ungated leaf buffers by clock
-# -----------------------------------------------------------------------------
-# A leaf buffer drives register clock pins and reaches its port through
-# buffers only, so a copy of it beside an SRAM gives the SRAM the arrival of
-# the registers around it.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set drives_flops 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
-            [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-            set drives_flops 1
-            break
+# Rising clock arrival at a pin, midway between early and late
+proc clock_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no $clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Timing pin of a database pin
+proc sta_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Ungated clock buffers nearest a point, as {distance buffer} pairs, a few
+# from each level of the tree. The root and its first level are left out,
+# because a long branch there delays the whole tree.
+proc nearest_taps {clock x y per_level} {
+    set ranked [lsort -integer -index 0 [lmap tap [dict get $::taps $clock] {
+        lassign [$tap getLocation] tap_x tap_y
+        list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap
+    }]]
+    set taken {}
+    set chosen {}
+    foreach entry $ranked {
+        set level [dict get $::tap_levels [lindex $entry 1]]
+        if {$level < 2} continue
+        if {[dict exists $taken $level] && [dict get $taken $level] >= $per_level} continue
+        dict incr taken $level
+        lappend chosen $entry
+    }
+    return $chosen
+}
+
+# Drive a clock buffer from the input net of each tap in turn, and keep the
+# one that brings the arrival at the sink pin nearest the target. With move
+# set, the buffer stands beside each tap, so that the tap's net stays short.
+proc retap {buffer sink clock target ranked move} {
+    set best ""
+    foreach pass {try keep} {
+        foreach entry [expr {$pass eq "try" ? $ranked : [list [lrange $best 1 2]]}] {
+            lassign $entry distance tap
+            set net [[$tap findITerm A] getNet]
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect $net
+            if {$move} {
+                lassign [$tap getLocation] x y
+                $buffer setLocation [expr {$x + [[$tap getMaster] getWidth]}] $y
+            }
+            estimate_parasitics -placement
+            set arrival [clock_arrival $sink $clock fast]
+            if {$pass eq "try" && ($best eq "" || abs($arrival - $target) < [lindex $best 0])} {
+                set best [list [expr {abs($arrival - $target)}] $distance $tap]
+            }
         }
     }
-    if {!$drives_flops} continue
+    list $arrival [lindex $best 1] [lindex $best 2]
+}
+
+# -----------------------------------------------------------------------------
+# Ungated clock buffers by clock
+# -----------------------------------------------------------------------------
+# A buffer that reaches its port through buffers only can lend its input net
+# to another clock buffer. Buffers of every level count, so that a tap one
+# level up can make up for a long wire.
+set ::taps {}
+set ::tap_levels {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     set root [buffered_root $net]
-    if {$root ne ""} { dict lappend leaves $root $inst }
+    if {$root eq ""} continue
+    dict lappend ::taps $root $inst
+    set level 0
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    while {$driver ne "NULL"} {
+        incr level
+        set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    dict set ::tap_levels $inst $level
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+set dbu [$block getDefUnits]
+set taps_per_level 1
+set means {}
+foreach clock [dict keys $::taps] {
+    dict set means $clock [mean_clock_arrival $clock fast]
+    puts [format "Clock tree: %s mean register arrival %.1f ps at the fast corner" \
+        $clock [dict get $means $clock]]
 }
 
 # -----------------------------------------------------------------------------
 # SRAM clock buffers
 # -----------------------------------------------------------------------------
-set dbu [$block getDefUnits]
+# Each SRAM gets a buffer whose arrival at its clock pin comes nearest a set
+# lead on the mean register arrival. A leaf chosen by distance alone hung six
+# banks on one net and clocked them 70 ps after the mean, which cost about
+# 1,300 hold buffers on the write data. The lead helps the 50 ps hold time of
+# the SRAM inputs and leaves more of the cycle to the read data.
+set sram_lead $::env(SRAM_CLOCK_LEAD_PS)
 set count 0
 dict for {name root} $::macro_clock_roots {
     set macro [$block findInst $name]
     set pin   [$macro findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
-    if {![dict exists $leaves $root]} {
-        error "no ungated leaf buffer on $root for $name"
+    if {![dict exists $::taps $root]} {
+        error "no ungated clock buffer on $root for $name"
     }
-    set nearest ""
-    set best 1e18
-    foreach leaf [dict get $leaves $root] {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $leaf
-        }
-    }
+    set target [expr {[dict get $means $root] - $sram_lead}]
 
-    set parent [[$nearest findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clkbuf_$count"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] "sram_clkbuf_$count"]
     set net [odb::dbNet_create $block "sram_clknet_$count"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect [[[lindex [dict get $::taps $root] 0] findITerm A] getNet]
     $pin connect $net
-
-    # Beside the pin, just outside the macro on the channel side
-    set box [$macro getBBox]
-    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-        set x [expr {[$box xMin] - 2 * $dbu}]
-    } else {
-        set x [expr {[$box xMax] + $dbu}]
-    }
-    $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "Clock tree: %s on %s beside %s, %.1f um from the leaf" \
-        $name [$parent getName] [$buffer getName] [expr {double($best) / $dbu}]]
+    set sink [sta_pin $pin]
+
+    set ranked [nearest_taps $root $pin_x $pin_y $taps_per_level]
+    lassign [retap $buffer $sink $root $target $ranked 1] arrival distance tap
+    puts [format "Clock tree: %s from %s, %.1f um away, at %.1f ps against a target of %.1f ps" \
+        $name [[[$tap findITerm A] getNet] getName] [expr {double($distance) / $dbu}] $arrival $target]
     incr count
 }
 global_connect
@@ -105,7 +166,6 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 # -----------------------------------------------------------------------------
 # Port delays count from the registers' mean clock arrival, which exists only
 # once the tree is built, so the constraints are read again here.
-set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 detailed_placement
 estimate_parasitics -placement

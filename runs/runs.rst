@@ -10,15 +10,17 @@ capacity at its end (none was short of real tracks). Cell area is the standard
 cells' area without fill and taps, and cells are the placed cells of the final
 layout, or the netlist's cells for the synthesis run.
 
-=================== ======= ========= ======== ====== ======= ======== === ======== ======
-Run                 Commit  Stage     Setup ps TNS ps Hold ps Overflow DRC Cell um2 Cells
-=================== ======= ========= ======== ====== ======= ======== === ======== ======
-lanes4_first_route  b3325c2 sign-off  +8.7     0      -1.2    not kept 0   7,729    56,493
-lanes4_hold_repair  cecf7e3 sign-off  +4.4     0      +13.6   not kept 0   7,742    56,931
-lane_count          27c836b synthesis +1       0      n/a     n/a      n/a n/a      50,699
-lanes8_first_route  8ba2d89 sign-off  -0.7     -0.7   +13.7   not kept 0   9,153    69,443
-lanes8_scan_regroup e9db4e0 sign-off  +7.1     0      +13.0   22       0   8,608    62,726
-=================== ======= ========= ======== ====== ======= ======== === ======== ======
+====================== ======= ========= ======== ====== ======= ======== === ======== ======
+Run                    Commit  Stage     Setup ps TNS ps Hold ps Overflow DRC Cell um2 Cells
+====================== ======= ========= ======== ====== ======= ======== === ======== ======
+lanes4_first_route     b3325c2 sign-off  +8.7     0      -1.2    not kept 0   7,729    56,493
+lanes4_hold_repair     cecf7e3 sign-off  +4.4     0      +13.6   not kept 0   7,742    56,931
+lane_count             27c836b synthesis +1       0      n/a     n/a      n/a n/a      50,699
+lanes8_first_route     8ba2d89 sign-off  -0.7     -0.7   +13.7   not kept 0   9,153    69,443
+lanes8_scan_regroup    e9db4e0 sign-off  +7.1     0      +13.0   22       0   8,608    62,726
+closure_sram_clocks    367162a gl. route +12.7    0      n/a     3        n/a n/a      61,916
+closure_channel_mouths 367162a det.route +6.3     0      +13.1   3        0   n/a      62,069
+====================== ======= ========= ======== ====== ======= ======== === ======== ======
 
 The records are:
 
@@ -30,6 +32,15 @@ The records are:
   most hold buffers on scan inputs
 - lanes8_scan_regroup.rst: chains regrouped by clock leaf and setup repaired
   on the detailed routes
+- closure_sram_clocks.rst: the cells that the flow adds, SRAM clock buffers
+  chosen by arrival, the middle gap blocked, and the outline fixed
+- closure_channel_mouths.rst: bands below the bank channels blocked and an
+  SRAM clock lead, through detailed route
+
+The two closure runs were made on flow changes not yet committed on top of
+367162a, and their slacks are the flow's own view (global route, or the
+routed repair for closure_channel_mouths). Their hold at global route was not
+read.
 
 runs/signoff.csv holds the figures that sign-off recorded (``signoff run
 --record``) from build/signoff/full4, which the record check of later runs

@@ -221,7 +221,7 @@ if {$path eq ""} {
     } else {
         lassign $core lx ly ux uy
         set share [expr {100.0 * $area / (($ux - $lx) * ($uy - $ly))}]
-        row "starting utilization" $utilization_limit [format "%.2f%%" $share] \
+        row "starting utilization" $utilization_limit [format "%.2f%% in the fixed outline" $share] \
             [expr {abs($share - $utilization) <= $utilization_band ? "pass" : "fail"}]
     }
 }
