@@ -41,7 +41,7 @@ export BANK_CHANNEL_UM      = 16
 export QUEUE_CHANNEL_UM     = 20
 export WEST_BAND_UM         = 20
 export MACRO_HALO_UM        = 1
-export CHANNEL_MOUTH_UM     = 8
+export CHANNEL_MOUTH_UM     = 12
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/pins.tcl
@@ -77,7 +77,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -root_buf BUFx16f_ASAP7_75t_R -tree_buf BUFx12_ASAP7_75t_R \
                                 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
                                 -max_skew 25
-export SRAM_CLOCK_LEAD_PS     = 40
+export SRAM_CLOCK_LEAD_PS     = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0

@@ -2,7 +2,7 @@
 Run: latency, row and column tests at level 2
 =============================================
 
-Uncommitted sources on the walker branch, first attempt. Synthesis at 909 ps
+Sources of the first attempt. Synthesis at 909 ps
 with the block's constraints, the latency and workload runs of the testbench,
 and a scratch run of the testbench with thin primitives added (not committed).
 

@@ -2,7 +2,7 @@
 Run: latency, row and half-column tests at level 2
 ==================================================
 
-Uncommitted sources on the walker branch, second attempt. Synthesis at 909 ps
+Sources of the second attempt. Synthesis at 909 ps
 with the block's constraints. No simulation was run on this attempt.
 
 The column tests of the first attempt span both halves of a super-tile. Here

@@ -2,7 +2,7 @@
 Run: latency, resolved corners for the level-2 test
 ===================================================
 
-Uncommitted sources on the walker branch, third attempt and the one kept.
+Sources of the third attempt, the one kept (commit 604af76).
 Synthesis at 909 ps with the block's constraints, the testbench through the
 sign-off command (design and bench groups), and a scratch run of the testbench
 with thin primitives added (not committed).

@@ -2,7 +2,7 @@
 Run: latency, owned super-tiles and strips at level 1
 =====================================================
 
-Uncommitted sources on the walker branch, fourth attempt, started from the
+Sources of the fourth attempt, started from the
 committed walker of the third. Synthesis at 909 ps with the block's
 constraints, and every run of the testbench in a direct Verilator build of the
 design and bench files. Placement was not run.

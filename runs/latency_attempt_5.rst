@@ -2,7 +2,7 @@
 Run: latency, two level-1 children a select cycle
 =================================================
 
-Uncommitted sources on the walker branch, fifth attempt, started from the
+Sources of the fifth attempt, started from the
 committed walker of the third. Synthesis at 909 ps with the block's
 constraints, and every run of the testbench in a direct Verilator build of the
 design and bench files. Placement was not run.
