@@ -24,3 +24,13 @@ ci-function:
 
 # Own checks that need no layout, and each check on its bad input
 ci-checks: check-reset-x check-negative
+
+# Coverage and mutants on every run but the latency run, for information
+# while that run fails on its own limit
+MEASURE_OUT := build/signoff/measure
+
+.PHONY: measure-function
+measure-function:
+	@mkdir -p build/measure
+	grep -v '"+test=latency"' design.json > build/measure/design.json
+	signoff run signoff/wakatipu_tlr_measure.toml --only coverage,mutants -j 4 --out $(MEASURE_OUT)

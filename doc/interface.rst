@@ -105,8 +105,9 @@ The credits are sized to the latency from capture to first entry, on an idle
 tiler with ``bin_ready`` high, as derived in the specification, section 10.1.
 It is 15 cycles for a primitive whose search is direct, which includes both
 halves of a full-screen pair, and at most 44 cycles for any primitive that
-yields an entry. A primitive that yields no entry delays the first entry of the
-next one by at most 29 cycles.
+yields an entry and whose box is the tile box of its vertices. A primitive that
+yields no entry delays the first entry of the next one by at most 29 cycles. A
+box wider than the vertices' tile box can cost more (45 cycles were measured).
 
 2.2 Ordering
 ------------

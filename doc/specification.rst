@@ -647,28 +647,34 @@ A primitive whose first entry is found without an item accepted in vain
 (section 4.3) takes 15 cycles at LANES 8. Both halves of the full-screen pair
 at 8192 x 4096 are such primitives. Any other primitive whose box is the tile
 box of its vertices takes at most 44 cycles, by the reasoning of section 4.3.
-A wider box can cost more (45 cycles measured, section 4.3). The limit of 16 cycles therefore
-holds for every primitive whose search is direct, but not for every primitive.
+A wider box can cost more (45 cycles measured, section 4.3). The limit of 16
+cycles therefore holds for every primitive whose search is direct, but not for
+every primitive, and the latency run of the testbench fails.
 
 A primitive that yields no entry delays the first entry of the primitive
 behind it by at most 29 cycles, so a direct primitive behind it takes at most
 44 cycles, and any other at most 73 (section 4.3).
 
 The table below gives the worst latency measured for each kind of thin
-primitive at 8192 x 4096 over all four tiler IDs, in the latency run of the testbench. Each case ends in an owned tile, so that its entries
-lie at the far end of the descent.
+primitive at 8192 x 4096 over all four tiler IDs, in the latency run of the
+testbench (``tests/cases/latency.txt``). Each case ends in an owned tile, so
+that its entries lie at the far end of the descent. The seeded search is the
+run ``+test=search``, which is not in the run list.
 
 ================================================== =========
 Primitive                                          Cycles
 ================================================== =========
 Sliver in the gap between two tile rows              30
-Sliver in the gap between two tile columns           30
+Sliver in the gap between two quad rows              30
 Sliver along a foreign row of super-tiles            18
 Sliver along a foreign column of super-tiles         30
-Diagonal sliver through foreign super-tiles only     21
-Sliver ending at an acute vertex in a corner cell    15
-Thin triangles from a seeded search (1,440)          24
-Small primitive behind a sliver with no entry        30
+Diagonal sliver through foreign super-tiles only     22
+Acute vertex in a corner cell, along a foreign row   18
+Acute vertex in a corner cell, down a foreign column 30
+Acute vertex in a corner cell, on a foreign diagonal 23
+Slowest of a seeded search (seeds 1, 4, 5 and 6)     29
+Direct primitive behind a sliver with no entry       30
+45-degree sliver in a full-screen box                45
 ================================================== =========
 
 10.2 Throughput
