@@ -22,9 +22,9 @@ REVB_ORFS = $(ORFS) NUM_CORES=1 WORK_HOME=$(CURDIR)/$(REVB)/orfs \
               RESULTS_DIR=$(CURDIR)/$(REVB_RESULTS) REPORTS_DIR=$(CURDIR)/$(REVB)/reports \
               LOG_DIR=$(CURDIR)/$(REVB)/logs OBJECTS_DIR=$(CURDIR)/$(REVB)/objects
 
-.PHONY: revb revb-src revb-synth revb-eco revb-gds revb-count revb-equiv check-negative-eco
+.PHONY: revb revb-src revb-synth revb-eco revb-gds revb-count revb-equiv revb-scan check-negative-eco check-negative-eco-cut
 
-revb: revb-synth revb-eco revb-gds revb-count revb-equiv
+revb: revb-synth revb-eco revb-gds revb-count revb-equiv revb-scan
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -102,6 +102,36 @@ check-negative-eco: $(REVA_DB) $(REVA_DEF)
 	    echo "negative: the cell count failed for another reason"; status=1; \
 	fi; \
 	sed 's/^/    | /' $(ECO_NEGATIVE)/count.log; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+# The new registers lengthen three chains, whose lengths and polarities are
+# traced again from revision B's netlist.
+revb-scan: $(REVB_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(REVB_RESULTS)/6_final.v SCAN_DIR=$(REVB)/checks/scan
+
+# The patch must stop on a zmax select that the covered flag does not decide.
+ECO_NEGATIVE_CUT := $(CHECKS)/negative/eco_cut
+
+check-negative-eco-cut: $(REVA_DB) $(REVA_SDC)
+	@rm -rf $(ECO_NEGATIVE_CUT) && mkdir -p $(ECO_NEGATIVE_CUT)/results $(ECO_NEGATIVE_CUT)/logs
+	@CASE_DB=$(REVA_DB) CASE_OUT=$(abspath $(ECO_NEGATIVE_CUT))/start.odb \
+	    $(PIN) $(LAYOUT_CMD) tests/cases/eco_covered_undecided.tcl > $(ECO_NEGATIVE_CUT)/case.log 2>&1 \
+	    || { echo "negative: the undecided cut case was not built"; tail -5 $(ECO_NEGATIVE_CUT)/case.log; exit 1; }
+	@if $(ORFS) NUM_CORES=1 WORK_HOME=$(abspath $(ECO_NEGATIVE_CUT))/orfs \
+	        RESULTS_DIR=$(abspath $(ECO_NEGATIVE_CUT))/results REPORTS_DIR=$(abspath $(ECO_NEGATIVE_CUT))/reports \
+	        LOG_DIR=$(abspath $(ECO_NEGATIVE_CUT))/logs OBJECTS_DIR=$(abspath $(ECO_NEGATIVE_CUT))/objects \
+	        ECO_START_DB=$(abspath $(ECO_NEGATIVE_CUT))/start.odb ECO_START_SDC=$(abspath $(REVA_SDC)) \
+	        RUN_SCRIPT=flow/eco_revision_b.tcl RUN_LOG_NAME_STEM=eco run > /dev/null 2>&1; then \
+	    echo "negative: the patch ran on an undecided zmax select"; status=1; \
+	elif grep -q 'zmax of tile 0, but its net is not decided' $(ECO_NEGATIVE_CUT)/logs/eco.log; then \
+	    echo "negative: the patch stopped on the undecided zmax select as expected"; status=0; \
+	else \
+	    echo "negative: the patch stopped for another reason"; status=1; \
+	fi; \
+	grep -e '^Error' -e '^Covered' $(ECO_NEGATIVE_CUT)/logs/eco.log $(ECO_NEGATIVE_CUT)/case.log | sed 's/^/    | /'; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

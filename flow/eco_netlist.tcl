@@ -235,9 +235,34 @@ proc eco_cone {nets} {
     return [dict keys $seen]
 }
 
+# A target register matches one of the patterns in ::eco_target or is one of
+# the names in ::eco_target_names.
+proc eco_is_target {inst} {
+    set name [eco_plain_name $inst]
+    if {[info exists ::eco_target_names] && [dict exists $::eco_target_names $name]} {
+        return 1
+    }
+    foreach pattern $::eco_target {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Targets and netlist edits invalidate the reach of every net
+proc eco_set_targets {patterns {names {}}} {
+    set ::eco_target $patterns
+    set ::eco_target_names [dict create]
+    foreach name $names {
+        dict set ::eco_target_names $name 1
+    }
+    array unset ::eco_reach
+}
+
 # Classes of the endpoints that a net reaches: target for a functional input
-# of a register matching ::eco_target, other for any other register, macro or
-# port. Scan inputs are not functional.
+# of a target register, other for any other register, macro or port. Scan
+# inputs are not functional.
 proc eco_reach {net} {
     if {[info exists ::eco_reach($net)]} {
         return $::eco_reach($net)
@@ -252,7 +277,7 @@ proc eco_reach {net} {
         set inst [$iterm getInst]
         if {[eco_is_endpoint $inst]} {
             if {[[$iterm getMTerm] getName] in {SI SE}} continue
-            if {[string match $::eco_target [eco_plain_name $inst]]} {
+            if {[eco_is_target $inst]} {
                 lappend reach target
             } else {
                 lappend reach other
@@ -301,10 +326,14 @@ proc eco_centre {nets} {
 }
 
 # A new cell whose inputs join existing nets and whose output drives a new
-# net. Returns that net.
-proc eco_gate {master_name name inputs} {
+# net, placed at the given location or else among its drivers. Returns that
+# net.
+proc eco_gate {master_name name inputs {location {}}} {
     set block [ord::get_db_block]
-    lassign [eco_centre [dict values $inputs]] x y
+    if {$location eq ""} {
+        set location [eco_centre [dict values $inputs]]
+    }
+    lassign $location x y
     set inst [odb::dbInst_create $block [eco_master $master_name] $name]
     set output [odb::dbNet_create $block ${name}_out]
     foreach {pin net} $inputs {
@@ -345,4 +374,327 @@ proc eco_tie {inst pins value} {
     $tie setPlacementStatus PLACED
     lappend ::eco_new_cells $tie
     lappend ::eco_touched_nets $net
+}
+
+# -----------------------------------------------------------------------------
+# Copies of registers
+# -----------------------------------------------------------------------------
+
+# Parity of a cell with one input and one output, from its Liberty function:
+# 0 for a buffer, 1 for an inverter, empty for any other cell
+proc eco_repeater_parity {inst} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1 || [eco_is_endpoint $inst]} {
+        return ""
+    }
+    set pin      [[lindex $inputs 0] getMTerm]
+    set function [eco_function [[$inst getMaster] getName] [[[lindex $outputs 0] getMTerm] getName]]
+    set low      [eco_evaluate $function [dict create [$pin getName] 0]]
+    set high     [eco_evaluate $function [dict create [$pin getName] 1]]
+    if {$low eq "0" && $high eq "1"} { return 0 }
+    if {$low eq "1" && $high eq "0"} { return 1 }
+    return ""
+}
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Register behind a net through buffers and inverters, with the parity of the
+# net against the register's output. Empty where another cell drives it.
+proc eco_register_behind {net} {
+    set parity 0
+    while 1 {
+        set driver [eco_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return [list $inst $parity]
+        }
+        set step [eco_repeater_parity $inst]
+        if {$step eq ""} {
+            return ""
+        }
+        set parity [expr {$parity ^ $step}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+}
+
+# Cells whose outputs load only the D input of a register or other such
+# cells, from the D input backwards
+proc eco_private_cone {register} {
+    set d_iterm [$register findITerm D]
+    set private [dict create]
+    set rejected [dict create]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set queue [list [$d_iterm getNet]]
+        set seen [dict create]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue net]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            set driver [eco_driver $net]
+            if {$driver eq ""} continue
+            set inst [$driver getInst]
+            if {[eco_is_endpoint $inst]} continue
+            if {![dict exists $private $inst]} {
+                set only_cone 1
+                foreach out_net [eco_outputs $inst] {
+                    if {[llength [$out_net getBTerms]] > 0} { set only_cone 0 }
+                    foreach iterm [$out_net getITerms] {
+                        if {![$iterm isInputSignal]} continue
+                        set load [$iterm getInst]
+                        if {!($iterm eq $d_iterm || [dict exists $private $load])} { set only_cone 0 }
+                    }
+                }
+                if {!$only_cone} continue
+                dict set private $inst 1
+                set changed 1
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend queue [$iterm getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $private]
+}
+
+# A new register beside a neighbour register, of the same master and on the
+# same clock and scan enable nets. Its D input is left open.
+proc eco_register_beside {neighbour name} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [$neighbour getMaster] $name]
+    if {$inst eq "NULL"} {
+        error "cannot create register $name"
+    }
+    foreach pin {CLK SE} {
+        set net [eco_pin_net $neighbour $pin]
+        [$inst findITerm $pin] connect $net
+        lappend ::eco_touched_nets $net
+    }
+    set output [odb::dbNet_create $block "[string map {. _ $ _} $name]_qn"]
+    [$inst findITerm QN] connect $output
+    $inst setLocation {*}[$neighbour getLocation]
+    $inst setPlacementStatus PLACED
+    lappend ::eco_new_cells $inst
+    lappend ::eco_touched_nets $output
+    return $inst
+}
+
+# Net of a register's output at the given parity, with an inverter where the
+# parity is odd. Inverters are made once for each register.
+proc eco_register_net {inst parity} {
+    lassign [eco_register_output $inst] net inverted
+    if {$parity == 0} {
+        return $net
+    }
+    if {![info exists ::eco_inverted($net)]} {
+        set name eco_inv_[llength $::eco_new_cells]
+        set ::eco_inverted($net) [eco_gate $::eco_inverter $name [list A $net]]
+    }
+    return $::eco_inverted($net)
+}
+
+# The D logic of a register copied for a new register. Nets in front of the
+# copied cells that come from a register in the substitution list come from
+# its replacement instead, at the same parity. Every entry of the list but
+# the register itself must be used, since a register on a gated clock has no
+# path from its own output.
+proc eco_copy_d_logic {register copy substitutions prefix} {
+    set block  [ord::get_db_block]
+    set cone   [eco_private_cone $register]
+    set used   [dict create]
+    set in_cone [dict create]
+    foreach inst $cone {
+        dict set in_cone $inst 1
+    }
+
+    # Nets that enter the copy
+    set net_map [dict create]
+    set entering {}
+    foreach inst $cone {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [eco_driver [$iterm getNet]]
+            if {$driver eq "" || ![dict exists $in_cone [$driver getInst]]} {
+                lappend entering [$iterm getNet]
+            }
+        }
+    }
+    set d_net [eco_pin_net $register D]
+    set d_driver [eco_driver $d_net]
+    if {$d_driver eq "" || ![dict exists $in_cone [$d_driver getInst]]} {
+        lappend entering $d_net
+    }
+    foreach net [lsort -unique $entering] {
+        set behind [eco_register_behind $net]
+        if {$behind ne ""} {
+            lassign $behind source parity
+            if {[dict exists $substitutions $source]} {
+                set replacement [dict get $substitutions $source]
+                dict set net_map $net [eco_register_net $replacement $parity]
+                dict set used $source 1
+                puts "Copy for [eco_plain_name $copy]: [eco_plain_name $source] becomes [eco_plain_name $replacement]"
+                continue
+            }
+        }
+        dict set net_map $net $net
+    }
+    dict for {source replacement} $substitutions {
+        if {$source ne $register && ![dict exists $used $source]} {
+            error "the D logic of [eco_plain_name $register] does not read [eco_plain_name $source]"
+        }
+    }
+
+    # Copied cells, each on the place of its original
+    foreach inst $cone {
+        set name ${prefix}_[llength $::eco_new_cells]
+        set cell [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach out_net [eco_outputs $inst] {
+            dict set net_map $out_net [odb::dbNet_create $block ${name}_out]
+        }
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        lappend ::eco_new_cells $cell
+        set copies($inst) $cell
+    }
+    foreach inst $cone {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set new_net [dict get $net_map $net]
+            [$copies($inst) findITerm [[$iterm getMTerm] getName]] connect $new_net
+            lappend ::eco_touched_nets $new_net
+        }
+    }
+    set new_d [dict get $net_map $d_net]
+    [$copy findITerm D] connect $new_d
+    lappend ::eco_touched_nets $new_d
+    puts "Copy for [eco_plain_name $copy]: [llength $cone] cells of D logic"
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Scan loads of a net: SI inputs and scan output ports, directly or through
+# buffers and inverters
+proc eco_scan_path {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} {
+                return 1
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[eco_is_endpoint $inst]} {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return 1
+            }
+        } elseif {[eco_repeater_parity $inst] ne ""} {
+            foreach out_net [eco_outputs $inst] {
+                if {[eco_scan_path $out_net]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# A new scan register goes into the chain right after its neighbour: it takes
+# the neighbour's output as scan input, and the next stage of the chain moves
+# to its output.
+proc eco_chain_after {neighbour inst} {
+    lassign [eco_register_output $neighbour] net inverted
+    set next {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[eco_is_endpoint $load]} {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend next $iterm
+            }
+        } elseif {[eco_repeater_parity $load] ne ""} {
+            foreach out_net [eco_outputs $load] {
+                if {[eco_scan_path $out_net]} {
+                    lappend next $iterm
+                    break
+                }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match {scan_out*} [$bterm getName]]} {
+            error "[eco_plain_name $neighbour] drives [$bterm getName] without a buffer"
+        }
+    }
+    if {[llength $next] != 1} {
+        error "[eco_plain_name $neighbour] has [llength $next] next chain stages, expected one"
+    }
+    set next [lindex $next 0]
+    lassign [eco_register_output $inst] new_net
+    $next disconnect
+    $next connect $new_net
+    [$inst findITerm SI] connect $net
+    lappend ::eco_touched_nets $net $new_net
+    puts "Scan: [eco_plain_name $inst] after [eco_plain_name $neighbour], before [eco_plain_name [$next getInst]]"
+}
+
+# Registers that feed the copied D logic of a register
+proc eco_d_sources {register} {
+    set cone [eco_private_cone $register]
+    set nets [list [eco_pin_net $register D]]
+    foreach inst $cone {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    set sources {}
+    foreach net [lsort -unique $nets] {
+        set behind [eco_register_behind $net]
+        if {$behind ne ""} {
+            lappend sources [lindex $behind 0]
+        }
+    }
+    return [lsort -unique $sources]
+}
+
+# Name of a new register in the style of its neighbour: the neighbour's
+# register and bit give way to the new stem, and the suffix stays.
+proc eco_discard_name {neighbour stem} {
+    regsub {^.*?\[0\]} [eco_plain_name $neighbour] $stem name
+    return $name
+}
+
+# Register name without its bit index and the suffix that synthesis adds
+proc eco_stem {inst} {
+    regsub {(\[\d+\])?(\$.*)?$} [eco_plain_name $inst] "" stem
+    return $stem
 }

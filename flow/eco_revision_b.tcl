@@ -20,27 +20,29 @@ set eco_new_cells  {}
 set eco_touched_nets {}
 set eco_tie_high   TIEHIx1_ASAP7_75t_R
 set eco_tie_low    TIELOx1_ASAP7_75t_R
+set eco_inverter   INVx1_ASAP7_75t_R
 set cells_before   [llength [$block getInsts]]
 
 remove_fillers
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
-# Depth range without the discard flag
+# Depth range and tile test without the discard flag
 # -----------------------------------------------------------------------------
 
 # The flag is held in the unpack register and copied into each primitive
 # slot. With all of them at 0, every net of their fan-out cone that this
-# decides gets its value. Where a decided net also feeds other registers
-# (the tile tester's covered flags keep the flag), each input that leads only
-# to the depth-range group registers is tied to that value.
-set eco_target {u_walker.u_depth_range.g_tile\[*\].held_*}
+# decides gets its value. Each input that leads only to the depth-range group
+# registers or the tile tester's covered flags is tied to that value.
+eco_set_targets [list {u_walker.u_depth_range.g_tile\[*\].held_*} \
+                      {u_walker.u_tile_test.g_tile\[*\].held_covered$*}]
 
 set source [eco_register {u_walker.u_unpack.discard$*}]
 lassign [eco_register_output $source] source_net source_inverted
 array set values {}
 eco_propagate values [dict create $source_net $source_inverted]
 
+set holders {}
 set holder_nets {}
 set holder_start [dict create]
 foreach net [eco_cone [list $source_net]] {
@@ -49,6 +51,7 @@ foreach net [eco_cone [list $source_net]] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [eco_is_endpoint $inst] && [[$iterm getMTerm] getName] eq "D"} {
             lassign [eco_register_output $inst] holder_net holder_inverted
+            lappend holders $inst
             lappend holder_nets $holder_net
             dict set holder_start $holder_net [expr {$values($net) ^ $holder_inverted}]
             puts "Discard copy: [eco_plain_name $inst]"
@@ -68,7 +71,7 @@ foreach net [eco_cone $holder_nets] {
         set inst [$iterm getInst]
         set pin  [[$iterm getMTerm] getName]
         if {[eco_is_endpoint $inst]} {
-            if {$pin in {SI SE} || ![string match $eco_target [eco_plain_name $inst]]} continue
+            if {$pin in {SI SE} || ![eco_is_target $inst]} continue
         } else {
             set load_reach {}
             foreach out_net [eco_outputs $inst] {
@@ -77,13 +80,13 @@ foreach net [eco_cone $holder_nets] {
             if {[lsort -unique $load_reach] ne "target"} continue
         }
         if {![info exists values($net)]} {
-            error "[eco_plain_name $inst]/$pin leads only to the depth range, but its net is not decided by the discard flag"
+            error "[eco_plain_name $inst]/$pin leads only to the depth range or tile test, but its net is not decided by the discard flag"
         }
         dict lappend cuts [list $inst $values($net)] $pin
     }
 }
 if {[dict size $cuts] == 0} {
-    error "no input of the depth range depends on the discard flag"
+    error "no input of the depth range or tile test depends on the discard flag"
 }
 
 dict for {key pins} $cuts {
@@ -91,6 +94,121 @@ dict for {key pins} $cuts {
     puts "Tied to $value: [eco_plain_name $inst] $pins"
     eco_tie $inst $pins $value
 }
+eco_set_targets {}
+
+# -----------------------------------------------------------------------------
+# Discard registers
+# -----------------------------------------------------------------------------
+
+# Each new register copies the D logic of the tag bit 0 register beside it,
+# which has the same load enable and source. The copy reads the discard
+# registers where the original reads the tag registers of the same stage.
+set group_tag  [eco_register {u_walker.grp_tag\[0\]$*}]
+set first_tag  [eco_register {u_depth_table.t1_tag\[0\]$*}]
+set second_tag [eco_register {u_depth_table.t2_tag\[0\]$*}]
+
+set group_discard  [eco_register_beside $group_tag  [eco_discard_name $group_tag  u_walker.grp_discard]]
+set first_discard  [eco_register_beside $first_tag  [eco_discard_name $first_tag  u_depth_table.t1_discard]]
+set second_discard [eco_register_beside $second_tag [eco_discard_name $second_tag u_depth_table.t2_discard]]
+
+# The slot tag bits in front of grp_tag[0] are told apart from the select and
+# enable registers by their name, which they share with a slot's discard copy.
+set substitutions [dict create $group_tag $group_discard]
+foreach source [eco_d_sources $group_tag] {
+    foreach holder $holders {
+        if {$source ne $holder && [eco_stem $source] eq [eco_stem $holder]} {
+            dict set substitutions $source $holder
+        }
+    }
+}
+if {[dict size $substitutions] != [llength $holders] + 1} {
+    error "[expr {[dict size $substitutions] - 1}] slot tag registers in front of [eco_plain_name $group_tag], expected [llength $holders]"
+}
+eco_copy_d_logic $group_tag $group_discard $substitutions eco_grp_discard
+eco_copy_d_logic $first_tag $first_discard \
+    [dict create $group_tag $group_discard $first_tag $first_discard] eco_t1_discard
+eco_copy_d_logic $second_tag $second_discard \
+    [dict create $first_tag $first_discard $second_tag $second_discard] eco_t2_discard
+
+foreach {neighbour inst} [list $group_tag $group_discard $first_tag $first_discard $second_tag $second_discard] {
+    eco_chain_after $neighbour $inst
+}
+
+# -----------------------------------------------------------------------------
+# Zmax select
+# -----------------------------------------------------------------------------
+
+# The covered flag of each tile feeds both the entry's covered mask and the
+# zmax select. Inputs that lead only to the tile's zmax bounds get the value
+# that their net takes for an uncovered tile while the discard flag is set.
+set covered [eco_registers {u_depth_table.t2_covered\[*\]$*}]
+set zmax_bits [dict create]
+foreach inst [eco_registers {u_depth_table.t3_bounds\[*\]$*}] {
+    regexp {t3_bounds\[(\d+)\]} [eco_plain_name $inst] -> bit
+    if {$bit % 32 >= 16} {
+        dict lappend zmax_bits [expr {$bit / 32}] [eco_plain_name $inst]
+    }
+}
+
+set discard_inverted [lindex [eco_register_output $second_discard] 1]
+foreach inst $covered {
+    regexp {t2_covered\[(\d+)\]} [eco_plain_name $inst] -> tile
+    if {![dict exists $zmax_bits $tile] || [llength [dict get $zmax_bits $tile]] != 16} {
+        error "tile $tile has no 16 zmax bounds registers"
+    }
+    eco_set_targets {} [dict get $zmax_bits $tile]
+
+    lassign [eco_register_output $inst] covered_net covered_inverted
+    array unset values
+    eco_propagate values [dict create $covered_net $covered_inverted]
+
+    set cuts [dict create]
+    foreach net [eco_cone [list $covered_net]] {
+        if {!("other" in [eco_reach $net] || $net eq $covered_net)} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {[eco_is_endpoint $load]} {
+                if {$pin in {SI SE} || ![eco_is_target $load]} continue
+            } else {
+                set load_reach {}
+                foreach out_net [eco_outputs $load] {
+                    lappend load_reach {*}[eco_reach $out_net]
+                }
+                if {[lsort -unique $load_reach] ne "target"} continue
+            }
+            if {![info exists values($net)]} {
+                error "[eco_plain_name $load]/$pin leads only to the zmax of tile $tile, but its net is not decided by the covered flag"
+            }
+            dict lappend cuts [list $net $values($net)] $iterm
+        }
+    }
+    if {[dict size $cuts] == 0} {
+        error "no input leads only to the zmax of tile $tile"
+    }
+
+    # The gate goes beside the first load, so that the long wire is the
+    # discard flag's, which settles early in the cycle.
+    dict for {key iterms} $cuts {
+        lassign $key net value
+        set name eco_zmax_${tile}_[llength $eco_new_cells]
+        set location [[[lindex $iterms 0] getInst] getLocation]
+        if {$value} {
+            set gated [eco_gate OR2x2_ASAP7_75t_R $name \
+                [list A $net B [eco_register_net $second_discard $discard_inverted]] $location]
+        } else {
+            set gated [eco_gate AND2x2_ASAP7_75t_R $name \
+                [list A $net B [eco_register_net $second_discard [expr {!$discard_inverted}]]] $location]
+        }
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $gated
+        }
+        puts "Zmax of tile $tile: [llength $iterms] inputs on [$net getName] held at $value while discard"
+    }
+}
+eco_set_targets {}
 
 # -----------------------------------------------------------------------------
 # Revision bit of CONFIG
