@@ -198,11 +198,13 @@ timing: $(PLACE_DB)
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_IN  = $(EQUIV_DIR)/in
 
-equiv: $(PLACED_V) $(SYNTH_NETLIST)
+EQUIV_NETLIST ?= $(PLACED_V)
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
 	$(PIN) $(REF_CMD) > $(BUILD)/equiv/reference.log 2>&1 || { tail -20 $(BUILD)/equiv/reference.log; exit 1; }
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,\s*//; s/\boutput(\s*\[15:0\]\s*)scan_out;/wire$$1scan_out;/' \
-	    $(PLACED_V) > $(EQUIV_IN)/netlist.v
+	    $(EQUIV_NETLIST) > $(EQUIV_IN)/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_IN)/stages
 	sed -e "s|TOP|$(TOP)|g" -e "s|THREADS|$(NUM_CORES)|" \
 	    -e "s|LIBERTY|$(shell echo $(SYNTH_LIBS) | sed 's/ /, /g')|" $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml
@@ -210,6 +212,8 @@ equiv: $(PLACED_V) $(SYNTH_NETLIST)
 
 SIGNOFF_CONFIG ?= signoff/wakatipu_tlr.toml
 SIGNOFF_OUT    ?= build/signoff/$(TOP)
+SIGNOFF_CONFIG_B ?= signoff/wakatipu_tlr_b.toml
+SIGNOFF_OUT_B    ?= build/signoff/$(TOP)_b
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
@@ -231,6 +235,13 @@ signoff: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-reset-x || status=1; \
 	$(MAKE) check-targets || status=1; \
+	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	signoff run $(SIGNOFF_CONFIG_B) -j $(NUM_CORES) --out $(SIGNOFF_OUT_B) || status=1; \
+	$(MAKE) revb-count || status=1; \
+	$(MAKE) revb-equiv || status=1; \
+	$(MAKE) revb-scan || status=1; \
+	$(MAKE) check-negative-eco || status=1; \
+	$(MAKE) check-negative-eco-cut || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
