@@ -41,7 +41,7 @@ export BANK_CHANNEL_UM      = 16
 export QUEUE_CHANNEL_UM     = 20
 export WEST_BAND_UM         = 20
 export MACRO_HALO_UM        = 1
-export CHANNEL_MOUTH_UM     = 12
+export CHANNEL_MOUTH_UM     = 8
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/pins.tcl
