@@ -27,7 +27,9 @@ SDC_FILES   = $(wildcard constraints/*.sdc)
 STAMPS := $(BUILD)/stamps
 
 config_sections = awk -v want='^\# ($(1))' \
-    '/^\# [A-Z]/ && rule { on = ($$$$0 ~ want) } { rule = /^\# ---/ } on' flow/config.mk
+    '{ line[NR] = $$$$0 } END { for (i = 1; i <= NR; i++) { \
+       if (line[i] ~ /^\# [A-Z]/ && line[i-1] ~ /^\# ---/ && line[i+1] ~ /^\# ---/) on = (line[i] ~ want); \
+       if (on) print line[i] } }' flow/config.mk
 
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE $(3)
