@@ -34,6 +34,23 @@ proc scan_inputs {net} {
     return $found
 }
 
+# Whether a net leads to another through repeaters alone, as where placement
+# repair buffered the last flop's output on its way to the port buffer
+proc reaches_through_repeaters {net target} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {$net eq $target} { return 1 }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set output [repeater_net [$iterm getInst]]
+            if {$output ne "" && $output ne "NULL"} { set next $output }
+        }
+        if {$next eq ""} { return 0 }
+        set net $next
+    }
+    return 0
+}
+
 # Instance that drives a flop's clock pin
 proc clock_leaf {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -78,7 +95,7 @@ for {set index 0} {$index < 16} {incr index} {
         set net [[lindex $next 0] findITerm QN]
         set net [$net getNet]
     }
-    if {[[$port_buffer findITerm A] getNet] ne $net} {
+    if {![reaches_through_repeaters $net [[$port_buffer findITerm A] getNet]]} {
         error "chain $index does not end at its scan_out buffer"
     }
 
