@@ -82,3 +82,48 @@ R2-3   Serious  An unsigned z0 at the box origin cannot      Edge 2's a and b ar
                 were culled                                  fractional bits, a margin of 2,
                                                              and a plane_off code
 ====== ======== ============================================ ================================ ====================================
+
+3. Closure findings
+===================
+
+The findings below came from a reading of the signed-off revision A (its
+documents, run records, constraints, floorplan scripts and layout picture) and
+from a review of the changed walker rules that read them for failing cases.
+They are listed in the same form.
+
+====== ======== ============================================ ================================ ====================================
+ID     Severity Failing case                                 Fix                              Covered by
+====== ======== ============================================ ================================ ====================================
+R3-1   Serious  A sliver in the 1-pixel gap between the      Level 2 tests each super-tile    test=latency with the cases of
+                sample rectangles of two tile rows took 61   by tile rows and half-columns,   tests/cases/latency.txt; the run
+                cycles to its first entry against at most    exact in y and x (30 cycles).    fails at 45 and stays listed as
+                16; the latency run measured only chosen     Two further attempts (21 and 22  pending
+                primitives                                   cycles) missed the clock
+R3-2   Major    The stated bound of 44 cycles was beaten by  The bound is stated for boxes    test=latency, the wide-box case at
+                a 45-degree sliver at tiler 3 in a           that fit the vertices, and the   tiler 3 (45 cycles)
+                full-screen box (45 cycles, 20 groups in     wide-box cost is stated apart
+                vain beyond its acute vertex)
+R3-3   Minor    A slow primitive behind one with no entry    The bound is split: 44 for a     Reasoning only; the bench sends a
+                was said to take at most 44 cycles; the      direct primitive behind it, 73   direct primitive behind the empty
+                counts give 15 + 29 + 29                     otherwise                        sliver
+R3-4   Serious  The outline was derived from the netlist at  Die and core are fixed figures   check-floorplan and the
+                every floorplan, so any netlist change       in the floorplan script; the     die_area_um2 goal of sign-off
+                moved the die, the pins and the LEF          targets script reports the
+                                                             utilization in that outline
+R3-5   Serious  Six depth banks hung on one clock leaf and   Each SRAM gets its own clock     Run records closure_sram_clocks
+                were clocked about 70 ps after the mean      tap near the mean arrival        and closure_final
+                register, which cost about 1,300 hold
+                buffers on the bank write data
+R3-6   Serious  Global route ended with 22 gcell edges      Soft blockages over the middle   Run record closure_final
+                over capacity over banks 3 and 4 and at the  gap and under each channel
+                channel mouths                               mouth
+R3-7   Moderate Four drawn mutants survived (bank chip       Assertions on slot clock phase   make measure-function; the mutants
+                enable, skid slot clock gate, two in the     and bank read enables; the       check cannot run while the latency
+                record unpack)                               cycle-costing ones need the      run fails
+                                                             latency run to pass
+R3-8   Moderate Stage stamps hashed only the header of a     Section headers are found as     Rebuild of every stage after the
+                settings section that had a comment under    lines framed by rules            change
+                its header, so a changed setting did not
+                rerun its stage
+====== ======== ============================================ ================================ ====================================
+
