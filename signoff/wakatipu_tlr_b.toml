@@ -21,7 +21,8 @@ gds   = "build/revb/results/6_final.gds"
 start  = "build/flow/orfs/results/asap7/wakatipu_tlr/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-reason = "revision B is a functional ECO on revision A's routed database, with macro placement, clock tree and power grid frozen"
+except = ["u_walker.grp_discard$_DFFE_PP_", "u_depth_table.t1_discard$_DFF_P_", "u_depth_table.t2_discard$_DFF_P_"]
+reason = "revision B is a functional ECO on revision A's routed database, with macro placement, clock tree and power grid frozen; the three discard registers that revision B adds join existing clock leaves, so the tree gains three sinks"
 
 # -----------------------------------------------------------------------------
 # ECO budget
