@@ -191,9 +191,13 @@ the primitive queue, and is readable in CONFIG[15:8]. The setup unit resets
 its credit counter to zero with ``core_rst_n``.
 
 The credit count is sized to the latency from a primitive's arrival to its
-first bin-list entry. That latency and the cases it covers are defined in the
-specification, section 10.1, and the credit protocol in the interface
-description, section 2.1.
+first bin-list entry, on an idle tiler with ``bin_ready`` high. It is 15 cycles
+for a primitive whose search is direct, and at most 44 cycles for any
+primitive whose box is the tile box of its vertices. A primitive that yields no
+entry delays the next one's first entry by at most 29 cycles. A wider box can
+cost more (45 cycles measured). The specification's limit is 16 cycles, so the
+setup unit must allow for the larger figures (specification, section 10.1;
+interface description, section 2.1).
 
 7. Scan and test modes
 ======================
@@ -241,14 +245,15 @@ pixels are handled. CONFIG[16] reads 0 in revision A and 1 in revision B.
 ================== =================================== ===================================
 Item               Revision A                          Revision B
 ================== =================================== ===================================
-Discard draws      Passed untested, every tile lowers  Tested like other draws, zmax never
-                   zmin to zero (specification, 5.3)   tightened (specification, 14)
+Discard draws      Passed untested, every tile lowers  Tested and classified like other
+                   zmin to zero (specification, 5.3)   draws, zmax never tightened
+                                                       (specification, 5.4 and 14)
 Layout             Routed database of the flow         ECO on revision A's routed database,
                                                        at most 400 cells added or moved
 Macros, clock      As built                            Frozen at revision A's
 tree, power grid
-Scan chains        Section 7                           New flops join existing chains,
-                                                       so chain lengths change
+Scan chains        Section 7                           The three new flops join existing
+                                                       chains beside their neighbours
 Status             Signed off (sign-off run full5)     Not built
 ================== =================================== ===================================
 

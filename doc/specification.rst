@@ -902,7 +902,8 @@ netlist gives its own starting utilization in this outline, which the
 floorplan stage prints and the targets script reports. The frozen LANES = 8
 netlist gives cells of 7,812.6 um2 and macros of 17,460.2 um2, which is
 52.01%. The floorplan report of the layout tool gives 50.7% for the same core,
-because it counts the flops before they are replaced.
+because it counts the flops before they are replaced. The walker of the latency change
+(section 4.2) gives cells of 8,256.9 um2, which is 52.93% in the same outline.
 
 12.2 Macro placement
 --------------------
@@ -1166,6 +1167,12 @@ The RTL is frozen at LANES = 8, and the outline of section 12.1 was derived from
 the netlist of the frozen RTL and is fixed from then on. After the freeze, a change to the RTL needs a
 reason from a report, a review or a failing test, and the commit that makes the
 change names that reason.
+
+One change was made after the freeze. The latency run failed on slivers that
+the level-2 test accepted in vain (61 cycles against 16), so level 2 now tests
+tile rows and half-columns (section 4.2, commit 604af76). It added 4,419 cells
+and 444 um2 of cell area. Revision B is not a change to this RTL: it is a patch
+that the build applies to a copy (section 14).
 
 14. Revision B
 ==============

@@ -2,8 +2,8 @@
 Run: channel mouths and SRAM clock lead
 =========================================
 
-Uncommitted flow changes on top of commit 367162a, layout in build/flow of the
-flow worktree, run from the floorplan through detailed route with the routed
+Flow changes of commit 6091e36, before they were committed, on the netlist of
+commit 367162a, run from the floorplan through detailed route with the routed
 repair. It holds every change of closure_sram_clocks and two more.
 
 1. Cause

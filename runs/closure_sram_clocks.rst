@@ -2,8 +2,8 @@
 Run: SRAM clock taps and the fixed outline
 ==========================================
 
-Uncommitted flow changes on top of commit 367162a, layout in build/flow of the
-flow worktree, run through global route only. The outline is now the fixed
+Flow changes of commit 6091e36, before they were committed, on the netlist of
+commit 367162a, run through global route only. The outline is now the fixed
 figure of the specification, and the netlist is the LANES = 8 netlist of that
 commit (50,699 cells with the macros), so the die equals that of
 lanes8_scan_regroup.

@@ -37,7 +37,7 @@ The records are:
 - closure_channel_mouths.rst: bands below the bank channels blocked and an
   SRAM clock lead, through detailed route
 
-The two closure runs were made on flow changes not yet committed on top of
+The two closure runs were made on the flow changes of 6091e36 before they were committed, on top of
 367162a, and their slacks are the flow's own view (global route, or the
 routed repair for closure_channel_mouths). Their hold at global route was not
 read.
