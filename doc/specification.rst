@@ -1066,19 +1066,23 @@ BUFx12 of its own, driven from the input net of an ungated buffer of the tree
 buffer, so that the tap net stays short and the new buffer alone drives the
 wire to the macro. The nearest buffer of each tree level below the first is
 tried, and the one whose arrival at the SRAM clock pin comes nearest the mean
-register arrival less 40 ps (SRAM_CLOCK_LEAD_PS) at the fast corner is kept.
-The lead gives the SRAM inputs part of their 50 ps hold time and the read data
-more of the cycle. The nearest ungated leaf alone, used before, hung six banks
+register arrival less a lead (SRAM_CLOCK_LEAD_PS) at the fast corner is kept.
+A lead of 40 ps was tried to give the SRAM inputs part of their 50 ps hold
+time, but it cost 12 ps of setup at global route and raised the hold buffers
+of the tree stage (run record closure_channel_mouths), so the lead is 0. The nearest ungated leaf alone, used before, hung six banks
 on one leaf net with wires of 50 to 116 um and clocked them about 70 ps after
 the mean, which cost about 1,300 hold buffers on the write data (run record
-closure_sram_clocks). At LANES = 8 the SRAM clocks now arrive between 182 and
-237 ps against a target of 195 ps (clock tree stage).
+closure_sram_clocks). In the layout of closure_final the depth-bank clocks
+arrive between 198 and 258 ps against a mean of 233.5 ps at the fast corner
+(clock tree stage).
 
 Port delays count from the mean clock arrival at the block's registers, which
 exists only once the tree is built. The function-mode constraints are therefore
 read again after the tree, with propagated clocks, before timing is repaired
-again. The trees at LANES = 8 are listed below (clock tree stage, on placement
-estimates of the wires, before the SRAM clock buffers are added). Sinks
+again. The trees at LANES = 8 are listed below (clock tree stage of
+lanes8_scan_regroup, on placement estimates of the wires, before the SRAM
+clock buffers are added). In the routed layout of closure_final, sign-off
+gives a core_clk skew of 36 ps and a mean arrival of 409 ps at SS. Sinks
 include the two flops of the core reset synchronizer.
 
 ========== ====== ======== ====== ================ ========= ===============
@@ -1249,3 +1253,9 @@ new ones are legalized, the changed nets are routed again, and the routed
 timing repair of section 12.7 runs only where the margin is missed. The
 changed cells are counted against revision A's layout, and the count fails
 above 400. The routed netlist is proved equal to the revision B RTL.
+
+On the layout of closure_final the stage added 27 cells (three flops, 24
+gates and one tie cell), and moved, resized and removed none. The new flops
+joined chains 9, 10 and 11. Setup and hold stayed at +15.6 ps and +5.4 ps in
+the flow's extracted view, so the routed repair changed nothing (run record
+eco_revision_b).

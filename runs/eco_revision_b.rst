@@ -58,4 +58,22 @@ decide
 3. Sign-off
 ===========
 
-SIGNOFF_B_RESULT
+The whole run ended SIGNOFF OPEN with 24 checks passed, and open only on the
+rows that revision A also carries (the latency run and what depends on it).
+The frozen check passed on ports, pins, pin order, outline, placement, the
+clock tree with the three new sinks named, and the M8 and M9 straps. The ECO
+goal read 27 changed cells (cells_added 27, the others 0) against at most 400,
+and 69 nets were routed again.
+
+====================== ========== ========== ==========
+Slack                  SS         TT         FF
+====================== ========== ========== ==========
+Setup, func            +15.6 ps   +98.7 ps   +148.9 ps
+Setup, shift           +4,276 ps  +4,400 ps  +4,472 ps
+Hold, func and shift   +18.5 ps   +8.2 ps    +4.4 ps
+====================== ========== ========== ==========
+
+IR drop is 0.94%, power 105.3 mW, and DRC, LVS by tracing, routing,
+equivalence with the revision B netlist of synthesis, and the RTL check all
+passed. The RTL check proved all but 555 of 29,141 compare points and ran the
+rest over 20,000 random cycles, as for revision A (558 of 29,132).

@@ -20,6 +20,11 @@ lanes8_first_route     8ba2d89 sign-off  -0.7     -0.7   +13.7   not kept 0   9,
 lanes8_scan_regroup    e9db4e0 sign-off  +7.1     0      +13.0   22       0   8,608    62,726
 closure_sram_clocks    367162a gl. route +12.7    0      n/a     3        n/a n/a      61,916
 closure_channel_mouths 367162a det.route +6.3     0      +13.1   3        0   n/a      62,069
+latency_attempt_3      604af76 synthesis +3       0      n/a     n/a      n/a n/a      55,118
+latency_attempt_4      604af76 synthesis -180     n/a    n/a     n/a      n/a n/a      69,125
+latency_attempt_5      604af76 synthesis -76      n/a    n/a     n/a      n/a n/a      62,268
+closure_final          ca59b40 sign-off  +14.7    0      +4.4    3        0   9,246    69,469
+eco_revision_b         883dcaa sign-off  +15.6    0      +4.4    n/a      0   9,249    69,496
 ====================== ======= ========= ======== ====== ======= ======== === ======== ======
 
 The records are:
@@ -36,15 +41,25 @@ The records are:
   chosen by arrival, the middle gap blocked, and the outline fixed
 - closure_channel_mouths.rst: bands below the bank channels blocked and an
   SRAM clock lead, through detailed route
+- latency_attempt_1.rst to latency_attempt_5.rst: the first-entry latency;
+  attempts 1 to 3 test level 2 by tile rows and columns (3 kept, 61 to 30
+  cycles), 4 splits the level-1 test by owned super-tile and strip (21), and 5
+  takes two level-1 children a cycle (22); 4 and 5 miss the clock
+- closure_final.rst: revision A laid out again with the kept walker and the
+  closure changes, signed off with the latency rows open, worst paths
+- eco_revision_b.rst: revision B by the ECO stage on closure_final's database,
+  and its sign-off
 
-The two closure runs were made on the flow changes of 6091e36 before they were committed, on top of
-367162a, and their slacks are the flow's own view (global route, or the
-routed repair for closure_channel_mouths). Their hold at global route was not
-read.
+The two closure runs were made on the flow changes of 6091e36 before they
+were committed, on the netlist of 367162a, and their slacks are the flow's own
+view (global route, or the routed repair for closure_channel_mouths). Their
+hold at global route was not read. The latency attempts were judged by
+synthesis and the testbench, and their slack is synthesis's estimate of the
+layout.
 
 runs/signoff.csv holds the figures that sign-off recorded (``signoff run
---record``) from build/signoff/full4, which the record check of later runs
-compares with.
+--record``) from build/signoff/final_a2 and final_b2, which the record check
+of later runs compares with.
 
 The trial placements before these runs were not recorded. The first LANES 4
 placement of the earlier walker missed setup by about 109 ps in the walker,
