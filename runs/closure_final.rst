@@ -128,3 +128,16 @@ band and gives back their delay to setup, without touching the budget.
 runs/signoff.csv was renewed by a sign-off run with --record on the same
 layout, and build/signoff/final_a stands as the run that produced the figures
 above.
+
+6. Rebuild from a clean checkout
+================================
+
+A clean checkout of ca59b40 rebuilt both revisions with ``make gds`` and
+``make revb`` at the same thread counts. The synthesized netlist, the final DEF
+and the routed netlist of each revision were equal byte for byte to those that
+sign-off judged, and the GDS of each was equal by a layout comparison
+(strmcmp; the files differ only in their time stamps). On that checkout
+``make equiv`` with the routed netlist of revision A ended EQUIVALENT, and
+``make handoff check-views`` built the views of both revisions and found every
+output in corner order.
+
