@@ -148,3 +148,11 @@ revb-equiv: $(REVB_RESULTS)/6_final.v $(REVB_SYNTH)/$(TOP).v
 	sed -e "s|TOP|$(TOP)|g" -e "s|THREADS|$(NUM_CORES)|" \
 	    -e "s|LIBERTY|$(shell echo $(SYNTH_LIBS) | sed 's/ /, /g')|" $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(PIN) $(EQUIV_CMD) > equiv.out 2>&1; status=$$?; tail -5 equiv.out; exit $$status
+
+# -----------------------------------------------------------------------------
+# Routed layout picture of revision B, drawn as revision A's
+# -----------------------------------------------------------------------------
+doc/layout_b.png: $(REVB_RESULTS)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(REVB)/routed.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(REVB)/routed_picture.log 2>&1
+	convert $(REVB)/routed.png -resize 720x -colors 64 $@
