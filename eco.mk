@@ -49,13 +49,17 @@ $(REVB)/design.json: design.json $(REVB_RTL_LIST)
 # -----------------------------------------------------------------------------
 # The layout is not built from this netlist. It is the equivalence reference
 # of sign-off and the source of the hints for the equivalence check.
-$(REVB_SYNTH)/$(TOP).v: RTL_LIST  = $(REVB_RTL_LIST)
-$(REVB_SYNTH)/$(TOP).v: SYNTH_DIR = $(REVB_SYNTH)
+# The variables are private, so that no prerequisite is built with them.
+$(REVB_SYNTH)/$(TOP).v: private RTL_LIST  = $(REVB_RTL_LIST)
+$(REVB_SYNTH)/$(TOP).v: private SYNTH_DIR = $(REVB_SYNTH)
 $(REVB_SYNTH)/$(TOP).v: $(REVB_RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT)
 	@mkdir -p $(REVB_SYNTH)
 	$(PIN) $(SYNTH_CMD) > $(REVB_SYNTH)/synth.log 2>&1 || { tail -20 $(REVB_SYNTH)/synth.log; exit 1; }
 
 revb-synth: $(REVB_SYNTH)/$(TOP).v
+
+# Revision B's sign-off reads its design description and reference netlist.
+signoff: $(REVB)/design.json $(REVB_SYNTH)/$(TOP).v
 
 # -----------------------------------------------------------------------------
 # Patch, placement, routing and fill
@@ -137,8 +141,10 @@ check-negative-eco-cut: $(REVA_DB) $(REVA_SDC)
 # -----------------------------------------------------------------------------
 # Equivalence of the routed netlist with the revision B RTL
 # -----------------------------------------------------------------------------
-revb-equiv: RTL_LIST  = $(REVB_RTL_LIST)
-revb-equiv: EQUIV_DIR = $(realpath $(REVB))/equiv
+# The variables are private: inherited, they would give revision A's
+# synthesis, a prerequisite of the routed database, revision B's file list.
+revb-equiv: private RTL_LIST  = $(REVB_RTL_LIST)
+revb-equiv: private EQUIV_DIR = $(realpath $(REVB))/equiv
 revb-equiv: $(REVB_RESULTS)/6_final.v $(REVB_SYNTH)/$(TOP).v
 	rm -rf $(REVB)/equiv && mkdir -p $(REVB)/equiv/in
 	$(PIN) $(REF_CMD) > $(REVB)/equiv/reference.log 2>&1 || { tail -20 $(REVB)/equiv/reference.log; exit 1; }
