@@ -89,7 +89,8 @@ R2-3   Serious  An unsigned z0 at the box origin cannot      Edge 2's a and b ar
 The findings below came from a reading of the signed-off revision A (its
 documents, run records, constraints, floorplan scripts and layout picture) and
 from a review of the changed walker rules that read them for failing cases.
-They are listed in the same form.
+R3-9 came from the clean-checkout run of make signoff for the release. They
+are listed in the same form.
 
 ====== ======== ============================================ ================================ ====================================
 ID     Severity Failing case                                 Fix                              Covered by
@@ -125,5 +126,12 @@ R3-8   Moderate Stage stamps hashed only the header of a     Section headers are
                 settings section that had a comment under    lines framed by rules            change
                 its header, so a changed setting did not
                 rerun its stage
+R3-9   Serious  On a clean checkout, make signoff ran        make signoff builds both; the    The clean-checkout make signoff
+                revision B's sign-off without its design     equivalence target's variables   of the release (doc/release.rst,
+                description and reference netlist (every     are private, so they no longer   section 3)
+                check failed), and the equivalence target    reach its prerequisites
+                handed revision B's file list down to
+                revision A's synthesis, which then ran
+                again on it
 ====== ======== ============================================ ================================ ====================================
 
