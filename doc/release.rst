@@ -53,7 +53,41 @@ simulation not judged          pass, and the latency run fails on its own     ga
 The release run of sign-off (``signoff run CONFIG --release``) was run on
 each revision, with the results below.
 
-RELEASE_RESULTS
+Both release runs were made on a clean checkout outside the repository's own
+folder, where the lock comparison has nothing to compare (shown as not
+applicable). Run in the repository, the lock check of sign-off passed for both
+configurations (``signoff run CONFIG --only lock``). Revision A's run was made
+on the checkout of commit 1fd2abb, and revision B's on the same checkout
+brought to f205ce5; no layout input differs between the two commits or from
+the release commit.
+
+========== ======================= ==========================================
+Revision   Verdict                 Rows
+========== ======================= ==========================================
+A          SIGNOFF FAIL, 23 passed failed: bench, coverage, mutants, gatesim,
+           (build/signoff/         goals; not applicable: lock, frozen,
+           release_a, 47 minutes)  antenna, rebuilt, levels, faults
+B          SIGNOFF FAIL, 24 passed failed: bench, coverage, mutants, gatesim,
+           (build/signoff/         goals; not applicable: lock, antenna,
+           release_b, 49 minutes)  rebuilt, levels, faults
+========== ======================= ==========================================
+
+The release bar fails only on the listed miss. Each failed row is one that
+``signoff/pending`` lists, and each fails on the latency run of the testbench
+(37 primitives of tests/cases/latency.txt over 16 cycles to their first entry,
+worst 45) or on a check that needs that run to pass:
+
+- bench: the latency run, 14 of 15 runs passed;
+- coverage and mutants: not measured, because every run must pass first;
+- gatesim: the latency run on the synthesized and the final netlist, 20 of 22
+  runs passed;
+- goals: the figure bench_first_entry_cycles is not measured by a failing
+  run; the other goals passed (3 of 4 on revision A, 4 of 5 on revision B,
+  which adds eco_changed_cells at 27 against at most 400).
+
+Every other check passed, in func and shift at SS, TT and FF, and the record
+check of both runs found the figures equal to those in ``runs/signoff.csv``
+(19 of 19 on revision A, 20 of 20 on revision B).
 
 3. Commit
 =========
@@ -62,4 +96,23 @@ Release 1.0 is the commit that adds this section's final line to the
 repository history, and whose ``make signoff`` on a clean checkout rebuilds
 both revisions to the figures of the README.
 
-RELEASE_COMMIT
+Release 1.0 is the last commit on main at hand-off, whose message begins
+"Release 1.0". Its layout inputs are those of commit f205ce5; the commits
+after f205ce5 change documents only.
+
+A clean checkout of f205ce5 ran ``make signoff`` end to end (build folder
+empty at the start, 8 threads on cores 0 to 7). It laid out revision A from
+its RTL, made revision B by the ECO stage, wrote the hand-off views of both,
+and ran both sign-off runs and the project's own scripts:
+
+- revision A: SIGNOFF OPEN with 23 passed, open only on the listed rows, and
+  the same figures as the README (setup +14.7 ps and hold +4.4 ps at their
+  worst corners, power 105.33 mW);
+- revision B: SIGNOFF OPEN with 24 passed (frozen among them), open only on
+  the listed rows, setup +15.6 ps and hold +4.4 ps, 27 changed cells, and its
+  routed netlist proved equivalent to its RTL, as was revision A's;
+- the routed DEF and netlist of both revisions, and the Liberty views, are
+  byte for byte those of the checkout of 1fd2abb, and the GDS files compare
+  equal with strmcmp (their headers carry a date).
+
+``runs/release.rst`` records that run in full.

@@ -49,6 +49,8 @@ The records are:
   closure changes, signed off with the latency rows open, worst paths
 - eco_revision_b.rst: revision B by the ECO stage on closure_final's database,
   and its sign-off
+- release.rst: make signoff on a clean checkout of f205ce5 (both revisions
+  rebuilt to the recorded figures), and the release runs of sign-off
 
 The two closure runs were made on the flow changes of 6091e36 before they
 were committed, on the netlist of 367162a, and their slacks are the flow's own
