@@ -85,20 +85,16 @@ worst 45) or on a check that needs that run to pass:
   run; the other goals passed (3 of 4 on revision A, 4 of 5 on revision B,
   which adds eco_changed_cells at 27 against at most 400).
 
-Every other check passed, in func and shift at SS, TT and FF, and the record
+Every other check that applies passed, in func and shift at SS, TT and FF, and the record
 check of both runs found the figures equal to those in ``runs/signoff.csv``
 (19 of 19 on revision A, 20 of 20 on revision B).
 
 3. Commit
 =========
 
-Release 1.0 is the commit that adds this section's final line to the
-repository history, and whose ``make signoff`` on a clean checkout rebuilds
-both revisions to the figures of the README.
-
 Release 1.0 is the last commit on main at hand-off, whose message begins
 "Release 1.0". Its layout inputs are those of commit f205ce5; the commits
-after f205ce5 change documents only.
+after f205ce5 change documents and the CI entry script only.
 
 A clean checkout of f205ce5 ran ``make signoff`` end to end (build folder
 empty at the start, 8 threads on cores 0 to 7). It laid out revision A from
@@ -111,8 +107,8 @@ and ran both sign-off runs and the project's own scripts:
 - revision B: SIGNOFF OPEN with 24 passed (frozen among them), open only on
   the listed rows, setup +15.6 ps and hold +4.4 ps, 27 changed cells, and its
   routed netlist proved equivalent to its RTL, as was revision A's;
-- the routed DEF and netlist of both revisions, and the Liberty views, are
-  byte for byte those of the checkout of 1fd2abb, and the GDS files compare
-  equal with strmcmp (their headers carry a date).
+- every hand-off view of both revisions (database, DEF, LEF, netlist,
+  Liberty, SPEF and SDC) is byte for byte that of the checkout of 1fd2abb,
+  and the GDS files compare equal with strmcmp (their headers carry a date).
 
 ``runs/release.rst`` records that run in full.

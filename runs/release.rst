@@ -48,9 +48,10 @@ The figures that sign-off printed:
 
 They are those of ``runs/signoff.csv`` (final_a2 and final_b2, commit ca59b40),
 and the record check of both runs passed. Against an earlier clean checkout
-of 1fd2abb, the routed DEF and netlist of both revisions and the Liberty views
-were equal byte for byte (SHA-1), and the GDS files of both revisions compared
-equal with strmcmp; their bytes differ only where the stream carries a date.
+of 1fd2abb, every hand-off view of both revisions (database, DEF, LEF,
+netlist, Liberty, SPEF and SDC) was equal byte for byte (SHA-1), and the GDS
+files of both revisions compared equal with strmcmp; their bytes differ only
+where the stream carries a date.
 
 The same make signoff on the checkout of 1fd2abb had found R3-9 of the design
 review: revision B's sign-off run had no design description or reference
