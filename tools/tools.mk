@@ -23,6 +23,18 @@ MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x128.lib
 SYNTH_LIBS := $(SS_LIBS) $(MACRO_LIBS)
 
 # -----------------------------------------------------------------------------
+# Libraries, typical and fast corners
+# -----------------------------------------------------------------------------
+corner_libs = $(foreach vt,RVT LVT SLVT,\
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+TT_LIBS := $(call corner_libs,TT)
+FF_LIBS := $(call corner_libs,FF) $(MACRO_LIBS)
+
+# -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 SYNTH_SCRIPT := tools/synth.tcl
