@@ -5,7 +5,8 @@
 
 # Arguments come from the environment: TARGETS_LIMITS, TARGETS_LEFS,
 # TARGETS_FLOORPLAN_DEF, TARGETS_LAYOUT_DEF, TARGETS_ROUTED_DEF,
-# and TARGETS_ARRIVALS. A missing input fails its rows.
+# TARGETS_ARRIVALS and TARGETS_LEAKAGE_LIBS (the typical Liberty files). A
+# missing input fails its rows.
 
 set aspect_target     [expr {4.0 / 3.0}]
 set aspect_tolerance  0.01
@@ -227,6 +228,43 @@ if {$path eq ""} {
 }
 
 # -----------------------------------------------------------------------------
+# Cell leakage at the typical corner
+# -----------------------------------------------------------------------------
+# Each cell's leakage is the mean of its Liberty states on the supply pin, in
+# the library's unit of 1 pW, since the layout alone gives no state.
+proc read_leakage {paths} {
+    set leakage [dict create]
+    foreach path $paths {
+        set channel [open $path rb]
+        set text [read $channel]
+        close $channel
+        if {[string match *.gz $path]} { set text [zlib gunzip $text] }
+        if {![regexp {leakage_power_unit\s*:\s*"1pW"} $text]} {
+            error "$path: leakage unit is not 1pW"
+        }
+        foreach chunk [lrange [split [string map [list "\n  cell (" \x01] $text] \x01] 1 end] {
+            set name [string range $chunk 0 [expr {[string first ")" $chunk] - 1}]]
+            set head [string range $chunk 0 [expr {[string first " pin (" $chunk] - 1}]]
+            set values {}
+            foreach {all value supply} [regexp -all -inline \
+                    {leakage_power \(\) \{\s*value : ([-0-9.eE+]+);\s*when : "[^"]*";\s*related_pg_pin : (\w+);} $head] {
+                if {$supply eq "VDD"} { lappend values $value }
+            }
+            if {[llength $values]} {
+                dict set leakage $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            }
+        }
+    }
+    return $leakage
+}
+
+set leakage_libs [expr {[info exists ::env(TARGETS_LEAKAGE_LIBS)] ? $::env(TARGETS_LEAKAGE_LIBS) : ""}]
+set leakage ""
+if {[llength $leakage_libs] && [llength [lmap path $leakage_libs { expr {[file readable $path] ? $path : [continue]} }]] == [llength $leakage_libs]} {
+    set leakage [read_leakage $leakage_libs]
+}
+
+# -----------------------------------------------------------------------------
 # Threshold voltage mix and macros
 # -----------------------------------------------------------------------------
 set path [input TARGETS_LAYOUT_DEF]
@@ -253,6 +291,34 @@ if {$path eq ""} {
         set share [expr {100.0 * $slvt / $cells}]
         row "SLVT share of cells" $slvt_limit [format "%.1f%% (%d of %d, %s)" $share $slvt $cells $stage] \
             [expr {$share <= $slvt_share_max ? "pass" : "fail"}]
+    }
+
+    # Each flavour's share of the cells and its leakage at the typical corner
+    set flavour_cells [dict create RVT 0 LVT 0 SLVT 0]
+    set flavour_leakage [dict create RVT 0.0 LVT 0.0 SLVT 0.0]
+    set unpriced {}
+    dict for {master count} $masters {
+        if {[is_macro $master] || [physical_only $master]} continue
+        if {![regexp {_(R|L|SL)$} $master -> suffix]} continue
+        set flavour [dict get {R RVT L LVT SL SLVT} $suffix]
+        dict incr flavour_cells $flavour $count
+        if {[dict exists $leakage $master]} {
+            dict set flavour_leakage $flavour [expr {[dict get $flavour_leakage $flavour] + $count * [dict get $leakage $master]}]
+        } else {
+            lappend unpriced $master
+        }
+    }
+    foreach flavour {RVT LVT SLVT} {
+        set count [dict get $flavour_cells $flavour]
+        set share [expr {$cells ? 100.0 * $count / $cells : 0.0}]
+        if {$leakage eq ""} {
+            row "$flavour cells and leakage" "reported" "no typical Liberty files" fail
+        } elseif {[llength $unpriced]} {
+            row "$flavour cells and leakage" "reported" "no leakage for [lindex $unpriced 0]" fail
+        } else {
+            row "$flavour cells and leakage" "reported" [format "%.1f%% (%d), %.1f uW at TT" $share $count \
+                [expr {[dict get $flavour_leakage $flavour] * 1e-6}]] info
+        }
     }
     set total 0
     set listed {}
