@@ -99,7 +99,9 @@ for {set index 0} {$index < 16} {incr index} {
         error "chain $index does not end at its scan_out buffer"
     }
 
-    # Flops of each leaf together, leaves in order of first appearance
+    # Flops of each leaf together. The leaves follow in order of falling
+    # clock arrival at the fast corner, so that each step between leaves runs
+    # from a later clock to an earlier one and gains the skew for hold.
     set last [lindex $chain end]
     set groups [dict create]
     set previous ""
@@ -109,7 +111,17 @@ for {set index 0} {$index < 16} {incr index} {
         set previous $leaf
         dict lappend groups $leaf $inst
     }
-    set order [concat {*}[dict values $groups] [list $last]]
+    set clock [expr {$index < 15 ? "core_clk" : "hclk"}]
+    set ranked {}
+    dict for {leaf members} $groups {
+        set arrival [clock_arrival [sta_pin [[lindex $members 0] findITerm CLK]] $clock fast]
+        lappend ranked [list $arrival $members]
+    }
+    set order {}
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+        lappend order {*}[lindex $entry 1]
+    }
+    lappend order $last
 
     # Stitch again
     set net $start
