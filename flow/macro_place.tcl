@@ -79,3 +79,29 @@ foreach {left right} $banks {
         [expr {$bank_low - $mouth_depth}] [$right_box xMin] $bank_low]
     $blockage setSoft
 }
+
+# -----------------------------------------------------------------------------
+# Strips beside the channel mouths
+# -----------------------------------------------------------------------------
+# Below each band the two banks' read buses turn west to the merge logic, and
+# global route still overflowed by a track there. A partial blockage from the
+# bank edge on each side of the mouth down past the band holds placement
+# density under the set share, so the buses find room to turn. The strips
+# serve global placement alone and are taken out before detailed placement,
+# which would treat them as hard.
+set strip_width   [expr {int($::env(MOUTH_STRIP_UM) * $dbu)}]
+set strip_depth   [expr {int($::env(MOUTH_STRIP_DEPTH_UM) * $dbu)}]
+set strip_density $::env(MOUTH_STRIP_DENSITY)
+foreach {left right} $banks {
+    set left_box  [$left getBBox]
+    set right_box [$right getBBox]
+    set blockage [odb::dbBlockage_create $block [expr {[$left_box xMax] - $strip_width}] \
+        [expr {$bank_low - $mouth_depth - $strip_depth}] [expr {[$right_box xMin] + $strip_width}] \
+        [expr {$bank_low - $mouth_depth}]]
+    $blockage setMaxDensity $strip_density
+    puts [format "Channel mouth: density strip at most %s%% from %.3f to %.3f um, %.3f to %.3f um" \
+        $strip_density [expr {double([$left_box xMax] - $strip_width) / $dbu}] \
+        [expr {double([$right_box xMin] + $strip_width) / $dbu}] \
+        [expr {double($bank_low - $mouth_depth - $strip_depth) / $dbu}] \
+        [expr {double($bank_low - $mouth_depth) / $dbu}]]
+}
