@@ -47,3 +47,5 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     puts [format "Routed setup after repair: %.2f ps" [worst_slack -max]]
     puts [format "Routed hold after repair: %.2f ps" [worst_slack -min]]
 }
+
+source [file join [file dirname [info script]] vt_recover.tcl]

@@ -1,0 +1,161 @@
+# =============================================================================
+# vt_recover.tcl  Slower threshold voltage on paths with slack
+# =============================================================================
+
+# Repair picks SLVT and LVT wherever it sizes for speed, also on paths that
+# end far inside the period. On the routed design each such cell takes the
+# next slower flavour where its paths keep the setup floor at the slow
+# corner. The flavours share their footprint and pins, so the wires stay.
+# The clock network and fixed cells keep their flavour, because their timing
+# sets skew. A register moves only where the hold slack at its data inputs
+# keeps a floor, since its hold time changes with the flavour.
+set block [ord::get_db_block]
+set setup_floor $::env(VT_SETUP_FLOOR_PS)
+set hold_floor  $::env(VT_HOLD_FLOOR_PS)
+
+proc slower_master {master} {
+    set name [$master getName]
+    if {[regsub {_SL$} $name {_L} slower] || [regsub {_L$} $name {_R} slower]} {
+        return [[ord::get_db] findMaster $slower]
+    }
+    return NULL
+}
+
+proc flavour {name} {
+    if {[string match *_SL $name]} { return SLVT }
+    if {[string match *_L $name]} { return LVT }
+    if {[string match *_R $name]} { return RVT }
+    return other
+}
+
+proc output_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc input_hold_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {D SI} || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc flavour_counts {} {
+    set counts [dict create SLVT 0 LVT 0 RVT 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        set kind [flavour $name]
+        if {$kind ne "other" && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} { dict incr counts $kind }
+    }
+    return $counts
+}
+
+# -----------------------------------------------------------------------------
+# Candidates
+# -----------------------------------------------------------------------------
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch]} continue
+    if {[regexp {^(ICG|DLL|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {[slower_master $master] eq "NULL"} continue
+    if {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
+        if {[input_hold_slack $inst] >= $hold_floor} { lappend candidates $inst }
+        continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {!$clock} { lappend candidates $inst }
+}
+puts "Threshold voltage: before [flavour_counts], [llength $candidates] cells may change"
+set hold_before [worst_slack -min]
+puts [format "Threshold voltage: setup %.2f ps, hold %.2f ps before" [worst_slack -max] $hold_before]
+
+# -----------------------------------------------------------------------------
+# Passes from the widest slack down
+# -----------------------------------------------------------------------------
+# Each pass moves every cell whose paths keep the threshold one flavour down,
+# then times the design again. Where the worst slack fell under the floor, or
+# under its value before the first pass where that was lower, the moved cells
+# on the paths under it go back one flavour, round by round. Where none is on
+# them, those on the nets of these paths go back, because a slower edge at a
+# side input slows the output edge of the cell on the path too.
+set bar [expr {min($setup_floor, [worst_slack -max]) - 0.5}]
+set moved {}
+foreach threshold $::env(VT_PASS_SLACKS_PS) {
+    set chosen {}
+    foreach inst $candidates {
+        set slower [slower_master [$inst getMaster]]
+        if {$slower eq "NULL" || [output_slack $inst] < $threshold} continue
+        lappend chosen [list $inst $slower]
+    }
+    foreach entry $chosen {
+        lassign $entry inst slower
+        dict lappend moved [string map {\\ ""} [$inst getName]] [list $inst [$inst getMaster]]
+        $inst swapMaster $slower
+    }
+    set returned 0
+    while {[worst_slack -max] < $bar} {
+        set back {}
+        set beside {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $bar] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set key [get_full_name [get_property $pin instance]]
+                if {[dict exists $moved $key]} { dict set back $key 1 }
+                if {[get_property $pin direction] ne "output"} continue
+                set nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects \
+                    [get_property $pin instance] -filter "direction==input"]]
+                foreach other [get_pins -quiet -of_objects [concat [get_nets -quiet -of_objects $pin] $nets]] {
+                    if {[get_property $other is_port]} continue
+                    set key [get_full_name [get_property $other instance]]
+                    if {[dict exists $moved $key]} { dict set beside $key 1 }
+                }
+            }
+        }
+        if {[dict size $back] == 0} { set back $beside }
+        if {[dict size $back] == 0} break
+        foreach key [dict keys $back] {
+            set steps [dict get $moved $key]
+            lassign [lindex $steps end] inst master
+            $inst swapMaster $master
+            if {[llength $steps] > 1} {
+                dict set moved $key [lrange $steps 0 end-1]
+            } else {
+                dict unset moved $key
+            }
+        }
+        incr returned [dict size $back]
+    }
+    puts [format "Threshold voltage: pass at %s ps, %d cells moved, %d taken back, setup %.2f ps" \
+        $threshold [llength $chosen] $returned [worst_slack -max]]
+}
+
+# Registers back where hold fell
+if {[worst_slack -min] < $hold_before - 0.5} {
+    set returned 0
+    dict for {key steps} $moved {
+        lassign [lindex $steps 0] inst master
+        if {![regexp {^(SDF|DFF|ASYNC)} [$master getName]]} continue
+        $inst swapMaster $master
+        dict unset moved $key
+        incr returned
+    }
+    puts "Threshold voltage: hold fell, $returned registers taken back"
+}
+
+puts "Threshold voltage: after [flavour_counts], [dict size $moved] cells changed"
+puts [format "Threshold voltage: setup %.2f ps, hold %.2f ps after" [worst_slack -max] [worst_slack -min]]
