@@ -42,6 +42,9 @@ export QUEUE_CHANNEL_UM     = 20
 export WEST_BAND_UM         = 20
 export MACRO_HALO_UM        = 1
 export CHANNEL_MOUTH_UM     = 8
+export MOUTH_STRIP_UM       = 16
+export MOUTH_STRIP_DEPTH_UM = 12
+export MOUTH_STRIP_DENSITY  = 40
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/pins.tcl
@@ -64,6 +67,7 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/mouth_strips_off.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/check_supply.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
 export TNS_END_PERCENT        = 100
@@ -78,10 +82,14 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
                                 -max_skew 25
 export SRAM_CLOCK_LEAD_PS     = 0
+export WEST_CLOCK_LEAD_PS     = 15
+export WEST_SLOW_FLOOR_PS     = 35
+export WEST_CLOCK_GROUP       = 24
+export WEST_TAPS_PER_LEVEL    = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 10
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -94,7 +102,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/eco_timing.tcl
 export ROUTED_SETUP_MARGIN_PS       = 5
-export ROUTED_HOLD_MARGIN_PS        = 5
+export ROUTED_HOLD_MARGIN_PS        = 8
+export VT_SETUP_FLOOR_PS            = 30
+export VT_HOLD_FLOOR_PS             = 15
+export VT_PASS_SLACKS_PS            = 200 120 80 60 45 35
 
 # -----------------------------------------------------------------------------
 # Finishing
