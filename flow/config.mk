@@ -82,10 +82,6 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
                                 -max_skew 25
 export SRAM_CLOCK_LEAD_PS     = 0
-export WEST_CLOCK_LEAD_PS     = 15
-export WEST_SLOW_FLOOR_PS     = 35
-export WEST_CLOCK_GROUP       = 24
-export WEST_TAPS_PER_LEVEL    = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
@@ -102,7 +98,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/eco_timing.tcl
 export ROUTED_SETUP_MARGIN_PS       = 5
-export ROUTED_HOLD_MARGIN_PS        = 8
+export ROUTED_HOLD_MARGIN_PS        = 5
 export VT_SETUP_FLOOR_PS            = 30
 export VT_HOLD_FLOOR_PS             = 15
 export VT_PASS_SLACKS_PS            = 200 120 80 60 45 35

@@ -124,139 +124,14 @@ foreach clock [dict keys $::taps] {
 }
 
 # -----------------------------------------------------------------------------
-# West capture band
-# -----------------------------------------------------------------------------
-# The record inputs are timed from the mean register arrival. The hold check
-# at the fast corner takes that reference early and the capture clock late,
-# 5% each way, so capture flops clocked at the mean needed four or five hold
-# buffers each, which then cost setup at the slow corner. The band gets leaf
-# buffers of its own, one for each group of flops along the edge, and each
-# takes the tap whose fast arrival comes nearest a lead on the mean. Sign-off
-# holds every port register within 5% of the period of the mean at every
-# corner, and a lead grows about twice from the fast corner to the slow one,
-# so a tap that would bring the slow arrival under a floor is passed by.
-proc capture_flops {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set pin  [[$iterm getMTerm] getName]
-        if {$pin eq "D" && [$inst findITerm CLK] ne "NULL"} {
-            lappend found $inst
-        } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            lappend found {*}[capture_flops [[$inst findITerm Y] getNet]]
-        }
-    }
-    return $found
-}
-
-proc middle_of {insts} {
-    set sum_x 0
-    set sum_y 0
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    list [expr {int($sum_x / [llength $insts])}] [expr {int($sum_y / [llength $insts])}]
-}
-
-# Like retap, judged at both corners and with the buffer left where it stands
-proc retap_window {buffer sink clock target floor ranked} {
-    set best ""
-    foreach entry $ranked {
-        lassign $entry distance tap
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [[$tap findITerm A] getNet]
-        estimate_parasitics -placement
-        set fast [clock_arrival $sink $clock fast]
-        set slow [clock_arrival $sink $clock slow]
-        set cost [expr {abs($fast - $target) + ($slow < $floor ? 10.0 * ($floor - $slow) : 0.0)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $tap $fast $slow $distance]
-        }
-    }
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [[[lindex $best 1] findITerm A] getNet]
-    return $best
-}
-
-set west_flops {}
-foreach bterm [$block getBTerms] {
-    if {![string match prim_data* [$bterm getName]] && [$bterm getName] ne "prim_valid"} continue
-    foreach inst [capture_flops [$bterm getNet]] {
-        lassign [$inst getLocation] x y
-        lappend west_flops [list $y $inst]
-    }
-}
-set west_flops [lmap entry [lsort -integer -index 0 $west_flops] { lindex $entry 1 }]
-if {[llength $west_flops] < 300} {
-    error "west capture band: only [llength $west_flops] capture flops found"
-}
-
-set west_root  core_clk
-set west_group $::env(WEST_CLOCK_GROUP)
-set target     [expr {[dict get $means $west_root] - $::env(WEST_CLOCK_LEAD_PS)}]
-set slow_mean  [mean_clock_arrival $west_root slow]
-set floor      [expr {$slow_mean - $::env(WEST_SLOW_FLOOR_PS)}]
-set arrivals   {}
-set count 0
-for {set first 0} {$first < [llength $west_flops]} {incr first $west_group} {
-    set group [lrange $west_flops $first [expr {$first + $west_group - 1}]]
-    lassign [middle_of $group] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] "west_clkbuf_$count"]
-    set net [odb::dbNet_create $block "west_clknet_$count"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect [[[lindex [dict get $::taps $west_root] 0] findITerm A] getNet]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    foreach inst $group {
-        set clock_pin [$inst findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $net
-    }
-    set sink [sta_pin [[lindex $group [expr {[llength $group] / 2}]] findITerm CLK]]
-    set ranked [nearest_taps $west_root $x $y $::env(WEST_TAPS_PER_LEVEL)]
-    lassign [retap_window $buffer $sink $west_root $target $floor $ranked] cost tap fast slow distance
-    lappend arrivals $fast
-    puts [format "Clock tree: west group %d of %d flops from %s, %.1f um away, at %.1f ps fast (target %.1f), %.1f ps slow (floor %.1f)" \
-        $count [llength $group] [[[$tap findITerm A] getNet] getName] [expr {double($distance) / $dbu}] \
-        $fast $target $slow $floor]
-    incr count
-}
-
-# Leaf buffers that the band leaves without loads
-set removed 0
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1} continue
-    if {[llength [$net getBTerms]] > 0} continue
-    dict for {clock list} $::taps {
-        dict set ::taps $clock [lsearch -all -inline -exact -not $list $inst]
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
-}
-puts "Clock tree: west band of [llength $west_flops] flops on $count leaf buffers, $removed empty leaves removed"
-
-estimate_parasitics -placement
-
-# -----------------------------------------------------------------------------
 # SRAM clock buffers
 # -----------------------------------------------------------------------------
 # Each SRAM gets a buffer whose arrival at its clock pin comes nearest a set
 # lead on the mean register arrival. A leaf chosen by distance alone hung six
 # banks on one net and clocked them 70 ps after the mean, which cost about
 # 1,300 hold buffers on the write data. The lead helps the 50 ps hold time of
-# the SRAM inputs and leaves more of the cycle to the read data. The queue
-# macros are written straight from the west capture band, so they aim at the
-# band's arrival instead.
-set band_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+# the SRAM inputs and leaves more of the cycle to the read data.
+set sram_lead $::env(SRAM_CLOCK_LEAD_PS)
 set count 0
 dict for {name root} $::macro_clock_roots {
     set macro [$block findInst $name]
@@ -265,8 +140,7 @@ dict for {name root} $::macro_clock_roots {
     if {![dict exists $::taps $root]} {
         error "no ungated clock buffer on $root for $name"
     }
-    set target [expr {[dict get $means $root] - $::env(SRAM_CLOCK_LEAD_PS)}]
-    if {[string match *queue* $name]} { set target $band_arrival }
+    set target [expr {[dict get $means $root] - $sram_lead}]
 
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] "sram_clkbuf_$count"]
     set net [odb::dbNet_create $block "sram_clknet_$count"]
@@ -283,7 +157,6 @@ dict for {name root} $::macro_clock_roots {
         $name [[[$tap findITerm A] getNet] getName] [expr {double($distance) / $dbu}] $arrival $target]
     incr count
 }
-
 global_connect
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
