@@ -35,18 +35,22 @@ proc scan_inputs {net} {
 }
 
 # Whether a net leads to another through repeaters alone, as where placement
-# repair buffered the last flop's output on its way to the port buffer
+# repair buffered the last flop's output on its way to the port buffer. Every
+# branch is followed, because the flop's output may also feed repeaters
+# towards logic.
 proc reaches_through_repeaters {net target} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        if {$net eq $target} { return 1 }
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set output [repeater_net [$iterm getInst]]
-            if {$output ne "" && $output ne "NULL"} { set next $output }
+    set front [list $net]
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            if {$net eq $target} { return 1 }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set output [repeater_net [$iterm getInst]]
+                if {$output ne "" && $output ne "NULL"} { lappend next $output }
+            }
         }
-        if {$next eq ""} { return 0 }
-        set net $next
+        set front $next
     }
     return 0
 }
