@@ -32,8 +32,37 @@ puts [format "Routed hold before repair: %.2f ps" $hold_before]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
-if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+# -----------------------------------------------------------------------------
+# Hold cells of the west capture band
+# -----------------------------------------------------------------------------
+# The hold cells on the record inputs were put in on estimated wires, and on
+# the routes the band kept up to 30 ps more hold slack at the fast corner than
+# it needs, which the slow corner then paid about twice over in setup. They are
+# taken out here, and hold repair on the extracted wires puts back what the
+# band needs.
+proc band_hold_cells {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} { lappend found [$inst getName] }
+        lappend found {*}[band_hold_cells [[$inst findITerm Y] getNet]]
+    }
+    return $found
+}
+
+set band_cells {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match prim_data* [$bterm getName]] || [$bterm getName] eq "prim_valid"} {
+        lappend band_cells {*}[band_hold_cells [$bterm getNet]]
+    }
+}
+puts "Routed repair: [llength $band_cells] hold cells on the west capture band taken out"
+
+if {[llength $band_cells] || $setup_before < $setup_margin || $hold_before < $hold_margin} {
     global_route -start_incremental
+    if {[llength $band_cells]} { remove_buffers {*}$band_cells }
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
     detailed_placement
