@@ -61,10 +61,52 @@ proc flavour_counts {} {
 # -----------------------------------------------------------------------------
 # Candidates
 # -----------------------------------------------------------------------------
+# Cells on the port paths keep their flavour, because the port budgets and the
+# scan shift period are timed on these paths alone.
+proc stops_cone {inst} {
+    expr {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ASYNC|ICG)} [[$inst getMaster] getName]]}
+}
+
+# Cells between a port and the first register, forward from the inputs and
+# backward from the outputs
+proc port_cone {} {
+    set block [ord::get_db_block]
+    set found {}
+    set front {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lappend front [list [$bterm getIoType] $net]
+    }
+    set seen {}
+    while {[llength $front]} {
+        set front [lassign $front entry]
+        lassign $entry direction net
+        if {[dict exists $seen "$direction [$net getName]"]} continue
+        dict set seen "$direction [$net getName]" 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[stops_cone $inst]} continue
+            if {$direction eq "INPUT" && [$iterm isOutputSignal]} continue
+            if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+            dict set found [$inst getName] 1
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} continue
+                if {$direction eq "INPUT" && [$other isOutputSignal]} { lappend front [list INPUT $next] }
+                if {$direction eq "OUTPUT" && [$other isInputSignal]} { lappend front [list OUTPUT $next] }
+            }
+        }
+    }
+    return $found
+}
+set port_cells [port_cone]
+
 set candidates {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isDoNotTouch]} continue
+    if {[dict exists $port_cells [$inst getName]]} continue
     if {[regexp {^(ICG|DLL|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     if {[slower_master $master] eq "NULL"} continue
     if {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
@@ -78,7 +120,7 @@ foreach inst [$block getInsts] {
     }
     if {!$clock} { lappend candidates $inst }
 }
-puts "Threshold voltage: before [flavour_counts], [llength $candidates] cells may change"
+puts "Threshold voltage: before [flavour_counts], [llength $candidates] cells may change, [dict size $port_cells] on port paths stay"
 set hold_before [worst_slack -min]
 puts [format "Threshold voltage: setup %.2f ps, hold %.2f ps before" [worst_slack -max] $hold_before]
 
@@ -86,12 +128,11 @@ puts [format "Threshold voltage: setup %.2f ps, hold %.2f ps before" [worst_slac
 # Passes from the widest slack down
 # -----------------------------------------------------------------------------
 # Each pass moves every cell whose paths keep the threshold one flavour down,
-# then times the design again. Where the worst slack fell under the floor, or
-# under its value before the first pass where that was lower, the moved cells
-# on the paths under it go back one flavour, round by round. Where none is on
-# them, those on the nets of these paths go back, because a slower edge at a
-# side input slows the output edge of the cell on the path too.
-set bar [expr {min($setup_floor, [worst_slack -max]) - 0.5}]
+# then times the design again. The moved cells on paths under the floor go
+# back one flavour, round by round, and where none is on them, those on the
+# nets of these paths, because a slower edge at a side input slows the output
+# edge of the cell on the path too. Paths that were under the floor before
+# hold no moved cell, so they keep their slack.
 set moved {}
 foreach threshold $::env(VT_PASS_SLACKS_PS) {
     set chosen {}
@@ -106,11 +147,11 @@ foreach threshold $::env(VT_PASS_SLACKS_PS) {
         $inst swapMaster $slower
     }
     set returned 0
-    while {[worst_slack -max] < $bar} {
+    while {1} {
         set back {}
         set beside {}
-        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                          -slack_max $bar] {
+        foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                          -slack_max $setup_floor] {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin is_port]} continue
