@@ -64,17 +64,7 @@ ORFS_WORK := $(BUILD)/orfs
 RESULTS   := $(ORFS_WORK)/results/asap7/$(TOP)/base
 LOGS      := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 REPORTS   := $(ORFS_WORK)/reports/asap7/$(TOP)/base
-# Cells under a full drive stay out of layout, as the platform keeps them,
-# except the HB delay cells, which give hold repair its delay in one cell.
-XP_CELLS  := A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5 AOI222xp33 \
-              AOI22xp33 AOI22xp5 AOI311xp33 AOI31xp33 AOI31xp67 AOI321xp33 AOI322xp5 \
-              AOI32xp33 AOI331xp33 AOI332xp33 AOI333xp33 AOI33xp33 HAxp5 INVxp33 INVxp67 \
-              MAJIxp5 NAND2xp33 NAND2xp5 NAND2xp67 NAND3xp33 NAND4xp25 NAND4xp75 \
-              NAND5xp2 NOR2xp33 NOR2xp67 NOR3xp33 NOR4xp25 NOR4xp75 NOR5xp2 O2A1O1Ixp33 \
-              O2A1O1Ixp5 OAI211xp5 OAI21xp33 OAI21xp5 OAI221xp5 OAI222xp33 OAI22xp33 \
-              OAI22xp5 OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 OAI322xp33 OAI32xp33 \
-              OAI331xp33 OAI332xp33 OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
-DONT_USE  := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_CELLS)) SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS       = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
                NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_VARS)
@@ -212,7 +202,7 @@ hold-buffers:
 	    HOLD_STAGES='place $(HOLD_REPORT)/3_6_place_repair_timing.txt tree $(HOLD_REPORT)/4_cts.txt grt $(HOLD_REPORT)/5_1_grt.txt' \
 	    $(PIN) $(LAYOUT_CMD) scripts/hold_buffers.tcl > $(HOLD_REPORT)/classify.log 2>&1 \
 	    || { echo "hold-buffers: classification failed, see $(HOLD_REPORT)/classify.log"; exit 1; }
-	@sed -n '/^class /,/^Hold buffers:/p' $(HOLD_REPORT)/classify.log | tee $(HOLD_REPORT)/summary.txt
+	@sed -n '/^class /,/^cells total/p' $(HOLD_REPORT)/classify.log | tee $(HOLD_REPORT)/summary.txt
 
 # -----------------------------------------------------------------------------
 # Checks
