@@ -173,3 +173,31 @@ foreach class $classes {
     puts [format "%-22s %s %8d" $class [join $row " "] $total]
 }
 puts "Hold buffers: [llength $hold_buffers], without a path through them: $unparsed"
+
+# -----------------------------------------------------------------------------
+# Placed cells by class
+# -----------------------------------------------------------------------------
+# Classes follow the names that each step gives its cells. Taps, fill and
+# decaps are left out.
+set cell_classes {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    if {[regexp {^(SDF|DFF|ASYNC)} $master]} {
+        set class registers
+    } elseif {[regexp {^ICG} $master] || [regexp {^(clkbuf|sram_clkbuf|west_clkbuf)} $name]} {
+        set class clock_tree
+    } elseif {[is_hold_buffer $inst]} {
+        set class hold_buffers
+    } elseif {[regexp {^(rebuffer|load_slew|split|wire|max_length|input|output|scan_out_buffer)} $name]} {
+        set class repair_and_port_buffers
+    } else {
+        set class logic
+    }
+    dict incr cell_classes $class
+}
+foreach class {registers logic clock_tree repair_and_port_buffers hold_buffers} {
+    puts [format "cells %-24s %8d" $class [expr {[dict exists $cell_classes $class] ? [dict get $cell_classes $class] : 0}]]
+}
+puts [format "cells %-24s %8d" total [tcl::mathop::+ {*}[dict values $cell_classes]]]
