@@ -266,6 +266,7 @@ signoff: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)
 	$(MAKE) revb-count || status=1; \
 	$(MAKE) revb-equiv || status=1; \
 	$(MAKE) revb-scan || status=1; \
+	$(MAKE) revb-targets || status=1; \
 	$(MAKE) check-negative-eco || status=1; \
 	$(MAKE) check-negative-eco-cut || status=1; \
 	exit $$status

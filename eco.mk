@@ -22,7 +22,7 @@ REVB_ORFS = $(ORFS) NUM_CORES=1 WORK_HOME=$(CURDIR)/$(REVB)/orfs \
               RESULTS_DIR=$(CURDIR)/$(REVB_RESULTS) REPORTS_DIR=$(CURDIR)/$(REVB)/reports \
               LOG_DIR=$(CURDIR)/$(REVB)/logs OBJECTS_DIR=$(CURDIR)/$(REVB)/objects
 
-.PHONY: revb revb-src revb-synth revb-eco revb-gds revb-count revb-equiv revb-scan check-negative-eco check-negative-eco-cut
+.PHONY: revb revb-src revb-synth revb-eco revb-gds revb-count revb-equiv revb-scan revb-targets check-negative-eco check-negative-eco-cut
 
 revb: revb-synth revb-eco revb-gds revb-count revb-equiv revb-scan
 
@@ -162,3 +162,11 @@ doc/layout_b.png: $(REVB_RESULTS)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(REVB)/routed.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(REVB)/routed_picture.log 2>&1
 	convert $(REVB)/routed.png -resize 720x -colors 64 $@
+
+# -----------------------------------------------------------------------------
+# Targets of revision B
+# -----------------------------------------------------------------------------
+# The floorplan is revision A's, since revision B keeps it.
+revb-targets: $(REVB_FINAL) $(REVB_RESULTS)/6_final.def
+	@$(MAKE) --no-print-directory check-targets CLOCK_DB=$(REVB_FINAL) CLOCK_SPEF=$(REVB_RESULTS)/6_final.spef \
+	    TARGETS_LAYOUT_DEF=$(REVB_RESULTS)/6_final.def TARGETS_ROUTED_DEF=$(REVB_RESULTS)/6_final.def
