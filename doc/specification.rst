@@ -661,21 +661,21 @@ testbench (``tests/cases/latency.txt``). Each case ends in an owned tile, so
 that its entries lie at the far end of the descent. The seeded search is the
 run ``+test=search``, which is not in the run list.
 
-================================================== =========
-Primitive                                          Cycles
-================================================== =========
-Sliver in the gap between two tile rows              30
-Sliver in the gap between two quad rows              30
-Sliver along a foreign row of super-tiles            18
-Sliver along a foreign column of super-tiles         30
-Diagonal sliver through foreign super-tiles only     22
-Acute vertex in a corner cell, along a foreign row   18
-Acute vertex in a corner cell, down a foreign column 30
-Acute vertex in a corner cell, on a foreign diagonal 23
-Slowest of a seeded search (seeds 1, 4, 5 and 6)     29
-Direct primitive behind a sliver with no entry       30
-45-degree sliver in a full-screen box                45
-================================================== =========
+===================================================== ======
+Primitive                                             Cycles
+===================================================== ======
+Sliver in the gap between two tile rows               30
+Sliver in the gap between two quad rows               30
+Sliver along a foreign row of super-tiles             18
+Sliver along a foreign column of super-tiles          30
+Diagonal sliver through foreign super-tiles only      22
+Acute vertex in a corner cell, along a foreign row    18
+Acute vertex in a corner cell, down a foreign column  30
+Acute vertex in a corner cell, on a foreign diagonal  23
+Slowest of a seeded search (seeds 1, 4, 5 and 6)      29
+Direct primitive behind a sliver with no entry        30
+45-degree sliver in a full-screen box                 45
+===================================================== ======
 
 10.2 Throughput
 ---------------
@@ -956,7 +956,14 @@ channel's width and 8 um deep (CHANNEL_MOUTH_UM) is blocked as well, because
 the buses of two banks fan out to the table logic there. The band also leaves
 room beside the table logic for the revision B change. At LANES = 8 the four
 bands hold 1 to 3% of cell area after global route, against 46 to 50% without
-them. The placed macros at LANES = 8 are listed below (floorplan
+them. Below each band the read buses of the pair turn west to the merge
+logic, and global route still overflowed by a track on a few gcell edges
+there. A strip from 16 um west of the channel to 16 um east of it
+(MOUTH_STRIP_UM) and 12 um deep below the band therefore limits the placement
+density of global placement to 40%. Detailed placement would treat such a
+partial blockage as hard and fail on the tap cells under it, so the strips
+are taken out before it. The placed macros at LANES = 8 are listed below
+(floorplan
 macro placement stage). The banks are the instances
 ``u_depth_table.g_bank[i].u_depth_ram.u_fakeram`` and the queue macros
 ``u_prim_queue.g_bank[b].u_low.u_macro`` and
@@ -1076,6 +1083,20 @@ closure_sram_clocks). In the layout of closure_final the depth-bank clocks
 arrive between 198 and 258 ps against a mean of 233.5 ps at the fast corner
 (clock tree stage).
 
+The 364 capture flops of the west band are clocked by the tree like every
+other register, and sign-off finds them within 12 ps of the mean register
+arrival at every corner. They take their input budget from that mean, with a
+minimum input delay of 0. At the fast corner the hold check takes the
+reference register's clock early and the capture clock late, 5% each way on
+about 225 ps, and adds the 8 ps hold uncertainty and the flop's hold time, so
+a capture flop at the mean misses hold by 20 to 35 ps without delay on its
+input. Repair before routing added two to four hold cells to each, and on
+the routed design these are taken out and repaired again (section 12.7). A
+lead on the band's clock was tried and not kept (run record release_1_1). A lead at the fast
+corner grows about two and a half times at the slow one, so it costs more
+setup at the slow corner than the hold cells that it saves, and sign-off holds
+every port register within 5% of the period of the mean at every corner.
+
 Port delays count from the mean clock arrival at the block's registers, which
 exists only once the tree is built. The function-mode constraints are therefore
 read again after the tree, with propagated clocks, before timing is repaired
@@ -1115,6 +1136,11 @@ both of its ends lie near the north pins. The last flop of a chain drives its
 scan_out pin through a buffer of its own, because its output also feeds logic.
 Timing repair is not allowed to remove that buffer.
 
+After the tree is built, each chain keeps its flops and its last flop, but
+the flops of one clock leaf are brought together, and the leaves follow in
+order of falling clock arrival at the fast corner. Each step between leaves
+then runs from a later clock to an earlier one and gains the skew for hold.
+
 A flop whose data comes from a flop of the other clock is the first stage of a
 synchronizer, and no chain may end on one. Where a chain would, its last flop
 that is not a first stage is moved to its end. The chains at LANES = 8 are
@@ -1147,11 +1173,17 @@ macro pin edges, where M6 is the only horizontal layer over a macro.
 Setup is repaired at the slow corner and hold at the fast corner. The SRAM
 views are typical only and serve both corners, so every timing figure of a path
 through an SRAM is an estimate. The constraints derate cells and wires by 5%
-early and late, and the SRAM cells by 10%. Repair may use RVT, LVT and SLVT
-cells, and SLVT cells must stay at or below 32% of all cells. Before the clock
-tree, repair works with ideal clocks. After it, repair runs on every violating
-endpoint with propagated clocks, to a setup margin of 0 and a hold margin of
-15 ps.
+early and late, and the SRAM cells by 10%. Before the clock tree, repair
+works with ideal clocks. After it, repair runs on every violating endpoint
+with propagated clocks, to a setup margin of 0 and a hold margin of 10 ps. The
+margin was 15 ps in release 1.0. Sign-off's hold at the typical corner runs
+about 7 ps above that at the fast corner on register and scan paths, so the
+lower margin still leaves the fast corner above 4.4 ps and the typical corner
+above 11.1 ps, the worst slacks of release 1.0. The HB delay cells stay on the
+dont-use list with the platform's other cells under a full drive, although
+hold repair still places some of them. Taken off the list for every step, they
+took the west band's setup at the slow corner down to 1.8 ps in the flow's
+routed view.
 
 Hold is repaired on global-route estimates, and in the first routed run the
 detailed routes of a few short input paths came out faster than estimated.
@@ -1159,10 +1191,34 @@ After detailed routing the wires are therefore extracted, and the constraints
 are read again so that the port delays take the extracted mean clock arrival.
 Where the worst hold slack is below 5 ps, hold is repaired to a 5 ps margin
 without pin swaps, and the changed nets are routed again, globally and in
-detail. The first routed run,
+detail. Before that repair, the hold cells on the west capture band are taken
+out. They were put in on estimated wires and left the band up to 30 ps more
+hold slack at the fast corner than it needs, which cost the slow corner about
+twice as much setup. The repair on the extracted wires puts back what the band
+needs (run record release_1_1). The first routed run,
 at LANES = 4, went from -1.05 ps to +13.47 ps of hold with this step. At
 LANES = 8 the routed design had 4.65 ps of hold, and 787 hold buffers raised it
 to 13.76 ps with no routing violations left (detailed route stage).
+
+Repair may use RVT, LVT and SLVT cells everywhere, and it picks the faster
+flavours wherever it sizes for speed, also on paths that end far inside the
+period. SLVT must stay at or below 32% of all cells, and it should be used only
+where a path needs it. After the routed repair, every cell whose paths do not
+need its speed is therefore moved to the next slower flavour (SLVT to LVT, LVT
+to RVT), in passes from paths with 200 ps of setup slack at the slow corner
+down to 35 ps (VT_PASS_SLACKS_PS), on the extracted wires. Cells between a
+port and its first register keep their flavour, because the port budgets and
+the scan shift period are timed on these paths alone. The flavours share
+their footprint and pins, so the routes stay. After each pass the design is
+timed again. The moved cells on every path under 30 ps (VT_SETUP_FLOOR_PS) go
+back one flavour, round by round, and where none is on such a path, the moved
+cells on its nets go back, because a slower edge at a side input also slows
+the output edge of a cell on the path. A path that was under the floor before
+holds no moved cell. The clock network
+keeps its flavour. A register moves only where its data inputs have at least
+15 ps of hold slack (VT_HOLD_FLOOR_PS), since its hold time changes with the
+flavour, and all moved registers go back if the worst hold slack falls by
+more than 0.5 ps.
 
 13. RTL freeze
 ==============
