@@ -25,6 +25,10 @@ latency_attempt_4      604af76 synthesis -180     n/a    n/a     n/a      n/a n/
 latency_attempt_5      604af76 synthesis -76      n/a    n/a     n/a      n/a n/a      62,268
 closure_final          ca59b40 sign-off  +14.7    0      +4.4    3        0   9,246    69,469
 eco_revision_b         883dcaa sign-off  +15.6    0      +4.4    n/a      0   9,249    69,496
+band_taps_all          none    det.route +0.6     0      +9.6     1        0   n/a      n/a
+band_taps_near         none    det.route +4.6     0      +9.5     n/a      0   n/a      n/a
+release_1_1            5630772 sign-off  +18.7    0      +7.1    3        0   9,097    66,775
+release_1_1_b          5630772 sign-off  +8.8     0      +8.9    n/a      0   9,106    66,903
 ====================== ======= ========= ======== ====== ======= ======== === ======== ======
 
 The records are:
@@ -47,6 +51,12 @@ The records are:
   takes two level-1 children a cycle (22); 4 and 5 miss the clock
 - closure_final.rst: revision A laid out again with the kept walker and the
   closure changes, signed off with the latency rows open, worst paths
+- release_1_1.rst: release 1.1, revision A laid out again with the hold,
+  placement and threshold-voltage changes and revision B by its ECO stage;
+  band_taps_all and band_taps_near are its trials of a lead on the west
+  band's clock (section 2), made at 8 threads on the flow between commits
+  4357c0c and 5630772, with the flow's own routed view after the routed
+  repair
 - eco_revision_b.rst: revision B by the ECO stage on closure_final's database,
   and its sign-off
 - release.rst: make signoff on a clean checkout of f205ce5 (both revisions
@@ -60,7 +70,7 @@ synthesis and the testbench, and their slack is synthesis's estimate of the
 layout.
 
 runs/signoff.csv holds the figures that sign-off recorded (``signoff run
---record``) from build/signoff/final_a2 and final_b2, which the record check
+--record``) from build/signoff/final_a and final_b (release 1.1), which the record check
 of later runs compares with.
 
 The trial placements before these runs were not recorded. The first LANES 4
