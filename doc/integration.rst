@@ -11,10 +11,10 @@ its own quarter of the super-tiles through the TILER register. The block is
 closed at 1.1 GHz at the SS corner (0.63 V, 100 C) and is delivered in two
 revisions, A and B (section 9).
 
-Each figure below names its source. The sign-off run final_a2 is the whole
-sign-off run on the routed layout of revision A (commit ca59b40), recorded in
-``runs/closure_final.rst``. The hand-off run is ``make handoff`` on the same
-layout, whose DEF is the one that final_a2 read. Figures from the layout
+Each figure below names its source. The sign-off run final_a is the whole
+sign-off run on the routed layout of revision A of release 1.1, recorded in
+``runs/release_1_1.rst``. The hand-off run is ``make handoff`` on the same
+layout, whose DEF is the one that final_a read. Figures from the layout
 flow name the specification section that gives them.
 
 2. Outline and pins
@@ -24,7 +24,7 @@ flow name the specification section that gives them.
 -----------
 
 The block is a rectangle of 259.578 x 194.670 um (50,532 um2, sign-off run
-final_a2). Its core is inset by 2.16 um on every side. The LEF of the hand-off
+final_a). Its core is inset by 2.16 um on every side. The LEF of the hand-off
 run obstructs M1 to M9 over the whole outline, so the top routes no wire over
 the block and reaches it only at its pins.
 
@@ -82,15 +82,15 @@ add, so the limit is shared out between the two levels. The block takes 1%,
 which covers its measured drop, and leaves 2% to the levels above it, from
 the bumps to the M9 straps.
 
-The measured drop is listed below (sign-off run final_a2, static, typical corner,
+The measured drop is listed below (sign-off run final_a, static, typical corner,
 SRAMs at their stated power of 5 mW for each depth bank and 3 mW for each
 queue macro, supply held at every M9 strap).
 
 ===== ========== ===================
 Rail  Drop       Share of 0.70 V
 ===== ========== ===================
-VDD   5.67 mV    0.81%
-VSS   6.55 mV    0.94%
+VDD   5.63 mV    0.80%
+VSS   6.38 mV    0.91%
 ===== ========== ===================
 
 4. Clocks and resets
@@ -102,14 +102,14 @@ VSS   6.55 mV    0.94%
 The block has two clocks, asynchronous to each other. Each gets its own tree
 inside the block, and the top delivers it to the pin only. The periods and
 uncertainties are those of the constraints, and the mean clock arrival at the
-block's registers is that of the sign-off run final_a2, in function mode.
+block's registers is that of the sign-off run final_a, in function mode.
 
 ========== ===== ======== ======== ========= ========= ======= ======= =======
 Clock      Edge  Period,  Period,  Setup     Hold      Arrival Arrival Arrival
                  func     shift    unc.      unc.      at SS   at TT   at FF
 ========== ===== ======== ======== ========= ========= ======= ======= =======
-core_clk   North 909 ps   10 ns    27.3 ps   8 ps      409 ps  293 ps  226 ps
-hclk       South 2.5 ns   10 ns    75 ps     8 ps      82 ps   58 ps   44 ps
+core_clk   North 909 ps   10 ns    27.3 ps   8 ps      389 ps  279 ps  215 ps
+hclk       South 2.5 ns   10 ns    75 ps     8 ps      89 ps   62 ps   46 ps
 ========== ===== ======== ======== ========= ========= ======= ======= =======
 
 In scan shift both clocks run at 100 MHz from the tester, with a setup
@@ -222,7 +222,7 @@ ASAP7's scan flop has only an inverted output, so a chain with an odd number
 of flops delivers its pattern inverted. The two flops of the core reset
 synchronizer are on no chain. A shift through all sixteen chains was
 simulated on the routed netlist of revision A, with 716 shifts
-(``make check-scan``, on the layout of sign-off run final_a2).
+(``make check-scan``, on the layout of sign-off run final_a).
 
 8. SRAM views
 =============
@@ -233,7 +233,7 @@ typical only (25 C) and serve every corner, in the layout flow, in sign-off
 and in the delivered timing views. The constraints derate the SRAM cells by
 10%, against 5% for other cells and wires. The IR-drop analysis takes their
 stated power of section 3.2. Of the 105.3 mW of the sustained workload,
-sign-off counts 89.5 mW in the SRAMs (sign-off run final_a2). Every timing figure
+sign-off counts 89.5 mW in the SRAMs (sign-off run final_a). Every timing figure
 on a path through an SRAM, the power and the IR drop are therefore estimates.
 
 9. Revisions
@@ -254,7 +254,7 @@ Macros, clock      As built                            Frozen at revision A's
 tree, power grid
 Scan chains        Section 7                           The three new flops join existing
                                                        chains beside their neighbours
-Status             Judged by sign-off run final_a2,    Judged by sign-off run final_b2,
+Status             Judged by sign-off run final_a,     Judged by sign-off run final_b,
                    open on the latency (README)        open on the latency (README)
 ================== =================================== ===================================
 
@@ -311,12 +311,12 @@ the extraction rules of the ASAP7 platform (``rcx_patterns.rules``). These
 rules hold a single model, so the same wire resistance and capacitance are
 extracted at SS, TT and FF. The three files of the hand-off run differ only in
 the order of a few nodes and in the last digits of some values, in 89 (TT)
-and 96 (FF) of their 3.3 million lines (revision A, hand-off run on a clean
+and 96 (FF) of their 3.3 million lines (revision A of release 1.0, hand-off run on a clean
 checkout of commit ca59b40). Nothing in them follows the
 temperature or the process spread of the wires. The corners differ only in
 the cell libraries. Sign-off extracts once with the same rules and uses that
-extraction at all three corners, with 101.69 pF of wire capacitance at each
-(sign-off run final_a2).
+extraction at all three corners, with 115.94 pF of wire capacitance at each
+(sign-off run final_a).
 
 10.3 Timing views
 -----------------
@@ -338,11 +338,11 @@ outputs, with propagated clocks and no load beyond the port, is listed below.
 ============== ========== ========= ========= =========
 Output         Clock      SS        TT        FF
 ============== ========== ========= ========= =========
-prim_credit    core_clk   532.2 ps  387.9 ps  303.9 ps
-bin_valid      core_clk   624.3 ps  437.1 ps  328.0 ps
-bin_data[0]    core_clk   567.1 ps  395.3 ps  297.1 ps
-hrdata[0]      hclk       254.8 ps  168.6 ps  120.5 ps
-hreadyout      hclk       244.6 ps  162.1 ps  116.3 ps
+prim_credit    core_clk   568.9 ps  405.3 ps  312.4 ps
+bin_valid      core_clk   601.2 ps  416.2 ps  312.2 ps
+bin_data[0]    core_clk   543.6 ps  379.5 ps  287.0 ps
+hrdata[0]      hclk       245.0 ps  162.5 ps  116.3 ps
+hreadyout      hclk       243.5 ps  161.1 ps  115.3 ps
 ============== ========== ========= ========= =========
 
 10.4 Mode constraints
@@ -358,7 +358,7 @@ the BUFx2_ASAP7_75t_R drivers and the 5 fF loads of section 5.
 11. Open items
 ==============
 
-The items below are open at release 1.0 (doc/release.rst).
+The items below are open at release 1.1 (doc/release.rst).
 
 - The first-entry latency misses the specification's 16 cycles on thin
   primitives (section 6), so the setup unit's credits must allow for the

@@ -1,12 +1,49 @@
-================================
-Wakatipu-TLR Release 1.0 Notes
-================================
+===========================
+Wakatipu-TLR Release Notes
+===========================
 
-1. Contents
-===========
+1. Release 1.1
+==============
+
+Release 1.1 delivers both revisions again, with the same RTL and the same
+hand-off views as release 1.0, from a new layout of revision A and revision B
+made from it by the unchanged ECO stage. The layout recovers hold buffers,
+threshold voltage and power (``runs/release_1_1.rst``).
+
+The figures are listed below against release 1.0. Those of revision A come
+from sign-off run final_a and those of revision B from final_b.
+
+================================ ============================== ==============================
+Figure                           Revision A, 1.0 to 1.1         Revision B, 1.0 to 1.1
+================================ ============================== ==============================
+Placed cells                     69,469 to 66,775               69,496 to 66,903
+Hold buffers                     5,178 to 2,653                 not counted, 100 more than A
+SLVT share of cells              29.3% to 16.8%                 not measured to 16.8%
+Power outside the SRAMs          15.87 to 15.80 mW              15.87 to 15.81 mW
+Setup at SS, func                +14.7 to +18.7 ps              +15.6 to +8.8 ps
+Setup at TT and FF, func         +101.6 and +148.9 to +103.3    +98.7 and +148.9 to +96.3 ps
+                                 and +146.6 ps                  and +141.1 ps
+Setup at SS, shift               +4,275.5 to +4,268.4 ps        +4,276.4 to +4,267.5 ps
+Hold at SS, TT and FF            +17.6, +11.1, +4.4 to +21.4,   +18.5, +8.2, +4.4 to +25.9 ps,
+                                 +14.1, +7.1 ps                 +14.1 ps, +8.9 ps
+Global-route overflow            3 to 3 edges (moved)           frozen with revision A
+Changed cells of the ECO         n/a                            27 to 154
+================================ ============================== ==============================
+
+The misses of release 1.0 stand. Setup of revision A at FF in function mode
+and in scan shift, and every setup figure of revision B, end below release
+1.0's, so the requirement that no slack fall is not met. The aims of 2,500 hold buffers, 15% SLVT and 15% less power
+outside the SRAMs are missed, and global route ends with 3 overflowed edges at
+a queue macro's pin edge.
+
+2. Release 1.0
+==============
+
+2.1 Contents
+------------
 
 Release 1.0 delivers both revisions of Wakatipu-TLR as routed databases and
-GDS, each with its hand-off views, from the commit named in section 3. A clean
+GDS, each with its hand-off views, from the commit named in section 2.3. A clean
 checkout rebuilds them with ``make signoff``, which lays out revision A from
 its RTL, makes revision B by the scripted ECO on revision A's routed database,
 writes the views of both (``make handoff``) and runs the sign-off command and
@@ -28,8 +65,8 @@ SPEF                        Parasitics at SS, TT and FF
 SDC                         One file for each mode (func and shift)
 =========================== ===================================================
 
-2. Status
-=========
+2.2 Status
+----------
 
 Neither revision is signed off. The whole sign-off runs of both end SIGNOFF
 OPEN: every check passes except those that the one missed target causes, which
@@ -89,8 +126,8 @@ Every other check that applies passed, in func and shift at SS, TT and FF, and t
 check of both runs found the figures equal to those in ``runs/signoff.csv``
 (19 of 19 on revision A, 20 of 20 on revision B).
 
-3. Commit
-=========
+2.3 Commit
+----------
 
 Release 1.0 is the last commit on main at hand-off, whose message begins
 "Release 1.0". Its layout inputs are those of commit f205ce5; the commits
