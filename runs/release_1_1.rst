@@ -59,9 +59,10 @@ minimum delay of 0 from the reference, with no common clock path to credit::
 
 A capture flop at the mean thus misses hold by 20 to 35 ps at FF without delay
 on its input. The tree and global-route stages repaired that on estimated
-wires, to a 15 ps margin, with four or five cells a flop. On the routes the
-band kept up to 30 ps more hold slack at FF than it needed, and the slow
-corner paid about twice that delay in setup.
+wires, to a 15 ps margin, with four or five cells a flop. In a trial layout
+of this job the routed band kept up to 30 ps more hold slack at FF than it
+needed (prim_data[79], +29.3 ps of hold against +22.4 ps of setup at SS in the
+flow's view), and the slow corner paid about twice that delay in setup.
 
 Attempts on the band's clock
 ----------------------------
@@ -113,9 +114,9 @@ arrival (flow/scan_reorder.tcl). Their mean skew fell from +1.6 ps to 0.1 ps.
 The SRAM pins stay under 200 cells.
 
 The register pairs on other leaves stand at 1,191 cells. Their skew is small
-(5.0 ps mean), and most of their need comes from the 5% derates on the part
-of the two clock paths that they do not share, about 200 ps at FF. Leaf
-balancing cannot remove that. A tree whose branches share more of their path
+(5.0 ps mean), and most of their need comes from the 5% derates on the
+clock paths, which the timer credits back only on the part that the two
+registers share. Leaf balancing cannot remove that. A tree whose branches share more of their path
 from the root, or registers of one pipeline step placed under one leaf, is the
 next change. Three quarters of these cells are added at global route, where
 the tree's wires are first estimated from routes.
@@ -199,7 +200,7 @@ derates and the flops' setup and hold times fix. Release 1.0 split them as
 are all the path from bin_ready to u_bin_out.res_room[2], which is timed at
 the scan period and has 40.1 ps of setup slack at SS in function mode against
 47.2 ps in release 1.0. The threshold voltage stage leaves the cells of port
-paths alone, so the 7 ps came with the new placement. Neither was repaired
+paths alone, so the 7 ps came with the new layout. Neither was repaired
 before the release runs.
 
 Power on the sustained workload is the power check's, at TT:
@@ -221,9 +222,10 @@ leakage of the standard cells is 1.5% of that part, so the threshold voltage
 stage moves it little. The hold cells took 0.22 mW and take 0.12 mW. The
 rest is dynamic: 5.3 mW of internal power in the registers, which the clock
 edges drive at every cycle, 3.9 mW in the clock tree, and 3.9 mW of switching
-on the logic nets. The wire length grew from 681,558 um to 753,584 um,
-partly from the scan steps that now join leaves in order of arrival, and the
-switching power of the logic and the tree rose with it. Clock gating of the
+on the logic nets. The wire length grew from 681,558 um to 753,584 um, and
+the switching power of the logic and the tree rose with it. The new
+placement, the mouth strips and the scan steps that now join leaves in order
+of arrival all change the wire length, and their shares were not separated. Clock gating of the
 registers that hold their value is the lever that is left. It needs an RTL
 change under the freeze rule of specification section 13 and was not made.
 
