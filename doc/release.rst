@@ -36,6 +36,11 @@ and in scan shift, and every setup figure of revision B, end below release
 outside the SRAMs are missed, and global route ends with 3 overflowed edges at
 a queue macro's pin edge.
 
+A clean checkout of commit 92692bc rebuilt both revisions with ``make
+signoff`` to the figures above (run record release_1_1, section 11). Release
+1.1 is the commit that records that rebuild. It differs from 92692bc in
+documents only. Its message begins "Release 1.1".
+
 2. Release 1.0
 ==============
 

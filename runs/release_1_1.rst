@@ -360,3 +360,42 @@ Hold, worst at FF            +7.1 ps    prim_data[295] to u_prim_in.cap_data[295
 Hold, worst at TT            +14.1 ps   u_walker.u_unpack.stage_b[2][1] to               Fewer leaves between chain steps
                                         stage_nb[2][3] (scan)
 ============================ ========== ================================================ ==========================================
+
+11. Clean checkout
+==================
+
+A clean checkout of commit 92692bc into an empty folder outside the
+repository's own, with an empty build folder, ran ``make signoff`` with 8
+threads on cores 0 to 7. It took 102 minutes 46 seconds and ended with exit
+status 0. It printed:
+
+================================ ==============================================
+Step                             Result
+================================ ==============================================
+Layout of revision A             synthesized netlist and final DEF equal byte
+                                 for byte to those that final_a judged
+Hand-off views of both           equal byte for byte to those of this run,
+revisions                        the GDS files equal by strmcmp
+Sign-off, revision A             SIGNOFF OPEN, 23 passed (record among them);
+                                 open: bench, coverage, mutants, gatesim, goals
+Scan shift, revision A           SCAN-SHIFT PASS: 16 chains, 716 shifts
+Four-state reset, revision A     RESET-X PASS on the netlist and the RTL
+Targets, revision A              6 passed, 0 failed
+Equivalence, revision A routed   EQUIVALENT
+Sign-off, revision B             SIGNOFF OPEN, 24 passed (frozen and record
+                                 among them); open: bench, coverage, mutants,
+                                 gatesim, goals
+Changed cells, revision B        ECO-COUNT PASS: 154 cells changed, within the
+                                 budget of 400
+Equivalence, revision B routed   EQUIVALENT
+Scan shift, revision B           SCAN-SHIFT PASS: 16 chains, 718 shifts
+Targets, revision B              6 passed, 0 failed
+Negative ECO checks              the count failed on the over-budget patch,
+                                 and the patch stopped on the undecided
+                                 select, as expected
+================================ ==============================================
+
+Its figures equal those of final_a and final_b above. The lock check was not
+applicable there, since the checkout had no locked limits beside it. Run in
+the repository, it passed in final_a and final_b. Commits after 92692bc change
+only documents, so the release commit builds the same layout.
