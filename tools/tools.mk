@@ -43,7 +43,14 @@ SYNTH_CMD     = $(SYNTH_EXE) $(SYNTH_SCRIPT) $(TOP) $(RTL_LIST) $(SDC) $(SYNTH_D
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
-LAYOUT_VARS  := OPENROAD_EXE=$(LAYOUT_EXE)
+# The routed stages extract their wires with OpenROAD, as sign-off does
+# (flow/extract_routes.tcl).
+EXTRACT_CMD  := /usr/local/bin/openroad -no_splash -exit
+# The layout tool's hold repair also pads ends that meet the margin narrowly,
+# unless told to repair only the ends that miss it. The routed stages of
+# revision A repair only those (flow/eco_timing.tcl).
+HOLD_REPAIR_ARGS := -hold_missed_only
+LAYOUT_VARS  := OPENROAD_EXE=$(LAYOUT_EXE) EXTRACT_CMD='$(EXTRACT_CMD)' HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)'
 LAYOUT_CMD    = $(LAYOUT_EXE) -no_splash -exit
 
 # -----------------------------------------------------------------------------
