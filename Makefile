@@ -74,7 +74,8 @@ FLOORPLAN_HOOKS := flow/outline.tcl flow/pins.tcl flow/macro_layout.tcl flow/mac
                    flow/parasitics.tcl flow/route_layers.tcl
 PLACE_HOOKS     := flow/scan_stitch.tcl flow/mouth_strips_off.tcl
 CTS_HOOKS       := flow/macro_clocks_off.tcl flow/post_cts.tcl flow/scan_reorder.tcl
-ROUTE_HOOKS     := flow/eco_timing.tcl flow/vt_recover.tcl
+ROUTE_HOOKS     := flow/eco_timing.tcl flow/extract_routes.tcl flow/hold_trim.tcl flow/vt_recover.tcl \
+                   flow/port_setup.tcl
 FINISH_HOOKS    := flow/final_rc.tcl
 
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb

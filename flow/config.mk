@@ -45,6 +45,7 @@ export CHANNEL_MOUTH_UM     = 8
 export MOUTH_STRIP_UM       = 16
 export MOUTH_STRIP_DEPTH_UM = 12
 export MOUTH_STRIP_DENSITY  = 40
+export QUEUE_CHANNEL_DENSITY = 40
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/pins.tcl
@@ -97,11 +98,26 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # -----------------------------------------------------------------------------
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/eco_timing.tcl
+export EXTRACT_LEFS                 = $(TECH_LEF) \
+                                      $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                                      $(ADDITIONAL_LEFS)
 export ROUTED_SETUP_MARGIN_PS       = 5
+export ROUTED_SETUP_RESERVE_PS      = 15
 export ROUTED_HOLD_MARGIN_PS        = 5
+export ROUTED_HOLD_RESERVE_PS       = 2
+export ECO_VIEW_GUARD_PS            = 0.1
+export HOLD_TRIM_SLOW_FLOOR_PS      = 22
+export HOLD_TRIM_FAST_FLOOR_PS      = 10
+export HOLD_TRIM_SETUP_FLOOR_PS     = 50
+export HOLD_TRIM_RESERVE_PS         = 2
+export HOLD_TRIM_RESIZE_SETUP_PS    = 60
+export HOLD_TRIM_SWAP_RESERVE_PS    = 0.5
 export VT_SETUP_FLOOR_PS            = 30
 export VT_HOLD_FLOOR_PS             = 15
+export VT_PORT_SETUP_FLOOR_PS       = 40
 export VT_PASS_SLACKS_PS            = 200 120 80 60 45 35
+export PORT_SETUP_PORTS             = bin_ready
+export PORT_SETUP_FLOOR_PS          = 65
 
 # -----------------------------------------------------------------------------
 # Finishing

@@ -21,9 +21,19 @@ dict for {inst place} $layout {
 # -----------------------------------------------------------------------------
 # Pin channels
 # -----------------------------------------------------------------------------
-# Each pair's channel, between its two macros from west to east, gets a soft
-# blockage, so global placement keeps it for the pin escapes. Repair buffers
-# may still go there.
+# Each bank pair's channel, between its two macros from west to east, gets a
+# soft blockage, so global placement keeps it for the pin escapes. Repair
+# buffers may still go there.
+#
+# A queue pair's channel is where its two macros' read buses meet the merge
+# logic in front of the output registers. With a soft blockage there, global
+# placement put that logic and the registers beyond the outer macro, and the
+# buses of both macros crossed it on M6, the one horizontal layer above it,
+# which overflowed global route at the low pin edge. The queue channels hold
+# the placement density under a share instead, so the merge logic can sit
+# between the pin edges. Like the strips below, these partial blockages serve
+# global placement alone.
+set queue_density $::env(QUEUE_CHANNEL_DENSITY)
 foreach pattern {*depth* *queue*} {
     set macros [lmap entry [lsort -integer -index 0 [lmap inst [find_macros_named $pattern] {
         list [[$inst getBBox] xMin] $inst
@@ -34,7 +44,13 @@ foreach pattern {*depth* *queue*} {
         set blockage [odb::dbBlockage_create $block [$left_box xMax] \
             [expr {max([$left_box yMin], [$right_box yMin])}] [$right_box xMin] \
             [expr {min([$left_box yMax], [$right_box yMax])}]]
-        $blockage setSoft
+        if {$pattern eq "*queue*"} {
+            $blockage setMaxDensity $queue_density
+            puts [format "Queue channel: density at most %s%% from %.3f to %.3f um" $queue_density \
+                [expr {double([$left_box xMax]) / $dbu}] [expr {double([$right_box xMin]) / $dbu}]]
+        } else {
+            $blockage setSoft
+        }
     }
 }
 

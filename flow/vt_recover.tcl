@@ -61,8 +61,10 @@ proc flavour_counts {} {
 # -----------------------------------------------------------------------------
 # Candidates
 # -----------------------------------------------------------------------------
-# Cells on the port paths keep their flavour, because the port budgets and the
-# scan shift period are timed on these paths alone.
+# Cells on the port paths move only where their paths keep a higher floor,
+# because the port budgets and the scan shift period are timed on these paths,
+# and the flow takes one reference register for the port budgets at both
+# corners, where sign-off takes one for each.
 proc stops_cone {inst} {
     expr {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ASYNC|ICG)} [[$inst getMaster] getName]]}
 }
@@ -106,7 +108,6 @@ set candidates {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isDoNotTouch]} continue
-    if {[dict exists $port_cells [$inst getName]]} continue
     if {[regexp {^(ICG|DLL|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     if {[slower_master $master] eq "NULL"} continue
     if {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
@@ -120,7 +121,8 @@ foreach inst [$block getInsts] {
     }
     if {!$clock} { lappend candidates $inst }
 }
-puts "Threshold voltage: before [flavour_counts], [llength $candidates] cells may change, [dict size $port_cells] on port paths stay"
+set port_floor $::env(VT_PORT_SETUP_FLOOR_PS)
+puts "Threshold voltage: before [flavour_counts], [llength $candidates] cells may change, [dict size $port_cells] of them on port paths"
 set hold_before [worst_slack -min]
 puts [format "Threshold voltage: setup %.2f ps, hold %.2f ps before" [worst_slack -max] $hold_before]
 
@@ -138,7 +140,9 @@ foreach threshold $::env(VT_PASS_SLACKS_PS) {
     set chosen {}
     foreach inst $candidates {
         set slower [slower_master [$inst getMaster]]
-        if {$slower eq "NULL" || [output_slack $inst] < $threshold} continue
+        set floor $threshold
+        if {[dict exists $port_cells [$inst getName]]} { set floor [expr {max($threshold, $port_floor)}] }
+        if {$slower eq "NULL" || [output_slack $inst] < $floor} continue
         lappend chosen [list $inst $slower]
     }
     foreach entry $chosen {
@@ -150,8 +154,13 @@ foreach threshold $::env(VT_PASS_SLACKS_PS) {
     while {1} {
         set back {}
         set beside {}
-        foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-                          -slack_max $setup_floor] {
+        set under [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                       -slack_max $setup_floor]
+        lappend under {*}[find_timing_paths -path_delay max -from [all_inputs] -group_path_count 2000 \
+                              -endpoint_path_count 1 -slack_max $port_floor]
+        lappend under {*}[find_timing_paths -path_delay max -to [all_outputs] -group_path_count 2000 \
+                              -endpoint_path_count 1 -slack_max $port_floor]
+        foreach path $under {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin is_port]} continue

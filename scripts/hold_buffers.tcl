@@ -10,8 +10,10 @@
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 
+# Cells of hold repair, and those that the routed hold trim put back in place
+# of one (flow/hold_trim.tcl)
 proc is_hold_buffer {inst} {
-    regexp {^hold[0-9]+$} [$inst getName]
+    regexp {^(hold[0-9]+|trimback.*)$} [$inst getName]
 }
 
 set hold_buffers [lsort -dictionary [lmap inst [$block getInsts] {
