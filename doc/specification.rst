@@ -942,10 +942,19 @@ centre of the core (108.9 um against 129.8 um), and the AHB-Lite pins move to
 the part of the south edge east of the row.
 
 Every macro has a halo of 1 um, at which the standard-cell rows end and which
-the macro power grid also uses (section 12.4). The channel of each pair, over
-the height that its two macros share, carries a soft placement blockage, so
-global placement keeps it free for the pin escapes. Timing repair may still
-place buffers there.
+the macro power grid also uses (section 12.4). The channel of each bank pair,
+over the height that its two macros share, carries a soft placement blockage,
+so global placement keeps it free for the pin escapes. Timing repair may still
+place buffers there. The channel of each queue pair instead limits the
+placement density of global placement to 40% (QUEUE_CHANNEL_DENSITY). A queue
+pair's two read buses meet the merge logic of the queue's output registers in
+that channel. With a soft blockage there, global placement put the merge logic
+and the output registers beyond the outer macro of the pair, and both macros'
+read buses crossed that macro on M6, the one horizontal layer over it. Global
+route then overflowed by a track on three gcell edges at the low pin edge of
+the first queue macro (release 1.1, first build). With the density limit the
+merge logic sits between the pin edges, and global route ends with no
+overflow.
 
 Two more soft blockages keep logic away from where the bank buses cross. The
 16 um gap between the two middle pairs faces the backs of banks 3 and 4, so
@@ -962,7 +971,7 @@ there. A strip from 16 um west of the channel to 16 um east of it
 (MOUTH_STRIP_UM) and 12 um deep below the band therefore limits the placement
 density of global placement to 40%. Detailed placement would treat such a
 partial blockage as hard and fail on the tap cells under it, so the strips
-are taken out before it. The placed macros at LANES = 8 are listed below
+and the density limits of the queue channels are taken out before it. The placed macros at LANES = 8 are listed below
 (floorplan
 macro placement stage). The banks are the instances
 ``u_depth_table.g_bank[i].u_depth_ram.u_fakeram`` and the queue macros
@@ -1187,18 +1196,61 @@ routed view.
 
 Hold is repaired on global-route estimates, and in the first routed run the
 detailed routes of a few short input paths came out faster than estimated.
-After detailed routing the wires are therefore extracted, and the constraints
-are read again so that the port delays take the extracted mean clock arrival.
-Where the worst hold slack is below 5 ps, hold is repaired to a 5 ps margin
-without pin swaps, and the changed nets are routed again, globally and in
-detail. Before that repair, the hold cells on the west capture band are taken
-out. They were put in on estimated wires and left the band up to 30 ps more
-hold slack at the fast corner than it needs, which cost the slow corner about
-twice as much setup. The repair on the extracted wires puts back what the band
-needs (run record release_1_1). The first routed run,
-at LANES = 4, went from -1.05 ps to +13.47 ps of hold with this step. At
-LANES = 8 the routed design had 4.65 ps of hold, and 787 hold buffers raised it
-to 13.76 ps with no routing violations left (detailed route stage).
+After detailed routing the routes are therefore written out and extracted by
+OpenROAD's extractor, the one that sign-off uses (flow/extract_routes.tcl),
+with the vias' resistance from the platform's wire figures. The layout tool's
+own extractor gave up to 7% less capacitance on long nets, and on release
+1.1's first layout the flow's setup slack on the west capture band then lay up
+to 11 ps above sign-off's at the slow corner; on OpenROAD's extraction it lay
+within 0.5 ps. The constraints are read again, so that the port delays take
+the extracted mean clock arrival. Setup is then repaired to 20 ps and hold to
+7 ps (ROUTED_SETUP_MARGIN_PS and ROUTED_HOLD_MARGIN_PS, 5 ps each, which
+revision B's ECO stage also uses, plus ROUTED_SETUP_RESERVE_PS and
+ROUTED_HOLD_RESERVE_PS), without pin swaps, and the changed nets are routed
+again, globally and in detail. Hold repair here mends only the ends that miss
+the margin: the layout tool otherwise pads the ends that meet it narrowly as
+well. Before that repair, the hold cells on the west capture band are taken
+out, because they were put in on estimated wires (run record release_1_1).
+
+The routes then leave many hold cells without a purpose: paths that hold
+repair timed on estimated wires, shorter than their routes, keep far more
+hold slack than the margin. In release 1.1's first build the band kept up to
+41 ps of hold slack at the fast corner on the flops with the least setup slack
+at the slow one. Each hold cell is taken out where every path through it keeps
+22 ps of hold slack at the slow corner and 10 ps at the fast one
+(HOLD_TRIM_SLOW_FLOOR_PS, HOLD_TRIM_FAST_FLOOR_PS) without the cell's own
+delay and a reserve of 2 ps (flow/hold_trim.tcl). The slow corner's floor is
+the higher one because release 1.0's hold at SS was 17.6 ps. A cell whose driver has other
+loads is put back if those fall under 50 ps of setup slack at the slow corner
+(HOLD_TRIM_SETUP_FLOOR_PS). On paths under 60 ps of setup slack
+(HOLD_TRIM_RESIZE_SETUP_PS), each remaining hold cell, and every delay cell,
+then takes the delay cell or buffer, of any flavour, that leaves the least hold
+slack above both floors, timed on its own wires with a reserve of 0.5 ps
+(HOLD_TRIM_SWAP_RESERVE_PS). Hold repair also turns port buffers into delay
+cells, which on a long wire cost the slow corner far more than they give the
+fast one. Where an end then misses a margin, setup and hold are repaired once
+more, and the changed nets are routed again. After the threshold voltage
+stage, the same cells take the flavour of their own type that leaves the least
+hold slack above the floors, which keeps the routes.
+
+Scan shift mode times the paths from the east input bin_ready at the scan
+period, so the worst setup slack of that mode follows these paths. The cells
+on a path from bin_ready (PORT_SETUP_PORTS) under 65 ps of setup slack at the
+slow corner (PORT_SETUP_FLOOR_PS) take another drive strength of their function
+before the hold trim's routes, and the next faster flavour after the
+threshold voltage stage, where the hold slack through the cell keeps 15 ps
+(flow/port_setup.tcl).
+
+Revision B's ECO stage times revision A's database on the layout tool's own
+extraction and pads every path that it finds under the routed hold margin. Its
+first run on this flow's layout found one band input 0.6 ps under and put in
+123 hold cells and resized 204. The last step of the route stage therefore
+extracts the layout as the ECO stage does. Where an end lies under the margin
+and 0.1 ps (ECO_VIEW_GUARD_PS) in that view, one buffer or delay cell on its
+shortest path becomes the delay cell or buffer that lifts the end to that floor
+and leaves it the most setup slack, at least the routed setup margin; only an
+end that this cannot mend gets hold repair in that view. In a trial, a repair there with a new cell cost a band input 66 ps
+of setup at the slow corner for a miss of 2 ps.
 
 Repair may use RVT, LVT and SLVT cells everywhere, and it picks the faster
 flavours wherever it sizes for speed, also on paths that end far inside the
@@ -1207,11 +1259,13 @@ where a path needs it. After the routed repair, every cell whose paths do not
 need its speed is therefore moved to the next slower flavour (SLVT to LVT, LVT
 to RVT), in passes from paths with 200 ps of setup slack at the slow corner
 down to 35 ps (VT_PASS_SLACKS_PS), on the extracted wires. Cells between a
-port and its first register keep their flavour, because the port budgets and
-the scan shift period are timed on these paths alone. The flavours share
+port and its first register move only where their paths keep 40 ps
+(VT_PORT_SETUP_FLOOR_PS), because the port budgets and the scan shift period
+are timed on these paths, and the flow's single reference register for both
+corners differs from sign-off's one for each. The flavours share
 their footprint and pins, so the routes stay. After each pass the design is
-timed again. The moved cells on every path under 30 ps (VT_SETUP_FLOOR_PS) go
-back one flavour, round by round, and where none is on such a path, the moved
+timed again. The moved cells on every path under 30 ps (VT_SETUP_FLOOR_PS),
+and on every port path under 40 ps, go back one flavour, round by round, and where none is on such a path, the moved
 cells on its nets go back, because a slower edge at a side input also slows
 the output edge of a cell on the path. A path that was under the floor before
 holds no moved cell. The clock network
