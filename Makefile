@@ -178,7 +178,8 @@ $(GRT_DEF): $(GRT_DB)
 runs/congestion_grt.png: $(GRT_DEF) flow/picture.tcl flow/congestion_marks.tcl
 	PICTURE_DEF=$(GRT_DEF) PICTURE_PNG=$(BUILD)/grt.png PICTURE_ROUTED=1 PICTURE_AREA='0 0 259.578 194.670' \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/grt_picture.log 2>&1
-	tclsh flow/congestion_marks.tcl $(REPORTS)/congestion_post_recover_power.rpt 194.670 0.25 $(BUILD)/grt_marks.txt
+	tclsh flow/congestion_marks.tcl $(REPORTS)/congestion_post_recover_power.rpt $(LOGS)/5_1_grt.log \
+	    194.670 0.25 $(BUILD)/grt_marks.txt
 	convert $(BUILD)/grt.png -draw "$$(cat $(BUILD)/grt_marks.txt)" -resize 720x -colors 64 $@
 
 # -----------------------------------------------------------------------------
