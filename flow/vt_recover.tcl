@@ -122,6 +122,19 @@ foreach inst [$block getInsts] {
     if {!$clock} { lappend candidates $inst }
 }
 set port_floor $::env(VT_PORT_SETUP_FLOOR_PS)
+
+# Revision B's patch adds a gate to each tile's zmax select ahead of the T3
+# bound registers (specification section 14.2), and its ECO stage repairs
+# setup on its own extraction where the patched paths fall under its margin;
+# a cell that repair widened there moved, which the frozen check counts. The
+# paths into the registers named by VT_ECO_REGISTERS keep a higher floor.
+set eco_floor $::env(VT_ECO_SETUP_FLOOR_PS)
+set eco_ends {}
+foreach pattern $::env(VT_ECO_REGISTERS) {
+    lappend eco_ends {*}[get_pins -quiet -hierarchical "$pattern/D"]
+}
+if {![llength $eco_ends]} { error "Threshold voltage: no register matches VT_ECO_REGISTERS" }
+puts "Threshold voltage: [llength $eco_ends] data pins of revision B's patched registers keep $eco_floor ps"
 puts "Threshold voltage: before [flavour_counts], [llength $candidates] cells may change, [dict size $port_cells] of them on port paths"
 set hold_before [worst_slack -min]
 puts [format "Threshold voltage: setup %.2f ps, hold %.2f ps before" [worst_slack -max] $hold_before]
@@ -160,6 +173,10 @@ foreach threshold $::env(VT_PASS_SLACKS_PS) {
                               -endpoint_path_count 1 -slack_max $port_floor]
         lappend under {*}[find_timing_paths -path_delay max -to [all_outputs] -group_path_count 2000 \
                               -endpoint_path_count 1 -slack_max $port_floor]
+        if {[llength $eco_ends]} {
+            lappend under {*}[find_timing_paths -path_delay max -to $eco_ends -group_path_count 2000 \
+                                  -endpoint_path_count 1 -slack_max $eco_floor]
+        }
         foreach path $under {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
