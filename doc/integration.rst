@@ -12,8 +12,8 @@ closed at 1.1 GHz at the SS corner (0.63 V, 100 C) and is delivered in two
 revisions, A and B (section 9).
 
 Each figure below names its source. The sign-off run final_a is the whole
-sign-off run on the routed layout of revision A of release 1.1, recorded in
-``runs/release_1_1.rst``. The hand-off run is ``make handoff`` on the same
+sign-off run on the routed layout of revision A of release 1.1 (second build), recorded in
+``runs/release_1_1_second.rst``. The hand-off run is ``make handoff`` on the same
 layout, whose DEF is the one that final_a read. Figures from the layout
 flow name the specification section that gives them.
 
@@ -89,8 +89,8 @@ queue macro, supply held at every M9 strap).
 ===== ========== ===================
 Rail  Drop       Share of 0.70 V
 ===== ========== ===================
-VDD   5.63 mV    0.80%
-VSS   6.38 mV    0.91%
+VDD   6.07 mV    0.87%
+VSS   6.73 mV    0.96%
 ===== ========== ===================
 
 4. Clocks and resets
@@ -108,8 +108,8 @@ block's registers is that of the sign-off run final_a, in function mode.
 Clock      Edge  Period,  Period,  Setup     Hold      Arrival Arrival Arrival
                  func     shift    unc.      unc.      at SS   at TT   at FF
 ========== ===== ======== ======== ========= ========= ======= ======= =======
-core_clk   North 909 ps   10 ns    27.3 ps   8 ps      389 ps  279 ps  215 ps
-hclk       South 2.5 ns   10 ns    75 ps     8 ps      89 ps   62 ps   46 ps
+core_clk   North 909 ps   10 ns    27.3 ps   8 ps      408 ps  293 ps  227 ps
+hclk       South 2.5 ns   10 ns    75 ps     8 ps      79 ps   56 ps   42 ps
 ========== ===== ======== ======== ========= ========= ======= ======= =======
 
 In scan shift both clocks run at 100 MHz from the tester, with a setup
@@ -232,7 +232,7 @@ four fakeram7_64x256 macros for the primitive queue. Their Liberty views are
 typical only (25 C) and serve every corner, in the layout flow, in sign-off
 and in the delivered timing views. The constraints derate the SRAM cells by
 10%, against 5% for other cells and wires. The IR-drop analysis takes their
-stated power of section 3.2. Of the 105.3 mW of the sustained workload,
+stated power of section 3.2. Of the 104.8 mW of the sustained workload,
 sign-off counts 89.5 mW in the SRAMs (sign-off run final_a). Every timing figure
 on a path through an SRAM, the power and the IR drop are therefore estimates.
 
@@ -315,7 +315,7 @@ and 96 (FF) of their 3.3 million lines (revision A of release 1.0, hand-off run 
 checkout of commit ca59b40). Nothing in them follows the
 temperature or the process spread of the wires. The corners differ only in
 the cell libraries. Sign-off extracts once with the same rules and uses that
-extraction at all three corners, with 115.94 pF of wire capacitance at each
+extraction at all three corners, with 106.39 pF of wire capacitance at each
 (sign-off run final_a).
 
 10.3 Timing views
@@ -338,11 +338,11 @@ outputs, with propagated clocks and no load beyond the port, is listed below.
 ============== ========== ========= ========= =========
 Output         Clock      SS        TT        FF
 ============== ========== ========= ========= =========
-prim_credit    core_clk   568.9 ps  405.3 ps  312.4 ps
-bin_valid      core_clk   601.2 ps  416.2 ps  312.2 ps
-bin_data[0]    core_clk   543.6 ps  379.5 ps  287.0 ps
-hrdata[0]      hclk       245.0 ps  162.5 ps  116.3 ps
-hreadyout      hclk       243.5 ps  161.1 ps  115.3 ps
+prim_credit    core_clk   544.1 ps  397.8 ps  313.1 ps
+bin_valid      core_clk   589.6 ps  414.1 ps  314.5 ps
+bin_data[0]    core_clk   577.4 ps  403.0 ps  304.4 ps
+hrdata[0]      hclk       254.3 ps  167.5 ps  119.2 ps
+hreadyout      hclk       221.9 ps  147.7 ps  106.6 ps
 ============== ========== ========= ========= =========
 
 10.4 Mode constraints
@@ -365,7 +365,10 @@ The items below are open at release 1.1 (doc/release.rst).
   larger figures.
 - The SRAM views are typical only, so timing through the SRAMs, power and IR
   drop are estimates (section 8).
-- The SPEF files carry one extraction model at every corner (section 10.2).
+- The SPEF files carry one extraction model at every corner (section 10.2),
+  and are extracted by the layout tool, whose capacitance on long nets is up
+  to 7% below that of OpenROAD's extraction, which the routed stages and
+  sign-off use.
 - The views have not been checked against flat timing of a top that
   instantiates the block, and no top has read the LEF or the GDS.
 - ASAP7 has no LVS deck here. Sign-off traced the GDS's metal to the cells'

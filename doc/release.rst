@@ -6,9 +6,15 @@ Wakatipu-TLR Release Notes
 ==============
 
 Release 1.1 delivers both revisions again, with the same RTL and the same
-hand-off views as release 1.0, from a new layout of revision A and revision B
-made from it by the unchanged ECO stage. The layout recovers hold buffers,
-threshold voltage and power (``runs/release_1_1.rst``).
+kinds of hand-off views as release 1.0, from a new layout of revision A and
+revision B made from it by the unchanged ECO stage. The layout recovers hold
+buffers, threshold voltage and power without giving any slack away
+(``runs/release_1_1_second.rst``).
+
+Release 1.1 was first named at commit 3a9f8c9. That build left revision A's
+setup at FF and in scan shift and every setup figure of revision B under
+release 1.0's, and global route with 3 overflowed edges (``runs/release_1_1.rst``).
+The build below replaces it.
 
 The figures are listed below against release 1.0. Those of revision A come
 from sign-off run final_a and those of revision B from final_b.
@@ -16,30 +22,30 @@ from sign-off run final_a and those of revision B from final_b.
 ================================ ============================== ==============================
 Figure                           Revision A, 1.0 to 1.1         Revision B, 1.0 to 1.1
 ================================ ============================== ==============================
-Placed cells                     69,469 to 66,775               69,496 to 66,903
-Hold buffers                     5,178 to 2,653                 not counted, 100 more than A
-SLVT share of cells              29.3% to 16.8%                 not measured to 16.8%
-Power outside the SRAMs          15.87 to 15.80 mW              15.87 to 15.81 mW
-Setup at SS, func                +14.7 to +18.7 ps              +15.6 to +8.8 ps
-Setup at TT and FF, func         +101.6 and +148.9 to +103.3    +98.7 and +148.9 to +96.3 ps
-                                 and +146.6 ps                  and +141.1 ps
-Setup at SS, shift               +4,275.5 to +4,268.4 ps        +4,276.4 to +4,267.5 ps
-Hold at SS, TT and FF            +17.6, +11.1, +4.4 to +21.4,   +18.5, +8.2, +4.4 to +25.9 ps,
-                                 +14.1, +7.1 ps                 +14.1 ps, +8.9 ps
-Global-route overflow            3 to 3 edges (moved)           frozen with revision A
-Changed cells of the ECO         n/a                            27 to 154
+Placed cells                     69,469 to 65,585               69,496 to 65,612
+Hold buffers                     5,178 to 1,109                 not counted, none added by
+                                                                the ECO
+SLVT share of cells              29.3% to 14.3%                 not measured to 14.3%
+Power outside the SRAMs          15.87 to 15.38 mW              15.87 to 15.39 mW
+Setup at SS, func                +14.7 to +29.1 ps              +15.6 to +23.6 ps
+Setup at TT and FF, func         +101.6 and +148.9 to +116.0    +98.7 and +148.9 to +116.1
+                                 and +163.4 ps                  and +163.6 ps
+Setup at SS, TT and FF, shift    +4,275.5, +4,403.2, +4,472.5   +4,276.4, +4,400.3, +4,472.5
+                                 to +4,286.6, +4,409.7,         to +4,285.6, +4,409.8,
+                                 +4,476.5 ps                    +4,476.8 ps
+Hold at SS, TT and FF            +17.6, +11.1, +4.4 to +22.5,   +18.5, +8.2, +4.4 to +22.5,
+                                 +15.3, +7.3 ps                 +15.3, +7.5 ps
+Global-route overflow            3 edges to none                frozen with revision A
+Changed cells of the ECO         n/a                            27 to 27
 ================================ ============================== ==============================
 
-The misses of release 1.0 stand. Setup of revision A at FF in function mode
-and in scan shift, and every setup figure of revision B, end below release
-1.0's, so the requirement that no slack fall is not met. The aims of 2,500 hold buffers, 15% SLVT and 15% less power
-outside the SRAMs are missed, and global route ends with 3 overflowed edges at
-a queue macro's pin edge.
+The misses of release 1.0 stand. Of the aims of this release, power outside
+the SRAMs fell 3.1%, not 15%; the aims of 2,500 hold buffers and 15% SLVT are
+met.
 
-A clean checkout of commit 92692bc rebuilt both revisions with ``make
-signoff`` to the figures above (run record release_1_1, section 11). Release
-1.1 is the commit that records that rebuild. It differs from 92692bc in
-documents only. Its message begins "Release 1.1".
+A clean checkout rebuilt both revisions with ``make signoff`` to the figures
+above (run record release_1_1_second, section 10). Release 1.1 is the commit
+that records that rebuild; its message begins "Release 1.1".
 
 2. Release 1.0
 ==============

@@ -57,6 +57,10 @@ The records are:
   band's clock (section 2), made at 8 threads on the flow between commits
   4357c0c and 5630772, with the flow's own routed view after the routed
   repair
+- release_1_1_second.rst: release 1.1's second build, revision A laid out
+  again with the routed stages on sign-off's extraction, the hold trim and
+  the queue channels' density limit, revision B by its ECO stage, both
+  signed off, and the clean-checkout make signoff
 - eco_revision_b.rst: revision B by the ECO stage on closure_final's database,
   and its sign-off
 - release.rst: make signoff on a clean checkout of f205ce5 (both revisions
@@ -70,7 +74,7 @@ synthesis and the testbench, and their slack is synthesis's estimate of the
 layout.
 
 runs/signoff.csv holds the figures that sign-off recorded (``signoff run
---record``) from build/signoff/final_a and final_b (release 1.1), which the record check
+--record``) from build/signoff/final_a and final_b (release 1.1, second build), which the record check
 of later runs compares with.
 
 The trial placements before these runs were not recorded. The first LANES 4
