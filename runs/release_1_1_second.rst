@@ -292,3 +292,39 @@ Hold, worst at TT   +15.3 ps u_walker.fifo1_mask[2][6] to fifo1_mask[3][6]    No
   the rows it keeps open, the typical-only SRAM views, one SPEF model.
 - The hand-off views still carry the layout tool's own extraction (section
   10 of the integration notes), not OpenROAD's that the routed stages now use.
+
+10. Clean checkout
+==================
+
+A clone of commit 217ec3d into an empty folder outside the repository's own
+built both layouts and all hand-off views from an empty build folder (``make
+gds``, ``make revb``, ``make handoff``, 8 threads). The record commit ca6a9c6,
+which changes runs/ and documents only, was then pulled into it, and ``make
+signoff`` there rebuilt nothing and ran every check. It ended with exit
+status 0:
+
+================================ ==============================================
+Step                             Result
+================================ ==============================================
+Layouts of both revisions        synthesized netlists, final DEFs and routed
+                                 netlists equal byte for byte to those that
+                                 final_a and final_b judged
+Hand-off views of both           equal byte for byte to those of this run, the
+revisions                        GDS files equal by strmcmp
+Sign-off, revision A             SIGNOFF OPEN, 23 passed (record among them);
+                                 open: bench, coverage, mutants, gatesim, goals
+Scan shift, four-state reset     SCAN-SHIFT PASS (16 chains, 716 shifts),
+                                 RESET-X PASS on the netlist and the RTL
+Targets, equivalence, A          6 passed, 0 failed; EQUIVALENT
+Sign-off, revision B             SIGNOFF OPEN, 24 passed (frozen and record
+                                 among them); same open rows
+Revision B count, equivalence,   ECO-COUNT PASS (27 cells), EQUIVALENT,
+scan, targets                    SCAN-SHIFT PASS (718 shifts), 6 passed
+Negative ECO checks              the count failed on the over-budget patch and
+                                 the patch stopped on the undecided select, as
+                                 expected
+================================ ==============================================
+
+The lock check was not applicable there (no locked limits beside the clone);
+in the repository it passed in final_a and final_b. CI (.ci/run on a fresh
+clone of 894747a with an emptied environment) passed 3 of 3 in 10 min 45 s.
