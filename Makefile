@@ -71,8 +71,8 @@ ORFS       = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_HOOKS := flow/outline.tcl flow/pins.tcl flow/macro_layout.tcl flow/macro_place.tcl \
                    flow/check_macros.tcl flow/pdn.tcl flow/check_supply.tcl flow/scan_swap.tcl \
-                   flow/parasitics.tcl flow/route_layers.tcl
-PLACE_HOOKS     := flow/scan_stitch.tcl flow/mouth_strips_off.tcl
+                   flow/parasitics.tcl flow/route_layers.tcl flow/spare_cells.tcl
+PLACE_HOOKS     := flow/spare_clocks.tcl flow/scan_stitch.tcl flow/mouth_strips_off.tcl
 CTS_HOOKS       := flow/macro_clocks_off.tcl flow/post_cts.tcl flow/scan_reorder.tcl
 ROUTE_HOOKS     := flow/eco_timing.tcl flow/extract_routes.tcl flow/hold_trim.tcl flow/vt_recover.tcl \
                    flow/port_setup.tcl
@@ -161,11 +161,12 @@ include handoff.mk
 # Documents
 # -----------------------------------------------------------------------------
 # Routed layout picture for the documents, drawn at full size so that the
-# cells show, then reduced
-doc/layout.png: $(RESULTS)/6_final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/routed.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1
-	convert $(BUILD)/routed.png -resize 720x -colors 64 $@
+# cells show, with the spare clusters marked, then reduced
+doc/layout.png: $(RESULTS)/6_final.def flow/picture.tcl flow/spare_marks.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/routed.png PICTURE_ROUTED=1 PICTURE_AREA='0 0 259.578 194.670' \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1
+	tclsh flow/spare_marks.tcl $< 194.670 0.25 $(BUILD)/spare_marks.txt
+	convert $(BUILD)/routed.png -draw "$$(cat $(BUILD)/spare_marks.txt)" -resize 720x -colors 64 $@
 
 # Overflowed gcell edges at the end of global route, marked on the layout of
 # that stage and reduced for the run records
@@ -181,6 +182,21 @@ runs/congestion_grt.png: $(GRT_DEF) flow/picture.tcl flow/congestion_marks.tcl
 	tclsh flow/congestion_marks.tcl $(REPORTS)/congestion_post_recover_power.rpt $(LOGS)/5_1_grt.log \
 	    194.670 0.25 $(BUILD)/grt_marks.txt
 	convert $(BUILD)/grt.png -draw "$$(cat $(BUILD)/grt_marks.txt)" -resize 720x -colors 64 $@
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Spares of each revision by type, region and clock, taken and free
+SPARES := $(BUILD)/spares
+
+.PHONY: spare-inventory
+spare-inventory: $(FINAL_DB) $(REVB_FINAL)
+	@mkdir -p $(SPARES)
+	INVENTORY_DB=$(FINAL_DB) INVENTORY_OUT=$(SPARES)/rev_a.txt \
+	    $(PIN) $(LAYOUT_CMD) scripts/spare_inventory.tcl > $(SPARES)/rev_a.log 2>&1 || { tail -5 $(SPARES)/rev_a.log; exit 1; }
+	INVENTORY_DB=$(REVB_FINAL) INVENTORY_OUT=$(SPARES)/rev_b.txt \
+	    $(PIN) $(LAYOUT_CMD) scripts/spare_inventory.tcl > $(SPARES)/rev_b.log 2>&1 || { tail -5 $(SPARES)/rev_b.log; exit 1; }
+	@tail -1 $(SPARES)/rev_a.log $(SPARES)/rev_b.log
 
 # -----------------------------------------------------------------------------
 # Hold buffers by cause
@@ -271,6 +287,7 @@ signoff: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)
 	$(MAKE) revb-targets || status=1; \
 	$(MAKE) check-negative-eco || status=1; \
 	$(MAKE) check-negative-eco-cut || status=1; \
+	$(MAKE) spare-inventory || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
