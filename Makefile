@@ -74,7 +74,7 @@ FLOORPLAN_HOOKS := flow/outline.tcl flow/pins.tcl flow/macro_layout.tcl flow/mac
                    flow/parasitics.tcl flow/route_layers.tcl flow/spare_cells.tcl
 PLACE_HOOKS     := flow/spare_clocks.tcl flow/scan_stitch.tcl flow/mouth_strips_off.tcl
 CTS_HOOKS       := flow/macro_clocks_off.tcl flow/post_cts.tcl flow/scan_reorder.tcl
-ROUTE_HOOKS     := flow/eco_timing.tcl flow/extract_routes.tcl flow/hold_trim.tcl flow/vt_recover.tcl \
+ROUTE_HOOKS     := flow/eco_timing.tcl flow/annotate_routes.tcl flow/extract_routes.tcl flow/hold_trim.tcl flow/vt_recover.tcl \
                    flow/port_setup.tcl
 FINISH_HOOKS    := flow/final_rc.tcl
 
@@ -184,21 +184,6 @@ runs/congestion_grt.png: $(GRT_DEF) flow/picture.tcl flow/congestion_marks.tcl
 	convert $(BUILD)/grt.png -draw "$$(cat $(BUILD)/grt_marks.txt)" -resize 720x -colors 64 $@
 
 # -----------------------------------------------------------------------------
-# Spare cells
-# -----------------------------------------------------------------------------
-# Spares of each revision by type, region and clock, taken and free
-SPARES := $(BUILD)/spares
-
-.PHONY: spare-inventory
-spare-inventory: $(FINAL_DB) $(REVB_FINAL)
-	@mkdir -p $(SPARES)
-	INVENTORY_DB=$(FINAL_DB) INVENTORY_OUT=$(SPARES)/rev_a.txt \
-	    $(PIN) $(LAYOUT_CMD) scripts/spare_inventory.tcl > $(SPARES)/rev_a.log 2>&1 || { tail -5 $(SPARES)/rev_a.log; exit 1; }
-	INVENTORY_DB=$(REVB_FINAL) INVENTORY_OUT=$(SPARES)/rev_b.txt \
-	    $(PIN) $(LAYOUT_CMD) scripts/spare_inventory.tcl > $(SPARES)/rev_b.log 2>&1 || { tail -5 $(SPARES)/rev_b.log; exit 1; }
-	@tail -1 $(SPARES)/rev_a.log $(SPARES)/rev_b.log
-
-# -----------------------------------------------------------------------------
 # Hold buffers by cause
 # -----------------------------------------------------------------------------
 # Every hold buffer of the routed layout, with the stage that added it and the
@@ -287,6 +272,7 @@ signoff: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)
 	$(MAKE) revb-targets || status=1; \
 	$(MAKE) check-negative-eco || status=1; \
 	$(MAKE) check-negative-eco-cut || status=1; \
+	$(MAKE) check-negative-eco-spares || status=1; \
 	$(MAKE) spare-inventory || status=1; \
 	exit $$status
 

@@ -11,6 +11,10 @@ REVB_RESULTS  := $(REVB)/results
 REVB_FINAL    := $(REVB_RESULTS)/6_final.odb
 REVB_BUDGET   := 400
 
+# A patch cell takes a free spare of its function no further than this from
+# where the cell belongs.
+ECO_SPARE_REACH_UM := 50
+
 # Revision A's routed database is the start. Another run may be named with
 # REVA_RESULTS, whose 6_final.odb, .sdc and .def are read.
 REVA_RESULTS  ?= $(RESULTS)
@@ -22,7 +26,8 @@ REVB_ORFS = $(ORFS) NUM_CORES=1 WORK_HOME=$(CURDIR)/$(REVB)/orfs \
               RESULTS_DIR=$(CURDIR)/$(REVB_RESULTS) REPORTS_DIR=$(CURDIR)/$(REVB)/reports \
               LOG_DIR=$(CURDIR)/$(REVB)/logs OBJECTS_DIR=$(CURDIR)/$(REVB)/objects
 
-.PHONY: revb revb-src revb-synth revb-eco revb-gds revb-count revb-equiv revb-scan revb-targets check-negative-eco check-negative-eco-cut
+.PHONY: revb revb-src revb-synth revb-eco revb-gds revb-count revb-equiv revb-scan revb-targets check-negative-eco check-negative-eco-cut \
+        check-negative-eco-spares
 
 revb: revb-synth revb-eco revb-gds revb-count revb-equiv revb-scan
 
@@ -64,16 +69,16 @@ signoff: $(REVB)/design.json $(REVB_SYNTH)/$(TOP).v
 # -----------------------------------------------------------------------------
 # Patch, placement, routing and fill
 # -----------------------------------------------------------------------------
-ECO_SCRIPTS := flow/eco_revision_b.tcl flow/eco_netlist.tcl
+ECO_SCRIPTS := flow/eco_revision_b.tcl flow/eco_netlist.tcl flow/annotate_routes.tcl flow/extract_routes.tcl
 
 $(REVB_FINAL) $(REVB_RESULTS)/6_final.def $(REVB_RESULTS)/6_final.v $(REVB_RESULTS)/6_final.sdc \
 $(REVB_RESULTS)/6_final.spef &: $(REVA_DB) $(REVA_SDC) $(ECO_SCRIPTS)
 	rm -rf $(REVB_RESULTS) $(REVB)/reports $(REVB)/logs
 	mkdir -p $(REVB_RESULTS) $(REVB)/reports $(REVB)/logs
 	$(REVB_ORFS) ECO_START_DB=$(abspath $(REVA_DB)) ECO_START_SDC=$(abspath $(REVA_SDC)) \
-	    RUN_SCRIPT=flow/eco_revision_b.tcl RUN_LOG_NAME_STEM=eco run > /dev/null
+	    ECO_SPARE_REACH_UM=$(ECO_SPARE_REACH_UM) RUN_SCRIPT=flow/eco_revision_b.tcl RUN_LOG_NAME_STEM=eco run > /dev/null
 	@grep -q '^ECO stage complete' $(REVB)/logs/eco.log || { tail -20 $(REVB)/logs/eco.log; exit 1; }
-	@grep -e '^New cells' -e '^Tied' -e '^Final' $(REVB)/logs/eco.log
+	@grep -e '^Spares taken' -e '^Cells added' -e '^Tied' -e '^Nets rerouted' -e '^Final' $(REVB)/logs/eco.log
 
 revb-eco: $(REVB_FINAL)
 
@@ -128,7 +133,7 @@ check-negative-eco-cut: $(REVA_DB) $(REVA_SDC)
 	        RESULTS_DIR=$(abspath $(ECO_NEGATIVE_CUT))/results REPORTS_DIR=$(abspath $(ECO_NEGATIVE_CUT))/reports \
 	        LOG_DIR=$(abspath $(ECO_NEGATIVE_CUT))/logs OBJECTS_DIR=$(abspath $(ECO_NEGATIVE_CUT))/objects \
 	        ECO_START_DB=$(abspath $(ECO_NEGATIVE_CUT))/start.odb ECO_START_SDC=$(abspath $(REVA_SDC)) \
-	        RUN_SCRIPT=flow/eco_revision_b.tcl RUN_LOG_NAME_STEM=eco run > /dev/null 2>&1; then \
+	        ECO_SPARE_REACH_UM=$(ECO_SPARE_REACH_UM) RUN_SCRIPT=flow/eco_revision_b.tcl RUN_LOG_NAME_STEM=eco run > /dev/null 2>&1; then \
 	    echo "negative: the patch ran on an undecided zmax select"; status=1; \
 	elif grep -q 'zmax of tile 0, but its net is not decided' $(ECO_NEGATIVE_CUT)/logs/eco.log; then \
 	    echo "negative: the patch stopped on the undecided zmax select as expected"; status=0; \
@@ -136,6 +141,28 @@ check-negative-eco-cut: $(REVA_DB) $(REVA_SDC)
 	    echo "negative: the patch stopped for another reason"; status=1; \
 	fi; \
 	grep -e '^Error' -e '^Covered' $(ECO_NEGATIVE_CUT)/logs/eco.log $(ECO_NEGATIVE_CUT)/case.log | sed 's/^/    | /'; \
+	exit $$status
+
+# The patch must stop where the spares lack a cell type that it needs.
+ECO_NEGATIVE_SPARES := $(CHECKS)/negative/eco_spares
+
+check-negative-eco-spares: $(REVA_DB) $(REVA_SDC)
+	@rm -rf $(ECO_NEGATIVE_SPARES) && mkdir -p $(ECO_NEGATIVE_SPARES)/results $(ECO_NEGATIVE_SPARES)/logs
+	@CASE_DB=$(REVA_DB) CASE_OUT=$(abspath $(ECO_NEGATIVE_SPARES))/start.odb \
+	    $(PIN) $(LAYOUT_CMD) tests/cases/eco_spares_short.tcl > $(ECO_NEGATIVE_SPARES)/case.log 2>&1 \
+	    || { echo "negative: the short spares case was not built"; tail -5 $(ECO_NEGATIVE_SPARES)/case.log; exit 1; }
+	@if $(ORFS) NUM_CORES=1 WORK_HOME=$(abspath $(ECO_NEGATIVE_SPARES))/orfs \
+	        RESULTS_DIR=$(abspath $(ECO_NEGATIVE_SPARES))/results REPORTS_DIR=$(abspath $(ECO_NEGATIVE_SPARES))/reports \
+	        LOG_DIR=$(abspath $(ECO_NEGATIVE_SPARES))/logs OBJECTS_DIR=$(abspath $(ECO_NEGATIVE_SPARES))/objects \
+	        ECO_START_DB=$(abspath $(ECO_NEGATIVE_SPARES))/start.odb ECO_START_SDC=$(abspath $(REVA_SDC)) \
+	        ECO_SPARE_REACH_UM=$(ECO_SPARE_REACH_UM) RUN_SCRIPT=flow/eco_revision_b.tcl RUN_LOG_NAME_STEM=eco run > /dev/null 2>&1; then \
+	    echo "negative: the patch ran without spare AND4 gates"; status=1; \
+	elif grep -q '^Error.*no free spare for eco_config_zero_0 (AND4' $(ECO_NEGATIVE_SPARES)/logs/eco.log; then \
+	    echo "negative: the patch stopped on the missing AND4 spares as expected"; status=0; \
+	else \
+	    echo "negative: the patch stopped for another reason"; status=1; \
+	fi; \
+	grep -e '^Error' -e '^Spare AND4' $(ECO_NEGATIVE_SPARES)/logs/eco.log $(ECO_NEGATIVE_SPARES)/case.log | sed 's/^/    | /'; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -162,6 +189,21 @@ doc/layout_b.png: $(REVB_RESULTS)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(REVB)/routed.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(REVB)/routed_picture.log 2>&1
 	convert $(REVB)/routed.png -resize 720x -colors 64 $@
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Spares of each revision by type, region and clock, taken and free
+SPARES := $(BUILD)/spares
+
+.PHONY: spare-inventory
+spare-inventory: $(FINAL_DB) $(REVB_FINAL)
+	@mkdir -p $(SPARES)
+	INVENTORY_DB=$(FINAL_DB) INVENTORY_OUT=$(SPARES)/rev_a.txt \
+	    $(PIN) $(LAYOUT_CMD) scripts/spare_inventory.tcl > $(SPARES)/rev_a.log 2>&1 || { tail -5 $(SPARES)/rev_a.log; exit 1; }
+	INVENTORY_DB=$(REVB_FINAL) INVENTORY_OUT=$(SPARES)/rev_b.txt \
+	    $(PIN) $(LAYOUT_CMD) scripts/spare_inventory.tcl > $(SPARES)/rev_b.log 2>&1 || { tail -5 $(SPARES)/rev_b.log; exit 1; }
+	@tail -1 $(SPARES)/rev_a.log $(SPARES)/rev_b.log
 
 # -----------------------------------------------------------------------------
 # Targets of revision B

@@ -293,7 +293,7 @@ proc eco_reach {net} {
 }
 
 # -----------------------------------------------------------------------------
-# New cells
+# Spare cells
 # -----------------------------------------------------------------------------
 
 proc eco_master {name} {
@@ -304,64 +304,332 @@ proc eco_master {name} {
     return $master
 }
 
-# Centre of the cells that drive the given nets, where a new cell is placed
-# before legalisation
-proc eco_centre {nets} {
-    set x 0
-    set y 0
-    set count 0
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set box [[$iterm getInst] getBBox]
-            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-            incr count
-        }
-    }
-    if {$count == 0} {
-        error "no driver to place beside"
-    }
-    return [list [expr {$x / $count}] [expr {$y / $count}]]
+proc eco_centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A new cell whose inputs join existing nets and whose output drives a new
-# net, placed at the given location or else among its drivers. Returns that
-# net.
-proc eco_gate {master_name name inputs {location {}}} {
+# Centre of the cells that drive the given nets
+proc eco_centre {nets} {
+    set points [eco_driver_points $nets]
+    if {[llength $points] == 0} {
+        error "no driver to place beside"
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc eco_driver_points {nets} {
+    set points {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend points [eco_centre_of [$iterm getInst]]
+            }
+        }
+    }
+    return $points
+}
+
+# A spare is free while its output is open. A spare register is free while
+# its D input is on one of its cluster's low ties.
+proc eco_spare_is_free {inst} {
+    if {[[$inst getMaster] isSequential]} {
+        set net [[$inst findITerm D] getNet]
+        return [expr {$net ne "NULL" && [regexp {^spare_\d+_tielo\d+_out$} [$net getName]]}]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc eco_spares_load {} {
+    set ::eco_spares {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_\d+_} [$inst getName]] && ![string match TIELO* [[$inst getMaster] getName]]
+                && [eco_spare_is_free $inst]} {
+            lappend ::eco_spares $inst
+        }
+    }
+    if {[llength $::eco_spares] == 0} {
+        error "no free spare cell"
+    }
+    puts "Spares: [llength $::eco_spares] free"
+}
+
+proc eco_spare_take {inst} {
+    set at [lsearch -exact $::eco_spares $inst]
+    set ::eco_spares [lreplace $::eco_spares $at $at]
+    $inst setDoNotTouch 0
+    lappend ::eco_new_cells $inst
+}
+
+# Input and output pins of a master, and the truth table of its one output
+# over the inputs in name order
+proc eco_signal_pins {master direction} {
+    set pins {}
+    foreach mterm [[eco_master $master] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
+            lappend pins [$mterm getName]
+        }
+    }
+    return [lsort $pins]
+}
+
+proc eco_table {master} {
+    if {![info exists ::eco_tables($master)]} {
+        set inputs  [eco_signal_pins $master INPUT]
+        set outputs [eco_signal_pins $master OUTPUT]
+        if {[llength $outputs] != 1} {
+            error "$master has [llength $outputs] outputs, a spare has one"
+        }
+        set function [eco_function $master [lindex $outputs 0]]
+        set table {}
+        for {set row 0} {$row < (1 << [llength $inputs])} {incr row} {
+            set pins {}
+            foreach pin $inputs bit [lrange [lreverse [split [format %0*b [llength $inputs] $row] ""]] 0 end] {
+                dict set pins $pin $bit
+            }
+            lappend table [eco_evaluate $function $pins]
+        }
+        set ::eco_tables($master) [list $inputs [lindex $outputs 0] $table]
+    }
+    return $::eco_tables($master)
+}
+
+proc eco_permutations {items} {
+    if {[llength $items] <= 1} {
+        return [list $items]
+    }
+    set result {}
+    foreach item $items {
+        set rest [lsearch -all -inline -exact -not $items $item]
+        foreach tail [eco_permutations $rest] {
+            lappend result [concat [list $item] $tail]
+        }
+    }
+    return $result
+}
+
+# Pin map from a master's inputs to a spare master's inputs under which the
+# spare computes the same function, or with invert set its complement.
+# Empty where there is none.
+proc eco_pin_map {master spare invert} {
+    set key $master/$spare/$invert
+    if {[info exists ::eco_pin_maps($key)]} {
+        return $::eco_pin_maps($key)
+    }
+    lassign [eco_table $master] inputs - table
+    lassign [eco_table $spare] spare_inputs - spare_table
+    set found {}
+    if {[llength $inputs] == [llength $spare_inputs]} {
+        if {$invert} {
+            set table [lmap value $table { eco_not $value }]
+        }
+        set ones [llength [lsearch -all -exact $table 1]]
+        if {$ones == [llength [lsearch -all -exact $spare_table 1]]} {
+            foreach order [eco_permutations $spare_inputs] {
+                set shifts [lmap pin $order { lsearch -exact $spare_inputs $pin }]
+                set match 1
+                for {set row 0} {$row < [llength $table]} {incr row} {
+                    set spare_row 0
+                    set bit 0
+                    foreach shift $shifts {
+                        if {($row >> $bit) & 1} { set spare_row [expr {$spare_row | (1 << $shift)}] }
+                        incr bit
+                    }
+                    if {[lindex $table $row] ne [lindex $spare_table $spare_row]} {
+                        set match 0
+                        break
+                    }
+                }
+                if {$match} {
+                    foreach pin $inputs spare_pin $order { dict set found $pin $spare_pin }
+                    break
+                }
+            }
+        }
+    }
+    set ::eco_pin_maps($key) $found
+    return $found
+}
+
+proc eco_distance {inst location} {
+    return [expr {double([eco_wire $inst [list $location]]) / [[ord::get_db_block] getDefUnits]}]
+}
+
+# Estimated wire from a spare to the pins that it will join
+proc eco_wire {inst points} {
+    lassign [eco_centre_of $inst] x y
+    set length 0
+    foreach point $points {
+        incr length [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    }
+    return $length
+}
+
+# Free spares within reach of a location, as {wire inst pin_map}, shortest
+# wire first
+proc eco_spare_choices {master location points invert} {
+    set reach [expr {$::env(ECO_SPARE_REACH_UM) * [[ord::get_db_block] getDefUnits]}]
+    set inputs [eco_signal_pins $master INPUT]
+    lassign $location x y
+    set choices {}
+    foreach inst $::eco_spares {
+        if {[[$inst getMaster] isSequential]} continue
+        lassign [eco_centre_of $inst] sx sy
+        if {abs($sx - $x) + abs($sy - $y) > $reach} continue
+        set spare [[$inst getMaster] getName]
+        if {[llength $inputs] == 0} {
+            if {$invert || [llength [eco_signal_pins $spare INPUT]] > 0
+                    || [lindex [eco_table $master] 2] ne [lindex [eco_table $spare] 2]} continue
+            set map {}
+        } else {
+            set map [eco_pin_map $master $spare $invert]
+            if {[dict size $map] == 0} continue
+        }
+        lappend choices [list [eco_wire $inst $points] $inst $map]
+    }
+    return [lsort -integer -index 0 $choices]
+}
+
+proc eco_spare_output {inst net} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+            return
+        }
+    }
+}
+
+# Inputs of a spare leave its cluster's ties for the given nets
+proc eco_spare_inputs {inst pin_nets} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            lappend ::eco_touched_nets $old
+            $iterm disconnect
+        }
+    }
+    dict for {pin net} $pin_nets {
+        [$inst findITerm $pin] connect $net
+        lappend ::eco_touched_nets $net
+    }
+}
+
+# A gate of the given master, made of the free spare of its function that
+# gives the shortest wire to its drivers and the given loads, or else of a
+# spare of the complement and a spare inverter. Drivers of the early nets do
+# not count, so that their wire is the long one. Its inputs join existing nets
+# and its output drives a new net, which is returned.
+proc eco_gate {master_name name inputs {location {}} {load_points {}} {early {}}} {
     set block [ord::get_db_block]
     if {$location eq ""} {
         set location [eco_centre [dict values $inputs]]
     }
-    lassign $location x y
-    set inst [odb::dbInst_create $block [eco_master $master_name] $name]
+    set timed {}
+    foreach net [dict values $inputs] {
+        if {$net ni $early} { lappend timed $net }
+    }
+    set points [concat [eco_driver_points $timed] $load_points [list $location]]
     set output [odb::dbNet_create $block ${name}_out]
-    foreach {pin net} $inputs {
-        [$inst findITerm $pin] connect $net
+
+    set choices [eco_spare_choices $master_name $location $points 0]
+    set complements [eco_spare_choices $master_name $location $points 1]
+    set capacity [format "%d free within reach, %d more as complement and inverter" \
+        [llength $choices] [llength $complements]]
+    if {[llength $choices]} {
+        lassign [lindex $choices 0] wire inst map
+        eco_spare_take $inst
+        set pin_nets [dict create]
+        foreach {pin net} $inputs { dict set pin_nets [dict get $map $pin] $net }
+        eco_spare_inputs $inst $pin_nets
+        eco_spare_output $inst $output
+        puts [format "Spare for %s (%s): %s (%s), %.1f um away, %s" $name $master_name \
+            [$inst getName] [[$inst getMaster] getName] [eco_distance $inst $location] $capacity]
+        lappend ::eco_touched_nets $output
+        return $output
     }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            $iterm connect $output
-        }
+
+    set choices $complements
+    set inverters [eco_spare_choices $::eco_inverter $location [list $location] 0]
+    if {[llength $choices] && [llength $inverters]} {
+        lassign [lindex $choices 0] wire inst map
+        set inverter [lindex $inverters 0 1]
+        eco_spare_take $inst
+        eco_spare_take $inverter
+        set middle [odb::dbNet_create $block ${name}_complement]
+        set pin_nets [dict create]
+        foreach {pin net} $inputs { dict set pin_nets [dict get $map $pin] $net }
+        eco_spare_inputs $inst $pin_nets
+        eco_spare_output $inst $middle
+        eco_spare_inputs $inverter [dict create [lindex [eco_signal_pins [[$inverter getMaster] getName] INPUT] 0] $middle]
+        eco_spare_output $inverter $output
+        puts [format "Spare for %s (%s): %s (%s) and %s, %.1f um away, %s" $name $master_name \
+            [$inst getName] [[$inst getMaster] getName] [$inverter getName] [eco_distance $inst $location] $capacity]
+        lappend ::eco_touched_nets $output
+        return $output
     }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend ::eco_new_cells $inst
-    lappend ::eco_touched_nets {*}[dict values $inputs] $output
-    return $output
+    lassign $location x y
+    error [format "no free spare for %s (%s) within %s um of (%.1f, %.1f)" $name $master_name \
+        $::env(ECO_SPARE_REACH_UM) [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
 }
 
-# A tie cell beside one cell, driving the given inputs of that cell
+# The nearest free spare delay cell, or else buffer, goes in front of an
+# input that misses hold.
+proc eco_spare_delay {iterm} {
+    set block [ord::get_db_block]
+    set reach [expr {$::env(ECO_SPARE_REACH_UM) * [$block getDefUnits]}]
+    set location [eco_centre_of [$iterm getInst]]
+    set net [$iterm getNet]
+    set best ""
+    foreach inst $::eco_spares {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(HB|BUF)} $master]} continue
+        set wire [eco_wire $inst [concat [list $location] [eco_driver_points [list $net]]]]
+        if {[string match HB* $master]} { set wire [expr {$wire - $reach}] }
+        if {[eco_wire $inst [list $location]] > $reach} continue
+        if {$best eq "" || $wire < [lindex $best 0]} { set best [list $wire $inst] }
+    }
+    if {$best eq ""} {
+        error "no free spare delay cell or buffer within $::env(ECO_SPARE_REACH_UM) um of [eco_plain_name [$iterm getInst]]"
+    }
+    set inst [lindex $best 1]
+    eco_spare_take $inst
+    set output [odb::dbNet_create $block "[$inst getName]_hold"]
+    eco_spare_inputs $inst [dict create A $net]
+    eco_spare_output $inst $output
+    $iterm disconnect
+    $iterm connect $output
+    lappend ::eco_touched_nets $output
+    puts "Spare for hold at [eco_plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]: [$inst getName]"
+}
+
+# A spare high or low tie within reach of one cell drives the given inputs of
+# that cell. A low tie of a cluster serves as it is; a high tie is taken.
 proc eco_tie {inst pins value} {
     set block [ord::get_db_block]
-    set master_name [expr {$value ? $::eco_tie_high : $::eco_tie_low}]
-    set name eco_tie_[llength $::eco_new_cells]
-    set tie [odb::dbInst_create $block [eco_master $master_name] $name]
-    set net [odb::dbNet_create $block ${name}_out]
-    foreach iterm [$tie getITerms] {
-        if {[$iterm isOutputSignal]} {
-            $iterm connect $net
+    set location [eco_centre_of $inst]
+    if {$value} {
+        set net [eco_gate $::eco_tie_high eco_tie_[llength $::eco_new_cells] {} $location]
+    } else {
+        set best ""
+        foreach net [$block getNets] {
+            if {![regexp {^spare_\d+_tielo\d+_out$} [$net getName]]} continue
+            set driver [[eco_driver $net] getInst]
+            set wire [eco_wire $driver [list $location]]
+            if {$best eq "" || $wire < [lindex $best 0]} { set best [list $wire $net] }
         }
+        set net [lindex $best 1]
     }
     foreach pin $pins {
         set iterm [$inst findITerm $pin]
@@ -369,10 +637,6 @@ proc eco_tie {inst pins value} {
         $iterm disconnect
         $iterm connect $net
     }
-    set origin [$inst getLocation]
-    $tie setLocation {*}$origin
-    $tie setPlacementStatus PLACED
-    lappend ::eco_new_cells $tie
     lappend ::eco_touched_nets $net
 }
 
@@ -479,25 +743,57 @@ proc eco_private_cone {register} {
     return [dict keys $private]
 }
 
-# A new register beside a neighbour register, of the same master and on the
-# same clock and scan enable nets. Its D input is left open.
+# Clock source of a register: the port or the clock gate behind its clock pin
+# through the tree's buffers and inverters, with the parity of the path
+proc eco_clock_source {inst} {
+    set net [eco_pin_net $inst CLK]
+    set parity 0
+    while 1 {
+        if {[llength [$net getBTerms]] > 0} {
+            return [list [[lindex [$net getBTerms] 0] getName] $parity]
+        }
+        set driver [eco_driver $net]
+        if {$driver eq ""} {
+            error "the clock of [eco_plain_name $inst] has no source"
+        }
+        set cell [$driver getInst]
+        set step [eco_repeater_parity $cell]
+        if {$step eq ""} {
+            return [list [$cell getName] $parity]
+        }
+        set parity [expr {$parity ^ $step}]
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+}
+
+# The free spare register nearest a neighbour register, on a leaf of the same
+# clock, takes the new register's place. Its D input leaves the tie and is left
+# open; its clock and its place in the scan chain stay.
 proc eco_register_beside {neighbour name} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [$neighbour getMaster] $name]
-    if {$inst eq "NULL"} {
-        error "cannot create register $name"
+    set reach [expr {$::env(ECO_SPARE_REACH_UM) * [[ord::get_db_block] getDefUnits]}]
+    set clock [eco_clock_source $neighbour]
+    set location [eco_centre_of $neighbour]
+    set best ""
+    set candidates 0
+    foreach inst $::eco_spares {
+        if {![[$inst getMaster] isSequential]} continue
+        set wire [eco_wire $inst [list $location]]
+        if {$wire > $reach || [eco_clock_source $inst] ne $clock} continue
+        incr candidates
+        if {$best eq "" || $wire < [lindex $best 0]} { set best [list $wire $inst] }
     }
-    foreach pin {CLK SE} {
-        set net [eco_pin_net $neighbour $pin]
-        [$inst findITerm $pin] connect $net
-        lappend ::eco_touched_nets $net
+    if {$best eq ""} {
+        error "no free spare register on the clock of [eco_plain_name $neighbour] ([lindex $clock 0]) within $::env(ECO_SPARE_REACH_UM) um of it for $name"
     }
-    set output [odb::dbNet_create $block "[string map {. _ $ _} $name]_qn"]
-    [$inst findITerm QN] connect $output
-    $inst setLocation {*}[$neighbour getLocation]
-    $inst setPlacementStatus PLACED
-    lappend ::eco_new_cells $inst
-    lappend ::eco_touched_nets $output
+    set inst [lindex $best 1]
+    eco_spare_take $inst
+    set d_iterm [$inst findITerm D]
+    lappend ::eco_touched_nets [$d_iterm getNet]
+    $d_iterm disconnect
+    puts [format "Spare for %s: %s, %.1f um from %s, %d free within reach" $name [$inst getName] \
+        [expr {double([lindex $best 0]) / [[ord::get_db_block] getDefUnits]}] [eco_plain_name $neighbour] $candidates]
     return $inst
 }
 
@@ -566,103 +862,37 @@ proc eco_copy_d_logic {register copy substitutions prefix} {
         }
     }
 
-    # Copied cells, each on the place of its original
-    foreach inst $cone {
-        set name ${prefix}_[llength $::eco_new_cells]
-        set cell [odb::dbInst_create $block [$inst getMaster] $name]
-        foreach out_net [eco_outputs $inst] {
-            dict set net_map $out_net [odb::dbNet_create $block ${name}_out]
+    # Copied cells, each on a spare near its original, in the order of the
+    # signal so that every input net is known
+    set left $cone
+    while {[llength $left] > 0} {
+        set waiting {}
+        foreach inst $left {
+            set inputs [dict create]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                dict set inputs [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+            if {0 in [lmap net [dict values $inputs] { dict exists $net_map $net }]} {
+                lappend waiting $inst
+                continue
+            }
+            dict for {pin net} $inputs { dict set inputs $pin [dict get $net_map $net] }
+            set output [lindex [eco_outputs $inst] 0]
+            set loads {}
+            if {$output eq $d_net} { lappend loads [eco_centre_of $copy] }
+            dict set net_map $output [eco_gate [[$inst getMaster] getName] ${prefix}_[llength $::eco_new_cells] \
+                $inputs [eco_centre_of $inst] $loads]
         }
-        $cell setLocation {*}[$inst getLocation]
-        $cell setPlacementStatus PLACED
-        lappend ::eco_new_cells $cell
-        set copies($inst) $cell
-    }
-    foreach inst $cone {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            set new_net [dict get $net_map $net]
-            [$copies($inst) findITerm [[$iterm getMTerm] getName]] connect $new_net
-            lappend ::eco_touched_nets $new_net
+        if {[llength $waiting] == [llength $left]} {
+            error "the D logic of [eco_plain_name $register] has a loop"
         }
+        set left $waiting
     }
     set new_d [dict get $net_map $d_net]
     [$copy findITerm D] connect $new_d
     lappend ::eco_touched_nets $new_d
     puts "Copy for [eco_plain_name $copy]: [llength $cone] cells of D logic"
-}
-
-# -----------------------------------------------------------------------------
-# Scan chains
-# -----------------------------------------------------------------------------
-
-# Scan loads of a net: SI inputs and scan output ports, directly or through
-# buffers and inverters
-proc eco_scan_path {net} {
-    if {[llength [$net getBTerms]] > 0} {
-        foreach bterm [$net getBTerms] {
-            if {[string match {scan_out*} [$bterm getName]]} {
-                return 1
-            }
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[eco_is_endpoint $inst]} {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                return 1
-            }
-        } elseif {[eco_repeater_parity $inst] ne ""} {
-            foreach out_net [eco_outputs $inst] {
-                if {[eco_scan_path $out_net]} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-
-# A new scan register goes into the chain right after its neighbour: it takes
-# the neighbour's output as scan input, and the next stage of the chain moves
-# to its output.
-proc eco_chain_after {neighbour inst} {
-    lassign [eco_register_output $neighbour] net inverted
-    set next {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        if {[eco_is_endpoint $load]} {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                lappend next $iterm
-            }
-        } elseif {[eco_repeater_parity $load] ne ""} {
-            foreach out_net [eco_outputs $load] {
-                if {[eco_scan_path $out_net]} {
-                    lappend next $iterm
-                    break
-                }
-            }
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[string match {scan_out*} [$bterm getName]]} {
-            error "[eco_plain_name $neighbour] drives [$bterm getName] without a buffer"
-        }
-    }
-    if {[llength $next] != 1} {
-        error "[eco_plain_name $neighbour] has [llength $next] next chain stages, expected one"
-    }
-    set next [lindex $next 0]
-    lassign [eco_register_output $inst] new_net
-    $next disconnect
-    $next connect $new_net
-    [$inst findITerm SI] connect $net
-    lappend ::eco_touched_nets $net $new_net
-    puts "Scan: [eco_plain_name $inst] after [eco_plain_name $neighbour], before [eco_plain_name [$next getInst]]"
 }
 
 # Registers that feed the copied D logic of a register
@@ -684,13 +914,6 @@ proc eco_d_sources {register} {
         }
     }
     return [lsort -unique $sources]
-}
-
-# Name of a new register in the style of its neighbour: the neighbour's
-# register and bit give way to the new stem, and the suffix stays.
-proc eco_discard_name {neighbour stem} {
-    regsub {^.*?\[0\]} [eco_plain_name $neighbour] $stem name
-    return $name
 }
 
 # Register name without its bit index and the suffix that synthesis adds

@@ -14,16 +14,37 @@ set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] eco_netlist.tcl]
+source [file join [file dirname [info script]] annotate_routes.tcl]
 
 set block          [ord::get_db_block]
+set dbu            [$block getDefUnits]
 set eco_new_cells  {}
 set eco_touched_nets {}
 set eco_tie_high   TIEHIx1_ASAP7_75t_R
-set eco_tie_low    TIELOx1_ASAP7_75t_R
 set eco_inverter   INVx1_ASAP7_75t_R
-set cells_before   [llength [$block getInsts]]
 
-remove_fillers
+# Every cell, fill included, with its master and place, to prove at the end
+# that the patch changed wires and vias alone
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+set places_before [cell_places]
+
+proc wire_lengths {} {
+    set lengths [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { dict set lengths [$net getName] [$wire getLength] }
+    }
+    return $lengths
+}
+set wires_before [wire_lengths]
+
+eco_spares_load
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
@@ -100,16 +121,18 @@ eco_set_targets {}
 # Discard registers
 # -----------------------------------------------------------------------------
 
-# Each new register copies the D logic of the tag bit 0 register beside it,
-# which has the same load enable and source. The copy reads the discard
-# registers where the original reads the tag registers of the same stage.
+# Each new register is a spare register on the clock of the tag bit 0
+# register of its stage, and copies that register's D logic, which has the
+# same load enable and source. The copy reads the discard registers where the
+# original reads the tag registers of the same stage. The spares sit in the
+# scan chains already.
 set group_tag  [eco_register {u_walker.grp_tag\[0\]$*}]
 set first_tag  [eco_register {u_depth_table.t1_tag\[0\]$*}]
 set second_tag [eco_register {u_depth_table.t2_tag\[0\]$*}]
 
-set group_discard  [eco_register_beside $group_tag  [eco_discard_name $group_tag  u_walker.grp_discard]]
-set first_discard  [eco_register_beside $first_tag  [eco_discard_name $first_tag  u_depth_table.t1_discard]]
-set second_discard [eco_register_beside $second_tag [eco_discard_name $second_tag u_depth_table.t2_discard]]
+set group_discard  [eco_register_beside $group_tag  u_walker.grp_discard]
+set first_discard  [eco_register_beside $first_tag  u_depth_table.t1_discard]
+set second_discard [eco_register_beside $second_tag u_depth_table.t2_discard]
 
 # The slot tag bits in front of grp_tag[0] are told apart from the select and
 # enable registers by their name, which they share with a slot's discard copy.
@@ -129,10 +152,6 @@ eco_copy_d_logic $first_tag $first_discard \
     [dict create $group_tag $group_discard $first_tag $first_discard] eco_t1_discard
 eco_copy_d_logic $second_tag $second_discard \
     [dict create $first_tag $first_discard $second_tag $second_discard] eco_t2_discard
-
-foreach {neighbour inst} [list $group_tag $group_discard $first_tag $first_discard $second_tag $second_discard] {
-    eco_chain_after $neighbour $inst
-}
 
 # -----------------------------------------------------------------------------
 # Zmax select
@@ -188,19 +207,15 @@ foreach inst $covered {
         error "no input leads only to the zmax of tile $tile"
     }
 
-    # The gate goes beside the first load, so that the long wire is the
-    # discard flag's, which settles early in the cycle.
+    # The gate takes the spare nearest the select's driver and loads, so that
+    # the long wire is the discard flag's, which settles early in the cycle.
     dict for {key iterms} $cuts {
         lassign $key net value
         set name eco_zmax_${tile}_[llength $eco_new_cells]
-        set location [[[lindex $iterms 0] getInst] getLocation]
-        if {$value} {
-            set gated [eco_gate OR2x2_ASAP7_75t_R $name \
-                [list A $net B [eco_register_net $second_discard $discard_inverted]] $location]
-        } else {
-            set gated [eco_gate AND2x2_ASAP7_75t_R $name \
-                [list A $net B [eco_register_net $second_discard [expr {!$discard_inverted}]]] $location]
-        }
+        set loads [lmap iterm $iterms { eco_centre_of [$iterm getInst] }]
+        set discard [eco_register_net $second_discard [expr {$value ? $discard_inverted : !$discard_inverted}]]
+        set gate [expr {$value ? "OR2x2_ASAP7_75t_R" : "AND2x2_ASAP7_75t_R"}]
+        set gated [eco_gate $gate $name [list A $net B $discard] [lindex $loads 0] $loads [list $discard]]
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect $gated
@@ -254,42 +269,32 @@ set new_data [eco_gate OR2x2_ASAP7_75t_R eco_config_revision [list A $old_data B
 $data_pin disconnect
 $data_pin connect $new_data
 
-puts "New cells: [llength $eco_new_cells]"
-foreach inst $eco_new_cells {
-    set_dont_touch [get_cells [$inst getName]]
-}
-
-# -----------------------------------------------------------------------------
-# Placement
-# -----------------------------------------------------------------------------
-
-# Every cell that was placed stays where it is: only the new cells are
-# legalised, into the gaps that the fillers left.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-set new_cell_set [dict create]
-foreach inst $eco_new_cells {
-    dict set new_cell_set $inst 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $new_cell_set $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+puts "Spares taken: [llength $eco_new_cells]"
+set places_after [cell_places]
+set changed 0
+dict for {name place} $places_before {
+    if {![dict exists $places_after $name]} {
+        puts "Cell removed: $name"
+        incr changed
+    } elseif {[dict get $places_after $name] ne $place} {
+        puts "Cell changed: $name [dict get $places_after $name], was $place"
+        incr changed
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+dict for {name place} $places_after {
+    if {![dict exists $places_before $name]} {
+        puts "Cell added: $name $place"
+        incr changed
+    }
 }
-check_placement
+if {$changed} {
+    error "the patch added, removed, moved or resized $changed cells"
+}
+puts "Cells added, removed, moved or resized: 0"
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-
 foreach net [lsort -unique $eco_touched_nets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -302,95 +307,73 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 # -----------------------------------------------------------------------------
 # Routed timing
 # -----------------------------------------------------------------------------
-
-# Port delays count from the mean clock arrival, so the constraints are read
-# again once the extracted wires are annotated.
-proc annotate_routes {} {
-    set spef $::env(RESULTS_DIR)/6_eco.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
+set spef $::env(RESULTS_DIR)/6_eco.spef
+proc annotate_eco {spef} {
+    annotate_routes $spef
     set ::clock_tree_built 1
     read_sdc $::env(FUNC_SDC)
     set_propagated_clock [all_clocks]
     read_spef $spef
 }
-
-# Repair runs only where a margin is missed, because the hold repair pads
-# endpoints that already meet hold, which would spend the cell budget on
-# paths the patch never touched. Only cells that the repair sized or added are
-# legalised.
-proc repair_routes {kind margin} {
-    set block [ord::get_db_block]
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters $inst [[$inst getMaster] getName]
-    }
-
-    global_route -start_incremental
-    if {$kind eq "setup"} {
-        repair_timing -setup -setup_margin $margin -skip_pin_swap
-    } else {
-        repair_timing -hold -hold_margin $margin -skip_pin_swap
-    }
-
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $masters $inst] && [dict get $masters $inst] eq [[$inst getMaster] getName]
-                && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_${kind}_drc.rpt \
-        -droute_end_iter 64 -verbose 1
-    annotate_routes
-}
-
-define_process_corner -ext_model_index 0 X
-annotate_routes
+annotate_eco $spef
 set setup_margin $::env(ROUTED_SETUP_MARGIN_PS)
 set hold_margin  $::env(ROUTED_HOLD_MARGIN_PS)
-puts [format "Routed setup before repair: %.2f ps" [worst_slack -max]]
-puts [format "Routed hold before repair: %.2f ps" [worst_slack -min]]
+puts [format "Routed setup: %.2f ps" [worst_slack -max]]
+puts [format "Routed hold: %.2f ps" [worst_slack -min]]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
-if {[worst_slack -max] < $setup_margin} {
-    report_checks -path_delay max -fields {fanout cap slew} -digits 2
-    repair_routes setup $setup_margin
-}
+# Hold misses get a spare delay cell or buffer in front of the missed input,
+# the nearest one that lifts the end over the margin.
 if {[worst_slack -min] < $hold_margin} {
-    repair_routes hold $hold_margin
+    global_route -start_incremental
+    set eco_touched_nets {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                      -slack_max $hold_margin] {
+        eco_spare_delay [sta::sta_to_db_pin [get_property $path endpoint]]
+    }
+    foreach net [lsort -unique $eco_touched_nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -droute_end_iter 64 -verbose 1
+    annotate_eco $spef
+    puts [format "Routed hold after the spare delay cells: %.2f ps" [worst_slack -min]]
 }
-puts [format "Routed setup after repair: %.2f ps" [worst_slack -max]]
-puts [format "Routed hold after repair: %.2f ps" [worst_slack -min]]
+if {[worst_slack -min] < $hold_margin || [worst_slack -max] < $setup_margin} {
+    error [format "routed slack under the margins: setup %.2f ps, hold %.2f ps" [worst_slack -max] [worst_slack -min]]
+}
 
 # -----------------------------------------------------------------------------
-# Fill and views
+# Rerouted nets
 # -----------------------------------------------------------------------------
+set wires_after [wire_lengths]
+set rerouted 0
+set length_before 0
+set length_after 0
+foreach name [lsort -unique [concat [dict keys $wires_before] [dict keys $wires_after]]] {
+    set before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : 0}]
+    set after  [expr {[dict exists $wires_after $name] ? [dict get $wires_after $name] : 0}]
+    if {$before != $after} {
+        incr rerouted
+        incr length_before $before
+        incr length_after $after
+    }
+}
+puts [format "Nets rerouted: %d, their wire %.1f um before and %.1f um after (%+.1f um)" $rerouted \
+    [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}] \
+    [expr {double($length_after - $length_before) / $dbu}]]
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
 set results $::env(RESULTS_DIR)
 write_db      $results/6_final.odb
 write_def     $results/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/6_final.v
 write_sdc     $results/6_final.sdc
+file copy -force $spef $results/6_final.spef
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
-read_spef  $results/6_final.spef
-
-puts [format "Cells before the patch: %d, after it and the fill: %d" $cells_before [llength [$block getInsts]]]
 puts [format "Final setup slack: %.2f ps" [worst_slack -max]]
 puts [format "Final hold slack: %.2f ps" [worst_slack -min]]
 puts "ECO stage complete"

@@ -6,22 +6,7 @@
 # few paths came out faster or slower than estimated, so setup and hold are
 # checked again on extracted wires, and the few failing paths are resized or
 # get buffers and new routes.
-# Extracted wires reach the timer through a SPEF. The routes go out as DEF to
-# the extractor that sign-off uses (flow/extract_routes.tcl).
-set ::extract_script [file join [file dirname [info script]] extract_routes.tcl]
-proc annotate_routes {spef} {
-    set def [file rootname $spef].def
-    file delete -force $spef
-    write_def $def
-    set ::env(EXTRACT_DEF)   $def
-    set ::env(EXTRACT_SPEF)  $spef
-    set ::env(EXTRACT_RULES) $::env(RCX_RULES)
-    if {[catch {exec -ignorestderr {*}$::env(EXTRACT_CMD) $::extract_script > $def.log 2>@1} message]} {
-        error "extraction failed: $message (see $def.log)"
-    }
-    if {![file exists $spef] || [file size $spef] == 0} { error "extraction wrote no SPEF (see $def.log)" }
-    read_spef $spef
-}
+source [file join [file dirname [info script]] annotate_routes.tcl]
 
 # Port delays count from the mean clock arrival, which needs the wires, so
 # the constraints are read again once they are annotated.
@@ -127,85 +112,34 @@ port_flavours
 puts "Hold trim: [trim_resize 1] hold and delay cells of a faster flavour"
 
 # -----------------------------------------------------------------------------
-# Revision B's view
+# Slew limits
 # -----------------------------------------------------------------------------
-# Revision B's ECO stage times this database on the layout tool's own
-# extraction against the routed margins, and pads every path that it finds
-# under the hold margin. On its first run from this stage's layout it found
-# one band input 0.6 ps under and put in 123 hold cells and resized 204. Where
-# that view puts an end under the margin and a guard, one buffer or delay cell
-# on its shortest path becomes the delay cell or buffer that lifts the end to
-# that floor and leaves it the most setup slack. A repair with new cells there cost the band
-# up to 66 ps of setup at the slow corner for a miss of 2 ps. Only ends that
-# this cannot mend get hold repair in that view.
-proc eco_view {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_sdc $::env(FUNC_SDC)
-    read_spef $spef
-}
-
-# The buffers and delay cells on the shortest path to each end under the floor
-# try each delay cell and small buffer (trim_choices of flow/hold_trim.tcl);
-# the first cell that can lift the end to the floor takes the choice that
-# leaves the end the most setup slack, and at least the routed setup margin.
-proc eco_view_resize {floor setup_floor} {
-    set block [ord::get_db_block]
-    set changed 0
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $floor] {
-        set end [get_property $path endpoint]
-        set cells {}
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-            set inst [$block findInst [get_full_name [get_property $pin instance]]]
-            if {$inst eq "NULL" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-            if {[[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} continue
-            lappend cells $inst
+# The flavour passes time paths, not edges, and a cell moved to a slower
+# flavour can drive its wire past the slew limit. The driver of each pin over
+# the limit takes the next faster flavour, which keeps the routes.
+for {set round 0} {$round < 4 && [sta::max_slew_violation_count] > 0} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set faster 0
+    foreach {- name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set driver [$iterm getInst]
+        if {![$iterm isOutputSignal]} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
         }
-        foreach inst [lreverse $cells] {
-            set original [$inst getMaster]
-            set best NULL
-            set best_setup $setup_floor
-            foreach master [trim_choices $original 0] {
-                $inst swapMaster $master
-                set setup [get_property $end slack_max]
-                if {[get_property $end slack_min] >= $floor && $setup >= $best_setup} {
-                    set best $master
-                    set best_setup $setup
-                }
-            }
-            if {$best ne "NULL"} {
-                $inst swapMaster $best
-                incr changed
-                break
-            }
-            $inst swapMaster $original
+        set master [port_faster_flavour [$driver getMaster]]
+        if {$master ne "NULL"} {
+            $driver swapMaster $master
+            incr faster
         }
     }
-    return $changed
+    puts "Slew limits: [sta::max_slew_violation_count] pins over after $faster drivers took a faster flavour"
+    if {!$faster} break
 }
 
-set eco_floor [expr {$::env(ROUTED_HOLD_MARGIN_PS) + $::env(ECO_VIEW_GUARD_PS)}]
-set eco_spef $::env(RESULTS_DIR)/5_2_route_eco_view.spef
-define_process_corner -ext_model_index 0 X
-eco_view $eco_spef
-puts [format "Revision B's view: setup %.2f ps, hold %.2f ps" [worst_slack -max] [worst_slack -min]]
-if {[worst_slack -min] < $eco_floor} {
-    global_route -start_incremental
-    puts "Revision B's view: [eco_view_resize $eco_floor $setup_margin] cells of more delay"
-    puts [format "Revision B's view after the cells of more delay: hold %.2f ps" [worst_slack -min]]
-    if {[worst_slack -min] < $eco_floor} {
-        repair_timing -hold -hold_margin $eco_floor {*}$::env(HOLD_REPAIR_ARGS) -skip_pin_swap
-    }
-    detailed_placement
-    check_placement
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    eco_view $eco_spef
-    puts [format "Revision B's view after repair: setup %.2f ps, hold %.2f ps" [worst_slack -max] [worst_slack -min]]
-}
 annotate_routes $spef
 read_sdc $::env(FUNC_SDC)
 read_spef $spef
