@@ -108,7 +108,7 @@ export EXTRACT_LEFS                 = $(TECH_LEF) \
                                       $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                                       $(ADDITIONAL_LEFS)
 export ROUTED_SETUP_MARGIN_PS       = 5
-export ROUTED_SETUP_RESERVE_PS      = 15
+export ROUTED_SETUP_RESERVE_PS      = 25
 export ROUTED_HOLD_MARGIN_PS        = 5
 export ROUTED_HOLD_RESERVE_PS       = 2
 export HOLD_TRIM_SLOW_FLOOR_PS      = 22
@@ -123,8 +123,8 @@ export VT_PORT_SETUP_FLOOR_PS       = 40
 export VT_ECO_REGISTERS             = u_depth_table.t3_bounds*
 export VT_ECO_SETUP_FLOOR_PS        = 70
 export VT_PASS_SLACKS_PS            = 200 120 80 60 45 35
-export PORT_SETUP_PORTS             = bin_ready
-export PORT_SETUP_FLOOR_PS          = 65
+export PORT_SETUP_PORTS             = bin_ready slow 65 prim_data* slow 32 prim_valid slow 32 \
+                                      prim_data* fast 160 prim_valid fast 160
 
 # -----------------------------------------------------------------------------
 # Finishing
