@@ -274,6 +274,8 @@ signoff: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)
 	$(MAKE) check-negative-eco-cut || status=1; \
 	$(MAKE) check-negative-eco-spares || status=1; \
 	$(MAKE) spare-inventory || status=1; \
+	$(MAKE) masks || status=1; \
+	$(MAKE) check-negative-masks || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -304,3 +306,4 @@ clean:
 include scripts/checks.mk
 include ci.mk
 include eco.mk
+include masks.mk
