@@ -6,6 +6,9 @@ HANDOFF       := build/handoff
 REV_A_RESULTS ?= $(RESULTS)
 REV_B_RESULTS ?= build/revb/results
 RCX_RULES     := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+EXTRACT_LEFS  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 COMMON_SDC    := constraints/wakatipu_tlr.sdc
 
 # The flow writes its constraints with the database.
@@ -26,10 +29,12 @@ ff_LIBS := $(subst _SS_,_FF_,$(SS_LIBS)) $(MACRO_LIBS)
 # variables. Each corner is written in a session of its own.
 define corner_views
 $(HANDOFF)/$(1)/$(TOP)_$(3).lib $(HANDOFF)/$(1)/$(TOP)_$(3).spef $(4) &: \
-        $(2)/6_final.odb $(HANDOFF)/logs/$(1)/views.sdc flow/write_abstract.tcl
+        $(2)/6_final.odb $(HANDOFF)/logs/$(1)/views.sdc flow/write_abstract.tcl flow/annotate_routes.tcl flow/extract_routes.tcl
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
-	ABSTRACT_DB=$(2)/6_final.odb ABSTRACT_LIBS='$($(3)_LIBS)' ABSTRACT_RULES=$(RCX_RULES) \
-	ABSTRACT_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(3).spef ABSTRACT_SDC=$(HANDOFF)/logs/$(1)/views.sdc \
+	ABSTRACT_DB=$(2)/6_final.odb ABSTRACT_LIBS='$($(3)_LIBS)' RCX_RULES=$(RCX_RULES) \
+	EXTRACT_CMD='$(EXTRACT_CMD)' EXTRACT_LEFS='$(EXTRACT_LEFS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	ABSTRACT_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(3).spef ABSTRACT_DEF=$(HANDOFF)/logs/$(1)/$(3)_extract.def \
+	ABSTRACT_SDC=$(HANDOFF)/logs/$(1)/views.sdc \
 	ABSTRACT_LIB=$(HANDOFF)/$(1)/$(TOP)_$(3).lib ABSTRACT_LIBRARY=$(TOP)_$(3) $(5) \
 	    $(PIN) $(LAYOUT_CMD) flow/write_abstract.tcl > $(HANDOFF)/logs/$(1)/$(3).log 2>&1 \
 	    || { tail -20 $(HANDOFF)/logs/$(1)/$(3).log; exit 1; }

@@ -3,16 +3,15 @@
 # =============================================================================
 
 # Arguments come from the environment: ABSTRACT_DB, ABSTRACT_LIBS,
-# ABSTRACT_RULES, ABSTRACT_SPEF, ABSTRACT_SDC, ABSTRACT_LIB, ABSTRACT_LIBRARY
-# and optionally ABSTRACT_LEF.
+# ABSTRACT_SPEF, ABSTRACT_DEF, ABSTRACT_SDC, ABSTRACT_LIB, ABSTRACT_LIBRARY
+# and optionally ABSTRACT_LEF, with the extraction's settings of
+# flow/annotate_routes.tcl.
 read_db $::env(ABSTRACT_DB)
 foreach library $::env(ABSTRACT_LIBS) { read_liberty $library }
 
-# Extraction
-define_process_corner -ext_model_index 0 $::env(ABSTRACT_LIBRARY)
-extract_parasitics -ext_model_file $::env(ABSTRACT_RULES)
-write_spef $::env(ABSTRACT_SPEF)
-read_spef $::env(ABSTRACT_SPEF)
+# Extraction, by the extractor that sign-off and the routed stages use
+source [file join [file dirname [info script]] annotate_routes.tcl]
+annotate_routes $::env(ABSTRACT_SPEF) $::env(ABSTRACT_DEF)
 
 # Timing view
 # Only one corner is loaded, because with several the fast view takes the
