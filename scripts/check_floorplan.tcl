@@ -42,11 +42,12 @@ proc load_layout {def} {
     return [ord::get_db_block]
 }
 
-proc cell_area {block include_taps} {
+proc cell_area {block include_taps {include_spares 1}} {
     set cells 0.0
     set macros 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {!$include_spares && [string match spare_* [$inst getName]]} continue
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
         if {[$master isBlock]} {
             set macros [expr {$macros + $area}]
@@ -71,7 +72,9 @@ if {[info exists ::env(FLOORPLAN_DEF)]} {
         pass [format "outline %.3f x %.3f um, aspect %.4f" [um [$die dx]] [um [$die dy]] $aspect]
     }
 
-    lassign [cell_area $block 0] cells macros
+    # The spare cells are a layout feature, put in after the outline was
+    # sized from the netlist, so they are left out.
+    lassign [cell_area $block 0 0] cells macros
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set starting [expr {100.0 * ($cells + $macros) / $core_area}]
     set target [dict get $settings STARTING_UTILIZATION]

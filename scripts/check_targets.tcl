@@ -105,7 +105,7 @@ proc is_macro {master} {
 # DEF reading
 # -----------------------------------------------------------------------------
 # Returns die and core boxes in um and the instance count of each master.
-proc read_layout {path} {
+proc read_layout {path {spares 1}} {
     set units 1000.0
     set die {}
     set core {}
@@ -147,7 +147,8 @@ proc read_layout {path} {
         if {[regexp {^\s*END\s+COMPONENTS} $line]} break
         append statement " " $line
         if {[string first ";" $line] < 0} continue
-        if {[regexp {^\s*-\s+\S+\s+(\S+)} $statement -> master]} {
+        if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> name master]
+                && ($spares || ![string match spare_* $name])} {
             dict incr masters $master
         }
         set statement ""
@@ -195,7 +196,9 @@ if {$path eq ""} {
     row "core aspect"          $aspect_limit "no floorplan DEF" fail
     row "starting utilization" $utilization_limit "no floorplan DEF" fail
 } else {
-    lassign [read_layout $path] die core masters
+    # The spare cells are a layout feature, put in after the outline was
+    # sized from the netlist, so they are left out.
+    lassign [read_layout $path 0] die core masters
     foreach {name box} [list "die aspect" $die "core aspect" $core] {
         if {$box eq ""} {
             row $name $aspect_limit "no outline in DEF" fail
