@@ -170,6 +170,9 @@ check-negative-eco-spares: $(REVA_DB) $(REVA_SDC)
 # -----------------------------------------------------------------------------
 # The variables are private: inherited, they would give revision A's
 # synthesis, a prerequisite of the routed database, revision B's file list.
+# The spare registers that the patch took are named in the netlist copy as
+# synthesis of revision B names its new registers, so that the check pairs
+# them.
 revb-equiv: private RTL_LIST  = $(REVB_RTL_LIST)
 revb-equiv: private EQUIV_DIR = $(realpath $(REVB))/equiv
 revb-equiv: $(REVB_RESULTS)/6_final.v $(REVB_SYNTH)/$(TOP).v
@@ -177,6 +180,10 @@ revb-equiv: $(REVB_RESULTS)/6_final.v $(REVB_SYNTH)/$(TOP).v
 	$(PIN) $(REF_CMD) > $(REVB)/equiv/reference.log 2>&1 || { tail -20 $(REVB)/equiv/reference.log; exit 1; }
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,\s*//; s/\boutput(\s*\[15:0\]\s*)scan_out;/wire$$1scan_out;/' \
 	    $(REVB_RESULTS)/6_final.v > $(EQUIV_IN)/netlist.v
+	while read spare register; do \
+	    grep -q " $$spare (" $(EQUIV_IN)/netlist.v || { echo "revb-equiv: no instance $$spare"; exit 1; }; \
+	    sed -i "s| $$spare (| \\\\$$register (|" $(EQUIV_IN)/netlist.v; \
+	done < $(REVB_RESULTS)/spare_registers.txt
 	cp -r $(REVB_SYNTH)/stages $(EQUIV_IN)/stages
 	sed -e "s|TOP|$(TOP)|g" -e "s|THREADS|$(NUM_CORES)|" \
 	    -e "s|LIBERTY|$(shell echo $(SYNTH_LIBS) | sed 's/ /, /g')|" $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml

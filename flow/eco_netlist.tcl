@@ -770,7 +770,9 @@ proc eco_clock_source {inst} {
 
 # The free spare register nearest a neighbour register, on a leaf of the same
 # clock, takes the new register's place. Its D input leaves the tie and is left
-# open; its clock and its place in the scan chain stay.
+# open; its clock and its place in the scan chain stay. The register's name in
+# the style of its neighbour, as synthesis of the new RTL gives it, is kept in
+# ::eco_register_names for the equivalence check.
 proc eco_register_beside {neighbour name} {
     set reach [expr {$::env(ECO_SPARE_REACH_UM) * [[ord::get_db_block] getDefUnits]}]
     set clock [eco_clock_source $neighbour]
@@ -789,6 +791,8 @@ proc eco_register_beside {neighbour name} {
     }
     set inst [lindex $best 1]
     eco_spare_take $inst
+    regsub {^.*?\[0\]} [eco_plain_name $neighbour] $name register_name
+    dict set ::eco_register_names [$inst getName] $register_name
     set d_iterm [$inst findITerm D]
     lappend ::eco_touched_nets [$d_iterm getNet]
     $d_iterm disconnect

@@ -20,6 +20,7 @@ set block          [ord::get_db_block]
 set dbu            [$block getDefUnits]
 set eco_new_cells  {}
 set eco_touched_nets {}
+set eco_register_names [dict create]
 set eco_tie_high   TIEHIx1_ASAP7_75t_R
 set eco_inverter   INVx1_ASAP7_75t_R
 
@@ -373,6 +374,11 @@ write_def     $results/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/6_final.v
 write_sdc     $results/6_final.sdc
 file copy -force $spef $results/6_final.spef
+set names [open $results/spare_registers.txt w]
+dict for {spare register} $eco_register_names {
+    puts $names "$spare $register"
+}
+close $names
 
 puts [format "Final setup slack: %.2f ps" [worst_slack -max]]
 puts [format "Final hold slack: %.2f ps" [worst_slack -min]]
