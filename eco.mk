@@ -143,7 +143,8 @@ check-negative-eco-cut: $(REVA_DB) $(REVA_SDC)
 	grep -e '^Error' -e '^Covered' $(ECO_NEGATIVE_CUT)/logs/eco.log $(ECO_NEGATIVE_CUT)/case.log | sed 's/^/    | /'; \
 	exit $$status
 
-# The patch must stop where the spares lack a cell type that it needs.
+# The patch must stop where the spares lack a cell type that it needs, and
+# every cell that could stand in for it.
 ECO_NEGATIVE_SPARES := $(CHECKS)/negative/eco_spares
 
 check-negative-eco-spares: $(REVA_DB) $(REVA_SDC)
@@ -156,9 +157,9 @@ check-negative-eco-spares: $(REVA_DB) $(REVA_SDC)
 	        LOG_DIR=$(abspath $(ECO_NEGATIVE_SPARES))/logs OBJECTS_DIR=$(abspath $(ECO_NEGATIVE_SPARES))/objects \
 	        ECO_START_DB=$(abspath $(ECO_NEGATIVE_SPARES))/start.odb ECO_START_SDC=$(abspath $(REVA_SDC)) \
 	        ECO_SPARE_REACH_UM=$(ECO_SPARE_REACH_UM) RUN_SCRIPT=flow/eco_revision_b.tcl RUN_LOG_NAME_STEM=eco run > /dev/null 2>&1; then \
-	    echo "negative: the patch ran without spare AND4 gates"; status=1; \
+	    echo "negative: the patch ran without spare AND4 and NAND4 gates"; status=1; \
 	elif grep -q '^Error.*no free spare for eco_config_zero_0 (AND4' $(ECO_NEGATIVE_SPARES)/logs/eco.log; then \
-	    echo "negative: the patch stopped on the missing AND4 spares as expected"; status=0; \
+	    echo "negative: the patch stopped on the missing AND4 and NAND4 spares as expected"; status=0; \
 	else \
 	    echo "negative: the patch stopped for another reason"; status=1; \
 	fi; \
@@ -210,7 +211,7 @@ spare-inventory: $(FINAL_DB) $(REVB_FINAL)
 	    $(PIN) $(LAYOUT_CMD) scripts/spare_inventory.tcl > $(SPARES)/rev_a.log 2>&1 || { tail -5 $(SPARES)/rev_a.log; exit 1; }
 	INVENTORY_DB=$(REVB_FINAL) INVENTORY_OUT=$(SPARES)/rev_b.txt \
 	    $(PIN) $(LAYOUT_CMD) scripts/spare_inventory.tcl > $(SPARES)/rev_b.log 2>&1 || { tail -5 $(SPARES)/rev_b.log; exit 1; }
-	@tail -1 $(SPARES)/rev_a.log $(SPARES)/rev_b.log
+	@tail -q -n 1 $(SPARES)/rev_a.log $(SPARES)/rev_b.log
 
 # -----------------------------------------------------------------------------
 # Targets of revision B
