@@ -107,7 +107,10 @@ $(CTS_DB): $(STAMPS)/cts.sha
 	cp $(PLACE_DB) $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
+# Global route writes congestion reports only where edges overflow, so those
+# of an earlier run are taken out first.
 $(GRT_DB): $(STAMPS)/grt.sha
+	rm -f $(REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt
 
 $(ROUTE_DB): $(STAMPS)/route.sha
