@@ -12,8 +12,8 @@ closed at 1.1 GHz at the SS corner (0.63 V, 100 C) and is delivered in two
 revisions, A and B (section 9).
 
 Each figure below names its source. The sign-off run final_a is the whole
-sign-off run on the routed layout of revision A of release 1.1 (second build), recorded in
-``runs/release_1_1_second.rst``. The hand-off run is ``make handoff`` on the same
+sign-off run on the routed layout of revision A of release 1.2, recorded in
+``runs/release_1_2.rst``. The hand-off run is ``make handoff`` on the same
 layout, whose DEF is the one that final_a read. Figures from the layout
 flow name the specification section that gives them.
 
@@ -89,8 +89,8 @@ queue macro, supply held at every M9 strap).
 ===== ========== ===================
 Rail  Drop       Share of 0.70 V
 ===== ========== ===================
-VDD   6.07 mV    0.87%
-VSS   6.73 mV    0.96%
+VDD   4.96 mV    0.71%
+VSS   5.19 mV    0.74%
 ===== ========== ===================
 
 4. Clocks and resets
@@ -108,8 +108,8 @@ block's registers is that of the sign-off run final_a, in function mode.
 Clock      Edge  Period,  Period,  Setup     Hold      Arrival Arrival Arrival
                  func     shift    unc.      unc.      at SS   at TT   at FF
 ========== ===== ======== ======== ========= ========= ======= ======= =======
-core_clk   North 909 ps   10 ns    27.3 ps   8 ps      408 ps  293 ps  227 ps
-hclk       South 2.5 ns   10 ns    75 ps     8 ps      79 ps   56 ps   42 ps
+core_clk   North 909 ps   10 ns    27.3 ps   8 ps      406 ps  289 ps  223 ps
+hclk       South 2.5 ns   10 ns    75 ps     8 ps      84 ps   58 ps   44 ps
 ========== ===== ======== ======== ========= ========= ======= ======= =======
 
 In scan shift both clocks run at 100 MHz from the tester, with a setup
@@ -210,19 +210,24 @@ capture mode is constrained and no test patterns are delivered.
 Sixteen chains are stitched by location. They are listed below (specification,
 section 12.6, global placement stage of revision A).
 
-========== ========== ================ =================
-Chain      Clock      Flops per chain  Output inverted
-========== ========== ================ =================
-0 to 13    core_clk   587              Yes
-14         core_clk   588              No
-15         hclk       85               Yes
-========== ========== ================ =================
+=========================== ========== ================ =================
+Chain                       Clock      Flops per chain  Output inverted
+=========================== ========== ================ =================
+0, 3, 7 and 11              core_clk   594              No
+1, 2, 4 to 6, 8 to 10,      core_clk   595              Yes
+12 to 14
+15                          hclk       86               No
+=========================== ========== ================ =================
+
+The chains include the 106 spare registers of section 9.2, which revision B
+keeps in their places, three of them now as its new registers.
 
 ASAP7's scan flop has only an inverted output, so a chain with an odd number
 of flops delivers its pattern inverted. The two flops of the core reset
 synchronizer are on no chain. A shift through all sixteen chains was
-simulated on the routed netlist of revision A, with 716 shifts
-(``make check-scan``, on the layout of sign-off run final_a).
+simulated on the routed netlists of both revisions, with 723 shifts
+(``make check-scan`` and ``make revb-scan``, on the layouts of sign-off runs
+final_a and final_b).
 
 8. SRAM views
 =============
@@ -232,7 +237,7 @@ four fakeram7_64x256 macros for the primitive queue. Their Liberty views are
 typical only (25 C) and serve every corner, in the layout flow, in sign-off
 and in the delivered timing views. The constraints derate the SRAM cells by
 10%, against 5% for other cells and wires. The IR-drop analysis takes their
-stated power of section 3.2. Of the 104.8 mW of the sustained workload,
+stated power of section 3.2. Of the 105.0 mW of the sustained workload,
 sign-off counts 89.5 mW in the SRAMs (sign-off run final_a). Every timing figure
 on a path through an SRAM, the power and the IR drop are therefore estimates.
 
@@ -248,12 +253,13 @@ Item               Revision A                          Revision B
 Discard draws      Passed untested, every tile lowers  Tested and classified like other
                    zmin to zero (specification, 5.3)   draws, zmax never tightened
                                                        (specification, 5.4 and 14)
-Layout             Routed database of the flow         ECO on revision A's routed database,
-                                                       at most 400 cells added or moved
+Layout             Routed database of the flow, with   Metal-only ECO on revision A's
+                   the spare cells of section 9.2      routed database: 29 spares rewired,
+                                                       no cell added, moved or resized
 Macros, clock      As built                            Frozen at revision A's
 tree, power grid
-Scan chains        Section 7                           The three new flops join existing
-                                                       chains beside their neighbours
+Scan chains        Section 7                           As revision A's; three spare
+                                                       registers become the new flops
 Status             Judged by sign-off run final_a,     Judged by sign-off run final_b,
                    open on the latency (README)        open on the latency (README)
 ================== =================================== ===================================
@@ -261,7 +267,75 @@ Status             Judged by sign-off run final_a,     Judged by sign-off run fi
 Revision B keeps the outline, pins and supply straps of revision A, because
 its ECO works on revision A's routed database and changes no port. Sign-off's
 frozen check of revision B compares its ports, pins, pin order, outline,
-placement, clock tree and the M8 and M9 straps with revision A's layout.
+placement, clock tree, base layers (every cell and fill cell in its place) and
+the M8 and M9 straps with revision A's layout.
+
+9.1 Masks of revision B
+-----------------------
+
+Revision B changes wires and vias alone, so it needs new masks of the metal
+and via layers that it changes and none of the base layers. The layers below
+differ between the two GDS files, measured by an exact comparison of every
+layer's shapes (``make masks``, scripts/mask_layers.py, on the layouts of
+sign-off runs final_a and final_b). Every other layer, M1, V7 to M9 and the
+front-end layers included, is the same in both.
+
+============= ======================================== ================
+Layers        Use                                      Revision B
+============= ======================================== ================
+M2 to M7      Signal routing                           New masks
+V1 to V6      Vias up to M7                            New masks
+M1, V7 to M9  Cell pins and rails, supply mesh         Revision A's
+Base layers   Devices, local interconnect, V0, Vt      Revision A's
+============= ======================================== ================
+
+9.2 Spare cells
+---------------
+
+Revision A carries 1,060 spare cells in 53 clusters on a grid of 20 by 15 um
+over the standard-cell area, with 212 low ties for their inputs
+(specification, section 12.8). They are named ``spare_NN_<type><k>`` and are
+fixed in place. None lies in the west capture band, in a bank or queue
+channel, or in a channel mouth. Of the clusters, 38 stand in the band between
+the queue row and the bank row, 6 east of the banks and 9 east of the queue.
+Each cluster holds two scan registers, two inverters, a buffer, a delay cell,
+NAND2, NOR2, two AND2, two OR2, AND4, NAND4, AOI21, OAI21, AO22 (a 2:1
+multiplexer with an inverter), XOR2, OA331 and a high tie. They take
+142.2 um2 of cell area (1.9% of the 67,625 placed cells of revision A), and
+about 0.07 uW of leakage at TT, since every one is RVT.
+
+Every gate input is tied low and every output is open. The spare registers
+are clocked from the clock of the registers around them (29 clocks in all),
+are sinks of the clock tree and stages of the scan chains, and hold 0.
+
+A later metal-only change takes, for each new cell, a free spare of the same
+function or of its complement with a spare inverter within 50 um, and for each
+new register a free spare register on the same clock, as revision B's ECO
+stage does (``flow/eco_netlist.tcl``). Revision B took 29 of them (three
+registers, 25 gates and a high tie), which leaves the spares below
+(``make spare-inventory``).
+
+=========== ======= ======= ======= ================================
+Type        In A    Taken   Left    Taken for
+=========== ======= ======= ======= ================================
+SDFHx1      106     3       103     grp_discard, t1_discard,
+                                    t2_discard
+AND2x2      106     6       100     Zmax select
+OR2x2       106     8       98      Zmax select, load enable,
+                                    CONFIG[16]
+AND4x1      53      4       49      CONFIG read decode
+NOR2x1      53      1       52      CONFIG read access
+OA331x1     53      1       52      Load enable of grp_discard
+INVx1       106     4       102     Register polarity, D logic
+BUFx2       53      1       52      D logic of t1_discard
+TIEHIx1     53      1       52      Discard input of the tile test
+Other       371     0       371
+Total       1,060   29      1,031
+=========== ======= ======= ======= ================================
+
+Of the spares taken, 15 lie in the band between the rows and 14 east of the
+queue, where the walker's grp_tag and the depth table's T1 and T2 registers
+stand; none east of the banks.
 
 10. Hand-off views
 ==================
@@ -306,17 +380,17 @@ faults at the top.
 10.2 Parasitics
 ---------------
 
-Each SPEF is extracted by OpenROAD's extractor in its corner's session, with
-the extraction rules of the ASAP7 platform (``rcx_patterns.rules``). These
-rules hold a single model, so the same wire resistance and capacitance are
-extracted at SS, TT and FF. The three files of the hand-off run differ only in
-the order of a few nodes and in the last digits of some values, in 89 (TT)
-and 96 (FF) of their 3.3 million lines (revision A of release 1.0, hand-off run on a clean
-checkout of commit ca59b40). Nothing in them follows the
-temperature or the process spread of the wires. The corners differ only in
-the cell libraries. Sign-off extracts once with the same rules and uses that
-extraction at all three corners, with 106.39 pF of wire capacitance at each
-(sign-off run final_a).
+Each SPEF is extracted from the routed DEF by OpenROAD's extractor, the one
+that the routed stages and sign-off use, in its corner's session, with the
+extraction rules of the ASAP7 platform (``rcx_patterns.rules``) and the vias'
+resistance from the platform's wire figures (``flow/extract_routes.tcl``).
+These rules hold a single model, so the same wire resistance and capacitance
+are extracted at SS, TT and FF: the three files of the hand-off run differ
+only in their date line. Nothing in them follows the temperature or the
+process spread of the wires. The corners differ only in the cell libraries.
+Sign-off extracts once with the same rules and uses that extraction at all
+three corners. Revision A's SPEF and sign-off's both hold 113.59 pF of wire
+capacitance (hand-off run and sign-off run final_a).
 
 10.3 Timing views
 -----------------
@@ -338,11 +412,11 @@ outputs, with propagated clocks and no load beyond the port, is listed below.
 ============== ========== ========= ========= =========
 Output         Clock      SS        TT        FF
 ============== ========== ========= ========= =========
-prim_credit    core_clk   544.1 ps  397.8 ps  313.1 ps
-bin_valid      core_clk   589.6 ps  414.1 ps  314.5 ps
-bin_data[0]    core_clk   577.4 ps  403.0 ps  304.4 ps
-hrdata[0]      hclk       254.3 ps  167.5 ps  119.2 ps
-hreadyout      hclk       221.9 ps  147.7 ps  106.6 ps
+prim_credit    core_clk   533.1 ps  381.0 ps  294.0 ps
+bin_valid      core_clk   619.5 ps  433.5 ps  326.0 ps
+bin_data[0]    core_clk   562.6 ps  393.0 ps  296.7 ps
+hrdata[0]      hclk       237.0 ps  156.9 ps  112.3 ps
+hreadyout      hclk       243.2 ps  160.7 ps  114.7 ps
 ============== ========== ========= ========= =========
 
 10.4 Mode constraints
@@ -358,17 +432,14 @@ the BUFx2_ASAP7_75t_R drivers and the 5 fF loads of section 5.
 11. Open items
 ==============
 
-The items below are open at release 1.1 (doc/release.rst).
+The items below are open at release 1.2 (doc/release.rst).
 
 - The first-entry latency misses the specification's 16 cycles on thin
   primitives (section 6), so the setup unit's credits must allow for the
   larger figures.
 - The SRAM views are typical only, so timing through the SRAMs, power and IR
   drop are estimates (section 8).
-- The SPEF files carry one extraction model at every corner (section 10.2),
-  and are extracted by the layout tool, whose capacitance on long nets is up
-  to 7% below that of OpenROAD's extraction, which the routed stages and
-  sign-off use.
+- The SPEF files carry one extraction model at every corner (section 10.2).
 - The views have not been checked against flat timing of a top that
   instantiates the block, and no top has read the LEF or the GDS.
 - ASAP7 has no LVS deck here. Sign-off traced the GDS's metal to the cells'

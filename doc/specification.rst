@@ -1152,16 +1152,18 @@ then runs from a later clock to an earlier one and gains the skew for hold.
 
 A flop whose data comes from a flop of the other clock is the first stage of a
 synchronizer, and no chain may end on one. Where a chain would, its last flop
-that is not a first stage is moved to its end. The chains at LANES = 8 are
+that is not a first stage is moved to its end. The 106 spare registers of
+section 12.8 are stitched like the others. The chains of release 1.2 are
 listed below (global placement stage).
 
-========== ========== ================
-Chain      Clock      Flops per chain
-========== ========== ================
-0 to 13    core_clk   587
-14         core_clk   588
-15         hclk       85
-========== ========== ================
+=========================== ========== ================
+Chain                       Clock      Flops per chain
+=========================== ========== ================
+0, 3, 7 and 11              core_clk   594
+1, 2, 4 to 6, 8 to 10,      core_clk   595
+12 to 14
+15                          hclk       86
+=========================== ========== ================
 
 The layout flow leaves scan_en free, with an input delay of half the core
 period, so that the scan paths get hold repair and scan_en gets a short buffer
@@ -1241,16 +1243,9 @@ before the hold trim's routes, and the next faster flavour after the
 threshold voltage stage, where the hold slack through the cell keeps 15 ps
 (flow/port_setup.tcl).
 
-Revision B's ECO stage times revision A's database on the layout tool's own
-extraction and pads every path that it finds under the routed hold margin. Its
-first run on this flow's layout found one band input 0.6 ps under and put in
-123 hold cells and resized 204. The last step of the route stage therefore
-extracts the layout as the ECO stage does. Where an end lies under the margin
-and 0.1 ps (ECO_VIEW_GUARD_PS) in that view, one buffer or delay cell on its
-shortest path becomes the delay cell or buffer that lifts the end to that floor
-and leaves it the most setup slack, at least the routed setup margin; only an
-end that this cannot mend gets hold repair in that view. In a trial, a repair there with a new cell cost a band input 66 ps
-of setup at the slow corner for a miss of 2 ps.
+Revision B's ECO stage extracts its routes by the same extractor and checks
+the same margins without their reserves, so the ends that it did not change
+meet them on revision A's layout already.
 
 Repair may use RVT, LVT and SLVT cells everywhere, and it picks the faster
 flavours wherever it sizes for speed, also on paths that end far inside the
@@ -1272,7 +1267,91 @@ holds no moved cell. The clock network
 keeps its flavour. A register moves only where its data inputs have at least
 15 ps of hold slack (VT_HOLD_FLOOR_PS), since its hold time changes with the
 flavour, and all moved registers go back if the worst hold slack falls by
-more than 0.5 ps.
+more than 0.5 ps. The paths into the T3 bound registers keep 70 ps
+(VT_ECO_REGISTERS, VT_ECO_SETUP_FLOOR_PS), because revision B's patch puts a
+spare gate on the zmax select of each tile (section 14.3). At 50 ps the
+routed patch left 4.8 ps on these paths, under the ECO margin.
+
+12.8 Spare cells
+----------------
+
+Revision A carries spare cells, so that the next stepping, and a fix found
+late, can be made in the metal and via layers alone. They stand in clusters on
+a grid of 20 by 15 um over the standard-cell area (SPARE_PITCH_X_UM,
+SPARE_PITCH_Y_UM), each cluster in rows no wider than 5 um, and are named
+``spare_NN_<type><k>`` by cluster and type (flow/spare_cells.tcl). They are
+inserted after the power grid, before any cell of the design is placed, and
+their placement is fixed, so that placement, repair and the tree builder
+leave them where they are. A grid point is skipped where the cluster, widened
+by 2 um (SPARE_KEEPOUT_UM), would touch a macro, a placement blockage or the
+west capture band. The blockages are the bank and queue channels, the middle
+gap, and the bank channel mouths with the strips beside them, where spares
+would cost routing; in the capture band they would cost the band's timing.
+53 clusters remain: 38 in the band between the queue row and the bank row, 6
+east of the banks and 9 east of the queue.
+
+Each cluster holds the cells below. The mix covers revision B's patch, which
+needs three scan registers, the gates of their D logic (OA331, OR2 and
+inverters), the zmax select gates (AND2 and OR2), the CONFIG read decode
+(NOR2, AND4 and OR2) and a high tie, and the gates that a general late fix
+needs. The kit has no 2:1 multiplexer, so AO22 with an inverter on the select
+stands in for one. A NAND or NOR with an inverter also serves as an AND or OR.
+
+=========== ======= ================================================
+Cell        Count   Use
+=========== ======= ================================================
+SDFHx1      2       Scan register
+INVx1       2       Inversion, the complement of a NAND or NOR
+BUFx2       1       Buffer on a rewired net
+HB1xp67     1       Hold delay on a rewired path
+NAND2x1     1       Logic
+NOR2x1      1       Logic
+AND2x2      2       Logic, revision B's zmax select
+OR2x2       2       Logic, revision B's zmax select and CONFIG read
+AND4x1      1       Decode, revision B's CONFIG read
+NAND4xp75   1       Decode
+AOI21x1     1       Logic
+OAI21x1     1       Logic
+AO22x1      1       2:1 multiplexer with an inverter
+XOR2x1      1       Compare and parity
+OA331x1     1       Revision B's discard load enable
+TIELOx1     4       Inputs of the spares
+TIEHIx1     1       Spare high tie
+=========== ======= ================================================
+
+Every input of a spare gate is on one of two low ties of its cluster, and its
+output is open. Each spare register has a low tie of its own on D, because
+placement repair otherwise gives a register's tied input a tie cell of its
+own, and its scan enable is on scan_en. The spare gates are marked dont-touch,
+because global placement's buffer removal would otherwise take the spare
+buffers out. The registers are not, since the tree builder stops on a sink
+that it may not touch.
+
+After global placement each spare register takes a clock (flow/spare_clocks.tcl).
+The first of a cluster takes the clock net that most of the 24 nearest
+registers share (SPARE_CLOCK_NEIGHBOURS). The walker's and the depth table's
+stages sit side by side on clock gates of their own, so the second takes,
+of the other clocks that at least 4 of the 48 nearest registers share
+(SPARE_CLOCK_SHARE), the one with the fewest spare registers so far. The 106
+spare registers then sit on 29 clocks. The tree is built with them as sinks,
+and the chains are stitched with them (section 12.6), so that a register
+added later joins a leaf and a chain by metal alone.
+
+A change takes a spare as follows (flow/eco_netlist.tcl). Each cell of its
+netlist change takes a free spare of the same function, with any order of its
+pins, or a free spare of the complement and a free spare inverter, within
+50 um (ECO_SPARE_REACH_UM, Manhattan distance) of where the cell belongs. Of
+those, the one with the shortest estimated wire to its drivers and loads is
+taken, and the driver of a net that settles early (a discard flag) does not
+count, so that its wire is the long one. A new register takes the nearest free
+spare register on the same clock source within reach. A spare gate is free
+while its output is open, and a spare register while its D input is on its
+tie. The change stops where a cell finds no spare, and the ECO stage stops
+where a cell was added, removed, moved or resized.
+
+The spares add 1,272 cells (1.9% of revision A's placed cells), 142.2 um2 of
+cell area and 0.055 mW of power on the sustained workload, nearly all in the
+clock pins of the spare registers (run record release_1_2).
 
 13. RTL freeze
 ==============
@@ -1293,9 +1372,11 @@ that the build applies to a copy (section 14).
 
 Revision B tests primitives with ``discard`` set like any other and never lets
 them tighten zmax (section 5.4). It is made as a functional ECO on the routed
-database of revision A. The macro placement, the clock tree and the power grid
-are frozen. At most 400 cells may be added or moved, and new flops join an
-existing clock leaf and scan chain.
+database of revision A, in the metal and via layers alone: its cells are
+revision A's spare cells (section 12.8), and no cell is added, removed, moved
+or resized, fill included. The ECO budget of 400 added or moved cells is
+therefore not drawn on, and the spare registers that it takes are sinks of
+the clock tree and stages of a scan chain already.
 
 14.1 Function
 -------------
@@ -1346,26 +1427,31 @@ the new bounds of T2. T3 writes the new bounds and loads them into the
 last-written register, so the forwarding of section 6.3 passes the bounds as
 written. A group that follows a discard group on the same quad in the next
 cycle therefore sees the zmax that the discard group left, and the forwarding
-match itself needs no change. The three new registers are each clocked with the
-register beside them (``grp_tag``, ``t1_tag``, ``t2_tag``).
+match itself needs no change. The three new registers are each clocked like
+the register beside them (``grp_tag``, ``t1_tag``, ``t2_tag``).
 
 14.3 ECO
 --------
 
 The ECO stage (``eco.mk``, ``flow/eco_revision_b.tcl`` and
 ``flow/eco_netlist.tcl``) starts from revision A's routed database and finds
-every object by register name, macro pin and cell function. It ties the discard
-inputs of the depth-range and classification cones to their value for a
-primitive without discard, adds the three registers on the clock nets of their
-neighbours and stitches them into a scan chain, gates each tile's zmax select
-with ``t2_discard``, and sets CONFIG[16]. Existing cells are locked while the
-new ones are legalized, the changed nets are routed again, and the routed
-timing repair of section 12.7 runs only where the margin is missed. The
-changed cells are counted against revision A's layout, and the count fails
-above 400. The routed netlist is proved equal to the revision B RTL.
+every object by register name, macro pin and cell function. It ties the
+discard inputs of the depth-range and classification cones to their value for
+a primitive without discard, on a spare high tie. It takes a spare register on
+the clock source of each new register's neighbour, copies the neighbour's D
+logic onto spare gates, gates each tile's zmax select with ``t2_discard`` on a
+spare AND2 or OR2, and sets CONFIG[16] with spare NOR2, AND4 and OR2 gates,
+each as section 12.8 gives. Every cell, fill included, is compared with its
+master and place before the changed nets are routed again, and the stage
+stops on any difference. The routes are extracted as in section 12.7, and a
+hold miss would take a spare delay cell or buffer; the stage stops where
+setup or hold misses its margin after that. The routed netlist is proved
+equal to the revision B RTL, and sign-off's frozen check holds the base
+layers.
 
-On the layout of closure_final the stage added 27 cells (three flops, 24
-gates and one tie cell), and moved, resized and removed none. The new flops
-joined chains 9, 10 and 11. Setup and hold stayed at +15.6 ps and +5.4 ps in
-the flow's extracted view, so the routed repair changed nothing (run record
-eco_revision_b).
+On the layout of release 1.2 the stage took 29 spares (three registers, 25
+gates and a high tie), every one with at least twice its count of free spares
+of its function within reach, and changed no cell. It rerouted 84 nets, and
+the routes left setup at +25.7 ps and hold at +7.8 ps in its extracted view,
+so no spare delay cell was needed. Revision B's GDS differs from revision A's
+in M2 to M7 and V1 to V6 alone (run record release_1_2).

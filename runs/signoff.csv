@@ -2,35 +2,35 @@ name,figure,value
 wakatipu_tlr,bench_cycles,5131
 wakatipu_tlr,bench_lanes,8
 wakatipu_tlr,bench_tiles_per_cycle,7.4637
-wakatipu_tlr,cell_area_um2,8898.9
+wakatipu_tlr,cell_area_um2,9137.02
 wakatipu_tlr,core_area_um2,48588.4
 wakatipu_tlr,die_area_um2,50532
 wakatipu_tlr,excepted_endpoints,478
 wakatipu_tlr,exceptions,7
-wakatipu_tlr,hold_slack_ns,0.007259
+wakatipu_tlr,hold_slack_ns,0.007649
 wakatipu_tlr,max_delays_ns,10.909
 wakatipu_tlr,period_ns,0.909
-wakatipu_tlr,power_mw,104.836
-wakatipu_tlr,setup_slack_ns,0.029066
+wakatipu_tlr,power_mw,105.006
+wakatipu_tlr,setup_slack_ns,0.024362
 wakatipu_tlr,synth_cells,55106
 wakatipu_tlr,tile_rate_per_lane,0.932963
-wakatipu_tlr,timed_endpoints,39468
-wakatipu_tlr,wire_length_um,700399
+wakatipu_tlr,timed_endpoints,39680
+wakatipu_tlr,wire_length_um,740301
 wakatipu_tlr_b,bench_cycles,5131
 wakatipu_tlr_b,bench_lanes,8
 wakatipu_tlr_b,bench_tiles_per_cycle,7.4637
-wakatipu_tlr_b,cell_area_um2,8901.99
+wakatipu_tlr_b,cell_area_um2,9137.02
 wakatipu_tlr_b,core_area_um2,48588.4
 wakatipu_tlr_b,die_area_um2,50532
-wakatipu_tlr_b,eco_changed_cells,27
+wakatipu_tlr_b,eco_changed_cells,1
 wakatipu_tlr_b,excepted_endpoints,478
 wakatipu_tlr_b,exceptions,7
-wakatipu_tlr_b,hold_slack_ns,0.00749
+wakatipu_tlr_b,hold_slack_ns,0.006905
 wakatipu_tlr_b,max_delays_ns,10.909
 wakatipu_tlr_b,period_ns,0.909
-wakatipu_tlr_b,power_mw,104.841
-wakatipu_tlr_b,setup_slack_ns,0.023633
+wakatipu_tlr_b,power_mw,105.009
+wakatipu_tlr_b,setup_slack_ns,0.024177
 wakatipu_tlr_b,synth_cells,54422
 wakatipu_tlr_b,tile_rate_per_lane,0.932963
-wakatipu_tlr_b,timed_endpoints,39480
-wakatipu_tlr_b,wire_length_um,700686
+wakatipu_tlr_b,timed_endpoints,39686
+wakatipu_tlr_b,wire_length_um,741261
