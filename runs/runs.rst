@@ -29,6 +29,8 @@ band_taps_all          none    det.route +0.6     0      +9.6     1        0   n
 band_taps_near         none    det.route +4.6     0      +9.5     n/a      0   n/a      n/a
 release_1_1            5630772 sign-off  +18.7    0      +7.1    3        0   9,097    66,775
 release_1_1_b          5630772 sign-off  +8.8     0      +8.9    n/a      0   9,106    66,903
+release_1_2            bb33151 sign-off  +24.4    0      +7.6    none     0   9,137    67,625
+release_1_2_b          bb33151 sign-off  +24.2    0      +6.9    n/a      0   9,137    67,625
 ====================== ======= ========= ======== ====== ======= ======== === ======== ======
 
 The records are:
@@ -61,6 +63,10 @@ The records are:
   again with the routed stages on sign-off's extraction, the hold trim and
   the queue channels' density limit, revision B by its ECO stage, both
   signed off, and the clean-checkout make signoff
+- release_1_2.rst: release 1.2, revision A laid out again with 1,060 spare
+  cells and revision B made on 29 of them with wires and vias alone, both
+  signed off, with two trial layouts (q1, q2) judged by sign-off's slack check
+  alone, and the clean-checkout make signoff
 - eco_revision_b.rst: revision B by the ECO stage on closure_final's database,
   and its sign-off
 - release.rst: make signoff on a clean checkout of f205ce5 (both revisions
