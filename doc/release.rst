@@ -44,7 +44,9 @@ setup at FF in function mode is 8.5 ps under release 1.1's, more than the
 5 ps that this release allowed, on a west band input that no spare cluster
 touches; it stands as a miss. The misses of releases 1.0 and 1.1 stand.
 
-CLEAN_RELEASE
+A clean checkout of commit 66a186c rebuilt both revisions with ``make
+signoff`` to the figures above (run record release_1_2, section 9). Release
+1.2 is the commit that records that rebuild; its message begins "Release 1.2".
 
 2. Release 1.1
 ==============

@@ -351,4 +351,33 @@ Hold, worst at TT   +15.0 ps u_depth_table.t3_bounds[70] to t3_bounds[69]     No
 9. Clean checkout
 =================
 
-CLEAN
+A clean clone of commit 66a186c, whose layout and scripts are those of this
+record (the later commits change documents only), ran ``make signoff`` from
+an empty build folder in 1 h 54 min and ended with exit 0:
+
+================================ =================================================
+Step                             Result
+================================ =================================================
+Revision A, sign-off             SIGNOFF OPEN, 23 passed, open on the listed
+                                 latency rows; slacks equal to final_a's
+Revision A, own checks           scan shift 723 shifts, four-state reset on
+                                 netlist and RTL, targets 6 of 6, equivalence
+                                 EQUIVALENT
+Revision B, sign-off             SIGNOFF OPEN, 24 passed, frozen among them;
+                                 slacks equal to final_b's
+Revision B, own checks           ECO count 0 changed, equivalence EQUIVALENT,
+                                 scan shift 723 shifts, targets 6 of 6
+Checks on bad inputs             cell count over budget, undecided zmax cut,
+                                 missing AND4 and NAND4 spares, moved cell in
+                                 the GDS: each failed as expected; the metal-only
+                                 control passed as M3 alone
+Spare inventory, mask layers     29 of 1,060 spares taken; M2 to M7 and V1 to V6
+Layouts and views                DEF, netlists, LEF and Liberty views of both
+                                 revisions byte-identical to this record's;
+                                 the GDS files equal by strmcmp; the SPEF files
+                                 differ only in their date line
+================================ =================================================
+
+The lock check was not applicable in the clone, which has no lock folder
+beside it. Continuous integration (``.ci/run`` on a clean clone, empty HOME)
+passed 3 of 3 in 11 min 23 s.
