@@ -27,10 +27,17 @@ ci-checks: check-reset-x check-negative
 
 # Coverage and mutants on every run but the latency run, for information
 # while that run fails on its own limit
-MEASURE_OUT := build/signoff/measure
+MEASURE_OUT   := build/signoff/measure
+MEASURE_OUT_B := build/signoff/measure_b
 
-.PHONY: measure-function
+.PHONY: measure-function measure-function-b
 measure-function:
 	@mkdir -p build/measure
 	grep -v '"+test=latency"' design.json > build/measure/design.json
 	signoff run signoff/wakatipu_tlr_measure.toml --only coverage,mutants -j 4 --out $(MEASURE_OUT)
+
+# The same on revision B's RTL, the patched copy of rtl/
+measure-function-b: revb-src
+	@mkdir -p build/measure_b
+	grep -v '"+test=latency"' build/revb/design.json > build/measure_b/design.json
+	signoff run signoff/wakatipu_tlr_b_measure.toml --only coverage,mutants -j 4 --out $(MEASURE_OUT_B)

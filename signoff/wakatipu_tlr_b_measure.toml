@@ -1,0 +1,11 @@
+# =============================================================================
+# wakatipu_tlr_b_measure.toml  Coverage and mutants of revision B without the
+#                              latency run
+# =============================================================================
+
+# As wakatipu_tlr_measure.toml, on revision B's RTL (the patched copy that
+# the build makes). Coverage and mutants need every run to pass with no mutant
+# on; while the latency run fails on its own limit, they are measured here on
+# the other runs, for information. This is not a sign-off configuration.
+include = ["signoff/wakatipu_tlr.limits.toml", "signoff/wakatipu_tlr_common.toml"]
+design  = "build/measure_b/design.json"
