@@ -246,6 +246,8 @@ SIGNOFF_CONFIG ?= signoff/wakatipu_tlr.toml
 SIGNOFF_OUT    ?= build/signoff/$(TOP)
 SIGNOFF_CONFIG_B ?= signoff/wakatipu_tlr_b.toml
 SIGNOFF_OUT_B    ?= build/signoff/$(TOP)_b
+# --record renews runs/signoff.csv from a release run
+SIGNOFF_FLAGS    ?=
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
@@ -263,12 +265,12 @@ check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 .PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-reset-x || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/6_final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG_B) -j $(NUM_CORES) --out $(SIGNOFF_OUT_B) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_B) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_B) || status=1; \
 	$(MAKE) revb-count || status=1; \
 	$(MAKE) revb-equiv || status=1; \
 	$(MAKE) revb-scan || status=1; \

@@ -9,3 +9,9 @@
 # the other runs, for information. This is not a sign-off configuration.
 include = ["signoff/wakatipu_tlr.limits.toml", "signoff/wakatipu_tlr_common.toml"]
 design  = "build/measure_b/design.json"
+
+# Netlists for gate-level simulation of the same runs (make measure-gates-b)
+[files]
+synth = "build/revb/synth/wakatipu_tlr.v"
+def   = "build/revb/results/6_final.def"
+gds   = "build/revb/results/6_final.gds"
