@@ -35,6 +35,30 @@ proc cell_places {} {
 }
 set places_before [cell_places]
 
+proc check_places {places_before} {
+    set places_after [cell_places]
+    set changed 0
+    dict for {name place} $places_before {
+        if {![dict exists $places_after $name]} {
+            puts "Cell removed: $name"
+            incr changed
+        } elseif {[dict get $places_after $name] ne $place} {
+            puts "Cell changed: $name [dict get $places_after $name], was $place"
+            incr changed
+        }
+    }
+    dict for {name place} $places_after {
+        if {![dict exists $places_before $name]} {
+            puts "Cell added: $name $place"
+            incr changed
+        }
+    }
+    if {$changed} {
+        error "the patch added, removed, moved or resized $changed cells"
+    }
+    puts "Cells added, removed, moved or resized: 0"
+}
+
 proc wire_lengths {} {
     set lengths [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -271,27 +295,7 @@ $data_pin disconnect
 $data_pin connect $new_data
 
 puts "Spares taken: [llength $eco_new_cells]"
-set places_after [cell_places]
-set changed 0
-dict for {name place} $places_before {
-    if {![dict exists $places_after $name]} {
-        puts "Cell removed: $name"
-        incr changed
-    } elseif {[dict get $places_after $name] ne $place} {
-        puts "Cell changed: $name [dict get $places_after $name], was $place"
-        incr changed
-    }
-}
-dict for {name place} $places_after {
-    if {![dict exists $places_before $name]} {
-        puts "Cell added: $name $place"
-        incr changed
-    }
-}
-if {$changed} {
-    error "the patch added, removed, moved or resized $changed cells"
-}
-puts "Cells added, removed, moved or resized: 0"
+check_places $places_before
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -313,6 +317,11 @@ proc annotate_eco {spef} {
     annotate_routes $spef
     set ::clock_tree_built 1
     read_sdc $::env(FUNC_SDC)
+    # A test case may add constraints on the patch's own nets, which exist
+    # only from here on.
+    if {[info exists ::env(ECO_EXTRA_SDC)] && $::env(ECO_EXTRA_SDC) ne ""} {
+        read_sdc $::env(ECO_EXTRA_SDC)
+    }
     set_propagated_clock [all_clocks]
     read_spef $spef
 }
@@ -329,10 +338,13 @@ report_checks -path_delay min -group_path_count 3 -format end
 if {[worst_slack -min] < $hold_margin} {
     global_route -start_incremental
     set eco_touched_nets {}
+    set patch_spares [llength $eco_new_cells]
     foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
                       -slack_max $hold_margin] {
         eco_spare_delay [sta::sta_to_db_pin [get_property $path endpoint]]
     }
+    puts "Spares taken for hold: [expr {[llength $eco_new_cells] - $patch_spares}]"
+    check_places $places_before
     foreach net [lsort -unique $eco_touched_nets] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
@@ -340,9 +352,24 @@ if {[worst_slack -min] < $hold_margin} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -droute_end_iter 64 -verbose 1
     annotate_eco $spef
     puts [format "Routed hold after the spare delay cells: %.2f ps" [worst_slack -min]]
+    puts [format "Routed setup after the spare delay cells: %.2f ps" [worst_slack -max]]
 }
+
+# The stop names the worst ends under each margin, at most five of each.
 if {[worst_slack -min] < $hold_margin || [worst_slack -max] < $setup_margin} {
-    error [format "routed slack under the margins: setup %.2f ps, hold %.2f ps" [worst_slack -max] [worst_slack -min]]
+    set misses {}
+    foreach {check delay margin} [list setup max $setup_margin hold min $hold_margin] {
+        set paths [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 \
+                       -slack_max $margin -sort_by_slack]
+        foreach path [lrange $paths 0 4] {
+            set miss [format "%s %s %.2f ps" $check [get_full_name [get_property $path endpoint]] \
+                [get_property $path slack]]
+            puts "Under the margin: $miss"
+            lappend misses $miss
+        }
+    }
+    error [format "routed slack under the margins (setup %.2f ps, hold %.2f ps): %s" \
+        [worst_slack -max] [worst_slack -min] [join $misses ", "]]
 }
 
 # -----------------------------------------------------------------------------
