@@ -276,6 +276,8 @@ signoff: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)
 	$(MAKE) check-negative-eco || status=1; \
 	$(MAKE) check-negative-eco-cut || status=1; \
 	$(MAKE) check-negative-eco-spares || status=1; \
+	$(MAKE) check-negative-eco-hold || status=1; \
+	$(MAKE) check-negative-eco-setup || status=1; \
 	$(MAKE) spare-inventory || status=1; \
 	$(MAKE) masks || status=1; \
 	$(MAKE) check-negative-masks || status=1; \

@@ -27,7 +27,7 @@ REVB_ORFS = $(ORFS) NUM_CORES=1 WORK_HOME=$(CURDIR)/$(REVB)/orfs \
               LOG_DIR=$(CURDIR)/$(REVB)/logs OBJECTS_DIR=$(CURDIR)/$(REVB)/objects
 
 .PHONY: revb revb-src revb-synth revb-eco revb-gds revb-count revb-equiv revb-scan revb-targets check-negative-eco check-negative-eco-cut \
-        check-negative-eco-spares
+        check-negative-eco-spares check-negative-eco-hold check-negative-eco-setup
 
 revb: revb-synth revb-eco revb-gds revb-count revb-equiv revb-scan
 
@@ -164,6 +164,57 @@ check-negative-eco-spares: $(REVA_DB) $(REVA_SDC)
 	    echo "negative: the patch stopped for another reason"; status=1; \
 	fi; \
 	grep -e '^Error' -e '^Spare AND4' $(ECO_NEGATIVE_SPARES)/logs/eco.log $(ECO_NEGATIVE_SPARES)/case.log | sed 's/^/    | /'; \
+	exit $$status
+
+# The patch must meet a raised hold requirement on one of its own paths with
+# spare delay cells or buffers alone, end over both margins, and keep
+# revision A's base layers in sign-off's frozen check.
+ECO_NEGATIVE_HOLD := $(CHECKS)/negative/eco_hold
+ECO_HOLD_CASE     ?= tests/cases/eco_hold_short.sdc
+
+check-negative-eco-hold: $(REVA_DB) $(REVA_SDC) $(REVA_DEF) $(REVB)/design.json
+	@rm -rf $(ECO_NEGATIVE_HOLD) && mkdir -p $(ECO_NEGATIVE_HOLD)/results $(ECO_NEGATIVE_HOLD)/logs
+	@if ! $(ORFS) NUM_CORES=1 WORK_HOME=$(abspath $(ECO_NEGATIVE_HOLD))/orfs \
+	        RESULTS_DIR=$(abspath $(ECO_NEGATIVE_HOLD))/results REPORTS_DIR=$(abspath $(ECO_NEGATIVE_HOLD))/reports \
+	        LOG_DIR=$(abspath $(ECO_NEGATIVE_HOLD))/logs OBJECTS_DIR=$(abspath $(ECO_NEGATIVE_HOLD))/objects \
+	        ECO_START_DB=$(abspath $(REVA_DB)) ECO_START_SDC=$(abspath $(REVA_SDC)) ECO_EXTRA_SDC=$(abspath $(ECO_HOLD_CASE)) \
+	        ECO_SPARE_REACH_UM=$(ECO_SPARE_REACH_UM) RUN_SCRIPT=flow/eco_revision_b.tcl RUN_LOG_NAME_STEM=eco run > /dev/null 2>&1; then \
+	    echo "negative: the patch stopped on the hold case"; status=1; \
+	elif ! grep -q '^Spare for hold at' $(ECO_NEGATIVE_HOLD)/logs/eco.log; then \
+	    echo "negative: the patch took no spare delay cell or buffer, so the case missed no hold"; status=1; \
+	elif ! $(PIN) signoff run signoff/wakatipu_tlr_b.toml --only frozen -D reva_def=$(REVA_DEF) \
+	        -D revb_def=$(ECO_NEGATIVE_HOLD)/results/6_final.def --out $(ECO_NEGATIVE_HOLD)/frozen \
+	        > $(ECO_NEGATIVE_HOLD)/frozen.log 2>&1; then \
+	    echo "negative: the hold repair did not keep revision A's base layers"; status=1; \
+	else \
+	    echo "negative: the patch mended the hold miss on spares as expected"; status=0; \
+	fi; \
+	grep -e '^Error' -e '^Routed' -e '^Under' -e '^Spare for hold' -e '^Spares taken' -e '^Cells added' -e '^Final' \
+	    $(ECO_NEGATIVE_HOLD)/logs/eco.log | sed 's/^/    | /'; \
+	grep -s -e 'frozen' -e '^SIGNOFF' $(ECO_NEGATIVE_HOLD)/frozen.log | sed 's/^/    | /'; \
+	exit $$status
+
+# The patch must stop on a setup miss of one of its own paths, which no spare
+# mends, and name the missed end.
+ECO_NEGATIVE_SETUP := $(CHECKS)/negative/eco_setup
+ECO_SETUP_CASE     ?= tests/cases/eco_setup_tight.sdc
+ECO_SETUP_END      := u_regs.ack_rdata[16]
+
+check-negative-eco-setup: $(REVA_DB) $(REVA_SDC)
+	@rm -rf $(ECO_NEGATIVE_SETUP) && mkdir -p $(ECO_NEGATIVE_SETUP)/results $(ECO_NEGATIVE_SETUP)/logs
+	@if $(ORFS) NUM_CORES=1 WORK_HOME=$(abspath $(ECO_NEGATIVE_SETUP))/orfs \
+	        RESULTS_DIR=$(abspath $(ECO_NEGATIVE_SETUP))/results REPORTS_DIR=$(abspath $(ECO_NEGATIVE_SETUP))/reports \
+	        LOG_DIR=$(abspath $(ECO_NEGATIVE_SETUP))/logs OBJECTS_DIR=$(abspath $(ECO_NEGATIVE_SETUP))/objects \
+	        ECO_START_DB=$(abspath $(REVA_DB)) ECO_START_SDC=$(abspath $(REVA_SDC)) ECO_EXTRA_SDC=$(abspath $(ECO_SETUP_CASE)) \
+	        ECO_SPARE_REACH_UM=$(ECO_SPARE_REACH_UM) RUN_SCRIPT=flow/eco_revision_b.tcl RUN_LOG_NAME_STEM=eco run > /dev/null 2>&1; then \
+	    echo "negative: the patch ran to the end with the setup case"; status=1; \
+	elif grep '^Error.*routed slack under the margins' $(ECO_NEGATIVE_SETUP)/logs/eco.log \
+	        | grep -q -F 'setup $(ECO_SETUP_END)'; then \
+	    echo "negative: the patch stopped on the setup miss at $(ECO_SETUP_END) as expected"; status=0; \
+	else \
+	    echo "negative: the patch stopped for another reason"; status=1; \
+	fi; \
+	grep -e '^Error' -e '^Routed' -e '^Under' $(ECO_NEGATIVE_SETUP)/logs/eco.log | sed 's/^/    | /'; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

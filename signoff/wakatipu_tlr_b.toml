@@ -5,9 +5,15 @@
 include = ["signoff/wakatipu_tlr.limits.toml", "signoff/wakatipu_tlr_common.toml"]
 design  = "build/revb/design.json"
 
+# Another layout of either revision, such as a case of the ECO stage, is
+# judged with -D reva_def and -D revb_def.
+[vars]
+reva_def = "build/flow/orfs/results/asap7/wakatipu_tlr/base/6_final.def"
+revb_def = "build/revb/results/6_final.def"
+
 [files]
 synth = "build/revb/synth/wakatipu_tlr.v"
-def   = "build/revb/results/6_final.def"
+def   = "$revb_def"
 gds   = "build/revb/results/6_final.gds"
 
 # -----------------------------------------------------------------------------
@@ -18,7 +24,7 @@ gds   = "build/revb/results/6_final.gds"
 # and the patch is made of revision A's spare cells. The spare registers that
 # it takes were sinks of the clock tree already.
 [frozen]
-start  = "build/flow/orfs/results/asap7/wakatipu_tlr/base/6_final.def"
+start  = "$reva_def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M8", "V8", "M9"]
 
