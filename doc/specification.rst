@@ -1443,11 +1443,20 @@ logic onto spare gates, gates each tile's zmax select with ``t2_discard`` on a
 spare AND2 or OR2, and sets CONFIG[16] with spare NOR2, AND4 and OR2 gates,
 each as section 12.8 gives. Every cell, fill included, is compared with its
 master and place before the changed nets are routed again, and the stage
-stops on any difference. The routes are extracted as in section 12.7, and a
-hold miss would take a spare delay cell or buffer; the stage stops where
-setup or hold misses its margin after that. The routed netlist is proved
-equal to the revision B RTL, and sign-off's frozen check holds the base
-layers.
+stops on any difference. The routes are extracted and timed against the
+routed margins as in section 12.7. Each end under the hold margin then takes
+the nearest free spare delay cell within reach, or else a spare buffer, in
+front of its input. The cells are compared again, the changed nets are routed
+again and the routes are extracted and timed once more. No spare repairs
+setup. The stage stops where setup or hold is still under its margin, and its
+error lists the worst ends under each margin, at most five of each, with their
+slack. The routed netlist is proved equal to the revision B RTL, and
+sign-off's frozen check holds the base layers.
+
+A test case can give the stage constraints of its own in ECO_EXTRA_SDC, which
+is read after the function mode constraints wherever the routes are timed, so
+that it can name the patch's nets. Without it the stage reads only the
+constraints of revision A.
 
 On the layout of release 1.2 the stage took 29 spares (three registers, 25
 gates and a high tie), every one with at least twice its count of free spares
@@ -1455,3 +1464,17 @@ of its function within reach, and changed no cell. It rerouted 84 nets, and
 the routes left setup at +25.7 ps and hold at +7.8 ps in its extracted view,
 so no spare delay cell was needed. Revision B's GDS differs from revision A's
 in M2 to M7 and V1 to V6 alone (run record release_1_2).
+
+Two cases on the same layout exercise the hold repair and the stop (run
+record eco_spare_repair). The table below lists their constraints and
+outcome.
+
+============================ ============================ ===========================================
+Case                         Constraint                   Outcome
+============================ ============================ ===========================================
+Hold miss                    At least 25 ps from          Hold at t2_discard -2.1 ps at FF, mended by
+(check-negative-eco-hold)    ``t1_discard`` to            the delay spare of the same cluster to
+                             ``t2_discard``               +10.9 ps, base layers kept
+Setup miss                   At most 500 ps through the   Setup at ack_rdata[16] -35.3 ps at SS, and
+(check-negative-eco-setup)   CONFIG revision OR2          the stage stops naming that end
+============================ ============================ ===========================================

@@ -31,6 +31,7 @@ release_1_1            5630772 sign-off  +18.7    0      +7.1    3        0   9,
 release_1_1_b          5630772 sign-off  +8.8     0      +8.9    n/a      0   9,106    66,903
 release_1_2            bb33151 sign-off  +24.4    0      +7.6    none     0   9,137    67,625
 release_1_2_b          bb33151 sign-off  +24.2    0      +6.9    n/a      0   9,137    67,625
+eco_spare_repair       46db5ed ECO case  +25.7    0      +7.8    n/a      0   9,137    67,625
 ====================== ======= ========= ======== ====== ======= ======== === ======== ======
 
 The records are:
@@ -69,6 +70,10 @@ The records are:
   alone, and the clean-checkout make signoff
 - eco_revision_b.rst: revision B by the ECO stage on closure_final's database,
   and its sign-off
+- eco_spare_repair.rst: the ECO stage's spare hold repair on a raised hold
+  requirement at t2_discard, and its stop on a tightened setup path, on
+  release 1.2's database; the slacks of that row are the stage's own view
+  after the repair
 - release.rst: make signoff on a clean checkout of f205ce5 (both revisions
   rebuilt to the recorded figures), and the release runs of sign-off
 
