@@ -298,6 +298,218 @@ package tlr_ref_model_pkg;
       return 1'b0;
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Search timing on an idle tiler
+    // ------------------------------------------------------------------------
+
+    // Cycles from the capture to the entry of the first group, when that
+    // group leaves level 2 five cycles after the level-0 test and enters T3
+    // six cycles later
+    localparam int DIRECT_LATENCY = 15;
+    localparam int DIRECT_T3      = 11;
+    localparam int LEVEL1_QUEUE   = 4;
+    localparam int CELL_QUEUE     = 2;
+
+    // Prediction for the last primitive, in cycles after its capture. A
+    // value of -1 means that the primitive sends no entry.
+    bit timing_known;
+    int first_entry_after;
+    int last_entry_after;
+    int busy_after;
+    int groups_selected;
+    int table_holds;
+
+    // Test of a rectangle of tiles (section 4.2)
+    function bit tiles_accepted(tlr_prim prim, int tx0, int tx1, int ty0, int ty1, int clip_x1,
+                                int clip_y1);
+      if (tx1 < prim.x0 || tx0 > clip_x1 || ty1 < prim.y0 || ty0 > clip_y1) return 1'b0;
+      for (int edge_index = 0; edge_index < 3; edge_index++) begin
+        if (edge_max(prim, edge_index, 128 * longint'(tx0) + 2, 128 * longint'(tx1) + 126,
+                     128 * longint'(ty0) + 2, 128 * longint'(ty1) + 126) < 0)
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Groups of the level-1 child at local (x, y), bit 4 * side + quad
+    function bit [7:0] level2_groups(tlr_prim prim, int x, int y, int clip_x1, int clip_y1);
+      bit [7:0] groups = '0;
+      for (int side = 0; side < 2; side++) begin
+        int tx = 4 * (2 * (x + side) + (tiler_id & 1));
+        int ty = 4 * (2 * y + ((tiler_id >> 1) & 1));
+        bit row [4];
+        bit column [2][4];
+        for (int n = 0; n < 4; n++) begin
+          row[n] = tiles_accepted(prim, tx, tx + 3, ty + n, ty + n, clip_x1, clip_y1);
+          for (int half = 0; half < 2; half++)
+            column[half][n] = tiles_accepted(prim, tx + n, tx + n, ty + 2 * half, ty + 2 * half + 1,
+                                             clip_x1, clip_y1);
+        end
+        for (int quad = 0; quad < 4; quad++) begin
+          int  half = quad >> 1;
+          bit  row_hit = row[2 * half] || row[2 * half + 1];
+          bit  column_hit;
+          if (lanes == 8) begin
+            column_hit = column[half][0] || column[half][1] || column[half][2] || column[half][3];
+            if (quad % 2 == 0 && row_hit && column_hit) groups[4 * side + quad] = 1'b1;
+          end else begin
+            column_hit = column[half][2 * (quad & 1)] || column[half][2 * (quad & 1) + 1];
+            if (row_hit && column_hit) groups[4 * side + quad] = 1'b1;
+          end
+        end
+      end
+      return groups;
+    endfunction
+
+    // Cycle model of the descent of sections 4.2 and 4.3 and of the table's
+    // input (section 6.3), for a primitive alone on the tiler with bin_ready
+    // high. Cycle 0 is the level-0 test. Call after take().
+    function void predict_timing(record_t record);
+      tlr_prim   prim = unpack_record(record);
+      int        clip_x1 = (prim.x1 < target_tiles_x() - 1) ? prim.x1 : target_tiles_x() - 1;
+      int        clip_y1 = (prim.y1 < target_tiles_y() - 1) ? prim.y1 : target_tiles_y() - 1;
+      int        level0_children [$];
+      int        level1_test = -1;
+      int        level1_cell [$];
+      bit [15:0] level1_mask [$];
+      int        level2_test = -1;
+      int        cell_key [$];
+      bit [7:0]  cell_groups [$];
+      int        group_bank [$];
+      int        group_entry [$];
+      int        quad = -1;
+      int        stage = -1;
+      int        group = -1;
+      int        table1 = -1;
+      int        table2 = -1;
+      int        table3 = -1;
+      bit        hold = 1'b0;
+      int        last_busy = 0;
+
+      timing_known      = (lanes == 4 || lanes == 8);
+      first_entry_after = -1;
+      last_entry_after  = -1;
+      groups_selected   = 0;
+      table_holds       = 0;
+
+      // Level 0
+      for (int index = 0; index < 16; index++) begin
+        if (child_accepted(prim, 8 * (index % 4), 4 * (index / 4), 8, 4, clip_x1, clip_y1))
+          level0_children.push_back(index);
+      end
+
+      for (int cycle = 1; cycle < 100000; cycle++) begin
+        bit level1_fire = level0_children.size() > 0
+                       && level1_mask.size() + int'(level1_test >= 0) < LEVEL1_QUEUE;
+        bit level2_fire = level1_mask.size() > 0
+                       && cell_groups.size() + int'(level2_test >= 0) < CELL_QUEUE;
+        bit group_moves = (group < 0) || !hold;
+        bit stage_moves = (stage < 0) || group_moves;
+        bit quad_moves  = (quad >= 0) && stage_moves;
+        bit group_fire  = cell_groups.size() > 0 && (quad < 0 || quad_moves);
+        bit accept      = (group >= 0) && !hold;
+        int entering    = accept ? group : (hold ? table1 : -1);
+        bit next_hold   = (entering >= 0) && (table2 >= 0) && (group_bank[entering] == group_bank[table2]);
+        int next_quad   = quad_moves ? -1 : quad;
+
+        if (level0_children.size() > 0 || level1_test >= 0 || level1_mask.size() > 0 ||
+            level2_test >= 0 || cell_groups.size() > 0 || quad >= 0 || stage >= 0 || group >= 0 ||
+            table1 >= 0 || table2 >= 0 || table3 >= 0)
+          last_busy = cycle;
+        else
+          break;
+
+        // Entry of the group in T3
+        if (table3 >= 0 && group_entry[table3] >= 0) begin
+          int after = DIRECT_LATENCY + cycle - DIRECT_T3;
+          if (first_entry_after < 0) first_entry_after = after;
+          last_entry_after = after;
+        end
+        if (hold) table_holds++;
+
+        // Group select, from the head cell
+        if (group_fire) begin
+          int pick = 0;
+          int key = cell_key[0];
+          int x = key % 32;
+          int y = key / 32;
+          int side;
+          int quad_number;
+          int global_x;
+          int global_y;
+          int entry_key;
+          while (!cell_groups[0][pick]) pick++;
+          side        = pick / 4;
+          quad_number = pick % 4;
+          global_x    = 2 * (x + side) + (tiler_id & 1);
+          global_y    = 2 * y + ((tiler_id >> 1) & 1);
+          entry_key   = (2 * global_y + quad_number / 2) * 128 + 2 * global_x + quad_number % 2;
+          group_bank.push_back((lanes == 8) ? 2 * (((x + side) ^ y) & 1) + quad_number / 2
+                                            : 4 * (((x + side) ^ y) & 1) + quad_number);
+          group_entry.push_back(entries.exists(entry_key) ? entry_key : -1);
+          next_quad = group_bank.size() - 1;
+          groups_selected++;
+          cell_groups[0][pick] = 1'b0;
+          if (cell_groups[0] == 0) begin
+            void'(cell_groups.pop_front());
+            void'(cell_key.pop_front());
+          end
+        end
+
+        // Table input and the stages in front of it
+        table3 = table2;
+        table2 = (table1 >= 0 && !hold) ? table1 : -1;
+        table1 = accept ? group : (hold ? table1 : -1);
+        hold   = next_hold;
+        if (group_moves) group = stage;
+        if (stage_moves) stage = quad;
+        quad = next_quad;
+
+        // Level-2 result
+        if (level2_test >= 0) begin
+          bit [7:0] groups = level2_groups(prim, level2_test % 32, level2_test / 32, clip_x1, clip_y1);
+          if (groups != 0) begin
+            cell_key.push_back(level2_test);
+            cell_groups.push_back(groups);
+          end
+          level2_test = -1;
+        end
+
+        // Level-2 select, from the head of the level-1 queue
+        if (level2_fire) begin
+          int pick = 0;
+          int parent = level1_cell[0];
+          while (!level1_mask[0][pick]) pick++;
+          level2_test = (4 * (parent / 4) + pick / 4) * 32 + 8 * (parent % 4) + 2 * (pick % 4);
+          level1_mask[0][pick] = 1'b0;
+          if (level1_mask[0] == 0) begin
+            void'(level1_mask.pop_front());
+            void'(level1_cell.pop_front());
+          end
+        end
+
+        // Level-1 result
+        if (level1_test >= 0) begin
+          bit [15:0] mask = '0;
+          for (int child = 0; child < 16; child++) begin
+            if (child_accepted(prim, 8 * (level1_test % 4) + 2 * (child % 4), 4 * (level1_test / 4) + child / 4,
+                               2, 1, clip_x1, clip_y1))
+              mask[child] = 1'b1;
+          end
+          if (mask != 0) begin
+            level1_cell.push_back(level1_test);
+            level1_mask.push_back(mask);
+          end
+          level1_test = -1;
+        end
+
+        // Level-1 select
+        if (level1_fire) level1_test = level0_children.pop_front();
+      end
+
+      busy_after = DIRECT_LATENCY + last_busy - DIRECT_T3;
+    endfunction
+
     static function tile_class_t classify(tlr_prim prim, int tx, int ty, int clip_x1, int clip_y1);
       longint x_lo = 128 * longint'(tx) + 2;
       longint x_hi = 128 * longint'(tx) + 126;

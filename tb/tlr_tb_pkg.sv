@@ -251,6 +251,13 @@ package tlr_tb_pkg;
     bit     direct;
     entry_t got [int];
     longint got_cycle [int];
+    bit     timing_known;
+    bit     timed;
+    int     first_after;
+    int     last_after;
+    int     busy_after;
+    int     groups;
+    int     holds;
 
     function new(int serial_number, record_t record, tlr_ref_model model);
       serial         = serial_number;
@@ -266,10 +273,92 @@ package tlr_tb_pkg;
       last_cycle     = -1;
       tiles_tested   = 0;
       direct         = 1'b0;
+      timing_known   = model.timing_known;
+      timed          = 1'b0;
+      first_after    = model.first_entry_after;
+      last_after     = model.last_entry_after;
+      busy_after     = model.busy_after;
+      groups         = model.groups_selected;
+      holds          = model.table_holds;
     endfunction
 
     function bit complete();
       return received_count == expected_count;
+    endfunction
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Search timing on an idle tiler
+  // --------------------------------------------------------------------------
+
+  // A primitive is timed when it is captured on a tiler known to be idle.
+  // The tiler is known idle from a STATUS read, or from the model's end of
+  // the last timed primitive, and is unknown after anything else.
+  class tlr_search_timing;
+    bit     idle_known;
+    longint busy_until;
+    longint ready_low_cycle;
+    int     firsts_checked;
+    int     lasts_checked;
+    int     dropped;
+
+    function new();
+      idle_known      = 1'b0;
+      busy_until      = 0;
+      ready_low_cycle = -1;
+      firsts_checked  = 0;
+      lasts_checked   = 0;
+      dropped         = 0;
+    endfunction
+
+    function void lose();
+      idle_known = 1'b0;
+    endfunction
+
+    // STATUS showed the tiler idle, and nothing was captured since the read
+    function void settle(longint cycle);
+      idle_known = 1'b1;
+      busy_until = cycle;
+    endfunction
+
+    // bin_ready as sampled at this edge
+    function void ready_seen(longint cycle, logic ready);
+      if (ready === 1'b1) return;
+      ready_low_cycle = cycle;
+      if (cycle <= busy_until) idle_known = 1'b0;
+    endfunction
+
+    // The marker of the last primitive takes two cycles after its last group
+    // leaves the table, so a primitive captured within them is not timed.
+    function void capture(tlr_expect prim, longint cycle);
+      prim.timed = idle_known && prim.timing_known && cycle > busy_until;
+      if (prim.timed) busy_until = cycle + prim.busy_after + 2;
+      else idle_known = 1'b0;
+    endfunction
+
+    function string entry(tlr_expect prim, longint cycle);
+      string message = "";
+      int    after = int'(cycle - prim.capture_cycle);
+      if (!prim.timed) return "";
+      if (ready_low_cycle > prim.capture_cycle) begin
+        prim.timed = 1'b0;
+        dropped++;
+        return "";
+      end
+      if (prim.received_count == 1) begin
+        firsts_checked++;
+        if (after != prim.first_after)
+          message = $sformatf("first entry of primitive %0d (ID %0d) %0d cycles after its capture on an idle tiler, the descent gives %0d (%0d groups, %0d table holds)",
+                              prim.serial, prim.prim_id, after, prim.first_after, prim.groups, prim.holds);
+      end
+      if (prim.complete()) begin
+        lasts_checked++;
+        if (after != prim.last_after)
+          message = {message, (message.len() > 0) ? "; " : "",
+                     $sformatf("last entry of primitive %0d (ID %0d) %0d cycles after its capture on an idle tiler, the descent gives %0d (%0d groups, %0d table holds)",
+                               prim.serial, prim.prim_id, after, prim.last_after, prim.groups, prim.holds)};
+      end
+      return message;
     endfunction
   endclass
 

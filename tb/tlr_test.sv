@@ -66,6 +66,7 @@ package tlr_test_pkg;
     tlr_random    ready_rng;
     tlr_random    gap_rng;
     tlr_expect    prims [$];
+    tlr_search_timing timing;
     record_t      send_queue [$];
 
     string        test_name;
@@ -144,6 +145,7 @@ package tlr_test_pkg;
       end
       if (!table_safe) model.table_known = 1'b0;
       send_queue.delete();
+      timing.lose();
       head         = prims.size();
       next_capture = prims.size();
       open_prim    = -1;
@@ -223,6 +225,7 @@ package tlr_test_pkg;
       prim.received_count++;
       prim.last_cycle = cycle;
       open_prim = head;
+      check_search_timing(prim);
     endfunction
 
     task core_side();
@@ -280,6 +283,7 @@ package tlr_test_pkg;
           captured_since_reset++;
           if (next_capture < prims.size()) begin
             prims[next_capture].capture_cycle = cycle;
+            timing.capture(prims[next_capture], cycle);
             next_capture++;
           end
         end
@@ -292,6 +296,7 @@ package tlr_test_pkg;
             fail($sformatf("bin_data changed while waiting\n  was %s\n  now %s",
                            describe_entry(bin_waiting_data), describe_entry(vif.bin_data)));
         end
+        timing.ready_seen(cycle, vif.bin_ready);
         bin_waiting = (vif.bin_valid === 1'b1) && (vif.bin_ready !== 1'b1);
         bin_waiting_data = vif.bin_data;
         if (vif.bin_valid === 1'b1 && vif.bin_ready === 1'b1) take_entry(vif.bin_data);
@@ -501,6 +506,7 @@ package tlr_test_pkg;
     task reg_access(bit write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size,
                               output int status, output logic [31:0] rdata, output int waits);
       tlr_ahb_job job = new();
+      if (write && address == REG_COMMAND && wdata[0]) timing.lose();
       job.requests.push_back(request(write, address, wdata, size));
       ahb_submit(job);
       status = job.results[0].status;
@@ -581,6 +587,7 @@ package tlr_test_pkg;
       next_prim_id = (next_prim_id + 1) % 16384;
       tiles_before = model.tiles_tested;
       model.take(record);
+      model.predict_timing(record);
       item = new(prims.size(), record, model);
       item.tiles_tested = int'(model.tiles_tested - tiles_before);
       item.direct = model.descent_direct(record);
@@ -642,11 +649,16 @@ package tlr_test_pkg;
 
     task wait_idle(int limit_reads = 400);
       logic [31:0] status;
+      longint      read_cycle;
+      longint      captured;
       wait_drained();
       repeat (4) @(posedge vif.core_clk);
       for (int read = 0; read < limit_reads; read++) begin
+        read_cycle = cycle;
+        captured = captured_since_reset;
         reg_read(REG_STATUS, status);
         if (status[0] === 1'b1) begin
+          if (captured == captured_since_reset && send_queue.size() == 0) timing.settle(read_cycle);
           if (open_prim >= 0) fail($sformatf("STATUS IDLE with an end marker owed for primitive %0d", open_prim));
           if (!all_complete()) fail("STATUS IDLE with entries outstanding");
           if (status[1] !== 1'b0) fail("STATUS IDLE and CLEAR_BUSY together");
@@ -664,8 +676,13 @@ package tlr_test_pkg;
       reg_write(REG_COMMAND, 32'h1);
       model.clear_table();
       for (int read = 0; read < 400; read++) begin
+        longint read_cycle = cycle;
+        longint captured = captured_since_reset;
         reg_read(REG_STATUS, status);
-        if (status[1] === 1'b0 && status[0] === 1'b1) return;
+        if (status[1] === 1'b0 && status[0] === 1'b1) begin
+          if (captured == captured_since_reset && send_queue.size() == 0) timing.settle(read_cycle);
+          return;
+        end
       end
       fail("clear never finished");
     endtask
@@ -873,6 +890,40 @@ package tlr_test_pkg;
         fail($sformatf("CONFIG reserved bits %08h", config_value));
       wait_initial_credits();
       clear_table(16'hFFFF);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Search timing
+    // ------------------------------------------------------------------------
+
+    function void check_search_timing(tlr_expect prim);
+      string message = timing.entry(prim, cycle);
+      if (message.len() > 0) fail({"search timing: ", message});
+    endfunction
+
+    // Runs that time no primitive of their own get a probe of slivers, each
+    // sent alone onto an idle tiler
+    task finish_search_timing();
+      if (timing.lasts_checked == 0) begin
+        wait_idle();
+        ready_mode   = READY_HIGH;
+        hold_markers = 1'b0;
+        send_paused  = 1'b0;
+        search_timing_probe();
+      end
+      $display("search timing: %0d first and %0d last entries on an idle tiler as the descent gives, %0d primitives not timed for back-pressure",
+               timing.firsts_checked, timing.lasts_checked, timing.dropped);
+      if (timing.firsts_checked == 0 || timing.lasts_checked == 0)
+        fail("search timing: no primitive was timed on an idle tiler");
+    endtask
+
+    task search_timing_probe();
+      if (model.target_word != 32'h1000_2000) set_target(8192, 4096);
+      if (model.tiler_id != 0) set_tiler(0);
+      clear_table(16'hFFFF);
+      send_triangle(triangle(0, 1152, 24'h400000, 32244, 1151, 24'h400000, 32240, 1154, 24'h400000));
+      wait_drained();
+      wait_idle();
     endtask
 
     // ------------------------------------------------------------------------
@@ -2728,6 +2779,7 @@ package tlr_test_pkg;
       ready_rng = new(seed + 7919);
       gap_rng   = new(seed + 104729);
       model     = new();
+      timing    = new();
 
       core_period_ns = 0.909;
       void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -2757,6 +2809,7 @@ package tlr_test_pkg;
         "discard":      run_discard();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
+      finish_search_timing();
 
       wait_idle();
       $display("%s: %0d primitives, %0d entries, %0d end markers, %0d cycles", test_name, prims.size(),
