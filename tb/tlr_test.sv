@@ -909,21 +909,12 @@ package tlr_test_pkg;
         ready_mode   = READY_HIGH;
         hold_markers = 1'b0;
         send_paused  = 1'b0;
-        search_timing_probe();
+        run_case_file("tests/cases/search_timing.txt");
       end
       $display("search timing: %0d first and %0d last entries on an idle tiler as the descent gives, %0d primitives not timed for back-pressure",
                timing.firsts_checked, timing.lasts_checked, timing.dropped);
       if (timing.firsts_checked == 0 || timing.lasts_checked == 0)
         fail("search timing: no primitive was timed on an idle tiler");
-    endtask
-
-    task search_timing_probe();
-      if (model.target_word != 32'h1000_2000) set_target(8192, 4096);
-      if (model.tiler_id != 0) set_tiler(0);
-      clear_table(16'hFFFF);
-      send_triangle(triangle(0, 1152, 24'h400000, 32244, 1151, 24'h400000, 32240, 1154, 24'h400000));
-      wait_drained();
-      wait_idle();
     endtask
 
     // ------------------------------------------------------------------------
@@ -2112,6 +2103,11 @@ package tlr_test_pkg;
                            path, line_number, tx, ty, found, expected));
         end else if (word == "wait") begin
           wait_idle();
+        end else if (word == "timed") begin
+          wait_drained();
+          if (!prims[prims.size() - 1].timed || !prims[prims.size() - 1].complete() ||
+              prims[prims.size() - 1].expected_count == 0)
+            fail($sformatf("%s line %0d: primitive not timed on an idle tiler", path, line_number));
         end else begin
           fail($sformatf("%s line %0d: unknown command %s", path, line_number, word));
         end
@@ -2158,6 +2154,7 @@ package tlr_test_pkg;
                            '{0, 4096}, '{8192, 0}, '{4000, 1}, '{8192, 4096}};
 
       run_case_file("tests/cases/geometry.txt");
+      run_case_file("tests/cases/search_timing.txt");
       run_edge_sweep();
       wait_idle();
       check_counters();
