@@ -254,6 +254,52 @@ capture edge to the group at the table's input, takes 10 cycles at LANES 4 and
 8192 x 4096. With the table and entry stages this gives the direct latency
 D = 15 cycles at LANES 8 (section 10.1).
 
+The tiler is idle when the queue, the walker, the tile tester, the table
+pipeline and the skid buffer are empty. For a primitive captured on an idle
+tiler, with ``bin_ready`` high until its last entry, every cycle of the
+descent follows from the rules below, and its first and last entries leave at
+exact cycles. Cycle 0 is the level-0 test. A primitive captured behind it
+changes none of these cycles, because every queue and stage keeps the order
+of arrival.
+
+The rules at LANES 4 and 8 are listed below.
+
+============== ==============================================================
+Step           Rule
+============== ==============================================================
+Level-1 select From cycle 1, takes the next child accepted at level 0 in
+               every cycle in which the level-1 queue and the level-1 test
+               together hold fewer than four cells.
+Level-1 test   In the cycle after the select. A cell with an accepted child
+               joins the tail of the level-1 queue at the end of that cycle.
+Level-2 select Takes the next accepted child of the head of the level-1
+               queue in every cycle in which the cell queue and the level-2
+               test together hold fewer than two cells. The head leaves the
+               queue with its last child.
+Level-2 test   In the cycle after the select. A cell with an accepted group
+               joins the tail of the cell queue at the end of that cycle.
+Group select   Takes the next group of the head of the cell queue in every
+               cycle in which the group register is empty or passes its group
+               on. The head leaves the queue with its last group.
+Tile tester    The group register, the tile stage and the table's input pass
+               their groups on in every cycle in which T1 is not held. While
+               T1 is held, the table's input keeps its group, and each of the
+               other two passes its group on only if the stage after it is
+               empty.
+T1             A group enters T1 from the table's input in the next cycle,
+               and stays in T1 for one more cycle whenever the group in T3
+               writes its bank in that cycle (section 6.3). At LANES 8 bank
+               bits 2 and 1 decide, since both quads share them.
+Entry          A group with a survivor sends its entry D + t - 11 cycles
+               after the capture, where t is the cycle in which it enters T3.
+============== ==============================================================
+
+The first group of a direct primitive is selected in cycle 5 and enters T3
+in cycle 11, which gives the direct latency D. Every item that the tests of
+section 4.2 accept takes its place in these rules, whether or not it leads to
+an entry, and the groups that make no entry still pass through the table and
+can hold T1 for the groups behind them.
+
 A cell or group is accepted in vain when it holds no tile that the tile test
 of section 5.1 keeps. Each of the three selects (level 1, level 2 and the
 group select) takes one item a cycle in the order of section 4.2, so each item
@@ -650,6 +696,10 @@ box of its vertices takes at most 44 cycles, by the reasoning of section 4.3.
 A wider box can cost more (45 cycles measured, section 4.3). The limit of 16
 cycles therefore holds for every primitive whose search is direct, but not for
 every primitive, and the latency run of the testbench fails.
+
+The first and last entries of a primitive on an idle tiler leave at the
+cycles that the rules of section 4.3 give. The testbench checks both, exactly,
+for every primitive that it captures on an idle tiler in every run.
 
 A primitive that yields no entry delays the first entry of the primitive
 behind it by at most 29 cycles, so a direct primitive behind it takes at most

@@ -302,9 +302,8 @@ package tlr_ref_model_pkg;
     // Search timing on an idle tiler
     // ------------------------------------------------------------------------
 
-    // Cycles from the capture to the entry of the first group, when that
-    // group leaves level 2 five cycles after the level-0 test and enters T3
-    // six cycles later
+    // Direct latency, and the cycle in which a direct primitive's first group
+    // enters T3
     localparam int DIRECT_LATENCY = 15;
     localparam int DIRECT_T3      = 11;
     localparam int LEVEL1_QUEUE   = 4;
@@ -319,7 +318,7 @@ package tlr_ref_model_pkg;
     int groups_selected;
     int table_holds;
 
-    // Test of a rectangle of tiles (section 4.2)
+    // Descent test of a rectangle of tiles
     function bit tiles_accepted(tlr_prim prim, int tx0, int tx1, int ty0, int ty1, int clip_x1,
                                 int clip_y1);
       if (tx1 < prim.x0 || tx0 > clip_x1 || ty1 < prim.y0 || ty0 > clip_y1) return 1'b0;
@@ -361,9 +360,10 @@ package tlr_ref_model_pkg;
       return groups;
     endfunction
 
-    // Cycle model of the descent of sections 4.2 and 4.3 and of the table's
-    // input (section 6.3), for a primitive alone on the tiler with bin_ready
-    // high. Cycle 0 is the level-0 test. Call after take().
+    // Cycle model of the descent and of T1, for a primitive captured on an
+    // idle tiler with bin_ready high. Cycle 0 is the level-0 test. Groups of
+    // one primitive never share a quad, so T1 makes no in-flight test here.
+    // Call after take().
     function void predict_timing(record_t record);
       tlr_prim   prim = unpack_record(record);
       int        clip_x1 = (prim.x1 < target_tiles_x() - 1) ? prim.x1 : target_tiles_x() - 1;
