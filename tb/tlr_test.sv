@@ -902,9 +902,10 @@ package tlr_test_pkg;
     endfunction
 
     // Runs that time no primitive of their own get a probe of slivers, each
-    // sent alone onto an idle tiler
+    // sent alone onto an idle tiler. A run that has already failed skips it,
+    // because on a broken tiler it would only wait out its time limits.
     task finish_search_timing();
-      if (timing.lasts_checked == 0) begin
+      if (timing.lasts_checked == 0 && errors == 0) begin
         wait_idle();
         ready_mode   = READY_HIGH;
         hold_markers = 1'b0;
