@@ -699,7 +699,9 @@ every primitive, and the latency run of the testbench fails.
 
 The first and last entries of a primitive on an idle tiler leave at the
 cycles that the rules of section 4.3 give. The testbench checks both, exactly,
-for every primitive that it captures on an idle tiler in every run.
+for every primitive that it captures on a tiler known to be idle, from a
+STATUS read or from the end of the primitive before, and every run checks at
+least one.
 
 A primitive that yields no entry delays the first entry of the primitive
 behind it by at most 29 cycles, so a direct primitive behind it takes at most
