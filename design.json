@@ -50,6 +50,7 @@
       "tb/tlr_ref_model.sv",
       "tb/tlr_tb_pkg.sv",
       "tb/tlr_tb_if.sv",
+      "tb/tlr_access_check.sv",
       "tb/tlr_test.sv",
       "tb/tlr_tb.sv"
     ],

@@ -23,4 +23,15 @@ module fakeram7_64x256 (
     end
   end
 
+  // Access log
+  int probe_unit;
+
+  initial probe_unit = tlr_probe_pkg::register_unit($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      tlr_probe_pkg::log_access(probe_unit, we_in, int'(addr_in), wd_in);
+    end
+  end
+
 endmodule

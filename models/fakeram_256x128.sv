@@ -23,4 +23,14 @@ module fakeram_256x128 (
       rd_out <= mem[addr_in];
   end
 
+  // Access log
+  int probe_unit;
+
+  initial probe_unit = tlr_probe_pkg::register_unit($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (ce_in)
+      tlr_probe_pkg::log_access(probe_unit, we_in, int'(addr_in), 256'(wd_in));
+  end
+
 endmodule

@@ -10,7 +10,7 @@ RESULTS  ?= build/flow/orfs/results/asap7/$(TOP)/base
 RTL_LIST ?= rtl/files.f
 CHECKS   := build/checks
 KIT_DIR  := $(FLOW_HOME)/platforms/asap7
-MODELS   := models/fakeram7_64x256.sv models/fakeram_256x128.sv
+MODELS   := models/tlr_probe_pkg.sv models/fakeram7_64x256.sv models/fakeram_256x128.sv
 CHECK_SEED ?= 1
 
 # Latest stage present, in flow order from the last

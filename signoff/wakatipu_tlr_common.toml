@@ -18,11 +18,19 @@ sdc  = ["constraints/shift.sdc"]
 # -----------------------------------------------------------------------------
 [[macro]]
 name  = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
+model = ["models/tlr_probe_pkg.sv", "models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
+model = ["models/tlr_probe_pkg.sv", "models/fakeram7_64x256.sv"]
+
+# -----------------------------------------------------------------------------
+# Simulation models
+# -----------------------------------------------------------------------------
+# The clock-gate cell's model logs the skid slots' gated clock edges for the
+# testbench, as the macro models log their accesses
+[sim]
+models = ["models/ICGx1_ASAP7_75t_R.sv"]
 
 # -----------------------------------------------------------------------------
 # Crossings

@@ -9,6 +9,7 @@ package tlr_test_pkg;
 
   import tlr_ref_model_pkg::*;
   import tlr_tb_pkg::*;
+  import tlr_access_pkg::*;
 
   // --------------------------------------------------------------------------
   // Constants
@@ -62,6 +63,7 @@ package tlr_test_pkg;
     // ------------------------------------------------------------------------
 
     tlr_ref_model model;
+    tlr_access_check access;
     tlr_random    rng;
     tlr_random    ready_rng;
     tlr_random    gap_rng;
@@ -110,6 +112,7 @@ package tlr_test_pkg;
     // ------------------------------------------------------------------------
 
     function void finish_run();
+      if (access != null) errors += access.finish();
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -513,6 +516,7 @@ package tlr_test_pkg;
         REG_TARGET:      model.target_word = data & 32'h3FFF_3FFF;
         REG_TILER:       model.tiler_id    = data & 3;
         REG_CLEAR_VALUE: model.clear_value = data & 16'hFFFF;
+        REG_COMMAND:     if (data[0]) access.expect_clear();
         default: ;
       endcase
     endfunction
@@ -581,6 +585,7 @@ package tlr_test_pkg;
       next_prim_id = (next_prim_id + 1) % 16384;
       tiles_before = model.tiles_tested;
       model.take(record);
+      access.expect_primitive(record);
       item = new(prims.size(), record, model);
       item.tiles_tested = int'(model.tiles_tested - tiles_before);
       item.direct = model.descent_direct(record);
@@ -2728,6 +2733,7 @@ package tlr_test_pkg;
       ready_rng = new(seed + 7919);
       gap_rng   = new(seed + 104729);
       model     = new();
+      access    = new(vif, model);
 
       core_period_ns = 0.909;
       void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -2739,6 +2745,7 @@ package tlr_test_pkg;
         fabric_side();
         release_tracker();
         ahb_agent();
+        access.monitor();
       join_none
 
       start_up();
