@@ -442,6 +442,11 @@ A read that meets a write on its bank is not issued. It is issued in the first
 cycle in which its bank is not written, which is one or two cycles later,
 because the groups in T2 and T3 can both write that bank.
 
+A bank's ``ce_in`` is high only for these reads and writes and for the clear
+(section 6.4). A quad is read in the cycle in which its group leaves T1, unless
+it is in flight, and written back two cycles later. In any other cycle the bank
+is not enabled, and a bank that no group addresses makes no access.
+
 A group enters T1 only when the skid buffer can take every group then in T1 to
 T3, so T2 and T3 never stall and ``bin_ready`` holds the table at T1 alone.
 
@@ -461,7 +466,7 @@ cycle, as at LANES = 4. A bank conflict in either copy holds the whole group in
 T1, and a held group repeats its in-flight test in every cycle that it waits.
 With this address map a held group never has a quad in flight, so the repeated
 test is not needed, but it keeps the forwarding correct for any pairing of
-quads.
+quads. The two quads of a group are written back in the same cycle.
 
 6.4 Clear
 ---------
@@ -473,10 +478,12 @@ A write of 1 to the CLEAR bit of the COMMAND register requests a clear. The
 walker finishes the primitive that it is descending, takes no new one, and waits
 until the tile tester and the table are empty. The table then writes the clear
 value to the zmin and zmax of every tile, all eight banks at once, in 256
-cycles. The walker resumes when the table has finished and the request has
-been cleared. Which primitives come before the clear is
-decided by the register crossing and is not defined, so software waits for
-STATUS to show the tiler idle before it requests a clear.
+cycles. Word n of every bank is written in the n-th cycle, with the value that
+CLEAR_VALUE holds in that cycle, and no bank is read. A CLEAR written while
+the clear is running is merged with it. The walker resumes when the table has
+finished and the request has been cleared. Which primitives come before the
+clear is decided by the register crossing and is not defined, so software
+waits for STATUS to show the tiler idle before it requests a clear.
 
 7. Bin-list stream
 ==================
@@ -527,6 +534,23 @@ An entry is transferred in each cycle in which ``bin_valid`` and ``bin_ready``
 are both high. ``bin_valid`` stays high and ``bin_data`` stays constant until
 the transfer. Entries keep the order in which groups leave the table.
 
+7.4 Skid buffer
+---------------
+
+The entry on ``bin_data`` is held in an output register. Behind it a skid
+buffer of four slots holds the entries that the output register cannot take.
+The output register is free in a cycle in which it is empty or its entry is
+transferred. A group that leaves T3 with a survivor goes to the output register
+when the register is free and the slots are empty. Otherwise it is loaded into
+the next slot in turn (0, 1, 2, 3, 0 and so on). Whenever the output register
+is free and a slot holds an entry, the oldest slot's entry moves to the output
+register.
+
+Each slot is clocked through its own clock gate. The gate is enabled only in a
+cycle in which its slot loads an entry and while the synchronized core reset
+is asserted (section 9.2). Every rising edge of a slot clock therefore comes
+with a rising edge of ``core_clk``.
+
 8. Primitive input and queue
 ============================
 
@@ -547,13 +571,19 @@ outside the protocol and its handling is not defined.
 -------------
 
 The queue holds 128 records in two banks of 64. Each bank is two 64 x 256
-macros, one for record bits 181:0 and one for bits 363:182. Record k of the
-stream goes to bank k mod 2. When the queue and its output register are empty
-and the walker can take a record, an arriving record goes from the capture
-register straight to the walker's first unpack stage. Otherwise it is written
-to the macros, which return one record every two cycles. A read and a write
-that meet on one bank in one cycle are resolved by the write, and the read
-waits one cycle.
+macros, one for record bits 181:0 and one for bits 363:182. When no record is
+stored, no read is under way and the queue's output register is empty, an
+arriving record passes the macros. It goes from the capture register straight
+to the walker's first unpack stage, or into the output register when the
+walker cannot take it. Otherwise it is written to the macros in the cycle after
+its capture, and the macros return one record every two cycles. A read and a
+write that meet on one bank in one cycle are resolved by the write, and the
+read waits one cycle.
+
+The records written to the macros since the core reset are numbered from 0.
+Record k is written to word (k div 2) mod 64 of bank k mod 2, and the records
+are read in the same order. The two macros of a bank are enabled together,
+with the same word, and only for these writes and reads.
 
 9. Clocks, resets and modes
 ===========================

@@ -99,6 +99,7 @@ package tlr_access_pkg;
     tlr_prim_accesses expected [$];
     int               prims_registered;
     bank_slot_t       history [DEPTH_BANKS][2];
+    bit               history_idle;
     int               clear_word;
     bit               clear_asked;
     int               clears_pending;
@@ -154,6 +155,7 @@ package tlr_access_pkg;
     function void restart();
       expected.delete();
       foreach (history[bank, age]) history[bank][age] = '{IDLE, 0, 1'b1};
+      history_idle      = 1'b1;
       clear_word        = -1;
       clears_pending    = 0;
       queue_writes      = 0;
@@ -374,6 +376,18 @@ package tlr_access_pkg;
       port_access_t queue_ports [QUEUE_BANKS][2];
       bit           slot_edge [SKID_SLOTS];
 
+      if (clear_values.size() == 0 || clear_values[$].value != model.clear_value)
+        clear_values.push_back('{cycle, model.clear_value});
+
+      // Idle edge, the common case in long waits
+      if ((accesses.size() == 0 || accesses[0].at >= $realtime) &&
+          (gated_edges.size() == 0 || gated_edges[0].at >= $realtime) &&
+          quiet_left == 0 && cycle > 1 && !captured && skid_count == 0 && clear_word < 0 && history_idle &&
+          clears_made.size() == 0) begin
+        queue_read_before = 1'b0;
+        return;
+      end
+
       foreach (depth[bank]) depth[bank] = '{1'b0, 1'b0, 0, '0};
       foreach (queue_ports[bank, half]) queue_ports[bank][half] = '{1'b0, 1'b0, 0, '0};
       foreach (slot_edge[slot]) slot_edge[slot] = 1'b0;
@@ -400,8 +414,6 @@ package tlr_access_pkg;
           slot_edge[slot_of[item.unit]] = 1'b1;
       end
 
-      if (clear_values.size() == 0 || clear_values[$].value != model.clear_value)
-        clear_values.push_back('{cycle, model.clear_value});
       check_clear_values(1'b0);
 
       if (quiet_left > 0) begin
@@ -467,12 +479,14 @@ package tlr_access_pkg;
       end
 
       // Reads two edges back must have met their write-back now
+      history_idle = 1'b1;
       foreach (history[bank]) begin
         if (history[bank][1].use_kind == READ && !history[bank][1].consumed)
           fail($sformatf("access: depth bank %0d read word %0d at cycle %0d, and no group wrote it back two cycles later",
                          bank, history[bank][1].word, cycle - 2));
         history[bank][1] = history[bank][0];
         history[bank][0] = now[bank];
+        if (history[bank][0].use_kind != IDLE || history[bank][1].use_kind != IDLE) history_idle = 1'b0;
         if (now[bank].use_kind == READ) depth_reads++;
       end
       return push;
