@@ -10,15 +10,15 @@ package tlr_access_pkg;
   import tlr_ref_model_pkg::*;
   import tlr_probe_pkg::*;
 
-  localparam int DEPTH_BANKS  = 8;
-  localparam int DEPTH_WORDS  = 256;
-  localparam int QUEUE_BANKS  = 2;
-  localparam int QUEUE_WORDS  = 64;
-  localparam int SKID_SLOTS   = 4;
-  localparam int RECORD_LOW   = 182;
-  localparam int QUIET_EDGES  = 4;
-  localparam int REPORT_LIMIT = 40;
+  localparam int DEPTH_BANKS     = 8;
+  localparam int DEPTH_WORDS     = 256;
+  localparam int QUEUE_BANKS     = 2;
+  localparam int QUEUE_WORDS     = 64;
+  localparam int SKID_SLOTS      = 4;
+  localparam int RECORD_LOW      = 182;
+  localparam int QUIET_EDGES     = 4;
   localparam int CLEAR_VALUE_LAG = 64;
+  localparam int REPORT_LIMIT    = 40;
 
   typedef enum int {IDLE, READ, WRITE, CLEAR} bank_use_t;
 
@@ -75,6 +75,7 @@ package tlr_access_pkg;
     tlr_ref_model     model;
 
     int               errors;
+    event             error_limit;
     longint           cycle;
     realtime          edge_time;
 
@@ -85,7 +86,7 @@ package tlr_access_pkg;
     int               slot_of [int];
     int               units_seen;
 
-    // Port samples of the edge being checked and of the one before
+    // Reset and port samples, of the edge being checked and the one before
     bit               reset_low_seen;
     int               quiet_left;
     bit               prim_valid_now;
@@ -149,6 +150,7 @@ package tlr_access_pkg;
       errors++;
       if (errors <= REPORT_LIMIT)
         $display("ERROR at %0.3f ns (cycle %0d): %s", edge_time, cycle, message);
+      if (errors == REPORT_LIMIT) -> error_limit;
     endfunction
 
     // State that a core reset returns to its start

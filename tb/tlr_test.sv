@@ -2746,6 +2746,10 @@ package tlr_test_pkg;
         release_tracker();
         ahb_agent();
         access.monitor();
+        begin
+          @(access.error_limit);
+          finish_run();
+        end
       join_none
 
       start_up();
