@@ -118,9 +118,11 @@ R3-5   Serious  Six depth banks hung on one clock leaf and   Each SRAM gets its 
 R3-6   Serious  Global route ended with 22 gcell edges      Soft blockages over the middle   Run record closure_final
                 over capacity over banks 3 and 4 and at the  gap and under each channel
                 channel mouths                               mouth
-R3-7   Moderate Four drawn mutants survived (bank chip       Assertions on slot clock phase   make measure-function; the mutants
-                enable, skid slot clock gate, two in the     and bank read enables; the       check cannot run while the latency
-                record unpack)                               cycle-costing ones need the      run fails
+R3-7   Moderate Four drawn mutants survived (bank chip       The macro and clock-gate models  make measure-function (28 of 30);
+                enable, skid slot clock gate, two in the     log every access and slot clock  tests/faults; the mutants check
+                record unpack)                               edge, and the testbench checks   cannot run while the latency run
+                                                             them in every run; the           fails
+                                                             cycle-costing ones need the
                                                              latency run to pass
 R3-8   Moderate Stage stamps hashed only the header of a     Section headers are found as     Rebuild of every stage after the
                 settings section that had a comment under    lines framed by rules            change
