@@ -99,9 +99,24 @@ than 3,000 cycles (all but test=endmarker):
 Without the clock-gate model every run fails at its first edge ("skid slot 0
 clock gate logs nothing, model not in use").
 
-5. Not checked
+5. Gate level
+=============
+
+Sign-off's gate-level simulation of the same ten runs, from three random
+starts and from all ones, passed on a synthesized netlist of this RTL and on
+the routed netlist of the release 1.2 layout (20 of 20 items, 643 s, "note:
+simulated by the project's own models: ICGx1_ASAP7_75t_R"). Every run logged
+the same accesses as on the RTL, so the instance names of the netlists are
+found as well.
+
+6. Not checked
 ==============
 
-The time of a queue read against the walker's take, which the ports do not
-show, is not checked, only its order and that it never reads an empty queue.
-Gate-level simulation with the models is not recorded here.
+The cycle of a queue read against the walker's take, which the ports do not
+show, is not checked, only the order of the reads, that no read finds the
+queue empty and that no read follows a read. Whether a record that passes the
+macros found the queue's output register empty is left to the scoreboard. The
+values of a clear are checked against the bench's copy of CLEAR_VALUE within 64
+cycles, because the bench learns of a register write only when its transfer
+ends. Edges from the core reset until three edges after it ends are not
+checked.
