@@ -36,8 +36,9 @@ edge of every run:
 
 The group list follows the level-2 test of section 4.2, row by row and
 half-column by half-column, since the whole-quad test of the reference model
-accepts a few groups that the walker rejects. The checks add no FIGURE line,
-and the 11 runs took 3.4 s together in Verilator, against 4.4 s before.
+accepts a few groups that the walker rejects. The checks add no FIGURE line.
+Run back to back three times each, the 11 runs of sign-off's Verilator build
+took 3.8 to 4.3 s together, against 3.3 to 3.9 s before.
 
 3. Results
 ==========
