@@ -30,7 +30,7 @@ ci-checks: check-reset-x check-negative
 MEASURE_OUT   := build/signoff/measure
 MEASURE_OUT_B := build/signoff/measure_b
 
-.PHONY: measure-function measure-function-b
+.PHONY: measure-function measure-function-b measure-gates measure-gates-b
 measure-function:
 	@mkdir -p build/measure
 	grep -v '"+test=latency"' design.json > build/measure/design.json
@@ -41,3 +41,18 @@ measure-function-b: revb-src
 	@mkdir -p build/measure_b
 	grep -v '"+test=latency"' build/revb/design.json > build/measure_b/design.json
 	signoff run signoff/wakatipu_tlr_b_measure.toml --only coverage,mutants -j 4 --out $(MEASURE_OUT_B)
+
+# Gate-level simulation of each revision's synthesized and routed netlists on
+# the same runs
+GATES_OUT   := build/signoff/gates
+GATES_OUT_B := build/signoff/gates_b
+
+measure-gates: $(SYNTH_NETLIST) $(RESULTS)/6_final.def
+	@mkdir -p build/measure
+	grep -v '"+test=latency"' design.json > build/measure/design.json
+	signoff run signoff/wakatipu_tlr_measure.toml --only gatesim -j 4 --out $(GATES_OUT)
+
+measure-gates-b: revb-src $(REVB_SYNTH)/$(TOP).v $(REVB_RESULTS)/6_final.def
+	@mkdir -p build/measure_b
+	grep -v '"+test=latency"' build/revb/design.json > build/measure_b/design.json
+	signoff run signoff/wakatipu_tlr_b_measure.toml --only gatesim -j 4 --out $(GATES_OUT_B)

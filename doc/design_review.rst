@@ -118,12 +118,10 @@ R3-5   Serious  Six depth banks hung on one clock leaf and   Each SRAM gets its 
 R3-6   Serious  Global route ended with 22 gcell edges      Soft blockages over the middle   Run record closure_final
                 over capacity over banks 3 and 4 and at the  gap and under each channel
                 channel mouths                               mouth
-R3-7   Moderate Four drawn mutants survived (bank chip       The macro and clock-gate models  make measure-function (28 of 30);
-                enable, skid slot clock gate, two in the     log every access and slot clock  tests/faults; the mutants check
-                record unpack)                               edge, and the testbench checks   cannot run while the latency run
-                                                             them in every run; the           fails
-                                                             cycle-costing ones need the
-                                                             latency run to pass
+R3-7   Moderate Four drawn mutants survived (bank chip       The testbench times every        make measure-function (30 of 30);
+                enable, skid slot clock gate, two in the     primitive on an idle tiler and   R4-1 to R4-5
+                record unpack)                               checks every SRAM access and
+                                                             skid slot clock (R4-1 to R4-5)
 R3-8   Moderate Stage stamps hashed only the header of a     Section headers are found as     Rebuild of every stage after the
                 settings section that had a comment under    lines framed by rules            change
                 its header, so a changed setting did not
@@ -137,3 +135,61 @@ R3-9   Serious  On a clean checkout, make signoff ran        make signoff builds
                 again on it
 ====== ======== ============================================ ================================ ====================================
 
+4. Verification closure findings
+================================
+
+The findings below came from the mutants that the testbench of releases 1.0 to
+1.2 let through (sign-off's default draw, measured without the latency run by
+``make measure-function``), from revision B's own measurement, and from the
+ECO stage's repair, which had never run on a real miss. They are listed in the
+same form. Mutant numbers are those of the draw.
+
+====== ======== ============================================ ================================ ====================================
+ID     Severity Failing case                                 Fix                              Covered by
+====== ======== ============================================ ================================ ====================================
+R4-1   Moderate Mutant 3 (the sign of edge 0's a inverted    The reference model predicts     Search timing check in every run;
+                in the shift of a_shift9) makes the walker   every cycle of the descent on    fault unpack_shift9_sign of
+                accept items in vain; entries stay right     an idle tiler (specification     sign-off; last entry 107 against
+                and only cycles are lost                     4.3), and the bench checks the   104 cycles in the workload run
+                                                             first and last entry exactly
+R4-2   Moderate Mutant 6 (edge 2 never rejects one           As R4-1, with tile-column gap    Search timing check (first entry
+                half-column of the level-2 test) costs a     slivers in tests/cases/          38 against 30 cycles in the cases
+                group select cycle                           search_timing.txt; the access    run); access check of the groups
+                                                             check also sees the extra group  written; fault level2_column_reached
+R4-3   Moderate Mutant 20 (bit 8 of edge 0's a stuck at 1    As R4-1, with the foreign-       Search timing check (first entry
+                in a_shift9) costs cycles at tiler IDs with  diagonal acute-vertex cases at   30 against 23 cycles); fault
+                a negative a                                 each tiler ID                    unpack_shift9_bit8
+R4-4   Moderate Mutant 12 (skid slot 1's clock gate clocked  A model of the kit clock-gate    Access check in every run (slot
+                on the falling edge) loads the slot half a   cell logs each gated edge; the   clock rose at 0.909 ns, not with a
+                cycle early with the right entry             bench checks that it comes with  rising core clock edge); fault
+                                                             a rising core clock edge and a   skid_slot_clock_inverted
+                                                             load of that slot (section 7.4)
+R4-5   Moderate Mutant 16 (depth bank 2's chip enable stuck  The macro models log every       Access check in every run (bank 2
+                at 1) makes reads that nothing uses, which   access; the bench checks each    read word 0 and no group wrote it
+                the stated 5 mW a bank does not allow for    against the model's access       back); fault
+                                                             sequence (sections 6.3, 6.4,     depth_bank_enable_stuck
+                                                             8.2)
+R4-6   Moderate Revision B's coverage and mutants had never  make measure-function-b; 23       Revision B's sign-off, faults check
+                been measured, and the draw does not reach   faults planted in the patch's    (23 of 23 caught by test=discard);
+                the patch's logic                            logic; the discard run ends      make measure-function-b (30 of 30,
+                                                             with a probe over every tile     19 of 20 in control logic)
+                                                             position of a group
+R4-7   Minor    Revision B's control mutant 95 (slot 0       None in the design: an active    Listed as a survivor in the
+                ignored in descent_empty) is left            slot with children left always   pending rows; sign-off's proof
+                undecided on revision B, while sign-off      has a level-1 cell in flight or  decides it on revision A's same
+                proves it equivalent on revision A           queued, so no input reaches the  line; two eqcheck runs on
+                                                             difference                       revision B gave no answer
+R4-8   Moderate The ECO stage's spare hold repair had never  A case raises the hold need on   make check-negative-eco-hold (one
+                run on a real miss, and its stop on a setup  the t1 to t2 discard copy; a     spare delay cell, frozen check
+                miss named no end                            second tightens the CONFIG       passes on base layers);
+                                                             revision path; the stop lists    make check-negative-eco-setup
+                                                             the worst ends under each        (stops at ack_rdata[16])
+                                                             margin
+R4-9   Moderate Gate-level simulation of the routed          Sign-off's gatesim on every run  make measure-gates and
+                netlists was pending while the latency run   but the latency run, for each    measure-gates-b (20 of 20 items
+                fails                                        revision                         each)
+R4-10  Minor    A CLEAR written in the cycle in which a      None yet (an RTL change); found  Not simulated; listed in the
+                clear ends keeps the request high, and the   by reading the walker and        README's open items
+                walker waits in its clear state for ever     register unit, not by a run
+                with CLEAR_BUSY set
+====== ======== ============================================ ================================ ====================================
