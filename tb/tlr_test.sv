@@ -2670,6 +2670,12 @@ package tlr_test_pkg;
       foreach (model.zmax_kept[bank]) kept += model.zmax_kept[bank];
       $display("discard: mixed traffic, %0d discard tiles inside every edge kept a zmax that they lie in front of", kept);
       if (model.revision_b && kept == 0) fail("bench: mixed traffic kept no zmax");
+
+      // Every tile position of a group, last so that the mixed traffic above
+      // keeps its stimulus
+      run_case_file("tests/cases/discard_tiles.txt");
+      wait_idle();
+      check_counters();
     endtask
 
     function new(virtual tlr_tb_if bus);
