@@ -31,3 +31,128 @@ layers = ["M8", "V8", "M9"]
 figure = "eco_changed_cells"
 value  = "cells_added + cells_moved + cells_resized + cells_removed"
 max    = 400
+
+# -----------------------------------------------------------------------------
+# Faults in the patch's logic
+# -----------------------------------------------------------------------------
+# Each fault is a patch on the patched copy of the RTL, so its build makes that
+# copy first. The discard run must catch every one of them.
+#
+# No fault forces the held zmax of a discard primitive, as revision A did. The
+# table never reads that bound, because lower_zmax is gated by !t2_discard, so
+# such a fault changes no output.
+
+[[fault]]
+name  = "revb_grp_discard_zero"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_grp_discard_zero.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_grp_discard_one"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_grp_discard_one.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_grp_discard_quad_slot"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_grp_discard_quad_slot.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_grp_discard_other_slot"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_grp_discard_other_slot.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_t1_discard_zero"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_t1_discard_zero.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_t1_discard_one"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_t1_discard_one.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_t2_discard_zero"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_t2_discard_zero.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_t2_discard_one"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_t2_discard_one.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_zmax_gate_dropped_tile0"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_zmax_gate_dropped_tile0.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_zmax_gate_dropped_last"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_zmax_gate_dropped_last.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_zmax_gate_inverted_tile0"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_zmax_gate_inverted_tile0.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_zmax_gate_inverted_last"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_zmax_gate_inverted_last.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_forward_swapped"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_forward_swapped.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_forward_discard_from_prev"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_forward_discard_from_prev.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_in_flight_t2_discard"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_in_flight_t2_discard.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_in_flight_t3_discard"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_in_flight_t3_discard.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_in_flight_t2_stuck"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_in_flight_t2_stuck.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_config_revision_zero"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_config_revision_zero.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_range_zmin_forced"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_range_zmin_forced.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_range_zmin_from_high"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_range_zmin_from_high.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_range_zmax_from_low"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_range_zmax_from_low.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_tile_covered_cleared"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_tile_covered_cleared.patch"
+fails = "bench:run/test=discard"
+
+[[fault]]
+name  = "revb_tile_covered_uncleared"
+build = "make revb-src && patch -s -p1 -d build/revb/src < tests/faults/revb_tile_covered_uncleared.patch"
+fails = "bench:run/test=discard"
