@@ -40,7 +40,8 @@ max    = 400
 #
 # No fault forces the held zmax of a discard primitive, as revision A did. The
 # table never reads that bound, because lower_zmax is gated by !t2_discard, so
-# such a fault changes no output.
+# such a fault changes no output. Nor does one drop the !outside term of
+# held_covered, because the table uses the covered flag of survivors alone.
 
 [[fault]]
 name  = "revb_grp_discard_zero"
