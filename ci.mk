@@ -52,7 +52,7 @@ measure-gates: $(SYNTH_NETLIST) $(RESULTS)/6_final.def
 	grep -v '"+test=latency"' design.json > build/measure/design.json
 	signoff run signoff/wakatipu_tlr_measure.toml --only gatesim -j 4 --out $(GATES_OUT)
 
-measure-gates-b: revb-src $(REVB_SYNTH)/$(TOP).v $(REVB_RESULTS)/6_final.def
+measure-gates-b: revb-src build/revb/synth/$(TOP).v build/revb/results/6_final.def
 	@mkdir -p build/measure_b
 	grep -v '"+test=latency"' build/revb/design.json > build/measure_b/design.json
 	signoff run signoff/wakatipu_tlr_b_measure.toml --only gatesim -j 4 --out $(GATES_OUT_B)
