@@ -127,8 +127,8 @@ R3-8   Moderate Stage stamps hashed only the header of a     Section headers are
                 its header, so a changed setting did not
                 rerun its stage
 R3-9   Serious  On a clean checkout, make signoff ran        make signoff builds both; the    The clean-checkout make signoff
-                revision B's sign-off without its design     equivalence target's variables   of the release (doc/release.rst,
-                description and reference netlist (every     are private, so they no longer   section 3)
+                revision B's sign-off without its design     equivalence target's variables   of the release (release notes,
+                description and reference netlist (every     are private, so they no longer   section 4)
                 check failed), and the equivalence target    reach its prerequisites
                 handed revision B's file list down to
                 revision A's synthesis, which then ran
@@ -172,13 +172,13 @@ R4-5   Moderate Mutant 16 (depth bank 2's chip enable stuck  The macro models lo
 R4-6   Moderate Revision B's coverage and mutants had never  make measure-function-b; 23       Revision B's sign-off, faults check
                 been measured, and the draw does not reach   faults planted in the patch's    (23 of 23 caught by test=discard);
                 the patch's logic                            logic; the discard run ends      make measure-function-b (30 of 30,
-                                                             with a probe over every tile     19 of 20 in control logic)
+                                                             with a probe over every tile     20 of 20 in control logic)
                                                              position of a group
-R4-7   Minor    Revision B's control mutant 95 (slot 0       None in the design: an active    Listed as a survivor in the
-                ignored in descent_empty) is left            slot with children left always   pending rows; sign-off's proof
-                undecided on revision B, while sign-off      has a level-1 cell in flight or  decides it on revision A's same
-                proves it equivalent on revision A           queued, so no input reaches the  line; two eqcheck runs on
-                                                             difference                       revision B gave no answer
+R4-7   Minor    Revision B's control mutant 95 (slot 0       None in the design: an active    make measure-function-b (proved
+                ignored in descent_empty) was left           slot with children left always   equivalent by sign-off in the
+                undecided by sign-off's proof in two of      has a level-1 cell in flight or  release measurement); three runs
+                three measurements of revision B, made       queued, so no input reaches the  of the equivalence checker on
+                under full machine load                      difference                       revision B gave no answer
 R4-8   Moderate The ECO stage's spare hold repair had never  A case raises the hold need on   make check-negative-eco-hold (one
                 run on a real miss, and its stop on a setup  the t1 to t2 discard copy; a     spare delay cell, frozen check
                 miss named no end                            second tightens the CONFIG       passes on base layers);

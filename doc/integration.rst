@@ -241,6 +241,14 @@ stated power of section 3.2. Of the 105.0 mW of the sustained workload,
 sign-off counts 89.5 mW in the SRAMs (sign-off run final_a). Every timing figure
 on a path through an SRAM, the power and the IR drop are therefore estimates.
 
+The simulation models of the two macros (``models/fakeram_256x128.sv`` and
+``models/fakeram7_64x256.sv``) and of the kit clock-gate cell
+(``models/ICGx1_ASAP7_75t_R.sv``) can log each access and each gated clock
+edge into the package ``tlr_probe_pkg`` (``models/tlr_probe_pkg.sv``), which
+must be compiled ahead of them. They log nothing until a testbench starts
+listening, and the log does not change their behaviour, so a chip-level
+simulation can use them as they are.
+
 9. Revisions
 ============
 

@@ -2,7 +2,47 @@
 Wakatipu-TLR Release Notes
 ===========================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 delivers both revisions with the RTL, the patch, the flow and the
+layouts of release 1.2, and closes the verification gaps that releases 1.0 to
+1.2 left (``runs/release_1_3.rst``). The testbench now checks the cycle of each
+primitive's first and last entry on an idle tiler against a cycle model of the
+descent (specification, section 4.3), and every SRAM access and skid slot
+clock edge against the reference model, through access logs of the macro and
+clock-gate models (sections 6.3, 6.4, 7.4 and 8.2). Revision B's coverage and
+mutants are measured, 23 mutants of its patch logic are faults of its
+sign-off, gate-level simulation of both routed netlists runs on every run but
+the latency run, and the ECO stage's spare hold repair and setup stop run on
+committed cases.
+
+The verification figures are listed below against release 1.2. All are
+measured without the latency run, which still fails on its own limit.
+
+================================ ============================== ==============================
+Figure                           Revision A, 1.2 to 1.3         Revision B, 1.2 to 1.3
+================================ ============================== ==============================
+Mutants caught, all              25 to 30 of 30                 not measured to 30 of 30
+Mutants caught, control logic    20 to 20 of 20                 not measured to 20 of 20
+Faults planted by sign-off       none to 5 of 5 caught          none to 23 of 23 caught
+Line coverage                    99.455% to 99.455%             not measured to 99.457%
+Branch coverage                  98.556% to 98.556%             not measured to 98.535%
+Gate-level runs                  not run to 20 of 20 items      not run to 20 of 20 items
+Spare hold repair                never run to one miss mended   n/a
+                                 on a spare, base layers held
+================================ ============================== ==============================
+
+The bench figures that sign-off reads (first entry 45 cycles in the latency
+run, 7.4637 tiles a cycle and 5,131 cycles in the workload run) and the
+routed layouts of both revisions are those of release 1.2. A design fault
+found by reading, not by a run, is listed: a CLEAR written in the cycle in
+which a clear ends hangs the tiler until a core reset. The misses of releases
+1.0 to 1.2 stand.
+
+RELEASE_CLEAN_PARAGRAPH
+
+2. Release 1.2
 ==============
 
 Release 1.2 delivers both revisions with the same RTL, patch and kinds of
@@ -48,7 +88,7 @@ A clean checkout of commit 66a186c rebuilt both revisions with ``make
 signoff`` to the figures above (run record release_1_2, section 9). Release
 1.2 is the commit that records that rebuild; its message begins "Release 1.2".
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 delivers both revisions again, with the same RTL and the same
@@ -93,14 +133,14 @@ A clean checkout rebuilt both revisions with ``make signoff`` to the figures
 above (run record release_1_1_second, section 10). Release 1.1 is the commit
 that records that rebuild; its message begins "Release 1.1".
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.0 delivers both revisions of Wakatipu-TLR as routed databases and
-GDS, each with its hand-off views, from the commit named in section 3.3. A clean
+GDS, each with its hand-off views, from the commit named in section 4.3. A clean
 checkout rebuilds them with ``make signoff``, which lays out revision A from
 its RTL, makes revision B by the scripted ECO on revision A's routed database,
 writes the views of both (``make handoff``) and runs the sign-off command and
@@ -122,7 +162,7 @@ SPEF                        Parasitics at SS, TT and FF
 SDC                         One file for each mode (func and shift)
 =========================== ===================================================
 
-3.2 Status
+4.2 Status
 ----------
 
 Neither revision is signed off. The whole sign-off runs of both end SIGNOFF
@@ -183,7 +223,7 @@ Every other check that applies passed, in func and shift at SS, TT and FF, and t
 check of both runs found the figures equal to those in ``runs/signoff.csv``
 (19 of 19 on revision A, 20 of 20 on revision B).
 
-3.3 Commit
+4.3 Commit
 ----------
 
 Release 1.0 is the last commit on main at hand-off, whose message begins
