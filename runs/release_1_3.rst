@@ -197,7 +197,20 @@ revision, every run but the latency run, from three random starts and all
 ones (``make measure-gates``, ``make measure-gates-b``), with the release
 bench and the project's model of the clock-gate cell:
 
-GATESIM_TABLE
+============================== ================== ==================
+Figure                         Revision A         Revision B
+============================== ================== ==================
+Items passed                   20 of 20           20 of 20
+Netlists                       synthesized and    synthesized and
+                               routed             routed
+Runs on each netlist           10, each from 4    10, each from 4
+                               starts             starts
+Check time, four threads       544 s              641 s
+============================== ================== ==================
+
+Sign-off notes that the clock-gate cell is simulated by the project's own
+model. With release 1.2's bench, before the new checks, the same measurement
+passed 20 of 20 in both revisions as well.
 
 The discard run on revision B's routed netlist runs through the 29 spares
 that the patch took, and the access checks read the same accesses on the
