@@ -440,13 +440,18 @@ the BUFx2_ASAP7_75t_R drivers and the 5 fF loads of section 5.
 11. Open items
 ==============
 
-The items below are open at release 1.2 (doc/release.rst).
+The items below are open at release 1.3 (release notes, section 1).
 
 - The first-entry latency misses the specification's 16 cycles on thin
   primitives (section 6), so the setup unit's credits must allow for the
   larger figures.
 - The SRAM views are typical only, so timing through the SRAMs, power and IR
   drop are estimates (section 8).
+- A CLEAR written in the cycle in which a clear ends keeps the clear request
+  high, and the tiler then waits with CLEAR_BUSY set until a core reset.
+  Software that waits for STATUS idle before it requests a clear (section 4.3,
+  step 4, and specification 6.4) never meets it. It was found by reading the
+  RTL and has not been simulated.
 - The SPEF files carry one extraction model at every corner (section 10.2).
 - The views have not been checked against flat timing of a top that
   instantiates the block, and no top has read the LEF or the GDS.

@@ -40,7 +40,12 @@ found by reading, not by a run, is listed: a CLEAR written in the cycle in
 which a clear ends hangs the tiler until a core reset. The misses of releases
 1.0 to 1.2 stand.
 
-RELEASE_CLEAN_PARAGRAPH
+A clean checkout of commit aa7736d rebuilt both revisions with ``make
+signoff`` and recorded its two sign-off runs, both SIGNOFF OPEN on the latency
+rows alone, with every slack, power and IR figure equal to release 1.2's and
+the routed DEF and netlists identical (run record release_1_3, sections 6 and
+7). Release 1.3 is the commit that records that rebuild; its message begins
+"Release 1.3".
 
 2. Release 1.2
 ==============

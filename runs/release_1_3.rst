@@ -1,6 +1,6 @@
-===================================================
+========================================================
 Run: release 1.3, verification closure of both revisions
-===================================================
+========================================================
 
 Release 1.2 left five drawn mutants alive when measured without the latency
 run, had never measured revision B's coverage and mutants, and had never run
@@ -58,9 +58,8 @@ configuration, scripts/checks.mk    each macro model; the clock-gate model under
 =================================== ==================================================
 
 The locked case files and every existing run, case and check are unchanged.
-The run list stays at 11 runs. In the release run the 11 runs took 43 s of
-sign-off's bench check for revision A (48 s at the first merge), and about
-4 s of simulation together.
+The run list stays at 11 runs. In the release runs sign-off's bench check
+took 52 s for revision A and 55 s for B, about 4 s of it simulation.
 
 The figures that sign-off reads from the bench are unchanged in both
 revisions: ``first_entry_cycles 45`` in the latency run, which still fails on
@@ -235,12 +234,99 @@ with a constraint that the path meets.
 6. Layouts
 ==========
 
-LAYOUT_SECTION
+Revision A was rebuilt from synthesis at commit e52a649 (release 1.2's flow
+and RTL) at the start of this work, and revision B from it; these are release
+1.2's layouts. The clean checkout of section 7 rebuilt both again from the
+release's own commit. The routed DEF and netlist of each revision are
+identical byte for byte to release 1.2's:
+
+============================== ====================== ======================
+File                           Revision A             Revision B
+============================== ====================== ======================
+6_final.def (sha256)           7b2ff38d...  equal     222dc1ee...  equal
+6_final.v (sha256)             4f57b595...  equal     4c2a45bc...  equal
+6_final.gds                    equal by strmcmp       equal by strmcmp
+============================== ====================== ======================
+
+The GDS files are not byte-identical, because the stream carries the date of
+its writing in the library and each structure's header; strmcmp finds no
+difference in their contents. The ECO stage's changes of this release (an
+optional case constraint file, the cell comparison after the hold repair, and
+the named ends of its stop) leave revision B's log lines as in release 1.2:
+29 spares taken, 84 nets rerouted (+961.3 um), final setup +25.65 ps and hold
++7.78 ps in the stage's own view.
 
 7. Sign-off
 ===========
 
-SIGNOFF_SECTION
+A clean clone of commit aa7736d, whose bench, models, cases, checks and flow
+are those of this record (the later commits change documents, the pending
+rows' text and one make target's prerequisites only), ran ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder, with the lock folder
+beside it. Its two whole sign-off runs are the release runs of this record
+(build/signoff/wakatipu_tlr and wakatipu_tlr_b of the clone); they wrote
+runs/signoff.csv, which came out unchanged.
+
+================================ =================================================
+Step                             Result
+================================ =================================================
+Revision A, sign-off             SIGNOFF OPEN, 24 passed (faults among them, 5 of
+                                 5), open on the listed latency rows only: bench,
+                                 coverage, mutants, gatesim (20 of 22, the latency
+                                 run on both netlists), goals
+Revision A, own checks           scan shift 723 shifts, four-state reset on
+                                 netlist and RTL, targets, equivalence
+                                 EQUIVALENT
+Revision B, sign-off             SIGNOFF OPEN, 25 passed (frozen and faults, 23
+                                 of 23, among them), open on the same rows
+Revision B, own checks           ECO count 0 changed, equivalence EQUIVALENT,
+                                 scan shift 723 shifts, targets
+Checks on bad inputs             cell count over budget, undecided zmax cut,
+                                 missing AND4 and NAND4 spares, moved cell in
+                                 the GDS: each failed as expected; the hold case
+                                 mended on one spare (frozen check passed), the
+                                 setup case stopped at u_regs.ack_rdata[16]; the
+                                 metal-only control passed as M3 alone
+Spare inventory, mask layers     29 of 1,060 spares taken; B differs from A in
+                                 M2 to M7 and V1 to V6 only
+Time and exit                    exit 0 after 7,826 s (2 h 10 min)
+================================ =================================================
+
+The slacks, power and IR drop of both runs equal release 1.2's (final_a and
+final_b):
+
+================================ ============================ ============================
+Figure                           Revision A                   Revision B
+================================ ============================ ============================
+Setup, func, SS, TT, FF          +24.4, +120.0, +154.9 ps     +24.2, +119.0, +154.2 ps
+Setup, shift, SS, TT, FF         +4,285.2, +4,407.7,          +4,285.2, +4,406.8,
+                                 +4,474.4 ps                  +4,473.7 ps
+Hold, SS, TT, FF                 +21.5, +15.0, +7.6 ps        +21.3, +15.0, +6.9 ps
+Power on the workload            105.01 mW                    105.01 mW
+IR drop                          0.74%                        0.74%
+Placed cells                     67,625                       67,625 (cells_added 1, the
+                                                              spare tie of release 1.2;
+                                                              86 nets rerouted)
+================================ ============================ ============================
+
+Lines of revision A's run::
+
+   OPEN  gatesim      20 of 22 items passed, 1713 s
+           fail synth/test=latency: fails from seed1, seed2, seed3, ones: ...
+           37 primitives over 16 cycles to their first entry, worst 45
+           fail final/test=latency: fails from seed1, seed2, seed3, ones: ...
+   PASS  faults       5 of 5 items passed, 187 s
+   SIGNOFF OPEN wakatipu_tlr (not signed off): 24 passed; open: bench,
+   coverage, mutants, gatesim, goals
+
+and of revision B's::
+
+   PASS  faults       23 of 23 items passed, 365 s
+   SIGNOFF OPEN wakatipu_tlr_b (not signed off): 25 passed; open: bench,
+   coverage, mutants, gatesim, goals
+
+Continuous integration (``.ci/run`` on a clean clone of 45ea3ee, empty
+environment and HOME, seven cores) passed 3 of 3 in 680 s.
 
 8. Not done and weaknesses
 ==========================

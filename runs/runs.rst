@@ -32,6 +32,8 @@ release_1_1_b          5630772 sign-off  +8.8     0      +8.9    n/a      0   9,
 release_1_2            bb33151 sign-off  +24.4    0      +7.6    none     0   9,137    67,625
 release_1_2_b          bb33151 sign-off  +24.2    0      +6.9    n/a      0   9,137    67,625
 eco_spare_repair       46db5ed ECO case  +25.7    0      +7.8    n/a      0   9,137    67,625
+release_1_3            aa7736d sign-off  +24.4    0      +7.6    none     0   9,137    67,625
+release_1_3_b          aa7736d sign-off  +24.2    0      +6.9    n/a      0   9,137    67,625
 ====================== ======= ========= ======== ====== ======= ======== === ======== ======
 
 The records are:
@@ -70,6 +72,13 @@ The records are:
   alone, and the clean-checkout make signoff
 - eco_revision_b.rst: revision B by the ECO stage on closure_final's database,
   and its sign-off
+- bench_access_checks.rst: the testbench's checks of every SRAM access and
+  skid slot clock edge, and the mutants they catch (measured without the
+  latency run)
+- release_1_3.rst: release 1.3, the verification closure of both revisions
+  (search timing and access checks, faults of both sign-offs, revision B's
+  coverage and mutants, gate-level simulation), with the clean-checkout make
+  signoff whose two sign-off runs are the release runs
 - eco_spare_repair.rst: the ECO stage's spare hold repair on a raised hold
   requirement at t2_discard, and its stop on a tightened setup path, on
   release 1.2's database; the slacks of that row are the stage's own view
@@ -85,8 +94,8 @@ synthesis and the testbench, and their slack is synthesis's estimate of the
 layout.
 
 runs/signoff.csv holds the figures that sign-off recorded (``signoff run
---record``) from build/signoff/final_a and final_b (release 1.1, second build), which the record check
-of later runs compares with.
+--record``), last from the release 1.3 runs of the clean checkout (unchanged
+from release 1.2's), which the record check of later runs compares with.
 
 The trial placements before these runs were not recorded. The first LANES 4
 placement of the earlier walker missed setup by about 109 ps in the walker,
