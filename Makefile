@@ -314,3 +314,4 @@ include scripts/checks.mk
 include ci.mk
 include eco.mk
 include masks.mk
+include revc.mk

@@ -525,11 +525,54 @@ walker finishes the primitive that it is descending, takes no new one, and waits
 until the tile tester and the table are empty. The table then writes the clear
 value to the zmin and zmax of every tile, all eight banks at once, in 256
 cycles. Word n of every bank is written in the n-th cycle, with the value that
-CLEAR_VALUE holds in that cycle, and no bank is read. A CLEAR written while
-the clear is running is merged with it. The walker resumes when the table has
-finished and the request has been cleared. Which primitives come before the
-clear is decided by the register crossing and is not defined, so software
-waits for STATUS to show the tiler idle before it requests a clear.
+CLEAR_VALUE holds in that cycle, and no bank is read. The request is
+cleared in the cycle after the last word is written, which is the end cycle
+of the clear, and CLEAR_BUSY reads 0 from the cycle after that. The walker
+resumes when the table has finished and the request has been cleared. Which
+primitives come before the clear is decided by the register crossing and is
+not defined, so software waits for STATUS to show the tiler idle before it
+requests a clear.
+
+6.5 Clear written during a clear
+--------------------------------
+
+A CLEAR takes effect in the core cycle in which the core performs the write
+(interface description, section 4.3). Which cycle that is, relative to the
+clear, is decided by the crossing and can vary by one cycle from one transfer
+to the next. The table
+below gives the outcome for each cycle, counted from the end cycle E of a
+clear that is requested or running.
+
+=================== ================================ ================================
+Cycle of the write  Revisions A and B                Revision C
+=================== ================================ ================================
+First request to    Merged with the clear. Words     Merged with the clear. Words
+E - 1               written after a new CLEAR_VALUE  written after a new CLEAR_VALUE
+                    take the new value               take the new value
+E                   The request stays set. The       Merged with the clear
+                    walker stays in its clear state
+                    and takes no primitive, and
+                    CLEAR_BUSY stays 1 and IDLE 0,
+                    until a core reset
+E + 1 or later      A new clear, which writes every  A new clear, which writes every
+                    word with the value that         word with the value that
+                    CLEAR_VALUE then holds           CLEAR_VALUE then holds
+=================== ================================ ================================
+
+A CLEAR performed while CLEAR_BUSY is 1 is therefore merged with the clear
+that is requested or running, and one performed while CLEAR_BUSY is 0 starts a
+new clear, in revision C at every cycle. Revisions A and B hang on a CLEAR
+performed in the end cycle (section 15.1). A write of CLEAR_VALUE
+alone never starts a clear.
+
+A core reset in any cycle of a clear, the cycle in which a second clear
+starts included, stops it. The request, the walker's clear state and
+CLEAR_BUSY return to 0, the words already written keep their value, and the
+others keep theirs from before the clear. Software then clears the table
+again. A core reset also ends the hang of revisions A and B. ``hresetn``
+does not reach the register unit, the walker or the table, so a clear goes on
+through a fabric reset, and a CLEAR write in flight when ``hresetn`` is
+asserted is performed once or not at all (interface description, section 5).
 
 7. Bin-list stream
 ==================
