@@ -246,6 +246,8 @@ SIGNOFF_CONFIG ?= signoff/wakatipu_tlr.toml
 SIGNOFF_OUT    ?= build/signoff/$(TOP)
 SIGNOFF_CONFIG_B ?= signoff/wakatipu_tlr_b.toml
 SIGNOFF_OUT_B    ?= build/signoff/$(TOP)_b
+SIGNOFF_CONFIG_C ?= signoff/wakatipu_tlr_c.toml
+SIGNOFF_OUT_C    ?= build/signoff/$(TOP)_c
 # --record renews runs/signoff.csv from a release run
 SIGNOFF_FLAGS    ?=
 
@@ -283,6 +285,13 @@ signoff: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)
 	$(MAKE) spare-inventory || status=1; \
 	$(MAKE) masks || status=1; \
 	$(MAKE) check-negative-masks || status=1; \
+	signoff run $(SIGNOFF_CONFIG_C) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_C) || status=1; \
+	$(MAKE) revc-count || status=1; \
+	$(MAKE) revc-equiv || status=1; \
+	$(MAKE) revc-scan || status=1; \
+	$(MAKE) revc-targets || status=1; \
+	$(MAKE) revc-spare-inventory || status=1; \
+	$(MAKE) revc-masks || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

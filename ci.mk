@@ -26,33 +26,48 @@ ci-function:
 ci-checks: check-reset-x check-negative
 
 # Coverage and mutants on every run but the latency run, for information
-# while that run fails on its own limit
+# while that run fails on its own limit. Revisions A and B also leave out the
+# clear-end run, which fails on their erratum.
 MEASURE_OUT   := build/signoff/measure
 MEASURE_OUT_B := build/signoff/measure_b
+MEASURE_OUT_C := build/signoff/measure_c
+MEASURE_SKIP  := +test=latency +test=clear_end
 
-.PHONY: measure-function measure-function-b measure-gates measure-gates-b
+.PHONY: measure-function measure-function-b measure-function-c measure-gates measure-gates-b measure-gates-c
 measure-function:
 	@mkdir -p build/measure
-	grep -v '"+test=latency"' design.json > build/measure/design.json
+	python3 scripts/drop_runs.py design.json build/measure/design.json $(MEASURE_SKIP)
 	signoff run signoff/wakatipu_tlr_measure.toml --only coverage,mutants -j 4 --out $(MEASURE_OUT)
 
 # The same on revision B's RTL, the patched copy of rtl/
 measure-function-b: revb-src
 	@mkdir -p build/measure_b
-	grep -v '"+test=latency"' build/revb/design.json > build/measure_b/design.json
+	python3 scripts/drop_runs.py build/revb/design.json build/measure_b/design.json $(MEASURE_SKIP)
 	signoff run signoff/wakatipu_tlr_b_measure.toml --only coverage,mutants -j 4 --out $(MEASURE_OUT_B)
+
+# The same on revision C's RTL, with the clear-end run
+measure-function-c: revc-src
+	@mkdir -p build/measure_c
+	python3 scripts/drop_runs.py build/revc/design.json build/measure_c/design.json +test=latency
+	signoff run signoff/wakatipu_tlr_c_measure.toml --only coverage,mutants -j 4 --out $(MEASURE_OUT_C)
 
 # Gate-level simulation of each revision's synthesized and routed netlists on
 # the same runs
 GATES_OUT   := build/signoff/gates
 GATES_OUT_B := build/signoff/gates_b
+GATES_OUT_C := build/signoff/gates_c
 
 measure-gates: $(SYNTH_NETLIST) $(RESULTS)/6_final.def
 	@mkdir -p build/measure
-	grep -v '"+test=latency"' design.json > build/measure/design.json
+	python3 scripts/drop_runs.py design.json build/measure/design.json $(MEASURE_SKIP)
 	signoff run signoff/wakatipu_tlr_measure.toml --only gatesim -j 4 --out $(GATES_OUT)
 
 measure-gates-b: revb-src build/revb/synth/$(TOP).v build/revb/results/6_final.def
 	@mkdir -p build/measure_b
-	grep -v '"+test=latency"' build/revb/design.json > build/measure_b/design.json
+	python3 scripts/drop_runs.py build/revb/design.json build/measure_b/design.json $(MEASURE_SKIP)
 	signoff run signoff/wakatipu_tlr_b_measure.toml --only gatesim -j 4 --out $(GATES_OUT_B)
+
+measure-gates-c: revc-src build/revc/synth/$(TOP).v build/revc/results/6_final.def
+	@mkdir -p build/measure_c
+	python3 scripts/drop_runs.py build/revc/design.json build/measure_c/design.json +test=latency
+	signoff run signoff/wakatipu_tlr_c_measure.toml --only gatesim -j 4 --out $(GATES_OUT_C)

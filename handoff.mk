@@ -5,6 +5,7 @@
 HANDOFF       := build/handoff
 REV_A_RESULTS ?= $(RESULTS)
 REV_B_RESULTS ?= build/revb/results
+REV_C_RESULTS ?= build/revc/results
 RCX_RULES     := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 EXTRACT_LEFS  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -77,11 +78,12 @@ endef
 
 $(eval $(call revision_views,rev_a,$(REV_A_RESULTS)))
 $(eval $(call revision_views,rev_b,$(REV_B_RESULTS)))
+$(eval $(call revision_views,rev_c,$(REV_C_RESULTS)))
 
-HANDOFF_VIEWS := $(rev_a_VIEWS) $(rev_b_VIEWS)
+HANDOFF_VIEWS := $(rev_a_VIEWS) $(rev_b_VIEWS) $(rev_c_VIEWS)
 
 .PHONY: handoff
-handoff: handoff-rev_a handoff-rev_b
+handoff: handoff-rev_a handoff-rev_b handoff-rev_c
 
 # -----------------------------------------------------------------------------
 # View check
