@@ -158,7 +158,8 @@ The registers are listed below. Reserved bits read as zero and ignore writes.
 Offset  Name         Access Reset        Fields
 ======= ============ ====== ============ ======================================
 0x000   CONFIG       RO     see fields   [3:0] LANES, [15:8] CREDITS,
-                                         [16] revision (0 = A, 1 = B)
+                                         [16] 1 from revision B on,
+                                         [17] 1 from revision C on
 0x004   TARGET       RW     0x1000_2000  [13:0] width in pixels,
                                          [29:16] height in pixels
 0x008   TILER        RW     0x0000_0000  [1:0] tiler ID
@@ -177,8 +178,10 @@ nothing. COMMAND reads as zero. The counters count modulo 2^32.
 
 IDLE is 1 when the queue, the walker, the tile tester, the table pipeline and
 the skid buffer are empty, no end marker is owed and no clear is requested or
-running. CLEAR_BUSY is 1 from the write of CLEAR until the clear has written
-the last word.
+running. CLEAR_BUSY is 1 from the cycle after the core performs a CLEAR
+write to the cycle after the clear has written the last word, which is the
+end cycle of the clear. CONFIG[17:16] reads 0 in revision A, 1 in revision B
+and 3 in revision C.
 
 4.3 Crossing
 ------------
@@ -225,6 +228,18 @@ Clear against primitives in     The walker finishes its current primitive.
 flight                          Which later primitives come before the clear
                                 is decided by the crossing and is not
                                 defined. Software waits for IDLE first
+CLEAR while a clear is          Merged with it, in every cycle to the end
+requested or running            cycle of the clear included (CLEAR_BUSY reads
+                                1). Words written after a new CLEAR_VALUE
+                                take the new value. Revisions A and B hang
+                                on a CLEAR in the end cycle (section 6.1)
+CLEAR in the cycle after the    A new clear
+end cycle or later
+Core reset during a clear, or   The clear stops and the table keeps the words
+in the cycle in which a second  already written. The request and CLEAR_BUSY
+clear starts                    return to 0. Software clears the table again
+hresetn during a clear          The clear goes on. A CLEAR write in flight is
+                                performed once or not at all
 Register write against the      TARGET and TILER apply to the records that
 primitive stream                the walker unpacks after the core has done
                                 the write. Which record that is, is not
@@ -245,8 +260,40 @@ after core_rst_n rises          the fabric side, then normal
 ============
 
 Revision B differs from revision A only in CONFIG[16] and in the handling of
-primitives with ``discard`` set. The table below gives, for one tile of such a
-primitive that is not outside, what the table and the entry show.
+primitives with ``discard`` set. Revision C differs from revision B only in
+CONFIG[17] and in the outcome of a CLEAR performed in the end cycle of a
+clear. Software tells them apart by CONFIG[17:16].
+
+6.1 CLEAR in the end cycle of a clear
+-------------------------------------
+
+In revisions A and B a CLEAR that the core performs in the end cycle of a
+clear, the last cycle in which CLEAR_BUSY reads 1, keeps the clear request
+set. The walker then stays in its clear state for ever: it takes no further
+primitive, the queue fills and ``prim_credit`` stops, and STATUS reads
+CLEAR_BUSY 1 and IDLE 0 until a core reset. Register accesses still complete.
+A CLEAR performed in any other cycle behaves as in revision C.
+
+Software avoids the hang by writing CLEAR only after a read of STATUS,
+completed after the previous CLEAR write, has returned CLEAR_BUSY at 0. The
+core performs each access after the one before it has completed, and only a
+CLEAR write starts a clear, so no clear is then requested or running when the
+core performs the CLEAR. Waiting for IDLE before a clear, as section 5
+already asks, meets this rule, because IDLE is 0 while CLEAR_BUSY is 1. A
+tiler that has hung is recovered by a core reset, which also empties the
+queue as any core reset does. The table then holds the values of the clear
+that had ended, since a core reset leaves the table as it is, and a new CLEAR
+may follow at once.
+
+In revision C the end of the clear takes priority, so the CLEAR is merged with
+the clear that is ending, as in every earlier cycle of that clear.
+
+6.2 Discard primitives
+----------------------
+
+The table below gives, for one tile of a primitive with ``discard`` set that
+is not outside, what the table and the entry show. Revision C behaves as
+revision B.
 
 ============================ ====================== ==========================
 Quantity                     Revision A             Revision B

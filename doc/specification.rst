@@ -14,7 +14,8 @@ writer as one bin-list entry.
 
 The block is one flat level, ``wakatipu_tlr``, closed in ASAP7 at 1.1 GHz at
 the SS corner (0.63 V, 100 C). Revision A is the base design. Revision B is a
-functional ECO on revision A's routed database (section 14).
+functional ECO on revision A's routed database (section 14), and revision C a
+second one on revision B's (section 15).
 
 The ports and registers are given in the interface description. This document
 gives the behaviour behind them and the derivation of the main sizes.
@@ -1603,3 +1604,78 @@ Hold miss                    At least 25 ps from          Hold at t2_discard -2.
 Setup miss                   At most 500 ps through the   Setup at ack_rdata[16] -35.3 ps at SS, and
 (check-negative-eco-setup)   CONFIG revision OR2          the stage stops naming that end
 ============================ ============================ ===========================================
+
+15. Revision C
+==============
+
+Revision C is revision B with the hang of a CLEAR in the end cycle of a clear
+mended (section 6.5). It is made as a second functional ECO, on the routed
+database of revision B, in the metal and via layers alone, from revision A's
+spare cells that revision B left free. No cell of revision A is added,
+removed, moved or resized, fill included, and no spare register is taken.
+
+15.1 Function
+-------------
+
+In revisions A and B the register unit gives a CLEAR write priority over the
+end of the clear. A CLEAR that the core performs in the end cycle of a clear
+keeps the request set after the table has finished, and the walker, which
+leaves its clear state only once the request is low, waits there until a core
+reset. Revision C gives the end of the clear priority. The table below
+compares the revisions.
+
+============================ ====================== ==========================
+Quantity                     Revisions A and B      Revision C
+============================ ====================== ==========================
+CLEAR performed in cycle E   Request stays set, the Merged with the clear
+of a clear                   walker hangs until a
+                             core reset
+CLEAR performed before E or  As section 6.5         As section 6.5
+after it
+CONFIG[17]                   0                      1
+============================ ====================== ==========================
+
+The interface description, section 6.1, gives the software workaround for
+revisions A and B.
+
+15.2 Implementation
+-------------------
+
+The RTL of revision C is revision B's with the patch ``eco/revision_c.patch``,
+which the build applies to a copy of ``rtl/`` after revision B's patch. Its
+changes are listed below.
+
+================= ============================================ =============================
+Unit              Change                                       Purpose
+================= ============================================ =============================
+tlr_regs          ``clear_done`` is tested before the CLEAR    The end of a clear lowers
+                  write in the ``clear_req`` register          the request in every case
+tlr_regs          ``read_data[17:16]`` of CONFIG takes         CONFIG[17] reads 1
+                  ``REVISION``
+wakatipu_tlr      ``u_regs`` with ``REVISION`` = 3             Wiring
+================= ============================================ =============================
+
+In gates the new next state of the request is the old one ANDed with the
+inverted done flag, which the scan flop of the done register gives directly.
+
+15.3 ECO
+--------
+
+The ECO stage of revision C (``revc.mk`` and ``flow/eco_revision_c.tcl``, with
+the queries and gate edits of ``flow/eco_netlist.tcl``) starts from revision
+B's routed database. It finds the request and done registers by name, puts a
+spare AND2 between the request's D logic and its D pin, with the done
+register's inverted output as the second input, and ORs revision B's CONFIG
+decode into the D input of read data bit 17 on a spare OR2. The cell, routing,
+timing, hold repair and stop rules are those of revision B's stage (section
+14.3). The routed netlist is proved equal to the revision C RTL, with the
+spare registers that revision B took named as synthesis of the patched RTL
+names them, and sign-off's frozen check compares revision C with revision A.
+
+On the layout of release 1.3 the stage took two spares (spare_06_and20 and
+spare_00_or21, 12.6 and 16.1 um from their drivers, each with at least 18
+free spares of its function within reach), changed no cell and rerouted 10
+nets. Its extracted view gave setup +25.7 ps and hold +7.8 ps, revision B's
+worst paths, so no spare delay cell was needed. Revision C's GDS differs from
+revision B's in V1 to V5 and M2 to M6 alone, and from revision A's in V1 to
+V6 and M2 to M7 (run record release_1_4).
