@@ -253,49 +253,58 @@ simulation can use them as they are.
 ============
 
 Revision B differs from revision A only in how draws whose shader discards
-pixels are handled. CONFIG[16] reads 0 in revision A and 1 in revision B.
+pixels are handled. Revision C differs from revision B only in the outcome of
+a CLEAR that the core performs in the end cycle of a clear. CONFIG[17:16]
+reads 0 in revision A, 1 in revision B and 3 in revision C.
 
-================== =================================== ===================================
-Item               Revision A                          Revision B
-================== =================================== ===================================
-Discard draws      Passed untested, every tile lowers  Tested and classified like other
-                   zmin to zero (specification, 5.3)   draws, zmax never tightened
-                                                       (specification, 5.4 and 14)
-Layout             Routed database of the flow, with   Metal-only ECO on revision A's
-                   the spare cells of section 9.2      routed database: 29 spares rewired,
-                                                       no cell added, moved or resized
-Macros, clock      As built                            Frozen at revision A's
+================== ========================== ========================== ==========================
+Item               Revision A                 Revision B                 Revision C
+================== ========================== ========================== ==========================
+Discard draws      Passed untested, every     Tested and classified      As revision B
+                   tile lowers zmin to zero   like other draws, zmax
+                   (specification, 5.3)       never tightened
+                                              (specification, 5.4, 14)
+CLEAR in the end   Hangs the walker until a   As revision A              Merged with the clear
+cycle of a clear   core reset (erratum,                                  (specification, 6.5
+                   section 9.3)                                          and 15)
+Layout             Routed database of the     Metal-only ECO on          Metal-only ECO on
+                   flow, with the spare       revision A's routed        revision B's routed
+                   cells of section 9.2       database: 29 spares        database: 2 more spares
+                                              rewired, no cell added,    rewired, no cell added,
+                                              moved or resized           moved or resized
+Macros, clock      As built                   Frozen at revision A's     Frozen at revision A's
 tree, power grid
-Scan chains        Section 7                           As revision A's; three spare
-                                                       registers become the new flops
-Status             Judged by sign-off run final_a,     Judged by sign-off run final_b,
-                   open on the latency (README)        open on the latency (README)
-================== =================================== ===================================
+Scan chains        Section 7                  As revision A's; three     As revision B's
+                                              spare registers become
+                                              the new flops
+================== ========================== ========================== ==========================
 
-Revision B keeps the outline, pins and supply straps of revision A, because
-its ECO works on revision A's routed database and changes no port. Sign-off's
-frozen check of revision B compares its ports, pins, pin order, outline,
-placement, clock tree, base layers (every cell and fill cell in its place) and
-the M8 and M9 straps with revision A's layout.
+Revisions B and C keep the outline, pins and supply straps of revision A,
+because their ECOs work on routed databases and change no port. Sign-off's
+frozen check of each compares its ports, pins, pin order, outline, placement,
+clock tree, base layers (every cell and fill cell in its place) and the M8
+and M9 straps with revision A's layout.
 
-9.1 Masks of revision B
------------------------
+9.1 Masks of revisions B and C
+------------------------------
 
-Revision B changes wires and vias alone, so it needs new masks of the metal
-and via layers that it changes and none of the base layers. The layers below
-differ between the two GDS files, measured by an exact comparison of every
-layer's shapes (``make masks``, scripts/mask_layers.py, on the layouts of
-sign-off runs final_a and final_b). Every other layer, M1, V7 to M9 and the
-front-end layers included, is the same in both.
+Revisions B and C change wires and vias alone, so each needs new masks of the
+metal and via layers that it changes and none of the base layers. The layers
+below differ between the GDS files, measured by an exact comparison of every
+layer's shapes (``make masks`` and ``make revc-masks``,
+scripts/mask_layers.py, on the layouts of release 1.4). Every other layer,
+M1, V7 to M9 and the front-end layers included, is the same in all three.
 
-============= ======================================== ================
-Layers        Use                                      Revision B
-============= ======================================== ================
-M2 to M7      Signal routing                           New masks
-V1 to V6      Vias up to M7                            New masks
-M1, V7 to M9  Cell pins and rails, supply mesh         Revision A's
-Base layers   Devices, local interconnect, V0, Vt      Revision A's
-============= ======================================== ================
+============= ==================================== ============== ============== ==============
+Layers        Use                                  B against A    C against B    C against A
+============= ==================================== ============== ============== ==============
+M2 to M6      Signal routing                       New masks      New masks      New masks
+M7            Signal routing                       New mask       Revision B's   New mask
+V1 to V5      Vias up to M6                        New masks      New masks      New masks
+V6            Vias from M6 to M7                   New mask       Revision B's   New mask
+M1, V7 to M9  Cell pins and rails, supply mesh     Revision A's   Revision A's   Revision A's
+Base layers   Devices, local interconnect, V0, Vt  Revision A's   Revision A's   Revision A's
+============= ==================================== ============== ============== ==============
 
 9.2 Spare cells
 ---------------
@@ -318,32 +327,51 @@ are sinks of the clock tree and stages of the scan chains, and hold 0.
 
 A later metal-only change takes, for each new cell, a free spare of the same
 function or of its complement with a spare inverter within 50 um, and for each
-new register a free spare register on the same clock, as revision B's ECO
-stage does (``flow/eco_netlist.tcl``). Revision B took 29 of them (three
-registers, 25 gates and a high tie), which leaves the spares below
-(``make spare-inventory``).
+new register a free spare register on the same clock, as the ECO stages do
+(``flow/eco_netlist.tcl``). Revision B took 29 of them (three registers, 25
+gates and a high tie) and revision C two gates more, which leaves the spares
+below (``make spare-inventory`` and ``make revc-spare-inventory``).
 
-=========== ======= ======= ======= ================================
-Type        In A    Taken   Left    Taken for
-=========== ======= ======= ======= ================================
-SDFHx1      106     3       103     grp_discard, t1_discard,
-                                    t2_discard
-AND2x2      106     6       100     Zmax select
-OR2x2       106     8       98      Zmax select, load enable,
-                                    CONFIG[16]
-AND4x1      53      4       49      CONFIG read decode
-NOR2x1      53      1       52      CONFIG read access
-OA331x1     53      1       52      Load enable of grp_discard
-INVx1       106     4       102     Register polarity, D logic
-BUFx2       53      1       52      D logic of t1_discard
-TIEHIx1     53      1       52      Discard input of the tile test
-Other       371     0       371
-Total       1,060   29      1,031
-=========== ======= ======= ======= ================================
+=========== ======= ======= ======= ======= ==================================
+Type        In A    By B    By C    Left    Taken for
+=========== ======= ======= ======= ======= ==================================
+SDFHx1      106     3       0       103     grp_discard, t1_discard,
+                                            t2_discard
+AND2x2      106     6       1       99      Zmax select; clear request (C)
+OR2x2       106     8       1       97      Zmax select, load enable,
+                                            CONFIG[16]; CONFIG[17] (C)
+AND4x1      53      4       0       49      CONFIG read decode
+NOR2x1      53      1       0       52      CONFIG read access
+OA331x1     53      1       0       52      Load enable of grp_discard
+INVx1       106     4       0       102     Register polarity, D logic
+BUFx2       53      1       0       52      D logic of t1_discard
+TIEHIx1     53      1       0       52      Discard input of the tile test
+Other       371     0       0       371
+Total       1,060   29      2       1,029
+=========== ======= ======= ======= ======= ==================================
 
-Of the spares taken, 15 lie in the band between the rows and 14 east of the
-queue, where the walker's grp_tag and the depth table's T1 and T2 registers
-stand; none east of the banks.
+Of the spares that revision B took, 15 lie in the band between the rows and
+14 east of the queue, where the walker's grp_tag and the depth table's T1 and
+T2 registers stand; none east of the banks. Revision C took spare_06_and20 and
+spare_00_or21, beside the register unit.
+
+9.3 Erratum of revisions A and B
+--------------------------------
+
+In revisions A and B a CLEAR that the core performs in the end cycle of a
+clear, the last cycle in which STATUS reads CLEAR_BUSY 1, keeps the clear
+request set. The walker then never leaves its clear state, takes no
+primitive, and lets the queue fill, so ``prim_credit`` stops. STATUS reads
+CLEAR_BUSY 1 and IDLE 0, and register accesses still complete, until a core
+reset (interface description, section 6.1).
+
+Software for revisions A and B writes CLEAR only after a read of STATUS,
+completed after the previous CLEAR write, has returned CLEAR_BUSY 0. Waiting
+for IDLE before each CLEAR, as the start-up sequence of section 4.3 does,
+meets this rule. A tiler that has hung is recovered by a core reset, which
+empties the queue and keeps the table as the ended clear left it. The rule
+is harmless on revision C, so one driver serves all three, and CONFIG[17]
+tells a driver which revision it runs on.
 
 10. Hand-off views
 ==================
@@ -352,9 +380,10 @@ stand; none east of the banks.
 ----------
 
 ``make handoff`` writes the views of each revision into a folder of its own,
-``build/handoff/rev_a`` and ``build/handoff/rev_b``. Revision A's are built
-from the layout flow's final files and revision B's from those of the ECO
-stage, and the build stops while these are missing. The files and the way
+``build/handoff/rev_a``, ``build/handoff/rev_b`` and ``build/handoff/rev_c``.
+Revision A's are built from the layout flow's final files and those of
+revisions B and C from their ECO stages' files, and the build stops while
+these are missing. The files and the way
 each is made are listed below.
 
 =========================== ==================================================
@@ -440,18 +469,15 @@ the BUFx2_ASAP7_75t_R drivers and the 5 fF loads of section 5.
 11. Open items
 ==============
 
-The items below are open at release 1.3 (release notes, section 1).
+The items below are open at release 1.4 (release notes, section 1).
 
 - The first-entry latency misses the specification's 16 cycles on thin
   primitives (section 6), so the setup unit's credits must allow for the
   larger figures.
 - The SRAM views are typical only, so timing through the SRAMs, power and IR
   drop are estimates (section 8).
-- A CLEAR written in the cycle in which a clear ends keeps the clear request
-  high, and the tiler then waits with CLEAR_BUSY set until a core reset.
-  Software that waits for STATUS idle before it requests a clear (section 4.3,
-  step 4, and specification 6.4) never meets it. It was found by reading the
-  RTL and has not been simulated.
+- Revisions A and B carry the erratum of section 9.3, which the testbench's
+  clear-end run shows on their RTL and netlists. Revision C mends it.
 - The SPEF files carry one extraction model at every corner (section 10.2).
 - The views have not been checked against flat timing of a top that
   instantiates the block, and no top has read the LEF or the GDS.
