@@ -71,3 +71,24 @@ measure-gates-c: revc-src build/revc/synth/$(TOP).v build/revc/results/6_final.d
 	@mkdir -p build/measure_c
 	python3 scripts/drop_runs.py build/revc/design.json build/measure_c/design.json +test=latency
 	signoff run signoff/wakatipu_tlr_c_measure.toml --only gatesim -j 4 --out $(GATES_OUT_C)
+
+# -----------------------------------------------------------------------------
+# Erratum of revisions A and B
+# -----------------------------------------------------------------------------
+# The clear-end run alone, on the RTL and on the synthesized and routed
+# netlists of each revision. It must fail on revisions A and B, by its
+# watchdog, and pass on revision C.
+ERRATUM_OUT := build/signoff/erratum
+ERRATUM_RUN := +test=clear_end
+
+.PHONY: erratum-runs
+erratum-runs: revb-src revc-src $(SYNTH_NETLIST) $(RESULTS)/6_final.def build/revb/synth/$(TOP).v \
+              build/revb/results/6_final.def build/revc/synth/$(TOP).v build/revc/results/6_final.def
+	@mkdir -p build/measure build/measure_b build/measure_c $(ERRATUM_OUT)
+	python3 scripts/drop_runs.py design.json build/measure/design.json --only $(ERRATUM_RUN)
+	python3 scripts/drop_runs.py build/revb/design.json build/measure_b/design.json --only $(ERRATUM_RUN)
+	python3 scripts/drop_runs.py build/revc/design.json build/measure_c/design.json --only $(ERRATUM_RUN)
+	-signoff run signoff/wakatipu_tlr_measure.toml --only bench,gatesim -j 4 --out $(ERRATUM_OUT)/a > $(ERRATUM_OUT)/a.log 2>&1
+	-signoff run signoff/wakatipu_tlr_b_measure.toml --only bench,gatesim -j 4 --out $(ERRATUM_OUT)/b > $(ERRATUM_OUT)/b.log 2>&1
+	-signoff run signoff/wakatipu_tlr_c_measure.toml --only bench,gatesim -j 4 --out $(ERRATUM_OUT)/c > $(ERRATUM_OUT)/c.log 2>&1
+	python3 scripts/erratum_outcome.py $(ERRATUM_OUT) a=fail b=fail c=pass
