@@ -143,8 +143,11 @@ the transfers below, and the access has no effect.
 
 - A size other than 32 bits, or an address that is not a multiple of 4.
 - An address that is not in the map, or a write to a read-only register.
-- Any transfer while the fabric side sees the core in reset, and a transfer in
-  flight when the core enters reset.
+- Any transfer while the fabric side sees the core in reset.
+
+A transfer in flight when the core enters reset completes with ERROR, or with
+its result where the core has already done the access and its acknowledge
+has crossed. A write takes effect at most once.
 
 IDLE and BUSY transfers get a zero-wait OKAY response. A register takes its
 reset value on ``core_rst_n``. ``hresetn`` resets only the slave.
@@ -235,6 +238,8 @@ requested or running            cycle of the clear included (CLEAR_BUSY reads
                                 on a CLEAR in the end cycle (section 6.1)
 CLEAR in the cycle after the    A new clear
 end cycle or later
+CLEAR_VALUE write during a      Words written after the write take the new
+clear                           value. A merged CLEAR writes no word again
 Core reset during a clear, or   The clear stops and the table keeps the words
 in the cycle in which a second  already written. The request and CLEAR_BUSY
 clear starts                    return to 0. Software clears the table again

@@ -522,8 +522,11 @@ The table's contents are not defined after power-up, and a core reset leaves
 them as they are. Software must clear the table before the first primitive.
 
 A write of 1 to the CLEAR bit of the COMMAND register requests a clear. The
-walker finishes the primitive that it is descending, takes no new one, and waits
-until the tile tester and the table are empty. The table then writes the clear
+walker finishes the primitive that it is descending, starts the descent of no
+new one, and waits until the tile tester and the table are empty. It can still
+take up to three records from the queue into its unpack stage and context
+slots, which PRIM_COUNT counts and whose credits are returned, and descends
+them after the clear. The table then writes the clear
 value to the zmin and zmax of every tile, all eight banks at once, in 256
 cycles. Word n of every bank is written in the n-th cycle, with the value that
 CLEAR_VALUE holds in that cycle, and no bank is read. The request is
@@ -613,7 +616,9 @@ primitive when the next primitive's first entry arrives.
 When the tiler runs out of work while a primitive is open (an entry has been
 sent for it and neither a first entry nor an end marker since), it sends one
 end marker. Out of work means that the queue, the walker, the tile tester, the
-table and the skid buffer are all empty. The marker has ``end`` set, ``first``
+table and the skid buffer are all empty, and that no clear is running. A clear
+that starts while back-pressure holds the primitive's last entries in the skid
+buffer therefore delays the marker to its end, up to 258 cycles. The marker has ``end`` set, ``first``
 and both masks clear, the ID and tag of the open primitive, and zero in qx, qy,
 zmin and zmax. STATUS shows the tiler idle only once no marker is owed.
 
