@@ -131,9 +131,11 @@ package tlr_ref_model_pkg;
 
   class tlr_ref_model;
 
-    // Configuration and registers
+    // Configuration and registers. Revision B's discard handling holds from
+    // revision B on, so revision_b is set in revision C too.
     int lanes;
     bit revision_b;
+    bit revision_c;
     int target_word;
     int tiler_id;
     int clear_value;
@@ -160,6 +162,7 @@ package tlr_ref_model_pkg;
     function new();
       lanes       = 4;
       revision_b  = 1'b0;
+      revision_c  = 1'b0;
       table_known = 1'b0;
       reset_registers();
     endfunction

@@ -889,10 +889,13 @@ package tlr_test_pkg;
       wait_core_access(config_value);
       model.lanes = int'(config_value[3:0]);
       model.revision_b = config_value[16];
+      model.revision_c = config_value[17];
       if (!(model.lanes inside {2, 4, 8})) fail($sformatf("CONFIG LANES %0d", model.lanes));
       if (config_value[15:8] !== CREDITS[7:0]) fail($sformatf("CONFIG CREDITS %0d", config_value[15:8]));
-      if (config_value[7:4] !== 4'h0 || config_value[31:17] !== 15'h0)
+      if (config_value[7:4] !== 4'h0 || config_value[31:18] !== 14'h0)
         fail($sformatf("CONFIG reserved bits %08h", config_value));
+      if (config_value[17:16] === 2'b10)
+        fail($sformatf("CONFIG %08h marks revision C without the revision B bit", config_value));
       wait_initial_credits();
       clear_table(16'hFFFF);
     endtask
@@ -2672,7 +2675,7 @@ package tlr_test_pkg;
       longint kept;
       longint kept_before;
 
-      $display("discard: revision %s", model.revision_b ? "B" : "A");
+      $display("discard: revision %s", model.revision_c ? "C" : model.revision_b ? "B" : "A");
       run_case_file("tests/cases/discard.txt");
       if (model.revision_b) begin
         foreach (model.zmax_kept[bank]) begin
