@@ -71,7 +71,8 @@
       "+test=endmarker",
       "+test=discard",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=clear_end"
     ]
   },
   "spec": "doc/specification.rst",

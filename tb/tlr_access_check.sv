@@ -46,6 +46,14 @@ package tlr_access_pkg;
     logic [255:0] data;
   } port_access_t;
 
+  // One edge at which every depth bank was written, as a clear writes them
+  typedef struct {
+    longint       at_ps;
+    int           word;
+    logic [15:0]  value;
+    bit           uniform;
+  } clear_write_t;
+
   // --------------------------------------------------------------------------
   // Depth-table accesses of one primitive
   // --------------------------------------------------------------------------
@@ -117,6 +125,11 @@ package tlr_access_pkg;
     int               skid_count;
     int               skid_pointer;
 
+    // Clear writes kept for a run that times clears itself, from the log and
+    // so also around a core reset, where the edges are not checked
+    bit               keep_clear_writes;
+    clear_write_t     clear_writes [$];
+
     // Totals for the closing line
     longint           depth_reads;
     longint           depth_writes;
@@ -143,6 +156,7 @@ package tlr_access_pkg;
       depth_writes     = 0;
       clears_done      = 0;
       slot_loads       = 0;
+      keep_clear_writes = 1'b0;
       restart();
     endfunction
 
@@ -416,6 +430,7 @@ package tlr_access_pkg;
           slot_edge[slot_of[item.unit]] = 1'b1;
       end
 
+      if (keep_clear_writes) keep_clear_write(depth);
       check_clear_values(1'b0);
 
       if (quiet_left > 0) begin
@@ -425,6 +440,19 @@ package tlr_access_pkg;
 
       check_queue(queue_ports);
       check_skid(check_depth(depth), slot_edge);
+    endfunction
+
+    function void keep_clear_write(port_access_t depth [DEPTH_BANKS]);
+      clear_write_t item;
+      foreach (depth[bank])
+        if (!depth[bank].present || !depth[bank].write) return;
+      item.at_ps   = longint'($floor(edge_time * 1000.0 + 0.5));
+      item.word    = depth[0].address;
+      item.value   = depth[0].data[15:0];
+      item.uniform = 1'b1;
+      foreach (depth[bank])
+        if (depth[bank].address != item.word || depth[bank].data[127:0] !== {8{item.value}}) item.uniform = 1'b0;
+      clear_writes.push_back(item);
     endfunction
 
     // ------------------------------------------------------------------------

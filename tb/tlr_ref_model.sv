@@ -189,6 +189,30 @@ package tlr_ref_model_pkg;
       table_known = 1'b1;
     endfunction
 
+    // Bank word of a quad index, the same in all eight banks
+    static function int word_of(int index);
+      int local_x = (index / 4) % GRID_X;
+      int local_y = (index / 4) / GRID_X;
+      return ((local_x >> 1) << 4) | local_y;
+    endfunction
+
+    // Words first to last of every bank written with a clear value. With
+    // untouched set, only tiles that still hold that value as zmin and zmax
+    // change, so that primitives taken since the last clear keep their bounds.
+    function void fill_words(int first_word, int last_word, int value, int untouched = -1);
+      for (int index = 0; index < QUAD_COUNT; index++) begin
+        int word = word_of(index);
+        if (word < first_word || word > last_word) continue;
+        for (int tile = 0; tile < 4; tile++) begin
+          if (untouched >= 0 && (table_zmin[index][tile] != untouched[15:0] ||
+                                 table_zmax[index][tile] != untouched[15:0]))
+            continue;
+          table_zmin[index][tile] = value[15:0];
+          table_zmax[index][tile] = value[15:0];
+        end
+      end
+    endfunction
+
     function int target_tiles_x();
       int width = target_word & 16'h3FFF;
       if (width > MAX_WIDTH) width = MAX_WIDTH;

@@ -48,6 +48,31 @@ package tlr_test_pkg;
 
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
 
+  // Points of the clear_end run
+  typedef enum int {CLEAR_SWEEP, CLEAR_QUEUED, CLEAR_CORE_RESET, CLEAR_FABRIC_RESET} clear_point_t;
+
+  typedef struct {
+    longint      start_ps;
+    bit          timed;
+    bit          quiet;
+    int          status;
+    logic [31:0] value;
+  } status_poll_t;
+
+  // Words that one clear wrote, from word 0 on consecutive core clock edges
+  class tlr_clear_log;
+    longint first_ps;
+    int     words;
+    bit     uniform;
+    int     value [256];
+
+    function new(longint at_ps);
+      first_ps = at_ps;
+      words    = 0;
+      uniform  = 1'b1;
+    endfunction
+  endclass
+
   // The bench runs as methods of one object, which reach the pins through
   // the interface, so that each procedure is compiled once.
   class tlr_test;
@@ -107,6 +132,8 @@ package tlr_test_pkg;
     // Fabric side
     bit           hreset_low_previous;
     realtime      last_core_reset_ns;
+    realtime      last_core_reset_at;
+    realtime      last_transfer_end;
 
     // ------------------------------------------------------------------------
     // Reporting
@@ -123,8 +150,10 @@ package tlr_test_pkg;
       $finish;
     endfunction
 
+    // A failure within a point of the clear_end run names the point
     function void fail(string message);
       errors++;
+      if (point_active) message = {point_name(), ": ", message};
       $display("ERROR at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
       if (errors >= ERROR_LIMIT) finish_run();
     endfunction
@@ -497,6 +526,7 @@ package tlr_test_pkg;
           job.start_time = $realtime;
           ahb_run(job);
           job.done = 1'b1;
+          last_transfer_end = $realtime;
         end
       end
     endtask
@@ -728,6 +758,7 @@ package tlr_test_pkg;
       vif.core_rst_n <= 1'b0;
       while (vif.core_rst_pin !== 1'b0) @(vif.core_rst_pin);
       asserted = $realtime;
+      last_core_reset_at = asserted;
       #(length_ns);
       vif.core_rst_n = 1'b1;
       while (vif.core_rst_pin !== 1'b1) @(vif.core_rst_pin);
@@ -2735,6 +2766,859 @@ package tlr_test_pkg;
       check_counters();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Run: CLEAR at the end of a clear
+    // ------------------------------------------------------------------------
+
+    localparam int CLEAR_WORDS       = 256;
+    localparam int CLEAR_WAIT_CYCLES = 2000;
+    localparam int APERTURE_PS       = 100;
+    localparam int ACK_SETTLE_HCLK   = 3;
+    localparam int POLL_HCLK         = 8;
+    localparam int PACING_SHIFTS     = 11;
+    localparam int SWEEP_MIN_POINTS  = 20;
+    localparam int SWEEP_MAX_POINTS  = 40;
+    localparam int QUEUED_POINTS     = 5;
+    localparam int RESET_MIN_POINTS  = 8;
+    localparam int RESET_MAX_POINTS  = 16;
+    localparam int EARLY_HRESET      = -1000;
+
+    longint        core_ps;
+    longint        hclk_ps;
+    longint        hclk_origin_ps;
+    longint        cycle_origin_ps;
+    longint        cycle_origin;
+
+    // The point under way. Cycles are counted from E, the end cycle of the
+    // first clear, and windows hold the cycles in which the core can have
+    // performed a transfer.
+    bit            point_active;
+    clear_point_t  point_kind;
+    int            point_number;
+    int            first_value;
+    int            second_value;
+    longint        first_issue_ps;
+    longint        first_start_ps;
+    longint        end_ps;
+    longint        clear_issue_ps;
+    int            clear_first;
+    int            clear_last;
+    int            clear_phase;
+    int            value_first;
+    int            value_last;
+    tlr_clear_log  clear_logs [$];
+    status_poll_t  polls [$];
+    bit            new_clear_told;
+
+    // Tallies
+    int            start_latency;
+    int            sweep_hits [5][4];
+    int            straddles [4];
+    int            sweep_points;
+    int            merged_count;
+    int            new_count;
+    int            window_merged [string];
+    int            window_new [string];
+    int            queued_points;
+    int            stopped_words [3];
+    int            hreset_performed;
+    int            hreset_dropped;
+    int            hreset_place [3];
+
+    static function longint to_ps(real time_ns);
+      return longint'($floor(time_ns * 1000.0 + 0.5));
+    endfunction
+
+    function longint now_ps();
+      return to_ps($realtime);
+    endfunction
+
+    static function longint floor_div(longint value, longint step);
+      longint quotient = value / step;
+      if (value % step != 0 && ((value < 0) != (step < 0))) quotient--;
+      return quotient;
+    endfunction
+
+    // First fabric clock edge at or after at_ps
+    function longint hclk_edge_after(longint at_ps);
+      return hclk_origin_ps - floor_div(hclk_origin_ps - at_ps, hclk_ps) * hclk_ps;
+    endfunction
+
+    // Bench cycle number of the core clock edge at at_ps
+    function longint cycle_at(longint at_ps);
+      return cycle_origin + floor_div(at_ps - cycle_origin_ps, core_ps);
+    endfunction
+
+    // Cycle that holds at_ps, counted from E. A word written on the clock
+    // edge at at_ps belongs to the cycle before.
+    function int cycle_of(longint at_ps);
+      return int'(floor_div(at_ps - end_ps, core_ps));
+    endfunction
+
+    static function string cycle_text(int index);
+      return (index < 0) ? $sformatf("E-%0d", -index) : $sformatf("E+%0d", index);
+    endfunction
+
+    function string window_text(int first, int last);
+      return (first == last) ? cycle_text(first) : {cycle_text(first), " or ", cycle_text(last)};
+    endfunction
+
+    function string point_name();
+      if (clear_issue_ps == 0)
+        return $sformatf("clear_end: first CLEAR issued at %0.3f ns, point %0d", real'(first_issue_ps) / 1000.0,
+                         point_number);
+      return $sformatf("clear_end: CLEAR performed at %s (issued at %0.3f ns, point %0d)",
+                       window_text(clear_first, clear_last), real'(clear_issue_ps) / 1000.0, point_number);
+    endfunction
+
+    // A wait that has run out ends the run at once
+    function void point_stop(string what);
+      fail(what);
+      finish_run();
+    endfunction
+
+    // Cycles, counted from the cycle that starts at reference_ps, in which the
+    // core can perform a transfer whose address phase starts at start_ps. A
+    // read raises its request at the end of its address phase and a write one
+    // fabric cycle later. The core performs it in the cycle after the second
+    // synchronizer flop has taken it, and a request that rises within
+    // APERTURE_PS of a core clock edge may be taken there or at the next edge.
+    // The phase is the quarter of the core period in which the request rises.
+    function void perform_window(longint start_ps, bit write, longint reference_ps, output int first,
+                                 output int last, output int phase);
+      longint rise = start_ps + (write ? 2 : 1) * hclk_ps;
+      longint rise_cycle = floor_div(rise - reference_ps, core_ps);
+      longint after = rise - reference_ps - rise_cycle * core_ps;
+      first = int'(rise_cycle) + 2;
+      last  = first;
+      if (after < APERTURE_PS) first--;
+      if (core_ps - after < APERTURE_PS) last++;
+      phase = int'(4 * after / core_ps);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Timed transfers
+    // ------------------------------------------------------------------------
+
+    // First edge on which a transfer finds the acknowledge of the one before
+    // fallen, so that its request rises when perform_window says
+    function longint free_edge();
+      longint settled = to_ps(last_transfer_end) + ACK_SETTLE_HCLK * hclk_ps;
+      longint soon = now_ps() + 200;
+      return hclk_edge_after((settled > soon) ? settled : soon);
+    endfunction
+
+    // The address phase starts on the fabric clock edge at edge_ps
+    task issue_at(tlr_ahb_job job, longint edge_ps);
+      if (edge_ps < free_edge())
+        fail($sformatf("bench: transfer planned at %0.3f ns too soon", real'(edge_ps) / 1000.0));
+      while (now_ps() < edge_ps - hclk_ps) @(posedge vif.hclk);
+      #(0.1);
+      ahb_jobs.push_back(job);
+      while (!job.done) @(posedge vif.hclk);
+      if (to_ps(job.start_time) != edge_ps)
+        fail($sformatf("bench: transfer planned at %0.3f ns started at %0.3f ns", real'(edge_ps) / 1000.0,
+                       job.start_time));
+    endtask
+
+    task timed_write(logic [11:0] address, logic [31:0] data, longint edge_ps);
+      tlr_ahb_job job = new();
+      job.requests.push_back(request(1'b1, address, data));
+      issue_at(job, edge_ps);
+      if (job.results[0].status != RESP_OKAY)
+        fail($sformatf("write of %08h to %03h answered %0d", data, address, job.results[0].status));
+    endtask
+
+    task poll_status();
+      tlr_ahb_job   job = new();
+      status_poll_t poll;
+      poll.start_ps = free_edge();
+      poll.timed    = 1'b1;
+      poll.quiet    = open_prim < 0 && all_complete() && send_queue.size() == 0 && next_capture == prims.size();
+      job.requests.push_back(request(1'b0, REG_STATUS));
+      issue_at(job, poll.start_ps);
+      poll.status = job.results[0].status;
+      poll.value  = job.results[0].rdata;
+      polls.push_back(poll);
+      if (poll.status != RESP_OKAY) fail($sformatf("STATUS read answered %0d", poll.status));
+      else if (poll.value[1:0] === 2'b11) fail($sformatf("STATUS %08h, IDLE and CLEAR_BUSY together", poll.value));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Waits, each ended by a watchdog that names the point
+    // ------------------------------------------------------------------------
+
+    task wait_point_drained(string what);
+      longint start = cycle;
+      while (send_queue.size() > 0 || next_capture < prims.size() || !all_complete() || open_prim >= 0) begin
+        @(posedge vif.core_clk);
+        if (cycle - start > 4 * CLEAR_WAIT_CYCLES) begin
+          report_missing();
+          point_stop($sformatf("%s: entries or end marker still outstanding after %0d cycles", what, cycle - start));
+        end
+      end
+    endtask
+
+    task wait_point_idle(string what);
+      logic [31:0] status;
+      longint      start;
+      wait_point_drained(what);
+      repeat (4) @(posedge vif.core_clk);
+      start = cycle;
+      forever begin
+        longint read_cycle = cycle;
+        longint captured = captured_since_reset;
+        reg_read(REG_STATUS, status);
+        if (status === 32'h1) begin
+          if (captured == captured_since_reset && send_queue.size() == 0) timing.settle(read_cycle);
+          return;
+        end
+        if (cycle - start > CLEAR_WAIT_CYCLES)
+          point_stop($sformatf("%s: STATUS still %08h after %0d cycles", what, status, cycle - start));
+      end
+    endtask
+
+    // Clears logged since the point began, each from word 0 on consecutive
+    // core clock edges
+    function void read_clear_log();
+      tlr_clear_log run;
+      clear_logs.delete();
+      foreach (access.clear_writes[index]) begin
+        clear_write_t item = access.clear_writes[index];
+        if (clear_logs.size() > 0) begin
+          run = clear_logs[clear_logs.size() - 1];
+          if (run.words < CLEAR_WORDS && item.word == run.words &&
+              item.at_ps == run.first_ps + longint'(run.words) * core_ps) begin
+            run.value[item.word] = item.value;
+            run.uniform = run.uniform && item.uniform;
+            run.words++;
+            continue;
+          end
+        end
+        if (item.word != 0) begin
+          fail($sformatf("clear wrote word %0d out of order at %0.3f ns", item.word, real'(item.at_ps) / 1000.0));
+          continue;
+        end
+        run = new(item.at_ps);
+        run.value[0] = item.value;
+        run.uniform  = item.uniform;
+        run.words    = 1;
+        clear_logs.push_back(run);
+      end
+    endfunction
+
+    // Cycle in which the new clear wrote word 0, its end cycle and its words
+    function int new_clear_start();
+      if (clear_logs.size() < 2) return 0;
+      return cycle_of(clear_logs[1].first_ps) - 1;
+    endfunction
+
+    function int new_clear_end();
+      if (clear_logs.size() < 2) return 0;
+      return new_clear_start() + CLEAR_WORDS;
+    endfunction
+
+    function int new_clear_words();
+      if (clear_logs.size() < 2) return 0;
+      return clear_logs[1].words;
+    endfunction
+
+    task wait_first_clear();
+      longint start = cycle;
+      forever begin
+        @(posedge vif.core_clk);
+        read_clear_log();
+        if (clear_logs.size() > 0) break;
+        if (cycle - start > CLEAR_WAIT_CYCLES)
+          point_stop($sformatf("no clear after %0d cycles", cycle - start));
+      end
+      first_start_ps = clear_logs[0].first_ps;
+      end_ps = first_start_ps + longint'(CLEAR_WORDS - 1) * core_ps;
+    endtask
+
+    // STATUS until the clear has ended and the tiler is idle. The access
+    // checker is told of a new clear once it has started, because the bench
+    // cannot tell a merged CLEAR from a new one before then.
+    task wait_outcome();
+      longint start = cycle;
+      forever begin
+        bit done;
+        poll_status();
+        read_clear_log();
+        if (clear_logs.size() > 1 && !new_clear_told) begin
+          access.expect_clear();
+          new_clear_told = 1'b1;
+        end
+        done = polls[polls.size() - 1].value === 32'h1 && all_complete() && open_prim < 0 && send_queue.size() == 0;
+        if (done) break;
+        if (cycle - start > CLEAR_WAIT_CYCLES) begin
+          logic [31:0] value = polls[polls.size() - 1].value;
+          string       seen = "no clear";
+          if (clear_logs.size() > 1) seen = $sformatf("a new clear from %s", cycle_text(new_clear_start()));
+          point_stop($sformatf("CLEAR_BUSY still %0d and IDLE %0d with %s after %0d cycles", value[1], value[0], seen,
+                               cycle - start));
+        end
+      end
+
+      // A clear that starts after the tiler has shown itself idle is an error
+      // of its own, so the log is read again a while later
+      repeat (64) @(posedge vif.core_clk);
+      read_clear_log();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Expected outcome
+    // ------------------------------------------------------------------------
+
+    // CLEAR_BUSY in cycle r, with the second CLEAR performed in cycle
+    // performed and, for a new clear, its end cycle in second_end
+    static function bit busy_in(int r, bit new_clear, int performed, int second_end);
+      if (r <= 0) return 1'b1;
+      return new_clear && r > performed && r <= second_end;
+    endfunction
+
+    function void check_polls(bit new_clear, int second_end);
+      int first_performed = (clear_first > 1) ? clear_first : 1;
+      foreach (polls[index]) begin
+        status_poll_t poll = polls[index];
+        bit may_busy = 1'b0;
+        bit may_free = 1'b0;
+        int first;
+        int last;
+        int phase;
+        if (poll.status != RESP_OKAY) continue;
+        if (poll.timed) begin
+          perform_window(poll.start_ps, 1'b0, end_ps, first, last, phase);
+          for (int r = first; r <= last; r++) begin
+            if (!new_clear || poll.start_ps < clear_issue_ps) begin
+              if (busy_in(r, 1'b0, 0, 0)) may_busy = 1'b1;
+              else may_free = 1'b1;
+            end else begin
+              for (int performed = first_performed; performed <= clear_last; performed++) begin
+                if (busy_in(r, 1'b1, performed, second_end)) may_busy = 1'b1;
+                else may_free = 1'b1;
+              end
+            end
+          end
+          if (poll.value[1] === 1'b1 && !may_busy)
+            fail($sformatf("STATUS %08h read in %s, CLEAR_BUSY must be 0", poll.value, window_text(first, last)));
+          if (poll.value[1] !== 1'b1 && !may_free)
+            fail($sformatf("STATUS %08h read in %s, CLEAR_BUSY must be 1", poll.value, window_text(first, last)));
+          if (poll.quiet && !may_busy && poll.value !== 32'h1)
+            fail($sformatf("STATUS %08h read in %s on an empty tiler, IDLE must be 1", poll.value,
+                           window_text(first, last)));
+        end
+        if (poll.value[31:16] !== 16'h0 || poll.value[7:2] !== 6'h0)
+          fail($sformatf("STATUS reserved bits %08h", poll.value));
+      end
+    endfunction
+
+    // The first clear writes the first value up to the word before the
+    // CLEAR_VALUE write takes effect, and the second value from there on.
+    // Returns that word.
+    function int check_first_clear();
+      tlr_clear_log run = clear_logs[0];
+      int switch_word = CLEAR_WORDS;
+      if (run.words != CLEAR_WORDS) fail($sformatf("first clear stopped after %0d words", run.words));
+      if (!run.uniform) fail("first clear wrote the banks differently");
+      for (int word = 0; word < run.words; word++) begin
+        if (run.value[word] != first_value) begin
+          switch_word = word;
+          break;
+        end
+      end
+      for (int word = switch_word; word < run.words; word++) begin
+        if (run.value[word] != second_value) begin
+          fail($sformatf("first clear wrote word %0d with %04h, after %04h from word %0d", word,
+                         run.value[word], second_value, switch_word));
+          break;
+        end
+      end
+      if (switch_word < value_first || switch_word > value_last)
+        fail($sformatf("CLEAR_VALUE %04h took effect at word %0d, its write gives word %0d to %0d", second_value,
+                       switch_word, value_first, value_last));
+      return switch_word;
+    endfunction
+
+    // A new clear writes every word with the second value, and it starts only
+    // after the CLEAR that asked for it
+    function void check_new_clear(bit whole);
+      tlr_clear_log run = clear_logs[1];
+      int start = new_clear_start();
+      int earliest = ((clear_first > 1) ? clear_first : 1) + 1;
+      if (whole && run.words != CLEAR_WORDS) fail($sformatf("new clear stopped after %0d words", run.words));
+      if (!run.uniform) fail("new clear wrote the banks differently");
+      for (int word = 0; word < run.words; word++) begin
+        if (run.value[word] != second_value) begin
+          fail($sformatf("new clear wrote word %0d with %04h, CLEAR_VALUE holds %04h", word, run.value[word],
+                         second_value));
+          break;
+        end
+      end
+      if (start < earliest)
+        fail($sformatf("new clear wrote word 0 in %s, before the CLEAR", cycle_text(start)));
+      if (clear_first == clear_last) start_latency = start - clear_first;
+    endfunction
+
+    // Merged or new as the specification gives it for each cycle of the
+    // window: merged up to E and new from E+1
+    function bit check_outcome();
+      bit new_clear = clear_logs.size() > 1;
+      if (clear_logs.size() > 2) fail($sformatf("%0d clears after the first", clear_logs.size() - 1));
+      if (new_clear && clear_last < 1) fail("a new clear, the CLEAR must merge with the clear that ends");
+      if (!new_clear && clear_first > 0) fail("merged, the CLEAR must start a new clear");
+      if (new_clear) begin
+        new_count++;
+        window_new[window_text(clear_first, clear_last)]++;
+        $display("clear_end: point %0d, CLEAR issued at %0.3f ns, performed at %s in quarter %0d, new clear from %s",
+                 point_number, real'(clear_issue_ps) / 1000.0, window_text(clear_first, clear_last), clear_phase,
+                 cycle_text(new_clear_start()));
+      end else begin
+        merged_count++;
+        window_merged[window_text(clear_first, clear_last)]++;
+        $display("clear_end: point %0d, CLEAR issued at %0.3f ns, performed at %s in quarter %0d, merged",
+                 point_number, real'(clear_issue_ps) / 1000.0, window_text(clear_first, clear_last), clear_phase);
+      end
+      return new_clear;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stimulus of a point
+    // ------------------------------------------------------------------------
+
+    // Flat full-screen pair at one 16-bit depth. Between them the two halves
+    // test every tile of the target, and so every word of every bank, and a
+    // tile is culled where its stored zmax lies in front of the depth.
+    task probe_table(int depth);
+      longint z = (longint'(depth) << 8) + 128;
+      send_triangle(triangle(0, 0, z, FULL_X, 0, z, FULL_X, FULL_Y, z));
+      send_triangle(triangle(0, 0, z, FULL_X, FULL_Y, z, 0, FULL_Y, z));
+    endtask
+
+    // Second CLEAR on the fabric clock edge whose window suits the point.
+    // The sweep takes the cycle and phase hit least so far.
+    task plan_second_clear(clear_point_t kind);
+      longint earliest = free_edge() + 14 * hclk_ps;
+      longint best_ps = 0;
+      int     best_score = 0;
+      for (int relaxed = 0; relaxed < 2 && best_ps == 0; relaxed++) begin
+        for (longint edge_ps = hclk_edge_after(end_ps - 6 * core_ps - 2 * hclk_ps); edge_ps < end_ps + 6 * core_ps;
+             edge_ps += hclk_ps) begin
+          int first;
+          int last;
+          int phase;
+          int score = 0;
+          bit fits;
+          if (edge_ps < earliest) continue;
+          perform_window(edge_ps, 1'b1, end_ps, first, last, phase);
+          case (kind)
+            CLEAR_SWEEP:  fits = first >= -2 && last <= 2;
+            CLEAR_QUEUED: fits = first >= -2 - 2 * relaxed && last <= 0;
+            default:      fits = first >= 1 && last <= 3 + 2 * relaxed;
+          endcase
+          if (!fits) continue;
+          // A window over two cycles at a boundary not yet seen comes first
+          if (kind == CLEAR_SWEEP) begin
+            for (int r = first; r <= last; r++) score += sweep_hits[r + 2][phase];
+            if (last > first && straddles[first + 2] == 0) score = -1;
+          end
+          if (best_ps == 0 || score < best_score) begin
+            best_ps = edge_ps;
+            best_score = score;
+          end
+        end
+      end
+      if (best_ps == 0) point_stop("bench: no fabric clock edge for the second CLEAR");
+      clear_issue_ps = best_ps;
+      perform_window(clear_issue_ps, 1'b1, end_ps, clear_first, clear_last, clear_phase);
+    endtask
+
+    // Everything up to the second CLEAR: the first clear behind a pacing
+    // primitive, a new CLEAR_VALUE while it runs, and STATUS reads. The
+    // clear waits for the pacing primitive to leave the table, so its shift
+    // moves E by whole core cycles against the fabric clock.
+    task start_point(clear_point_t kind, int number, bit late_value);
+      int     shift = (4 * number + int'(kind)) % PACING_SHIFTS;
+      longint value_ps;
+      int     first;
+      int     last;
+      int     phase;
+
+      point_active   = 1'b1;
+      point_kind     = kind;
+      point_number   = number;
+      clear_issue_ps = 0;
+      first_issue_ps = 0;
+      new_clear_told = 1'b0;
+      wait_point_idle("start");
+      access.clear_writes.delete();
+      polls.delete();
+
+      first_value = rng.range(16'h1000, 16'hE000);
+      second_value = first_value;
+      while (second_value - first_value < 16'h0800 && first_value - second_value < 16'h0800)
+        second_value = rng.range(16'h1000, 16'hE000);
+      reg_write(REG_CLEAR_VALUE, first_value);
+
+      // Pacing primitive and first CLEAR
+      @(posedge vif.hclk);
+      repeat (shift) @(posedge vif.core_clk);
+      send_triangle(boxed(0, 63, 0, 63, 24'h080000));
+      first_issue_ps = free_edge();
+      timing.lose();
+      timed_write(REG_COMMAND, 32'h1, first_issue_ps);
+      access.expect_clear();
+      model.clear_table();
+
+      // Queued before the clear starts: behind the pacing primitive, which
+      // would occlude it if the walker took it before the clear
+      if (kind == CLEAR_QUEUED) send_triangle(boxed(0, 15, 0, 15, 24'h0C0000));
+
+      wait_first_clear();
+      plan_second_clear(kind);
+
+      // New CLEAR_VALUE while the first clear runs
+      begin
+        longint earliest = free_edge();
+        longint latest = clear_issue_ps - 12 * hclk_ps;
+        int     edges = int'((latest - earliest) / hclk_ps);
+        value_ps = earliest + hclk_ps * (late_value ? edges : rng.range(0, edges));
+      end
+      timed_write(REG_CLEAR_VALUE, second_value, value_ps);
+      mirror_write(REG_CLEAR_VALUE, second_value);
+      perform_window(value_ps, 1'b1, first_start_ps, first, last, phase);
+      value_first = first + 2;
+      value_last  = last + 2;
+
+      // Queued while the clear runs: one occluded by the first queued
+      // primitive, one by the cleared value, and one that survives. A culled
+      // group is still written back with the cleared bounds, so the second
+      // lies on words (64 and 65, or 200 and 201) that the CLEAR_VALUE write
+      // cannot have reached or must have, and the model takes the new value
+      // on words that it must have reached.
+      if (kind == CLEAR_QUEUED) begin
+        model.fill_words(value_last, CLEAR_WORDS - 1, second_value, first_value);
+        send_triangle(boxed(0, 15, 0, 15, 24'h0E0000));
+        if (value_first > 65 || value_last < 64) send_triangle(boxed(64, 79, 0, 15, 24'hF80000));
+        else send_triangle(boxed(192, 207, 64, 79, 24'hF80000));
+        send_triangle(boxed(16, 31, 0, 15, 24'h0C0000));
+      end
+
+      while (free_edge() + (POLL_HCLK + ACK_SETTLE_HCLK) * hclk_ps <= clear_issue_ps) poll_status();
+      timing.lose();
+    endtask
+
+    // Table of the model from the checked clears: the first clear's values
+    // where no primitive has been since, and the words of a new clear
+    function void set_model_table(int switch_word, int new_words);
+      model.fill_words(switch_word, CLEAR_WORDS - 1, second_value, first_value);
+      if (new_words > 0) model.fill_words(0, new_words - 1, second_value);
+    endfunction
+
+    task tally_sweep(clear_point_t kind);
+      for (int r = clear_first; r <= clear_last; r++) begin
+        if (r >= -2 && r <= 2) sweep_hits[r + 2][clear_phase]++;
+      end
+      if (clear_last > clear_first && clear_first >= -2 && clear_last <= 2) straddles[clear_first + 2]++;
+      if (kind == CLEAR_SWEEP) sweep_points++;
+      else queued_points++;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Points
+    // ------------------------------------------------------------------------
+
+    task sweep_point(clear_point_t kind, int number);
+      int first_queued;
+      int switch_word;
+      bit new_clear;
+
+      first_queued = prims.size() + 1;
+      start_point(kind, number, 1'b0);
+      timed_write(REG_COMMAND, 32'h1, clear_issue_ps);
+      wait_outcome();
+
+      new_clear = check_outcome();
+      switch_word = check_first_clear();
+      if (new_clear) check_new_clear(1'b1);
+      check_polls(new_clear, new_clear_end());
+      tally_sweep(kind);
+
+      // Queued primitives: the first sent before the clear started, the rest
+      // while it ran, and each survivor's first entry after E
+      if (kind == CLEAR_QUEUED) begin
+        for (int index = first_queued; index < first_queued + 4; index++) begin
+          tlr_expect item = prims[index];
+          bit sent_before = index == first_queued;
+          if (sent_before && item.capture_cycle >= cycle_at(first_start_ps))
+            fail($sformatf("bench: queued primitive %0d captured after the clear started", index));
+          if (!sent_before && (item.capture_cycle < cycle_at(first_start_ps) || item.capture_cycle >= cycle_at(end_ps)))
+            fail($sformatf("bench: queued primitive %0d not captured during the clear", index));
+          if ((item.expected_count != 0) != (index == first_queued || index == first_queued + 3))
+            fail($sformatf("bench: queued primitive %0d has %0d entries", index, item.expected_count));
+          if (item.expected_count != 0 && item.first_cycle <= cycle_at(end_ps))
+            fail($sformatf("queued primitive %0d sent its first entry in %s", index,
+                           cycle_text(int'(item.first_cycle - cycle_at(end_ps)))));
+        end
+      end
+
+      set_model_table(switch_word, new_clear_words());
+      probe_table((first_value + second_value) / 2);
+      wait_point_idle("probe");
+    endtask
+
+    // Core reset aimed at the cycle in which the new clear starts, and near
+    // it. The clear stops, keeping the words that it has written, no later
+    // than the first core clock edge after the reset is asserted.
+    task core_reset_point(int number, int offset);
+      longint aim_ps;
+      longint reset_ps;
+      int     switch_word;
+      int     words;
+      int     status;
+      int     reset_cycle;
+      logic [31:0] value;
+      tlr_ahb_job job = new();
+
+      start_point(CLEAR_CORE_RESET, number, 1'b1);
+      job.requests.push_back(request(1'b1, REG_COMMAND, 32'h1));
+      aim_ps = end_ps + longint'(clear_first + start_latency + offset) * core_ps + 50;
+      fork
+        issue_at(job, clear_issue_ps);
+        begin
+          #(real'(aim_ps - now_ps()) / 1000.0);
+          core_reset_pulse();
+        end
+      join
+      check_polls(1'b0, 0);
+      status = job.results[0].status;
+      if (status != RESP_OKAY && status != RESP_ERROR)
+        fail($sformatf("CLEAR cut by the core reset answered %0d", status));
+
+      recover_core(1'b1);
+      reg_read(REG_STATUS, value);
+      if (value !== 32'h1) fail($sformatf("STATUS %08h after the core reset, IDLE alone expected", value));
+      repeat (400) @(posedge vif.core_clk);
+      read_clear_log();
+
+      // Words of the new clear up to the edge after the reset, none beyond
+      reset_ps = to_ps(last_core_reset_at);
+      reset_cycle = cycle_of(reset_ps);
+      switch_word = check_first_clear();
+      words = 0;
+      if (clear_logs.size() > 2) fail($sformatf("%0d clears after the first", clear_logs.size() - 1));
+      if (clear_logs.size() > 1) begin
+        int start = new_clear_start();
+        words = clear_logs[1].words;
+        check_new_clear(1'b0);
+        if (start + words - 1 != reset_cycle)
+          fail($sformatf("core reset asserted in %s, the new clear wrote words 0 to %0d in %s to %s",
+                         cycle_text(reset_cycle), words - 1, cycle_text(start), cycle_text(start + words - 1)));
+      end
+      stopped_words[(words > 1) ? 2 : words]++;
+      $display("clear_end: point %0d, core reset in %s, new clear stopped after %0d words, CLEAR answered %0d",
+               number, cycle_text(reset_cycle), words, status);
+
+      // Kept and cleared words, then a clear of its own
+      set_model_table(switch_word, words);
+      probe_table((first_value + second_value) / 2);
+      wait_point_idle("probe after the core reset");
+      reg_write(REG_CLEAR_VALUE, first_value);
+      reg_write(REG_COMMAND, 32'h1);
+      model.clear_table();
+      wait_point_idle("clear after the core reset");
+      probe_table(first_value + 16'h0100);
+      wait_point_idle("culled probe after the core reset");
+      check_counters();
+    endtask
+
+    // hresetn at its minimum length, from the CLEAR's address phase to just
+    // after the new clear starts. Each clear goes on, and the CLEAR is
+    // performed once or not at all.
+    task fabric_reset_point(int number, int offset);
+      tlr_ahb_job   job = new();
+      tlr_ahb_job   after = new();
+      longint       reset_ps;
+      int           switch_word;
+      bit           new_clear;
+      status_poll_t poll;
+
+      start_point(CLEAR_FABRIC_RESET, number, 1'b0);
+      job.requests.push_back(request(1'b1, REG_COMMAND, 32'h1));
+      after.requests.push_back(request(1'b0, REG_STATUS));
+      if (offset == EARLY_HRESET) begin
+        reset_ps = clear_issue_ps + hclk_ps;
+      end else begin
+        longint aim = end_ps + longint'(clear_first + start_latency + offset) * core_ps;
+        reset_ps = hclk_edge_after(aim + core_ps / 2 - hclk_ps / 2);
+        if (reset_ps < clear_issue_ps + hclk_ps) reset_ps = clear_issue_ps + hclk_ps;
+      end
+      fork
+        issue_at(job, clear_issue_ps);
+        begin
+          while (now_ps() < reset_ps) @(posedge vif.hclk);
+          hreset_pulse(after);
+        end
+      join
+      if (job.results[0].status == RESP_ERROR || job.results[0].status == RESP_TIMEOUT)
+        fail($sformatf("CLEAR cut by hresetn answered %0d", job.results[0].status));
+      if (after.results[0].status != RESP_OKAY)
+        fail($sformatf("STATUS read in the first cycle after hresetn answered %0d", after.results[0].status));
+      poll.start_ps = to_ps(after.start_time);
+      poll.timed    = 1'b0;
+      poll.quiet    = 1'b0;
+      poll.status   = after.results[0].status;
+      poll.value    = after.results[0].rdata;
+      polls.push_back(poll);
+      if (poll.value[1:0] === 2'b11)
+        fail($sformatf("STATUS %08h after hresetn, IDLE and CLEAR_BUSY together", poll.value));
+
+      wait_outcome();
+      if (clear_logs.size() > 2) fail($sformatf("CLEAR performed %0d times", clear_logs.size() - 1));
+      new_clear = clear_logs.size() > 1;
+      if (!new_clear && job.results[0].status == RESP_OKAY) fail("CLEAR completed and not performed");
+      switch_word = check_first_clear();
+      if (new_clear) check_new_clear(1'b1);
+      check_polls(new_clear, new_clear_end());
+      expect_read(REG_CLEAR_VALUE, second_value, "clear_end: CLEAR_VALUE after hresetn");
+      expect_read(REG_TILER, 32'h0, "clear_end: TILER after hresetn");
+
+      if (!new_clear) begin
+        hreset_dropped++;
+      end else begin
+        int place = cycle_of(reset_ps);
+        hreset_performed++;
+        if (place < new_clear_start()) hreset_place[0]++;
+        else if (place == new_clear_start()) hreset_place[1]++;
+        else hreset_place[2]++;
+      end
+      if (new_clear)
+        $display("clear_end: point %0d, hresetn from %s, new clear from %s", number, cycle_text(cycle_of(reset_ps)),
+                 cycle_text(new_clear_start()));
+      else
+        $display("clear_end: point %0d, hresetn from %s, CLEAR not performed", number, cycle_text(cycle_of(reset_ps)));
+
+      set_model_table(switch_word, new_clear_words());
+      probe_table((first_value + second_value) / 2);
+      wait_point_idle("probe after hresetn");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------------
+
+    function bit sweep_covered();
+      for (int r = 0; r < 5; r++) begin
+        int phases = 0;
+        for (int phase = 0; phase < 4; phase++) phases += int'(sweep_hits[r][phase] > 0);
+        if (phases < 2) return 1'b0;
+      end
+      return straddles[2] > 0;
+    endfunction
+
+    task run_clear_end();
+      int core_offsets [8] = '{0, -2, 1, 120, -1, 2, 0, 3};
+      int fabric_offsets [8] = '{0, EARLY_HRESET, -3, 1, 0, -1, 2, 0};
+      int number = 0;
+      string hits = "";
+
+      core_ps = to_ps(core_period_ns);
+      hclk_ps = to_ps(hclk_period_ns);
+      @(posedge vif.hclk);
+      hclk_origin_ps = now_ps();
+      @(posedge vif.core_clk);
+      #(0.001);
+      cycle_origin = cycle;
+      cycle_origin_ps = now_ps() - 1;
+      start_latency = -1;
+      point_active = 1'b0;
+      foreach (sweep_hits[r, phase]) sweep_hits[r][phase] = 0;
+      foreach (straddles[index]) straddles[index] = 0;
+      sweep_points = 0;
+      merged_count = 0;
+      new_count = 0;
+      queued_points = 0;
+      foreach (stopped_words[index]) stopped_words[index] = 0;
+      foreach (hreset_place[index]) hreset_place[index] = 0;
+      hreset_performed = 0;
+      hreset_dropped = 0;
+
+      $display("clear_end: revision %s, checked against revision C's outcomes",
+               model.revision_c ? "C" : model.revision_b ? "B" : "A");
+      set_tiler(0);
+      set_target(8192, 4096);
+      access.keep_clear_writes = 1'b1;
+
+      // CLEAR swept over E-2 to E+2
+      while (sweep_points < SWEEP_MAX_POINTS && (sweep_points < SWEEP_MIN_POINTS || !sweep_covered()))
+        sweep_point(CLEAR_SWEEP, number++);
+      for (int r = 0; r < 5; r++) begin
+        int phases = 0;
+        int points = 0;
+        for (int phase = 0; phase < 4; phase++) begin
+          phases += int'(sweep_hits[r][phase] > 0);
+          points += sweep_hits[r][phase];
+        end
+        if (r > 0) hits = {hits, ", "};
+        hits = {hits, $sformatf("%s %0d from %0d phases", cycle_text(r - 2), points, phases)};
+        if (phases < 2) fail($sformatf("clear_end: bench: %s hit from %0d phases", cycle_text(r - 2), phases));
+      end
+      point_active = 1'b0;
+      $display("clear_end: %0d sweep points, CLEAR performed at %s", sweep_points, hits);
+      if (merged_count == 0 || new_count == 0) fail("clear_end: bench: the sweep did not see both outcomes");
+      if (straddles[2] == 0) fail("clear_end: bench: no CLEAR that the bench can place only in E+0 or E+1");
+
+      // Primitives queued behind the clear
+      for (int index = 0; index < QUEUED_POINTS; index++) sweep_point(CLEAR_QUEUED, number++);
+      point_active = 1'b0;
+      $display("clear_end: %0d points with primitives queued behind the clear", queued_points);
+      for (int first = -2; first <= 2; first++) begin
+        for (int last = first; last <= first + 1 && last <= 2; last++) begin
+          string window = window_text(first, last);
+          int    merged = window_merged.exists(window) ? window_merged[window] : 0;
+          int    made = window_new.exists(window) ? window_new[window] : 0;
+          if (merged + made > 0)
+            $display("clear_end: CLEAR performed at %s, %0d merged, %0d new clears", window, merged, made);
+        end
+      end
+
+      point_active = 1'b0;
+      if (start_latency < 0) begin
+        fail("clear_end: bench: no new clear from a CLEAR in a known cycle, so the resets cannot be aimed");
+        finish_run();
+      end
+
+      // Core reset as the new clear starts
+      for (int index = 0; index < RESET_MAX_POINTS; index++) begin
+        if (index >= RESET_MIN_POINTS && stopped_words[0] > 0 && stopped_words[1] > 0 && stopped_words[2] > 0) break;
+        core_reset_point(number++, core_offsets[index % 8]);
+      end
+      point_active = 1'b0;
+      $display("clear_end: core reset, new clear stopped before word 0, after it and later %0d, %0d and %0d times",
+               stopped_words[0], stopped_words[1], stopped_words[2]);
+      if (stopped_words[1] == 0) fail("clear_end: bench: no core reset in the cycle in which the new clear starts");
+      if (stopped_words[0] == 0 || stopped_words[2] == 0)
+        fail("clear_end: bench: no core reset on each side of the start");
+
+      // hresetn as the new clear starts
+      for (int index = 0; index < RESET_MAX_POINTS; index++) begin
+        if (index >= RESET_MIN_POINTS && hreset_dropped > 0 && hreset_place[0] > 0 && hreset_place[1] > 0 &&
+            hreset_place[2] > 0)
+          break;
+        fabric_reset_point(number++, fabric_offsets[index % 8]);
+      end
+      point_active = 1'b0;
+      $display("clear_end: hresetn, CLEAR performed %0d times and dropped %0d", hreset_performed, hreset_dropped);
+      $display("clear_end: hresetn before, in and after the new clear's start cycle %0d, %0d and %0d times",
+               hreset_place[0], hreset_place[1], hreset_place[2]);
+      if (hreset_dropped == 0 || hreset_place[0] == 0 || hreset_place[1] == 0 || hreset_place[2] == 0)
+        fail("clear_end: bench: hresetn not each before, in and after the start cycle, and on a CLEAR dropped");
+
+      access.keep_clear_writes = 1'b0;
+      wait_idle();
+      check_counters();
+    endtask
+
     function new(virtual tlr_tb_if bus);
       vif = bus;
     endfunction
@@ -2782,6 +3666,11 @@ package tlr_test_pkg;
       last_entry_cycle     = 0;
       last_marker_cycle    = 0;
       hreset_low_previous  = 1'b0;
+      last_core_reset_at   = 0.0;
+      last_transfer_end    = 0.0;
+      point_active         = 1'b0;
+      clear_issue_ps       = 0;
+      first_issue_ps       = 0;
 
       test_name = "workload";
       void'($value$plusargs("test=%s", test_name));
@@ -2825,6 +3714,7 @@ package tlr_test_pkg;
         "random":       run_random();
         "search":       run_search();
         "discard":      run_discard();
+        "clear_end":    run_clear_end();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_search_timing();
