@@ -158,7 +158,8 @@ The registers are listed below. Reserved bits read as zero and ignore writes.
 Offset  Name         Access Reset        Fields
 ======= ============ ====== ============ ======================================
 0x000   CONFIG       RO     see fields   [3:0] LANES, [15:8] CREDITS,
-                                         [16] revision (0 = A, 1 = B)
+                                         [16] revision B or later,
+                                         [17] revision C
 0x004   TARGET       RW     0x1000_2000  [13:0] width in pixels,
                                          [29:16] height in pixels
 0x008   TILER        RW     0x0000_0000  [1:0] tiler ID

@@ -574,6 +574,64 @@ does not reach the register unit, the walker or the table, so a clear goes on
 through a fabric reset, and a CLEAR write in flight when ``hresetn`` is
 asserted is performed once or not at all (interface description, section 5).
 
+6.6 Testbench run of the clear
+------------------------------
+
+The testbench run ``+test=clear_end`` checks sections 6.4 and 6.5 against the
+revision C column on every revision, so it passes on revision C and fails on
+revisions A and B. Each point starts on an idle tiler. A pacing primitive is
+sent, the first CLEAR is written while the walker descends it, and the new
+CLEAR_VALUE is written while the clear runs. The second CLEAR is then written
+on a fabric clock edge chosen against E, the end cycle of the first clear,
+which the testbench takes from the access log of the depth banks.
+
+The testbench places each register access in core cycles from its address
+phase (interface description, section 4.3). A read raises its request at the
+end of its address phase and a write one fabric cycle later, and the core
+performs the access in the cycle after the second synchronizer flop has taken
+the request. A request that rises within 100 ps of a core clock edge may be
+taken at that edge or at the next, and the testbench then accepts the outcomes
+of both cycles and no other.
+
+Four fabric periods last 1 ps longer than eleven core periods, so the phase of
+the fabric clock moves through the whole core period every 9.1 us. The first
+clear waits for the pacing primitive, whose capture is moved over eleven
+consecutive core cycles, so E takes every position against the fabric clock. The sweep
+runs until every cycle from E - 2 to E + 2 has been hit in two quarters of the
+core period, and one CLEAR could be placed only in E or E + 1. The run has
+four kinds of point, listed below.
+
+=============== ============================== =======================================
+Point           Stimulus                       Checked
+=============== ============================== =======================================
+Sweep           Second CLEAR performed in      Merged up to E and a new clear from
+                E - 2 to E + 2, at least 20    E + 1. The first clear takes the new
+                points                         value from the word that the
+                                               CLEAR_VALUE write allows, and a new
+                                               clear writes all 256 words with it,
+                                               after the CLEAR. CLEAR_BUSY and IDLE
+                                               at each STATUS read
+Queued          One primitive sent before the  Merged. Each primitive is taken after
+                first clear starts and three   the clear, a survivor's first entry
+                while it runs, second CLEAR    comes after E, and one is occluded by
+                in E - 2 to E                  the cleared value
+Core reset      10 ns, asserted in the cycle   No word is written after the first core
+                in which the new clear writes  clock edge that follows the assertion.
+                word 0, from two cycles        STATUS shows the tiler idle, no clear
+                before it to three after it,   follows, and the table is cleared again
+                and once 120 cycles later
+hresetn         3 fabric cycles, asserted      Each clear writes all 256 words, the
+                from the second CLEAR's        CLEAR is performed once or not at all,
+                address phase to two cycles    and the first read after the reset
+                after the new clear starts     completes with OKAY
+=============== ============================== =======================================
+
+After every point a flat full-screen pair at a depth between the two clear
+values probes each word of every bank, and the entries and CULL_COUNT are
+compared with the reference model. Every wait ends within 2,000 core cycles
+(8,000 for the probe) with an error that names the point by the cycle of the
+second CLEAR relative to E and by its issue time, so a hang fails at once.
+
 7. Bin-list stream
 ==================
 
