@@ -596,10 +596,10 @@ of both cycles and no other.
 Four fabric periods last 1 ps longer than eleven core periods, so the phase of
 the fabric clock moves through the whole core period every 9.1 us. The first
 clear waits for the pacing primitive, whose capture is moved over eleven
-consecutive core cycles, so E takes every position against the fabric clock. The sweep
-runs until every cycle from E - 2 to E + 2 has been hit in two quarters of the
-core period, and one CLEAR could be placed only in E or E + 1. The run has
-four kinds of point, listed below.
+consecutive core cycles, so E takes every position against the fabric clock.
+The sweep runs until every cycle from E - 2 to E + 2 has been hit in two
+quarters of the core period, and one CLEAR could be placed only in E or
+E + 1. The run has five kinds of point, listed below.
 
 =============== ============================== =======================================
 Point           Stimulus                       Checked
@@ -615,6 +615,11 @@ Queued          One primitive sent before the  Merged. Each primitive is taken a
                 first clear starts and three   the clear, a survivor's first entry
                 while it runs, second CLEAR    comes after E, and one is occluded by
                 in E - 2 to E                  the cleared value
+STATUS          A STATUS read in place of the  CLEAR_BUSY 1 and IDLE 0 up to E,
+                second CLEAR, performed in     IDLE alone from E + 1, and no clear
+                E - 2 to E + 2, until E - 1,   follows
+                E and E + 1 have each been
+                read
 Core reset      10 ns, asserted in the cycle   No word is written after the first core
                 in which the new clear writes  clock edge that follows the assertion.
                 word 0, from two cycles        STATUS shows the tiler idle, no clear
@@ -626,8 +631,8 @@ hresetn         3 fabric cycles, asserted      Each clear writes all 256 words, 
                 after the new clear starts     completes with OKAY
 =============== ============================== =======================================
 
-After every point a flat full-screen pair at a depth between the two clear
-values probes each word of every bank, and the entries and CULL_COUNT are
+After every point but a STATUS point, a flat full-screen pair at a depth
+between the two clear values probes each word of every bank, and the entries and CULL_COUNT are
 compared with the reference model. Every wait ends within 2,000 core cycles
 (8,000 for the probe) with an error that names the point by the cycle of the
 second CLEAR relative to E and by its issue time, so a hang fails at once.

@@ -49,7 +49,7 @@ package tlr_test_pkg;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
 
   // Points of the clear_end run
-  typedef enum int {CLEAR_SWEEP, CLEAR_QUEUED, CLEAR_CORE_RESET, CLEAR_FABRIC_RESET} clear_point_t;
+  typedef enum int {CLEAR_SWEEP, CLEAR_QUEUED, CLEAR_STATUS, CLEAR_CORE_RESET, CLEAR_FABRIC_RESET} clear_point_t;
 
   typedef struct {
     longint      start_ps;
@@ -2779,6 +2779,8 @@ package tlr_test_pkg;
     localparam int SWEEP_MIN_POINTS  = 20;
     localparam int SWEEP_MAX_POINTS  = 40;
     localparam int QUEUED_POINTS     = 5;
+    localparam int STATUS_MIN_POINTS = 6;
+    localparam int STATUS_MAX_POINTS = 16;
     localparam int RESET_MIN_POINTS  = 8;
     localparam int RESET_MAX_POINTS  = 16;
     localparam int EARLY_HRESET      = -1000;
@@ -2820,6 +2822,7 @@ package tlr_test_pkg;
     int            window_merged [string];
     int            window_new [string];
     int            queued_points;
+    int            status_hits [5];
     int            stopped_words [3];
     int            hreset_performed;
     int            hreset_dropped;
@@ -2867,6 +2870,9 @@ package tlr_test_pkg;
       if (clear_issue_ps == 0)
         return $sformatf("clear_end: first CLEAR issued at %0.3f ns, point %0d", real'(first_issue_ps) / 1000.0,
                          point_number);
+      if (point_kind == CLEAR_STATUS)
+        return $sformatf("clear_end: STATUS read at %s (issued at %0.3f ns, point %0d)",
+                         window_text(clear_first, clear_last), real'(clear_issue_ps) / 1000.0, point_number);
       return $sformatf("clear_end: CLEAR performed at %s (issued at %0.3f ns, point %0d)",
                        window_text(clear_first, clear_last), real'(clear_issue_ps) / 1000.0, point_number);
     endfunction
@@ -2929,10 +2935,10 @@ package tlr_test_pkg;
         fail($sformatf("write of %08h to %03h answered %0d", data, address, job.results[0].status));
     endtask
 
-    task poll_status();
+    task poll_status(longint edge_ps = 0);
       tlr_ahb_job   job = new();
       status_poll_t poll;
-      poll.start_ps = free_edge();
+      poll.start_ps = (edge_ps == 0) ? free_edge() : edge_ps;
       poll.timed    = 1'b1;
       poll.quiet    = open_prim < 0 && all_complete() && send_queue.size() == 0 && next_capture == prims.size();
       job.requests.push_back(request(1'b0, REG_STATUS));
@@ -3195,9 +3201,11 @@ package tlr_test_pkg;
       send_triangle(triangle(0, 0, z, FULL_X, FULL_Y, z, 0, FULL_Y, z));
     endtask
 
-    // Second CLEAR on the fabric clock edge whose window suits the point.
-    // The sweep takes the cycle and phase hit least so far.
+    // Second CLEAR, or the STATUS read of a STATUS point, on the fabric
+    // clock edge whose window suits the point. The sweep takes the cycle and
+    // phase hit least so far, and a STATUS point the cycle read least.
     task plan_second_clear(clear_point_t kind);
+      bit     write = kind != CLEAR_STATUS;
       longint earliest = free_edge() + 14 * hclk_ps;
       longint best_ps = 0;
       int     best_score = 0;
@@ -3210,9 +3218,10 @@ package tlr_test_pkg;
           int score = 0;
           bit fits;
           if (edge_ps < earliest) continue;
-          perform_window(edge_ps, 1'b1, end_ps, first, last, phase);
+          perform_window(edge_ps, write, end_ps, first, last, phase);
           case (kind)
             CLEAR_SWEEP:  fits = first >= -2 && last <= 2;
+            CLEAR_STATUS: fits = first >= -2 && last <= 2;
             CLEAR_QUEUED: fits = first >= -2 - 2 * relaxed && last <= 0;
             default:      fits = first >= 1 && last <= 3 + 2 * relaxed;
           endcase
@@ -3222,6 +3231,7 @@ package tlr_test_pkg;
             for (int r = first; r <= last; r++) score += sweep_hits[r + 2][phase];
             if (last > first && straddles[first + 2] == 0) score = -1;
           end
+          if (kind == CLEAR_STATUS) score = (last > first) ? 100 : status_hits[first + 2];
           if (best_ps == 0 || score < best_score) begin
             best_ps = edge_ps;
             best_score = score;
@@ -3230,7 +3240,7 @@ package tlr_test_pkg;
       end
       if (best_ps == 0) point_stop("bench: no fabric clock edge for the second CLEAR");
       clear_issue_ps = best_ps;
-      perform_window(clear_issue_ps, 1'b1, end_ps, clear_first, clear_last, clear_phase);
+      perform_window(clear_issue_ps, write, end_ps, clear_first, clear_last, clear_phase);
     endtask
 
     // Everything up to the second CLEAR: the first clear behind a pacing
@@ -3365,6 +3375,22 @@ package tlr_test_pkg;
       set_model_table(switch_word, new_clear_words());
       probe_table((first_value + second_value) / 2);
       wait_point_idle("probe");
+    endtask
+
+    // A STATUS read in place of the second CLEAR shows CLEAR_BUSY up to E and
+    // not after it
+    task status_point(int number);
+      int switch_word;
+      start_point(CLEAR_STATUS, number, 1'b0);
+      poll_status(clear_issue_ps);
+      $display("clear_end: point %0d, STATUS read at %s in quarter %0d gave %08h", number,
+               window_text(clear_first, clear_last), clear_phase, polls[polls.size() - 1].value);
+      wait_outcome();
+      if (clear_logs.size() > 1) fail("a clear after a STATUS read alone");
+      switch_word = check_first_clear();
+      check_polls(1'b0, 0);
+      if (clear_first == clear_last) status_hits[clear_first + 2]++;
+      set_model_table(switch_word, 0);
     endtask
 
     // Core reset aimed at the cycle in which the new clear starts, and near
@@ -3538,6 +3564,7 @@ package tlr_test_pkg;
       merged_count = 0;
       new_count = 0;
       queued_points = 0;
+      foreach (status_hits[index]) status_hits[index] = 0;
       foreach (stopped_words[index]) stopped_words[index] = 0;
       foreach (hreset_place[index]) hreset_place[index] = 0;
       hreset_performed = 0;
@@ -3552,6 +3579,7 @@ package tlr_test_pkg;
       // CLEAR swept over E-2 to E+2
       while (sweep_points < SWEEP_MAX_POINTS && (sweep_points < SWEEP_MIN_POINTS || !sweep_covered()))
         sweep_point(CLEAR_SWEEP, number++);
+      point_active = 1'b0;
       for (int r = 0; r < 5; r++) begin
         int phases = 0;
         int points = 0;
@@ -3563,7 +3591,6 @@ package tlr_test_pkg;
         hits = {hits, $sformatf("%s %0d from %0d phases", cycle_text(r - 2), points, phases)};
         if (phases < 2) fail($sformatf("clear_end: bench: %s hit from %0d phases", cycle_text(r - 2), phases));
       end
-      point_active = 1'b0;
       $display("clear_end: %0d sweep points, CLEAR performed at %s", sweep_points, hits);
       if (merged_count == 0 || new_count == 0) fail("clear_end: bench: the sweep did not see both outcomes");
       if (straddles[2] == 0) fail("clear_end: bench: no CLEAR that the bench can place only in E+0 or E+1");
@@ -3582,7 +3609,17 @@ package tlr_test_pkg;
         end
       end
 
+      // STATUS read over E-2 to E+2
+      for (int index = 0; index < STATUS_MAX_POINTS; index++) begin
+        if (index >= STATUS_MIN_POINTS && status_hits[1] > 0 && status_hits[2] > 0 && status_hits[3] > 0) break;
+        status_point(number++);
+      end
       point_active = 1'b0;
+      $display("clear_end: STATUS read in E-2 to E+2 alone %0d, %0d, %0d, %0d and %0d times", status_hits[0],
+               status_hits[1], status_hits[2], status_hits[3], status_hits[4]);
+      if (status_hits[1] == 0 || status_hits[2] == 0 || status_hits[3] == 0)
+        fail("clear_end: bench: no STATUS read placed in each of E-1, E+0 and E+1 alone");
+
       if (start_latency < 0) begin
         fail("clear_end: bench: no new clear from a CLEAR in a known cycle, so the resets cannot be aimed");
         finish_run();
