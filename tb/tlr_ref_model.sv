@@ -131,9 +131,11 @@ package tlr_ref_model_pkg;
 
   class tlr_ref_model;
 
-    // Configuration and registers
+    // Configuration and registers. Revision B's discard handling holds from
+    // revision B on, so revision_b is set in revision C too.
     int lanes;
     bit revision_b;
+    bit revision_c;
     int target_word;
     int tiler_id;
     int clear_value;
@@ -160,6 +162,7 @@ package tlr_ref_model_pkg;
     function new();
       lanes       = 4;
       revision_b  = 1'b0;
+      revision_c  = 1'b0;
       table_known = 1'b0;
       reset_registers();
     endfunction
@@ -184,6 +187,30 @@ package tlr_ref_model_pkg;
         end
       end
       table_known = 1'b1;
+    endfunction
+
+    // Bank word of a quad index, the same in all eight banks
+    static function int word_of(int index);
+      int local_x = (index / 4) % GRID_X;
+      int local_y = (index / 4) / GRID_X;
+      return ((local_x >> 1) << 4) | local_y;
+    endfunction
+
+    // Words first to last of every bank written with a clear value. With
+    // untouched set, only tiles that still hold that value as zmin and zmax
+    // change, so that primitives taken since the last clear keep their bounds.
+    function void fill_words(int first_word, int last_word, int value, int untouched = -1);
+      for (int index = 0; index < QUAD_COUNT; index++) begin
+        int word = word_of(index);
+        if (word < first_word || word > last_word) continue;
+        for (int tile = 0; tile < 4; tile++) begin
+          if (untouched >= 0 && (table_zmin[index][tile] != untouched[15:0] ||
+                                 table_zmax[index][tile] != untouched[15:0]))
+            continue;
+          table_zmin[index][tile] = value[15:0];
+          table_zmax[index][tile] = value[15:0];
+        end
+      end
     endfunction
 
     function int target_tiles_x();
