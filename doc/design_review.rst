@@ -115,9 +115,9 @@ R3-5   Serious  Six depth banks hung on one clock leaf and   Each SRAM gets its 
                 were clocked about 70 ps after the mean      tap near the mean arrival        and closure_final
                 register, which cost about 1,300 hold
                 buffers on the bank write data
-R3-6   Serious  Global route ended with 22 gcell edges      Soft blockages over the middle   Run record closure_final
-                over capacity over banks 3 and 4 and at the  gap and under each channel
-                channel mouths                               mouth
+R3-6   Serious  Global route ended with 22 gcell             Soft blockages over the middle   Run record closure_final
+                edges over capacity over banks 3 and 4 and    gap and under each channel
+                at the channel mouths                        mouth
 R3-7   Moderate Four drawn mutants survived (bank chip       The testbench times every        make measure-function (30 of 30);
                 enable, skid slot clock gate, two in the     primitive on an idle tiler and   R4-1 to R4-5
                 record unpack)                               checks every SRAM access and
@@ -188,8 +188,57 @@ R4-8   Moderate The ECO stage's spare hold repair had never  A case raises the h
 R4-9   Moderate Gate-level simulation of the routed          Sign-off's gatesim on every run  make measure-gates and
                 netlists was pending while the latency run   but the latency run, for each    measure-gates-b (20 of 20 items
                 fails                                        revision                         each)
-R4-10  Minor    A CLEAR written in the cycle in which a      None yet (an RTL change); found  Not simulated; listed in the
-                clear ends keeps the request high, and the   by reading the walker and        README's open items
-                walker waits in its clear state for ever     register unit, not by a run
-                with CLEAR_BUSY set
+R4-10  Major    A CLEAR written in the cycle in which a      Revision C: the end of the       Testbench run clear_end (fails by
+                clear ends keeps the request high, and the   clear takes priority over the    its watchdog on revisions A and B,
+                walker waits in its clear state for ever     CLEAR write (specification 6.5   passes on C); make erratum-runs;
+                with CLEAR_BUSY set                          and 15); revisions A and B keep  ten faults of revision C's
+                                                             it as an erratum with a          sign-off; section 5
+                                                             software rule
 ====== ======== ============================================ ================================ ====================================
+
+5. Revision C review
+====================
+
+The fix of R4-10 was given, with the specification, to a reviewer who had not
+seen it. The reviewer traced the register unit, the walker and the table
+through each case that breaks such a handshake, and simulated the RTL of all
+three revisions with a bench of its own: a second CLEAR placed on the register
+unit in each of 1,312 cycles from the first request to two cycles after the
+end cycle E, the same through the AHB port at 375 clock phases and launch
+points (25 of them in E), CLEAR_VALUE changed during the first clear, a core
+reset of 10 ns and an hresetn of three fabric cycles around the start of a
+second clear, primitives queued behind the clear, and three of these from a
+four-state start. Every outcome agreed with section 6.5 of the specification:
+revisions A and B hang on a CLEAR in E, and revision C merges it. The
+findings below are differences between the documents, the RTL and the
+verification. Metastability was not simulated, and scan and test mode were
+reasoned about, not simulated.
+
+====== ======== ============================================ ================================ ====================================
+ID     Severity Failing case                                 Fix                              Covered by
+====== ======== ============================================ ================================ ====================================
+R5-1   Major    Revision C reads CONFIG as 0x0003_8008, and  Interface 4.2 gives CONFIG[17];  Every run checks CONFIG at start;
+                the testbench failed every run on the        the testbench accepts bit 17     faults revc_config_bit17_zero,
+                reserved bits                                only with bit 16                 _inverted and
+                                                                                              revc_read_bit17_stuck_one
+R5-2   Major    No test performed a CLEAR in E, so the       Testbench run clear_end and      clear_end fails on A and B, passes
+                testbench could not tell revision C from A   sign-off configuration           on C; faults check of revision C's
+                or B                                         wakatipu_tlr_c                   sign-off (10 faults)
+R5-3   Minor    The interface description ended CLEAR_BUSY   Interface 4.2: CLEAR_BUSY is 1   clear_end STATUS points (read in
+                at the last word, one cycle before the RTL   to the end cycle, the cycle      E - 1, E and E + 1)
+                and specification 6.4                        after the last word
+R5-4   Minor    Interface 4.1 gave ERROR for every transfer  Interface 4.1 as section 5: the  clear_end core reset points accept
+                in flight at a core reset; a CLEAR whose     completed result or ERROR, and   either; the ERROR outcome did not
+                acknowledge had crossed completed OKAY       a write at most once             occur there (listed weakness)
+R5-5   Minor    The walker takes up to three records while   Specification 6.4 states it; no  Reviewer's queued run; clear_end
+                a clear is requested or running, though 6.4  RTL change (all revisions)       queued points check every primitive
+                said it takes none                                                            after the clear
+R5-6   Minor    A clear that starts under back-pressure      Specification 7.2 counts a       Reviewer's marker run only; the
+                delays the end marker to its end (159        running clear as work; no RTL    endmarker run does not start a
+                cycles in the reviewer's run)                change (all revisions)           clear under back-pressure (open)
+R5-7   Minor    Revision C was described only in 6.5, which  Specification 15, interface 6    Documents
+                cited a missing section
+R5-8   Minor    The conflict table had no row for a CLEAR    Interface 5: both rows           clear_end sweep points (new
+                or a CLEAR_VALUE write during a clear                                         CLEAR_VALUE during the first clear)
+====== ======== ============================================ ================================ ====================================
+
