@@ -3595,6 +3595,14 @@ package tlr_test_pkg;
       if (merged_count == 0 || new_count == 0) fail("clear_end: bench: the sweep did not see both outcomes");
       if (straddles[2] == 0) fail("clear_end: bench: no CLEAR that the bench can place only in E+0 or E+1");
 
+      // Only revision C merges a CLEAR performed in E, and CONFIG must say so
+      if (window_merged.exists(window_text(0, 0))) begin
+        if (config_value[17:16] !== 2'b11)
+          fail($sformatf("clear_end: a CLEAR in E+0 was merged, so CONFIG must mark revision C, it reads %08h",
+                         config_value));
+        expect_read(REG_CONFIG, config_value, "clear_end: CONFIG after the sweep");
+      end
+
       // Primitives queued behind the clear
       for (int index = 0; index < QUEUED_POINTS; index++) sweep_point(CLEAR_QUEUED, number++);
       point_active = 1'b0;
