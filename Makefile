@@ -292,6 +292,7 @@ signoff: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)
 	$(MAKE) revc-targets || status=1; \
 	$(MAKE) revc-spare-inventory || status=1; \
 	$(MAKE) revc-masks || status=1; \
+	$(MAKE) erratum-runs || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
