@@ -128,7 +128,7 @@ R3-8   Moderate Stage stamps hashed only the header of a     Section headers are
                 rerun its stage
 R3-9   Serious  On a clean checkout, make signoff ran        make signoff builds both; the    The clean-checkout make signoff
                 revision B's sign-off without its design     equivalence target's variables   of the release (release notes,
-                description and reference netlist (every     are private, so they no longer   section 4)
+                description and reference netlist (every     are private, so they no longer   section 5)
                 check failed), and the equivalence target    reach its prerequisites
                 handed revision B's file list down to
                 revision A's synthesis, which then ran

@@ -2,7 +2,48 @@
 Wakatipu-TLR Release Notes
 ===========================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 adds revision C, a second metal-only stepping on revision B's
+routed database that mends the hang of a CLEAR performed in the end cycle of
+a clear (``runs/release_1_4.rst``). Revisions A and B are rebuilt from the
+RTL, patch, flow and layouts of release 1.3 and carry the erratum, with the
+software rule of the interface description, section 6.1. The specification
+now gives the outcome of a CLEAR in every cycle of a clear and of a core or
+fabric reset during one (sections 6.4 and 6.5), and a new testbench run,
+clear_end, checks it on every revision: it fails by its watchdog on revisions
+A and B and passes on revision C.
+
+The figures of revision C are listed below beside those of revision B.
+
+================================ ============================== ==============================
+Figure                           Revision B                     Revision C
+================================ ============================== ==============================
+CLEAR in the end cycle of a      Hangs the walker until a core  Merged with the clear
+clear                            reset (erratum)
+CONFIG[17:16]                    1                              3
+Spares rewired                   29                             31 (two more)
+Cells added, moved or resized    0                              0
+Setup, func, SS, TT, FF          +24.2, +119.0, +154.2 ps       +23.6, +118.1, +154.2 ps
+Hold, SS, TT, FF                 +21.3, +15.0, +6.9 ps          +20.8, +15.0, +6.9 ps
+Power, IR drop                   105.01 mW, 0.74%               105.01 mW, 0.74%
+Faults of the patch caught       23 of 23 (discard run)         10 of 10 (clear-end run)
+Mutants, all and control         30 of 30, 20 of 20             30 of 30, 20 of 20
+Line and branch coverage         99.457%, 98.535%               99.457%, 98.535%
+Gate-level items                 20 of 20                       22 of 22
+================================ ============================== ==============================
+
+Every figure of revision C is at or above release 1.0's. Revision C's GDS
+differs from revision B's in V1 to V5 and M2 to M6 alone. A review of the fix
+by a reviewer who had not seen it found no fault in the RTL and eight in the
+documents and the verification, each closed or listed (design review,
+section 5). The misses of releases 1.0 to 1.3 stand, and revisions A and B
+carry the erratum.
+
+RELEASE_LINE
+
+2. Release 1.3
 ==============
 
 Release 1.3 delivers both revisions with the RTL, the patch, the flow and the
@@ -47,7 +88,7 @@ the routed DEF and netlists identical (run record release_1_3, sections 6 and
 7). Release 1.3 is the commit that records that rebuild; its message begins
 "Release 1.3".
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 delivers both revisions with the same RTL, patch and kinds of
@@ -93,7 +134,7 @@ A clean checkout of commit 66a186c rebuilt both revisions with ``make
 signoff`` to the figures above (run record release_1_2, section 9). Release
 1.2 is the commit that records that rebuild; its message begins "Release 1.2".
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 delivers both revisions again, with the same RTL and the same
@@ -138,14 +179,14 @@ A clean checkout rebuilt both revisions with ``make signoff`` to the figures
 above (run record release_1_1_second, section 10). Release 1.1 is the commit
 that records that rebuild; its message begins "Release 1.1".
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.0 delivers both revisions of Wakatipu-TLR as routed databases and
-GDS, each with its hand-off views, from the commit named in section 4.3. A clean
+GDS, each with its hand-off views, from the commit named in section 5.3. A clean
 checkout rebuilds them with ``make signoff``, which lays out revision A from
 its RTL, makes revision B by the scripted ECO on revision A's routed database,
 writes the views of both (``make handoff``) and runs the sign-off command and
@@ -167,7 +208,7 @@ SPEF                        Parasitics at SS, TT and FF
 SDC                         One file for each mode (func and shift)
 =========================== ===================================================
 
-4.2 Status
+5.2 Status
 ----------
 
 Neither revision is signed off. The whole sign-off runs of both end SIGNOFF
@@ -228,7 +269,7 @@ Every other check that applies passed, in func and shift at SS, TT and FF, and t
 check of both runs found the figures equal to those in ``runs/signoff.csv``
 (19 of 19 on revision A, 20 of 20 on revision B).
 
-4.3 Commit
+5.3 Commit
 ----------
 
 Release 1.0 is the last commit on main at hand-off, whose message begins
