@@ -3,6 +3,7 @@
 # erratum_outcome.py  Clear-end run outcome of each revision
 # =============================================================================
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -33,7 +34,8 @@ for expectation in sys.argv[2:]:
         status = item["status"]
         text = item["text"].split("; see ")[0]
         if expected == "fail":
-            good = status == "fail" and "watchdog" in text
+            good = status == "fail" and re.search(r"clear_end: CLEAR performed at E\+0 .* with no clear after \d+ cycles",
+                                                  text) is not None
         else:
             good = status == "pass"
         print(f"{'as expected' if good else 'UNEXPECTED '}  {revision} {check}:{item['name']} {status}: {text[:240]}")
