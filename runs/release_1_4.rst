@@ -94,7 +94,26 @@ On revision C the run prints (sign-off run c_func)::
     clear_end: hresetn, CLEAR performed 7 times and dropped 1
     clear_end: 172 primitives, 6691 entries, 88 end markers, 95904 cycles
 
-ERRATUM_TABLE
+``make erratum-runs`` runs the clear-end run alone on the RTL and on the
+synthesized and routed netlists of each revision, each netlist from three
+random starts and all ones, and checks the outcome (build/signoff/erratum,
+commit b4e563b with the check of ade66a0). The table below lists it.
+
+========== ============================== ================================ ================================
+Revision   RTL                            Synthesized netlist              Routed netlist
+========== ============================== ================================ ================================
+A          Fails at cycle 4650, E+0 hang  Fails from all four starts, the  Fails from all four starts, the
+                                          same line                        same line
+B          Fails at cycle 4650, E+0 hang  Fails from all four starts, the  Fails from all four starts, the
+                                          same line                        same line
+C          Passes                         Passes from all four starts      Passes from all four starts
+========== ============================== ================================ ================================
+
+The check (``scripts/erratum_outcome.py``) first looked for the word
+watchdog, which the run's message does not contain, and would have failed
+revisions A and B; it now requires the hang at E+0 and no clear after it. It
+was seen to fail when revision A is expected to pass (``ERRATUM FAIL: 3
+unexpected outcomes``).
 
 4. Revision C's layout
 ======================
