@@ -41,7 +41,11 @@ documents and the verification, each closed or listed (design review,
 section 5). The misses of releases 1.0 to 1.3 stand, and revisions A and B
 carry the erratum.
 
-RELEASE_LINE
+A clean checkout of commit ade66a0 rebuilt all three revisions with ``make
+signoff`` (exit 0 after 196 minutes) and recorded its three sign-off runs,
+each SIGNOFF OPEN on the rows of ``signoff/pending`` alone (run record
+release_1_4, section 9). Release 1.4 is the commit that records that rebuild;
+its message begins "Release 1.4".
 
 2. Release 1.3
 ==============

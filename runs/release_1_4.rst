@@ -230,7 +230,59 @@ design review. Two of them are behaviours of every revision that the
 specification now states rather than changes (records taken while a clear
 waits, and the end marker held by a running clear under back-pressure).
 
-RELEASE_RUNS
+9. Release runs
+===============
+
+A clean checkout of commit ade66a0 (outside the repository's folder, beside a
+copy of the locked files so that the lock check compares them) ran ``make
+signoff SIGNOFF_FLAGS=--record`` with an empty environment: exit 0 after
+196 minutes. It laid out revision A from its RTL, made revisions B and C by
+their ECO stages, wrote the hand-off views of all three and ran the three
+sign-off runs below, which are the release runs, with the project's own
+checks after each.
+
+========== ============================== ==========================================
+Revision   Verdict                        Rows
+========== ============================== ==========================================
+A          SIGNOFF OPEN, 24 passed        open: bench, coverage, mutants, gatesim,
+           (release_1_4)                  goals; not applicable: frozen, antenna,
+                                          rebuilt, levels, record
+B          SIGNOFF OPEN, 25 passed        open: bench, coverage, mutants, gatesim,
+           (release_1_4_b)                goals; not applicable: antenna, rebuilt,
+                                          levels, record
+C          SIGNOFF OPEN, 25 passed        open: bench, coverage, mutants, gatesim,
+           (release_1_4_c)                goals; not applicable: antenna, rebuilt,
+                                          levels, record
+========== ============================== ==========================================
+
+The open rows are those of ``signoff/pending``: the latency run and the goal
+on the first entry on every revision, and the clear-end run on revisions A
+and B. Faults passed on each (5 of 5, 23 of 23, 10 of 10). Every slack, power
+and IR figure of revisions A and B equals release 1.3's, and revision C's
+equal those of section 7. The routed DEF and netlist of revisions A and B are
+byte-identical to release 1.3's (DEF sha256 7b2ff38d and 222dc1ee), and
+revision C's to the build of section 4 (b04ad1d5). The record check added
+revision C's 18 figures to ``runs/signoff.csv`` and left those of A and B
+unchanged.
+
+The project's own checks of the run gave the lines below::
+
+    ECO-COUNT PASS: 0 cells changed, within the budget of 400      (B and C)
+    Verdict: EQUIVALENT (exit 0)                                    (A, B and C)
+    SCAN-SHIFT PASS: 16 chains, 723 shifts                          (A, B and C)
+    Spare inventory: 53 clusters, 1060 spares, 31 taken             (C)
+    MASKS metal-only: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6        (C against B)
+    MASKS metal-only: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 (C against A)
+    ERRATUM PASS: the clear-end run fails on each revision named fail and
+    passes on each named pass
+
+The targets check passed 6 of 6 on each revision, and every check on a bad
+input failed as expected. CI (``.ci/run`` on a clean clone of d99fb47 with an
+empty environment and HOME) passed 3 of 3 in 654 s.
+
+A first start of this run, at f460b8d, was stopped by hand after ten minutes
+in synthesis, because the erratum check of that commit looked for a word that
+the run does not print (section 3).
 
 10. Not done
 ============

@@ -34,6 +34,9 @@ release_1_2_b          bb33151 sign-off  +24.2    0      +6.9    n/a      0   9,
 eco_spare_repair       46db5ed ECO case  +25.7    0      +7.8    n/a      0   9,137    67,625
 release_1_3            aa7736d sign-off  +24.4    0      +7.6    none     0   9,137    67,625
 release_1_3_b          aa7736d sign-off  +24.2    0      +6.9    n/a      0   9,137    67,625
+release_1_4            ade66a0 sign-off  +24.4    0      +7.6    none     0   9,137    67,625
+release_1_4_b          ade66a0 sign-off  +24.2    0      +6.9    n/a      0   9,137    67,625
+release_1_4_c          ade66a0 sign-off  +23.6    0      +6.9    n/a      0   9,137    67,625
 ====================== ======= ========= ======== ====== ======= ======== === ======== ======
 
 The records are:
@@ -79,6 +82,10 @@ The records are:
   (search timing and access checks, faults of both sign-offs, revision B's
   coverage and mutants, gate-level simulation), with the clean-checkout make
   signoff whose two sign-off runs are the release runs
+- release_1_4.rst: release 1.4, revision C by a second ECO on revision B's
+  database, the clear-end run on the three revisions, the review of the fix,
+  and the clean-checkout make signoff whose three sign-off runs are the
+  release runs
 - eco_spare_repair.rst: the ECO stage's spare hold repair on a raised hold
   requirement at t2_discard, and its stop on a tightened setup path, on
   release 1.2's database; the slacks of that row are the stage's own view

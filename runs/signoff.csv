@@ -34,3 +34,21 @@ wakatipu_tlr_b,synth_cells,54422
 wakatipu_tlr_b,tile_rate_per_lane,0.932963
 wakatipu_tlr_b,timed_endpoints,39686
 wakatipu_tlr_b,wire_length_um,741261
+wakatipu_tlr_c,bench_cycles,5131
+wakatipu_tlr_c,bench_lanes,8
+wakatipu_tlr_c,bench_tiles_per_cycle,7.4637
+wakatipu_tlr_c,cell_area_um2,9137.02
+wakatipu_tlr_c,core_area_um2,48588.4
+wakatipu_tlr_c,die_area_um2,50532
+wakatipu_tlr_c,eco_changed_cells,1
+wakatipu_tlr_c,excepted_endpoints,478
+wakatipu_tlr_c,exceptions,7
+wakatipu_tlr_c,hold_slack_ns,0.006907
+wakatipu_tlr_c,max_delays_ns,10.909
+wakatipu_tlr_c,period_ns,0.909
+wakatipu_tlr_c,power_mw,105.009
+wakatipu_tlr_c,setup_slack_ns,0.023617
+wakatipu_tlr_c,synth_cells,53904
+wakatipu_tlr_c,tile_rate_per_lane,0.932963
+wakatipu_tlr_c,timed_endpoints,39686
+wakatipu_tlr_c,wire_length_um,741315
