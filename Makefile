@@ -6,6 +6,8 @@ TOP       := wakatipu_tlr
 RTL_LIST  ?= rtl/files.f
 SDC       := constraints/func.sdc
 BUILD     := build/flow
+FLOW_CONFIG       := flow/config.mk
+FLOW_CONFIG_FILES := flow/config.mk
 NUM_CORES := 8
 CPU_SET   ?= 0-7
 PIN       := taskset -c $(CPU_SET)
@@ -14,7 +16,7 @@ include tools/tools.mk
 
 RTL_SOURCES = $(shell sed -e 's/\#.*//' -e 's|//.*||' $(RTL_LIST))
 FLOW_TCL    = $(wildcard flow/*.tcl)
-SDC_FILES   = $(wildcard constraints/*.sdc)
+SDC_FILES   = constraints/func.sdc constraints/shift.sdc constraints/wakatipu_tlr.sdc
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -29,7 +31,7 @@ STAMPS := $(BUILD)/stamps
 config_sections = awk -v want='^\# ($(1))' \
     '{ line[NR] = $$$$0 } END { for (i = 1; i <= NR; i++) { \
        if (line[i] ~ /^\# [A-Z]/ && line[i-1] ~ /^\# ---/ && line[i+1] ~ /^\# ---/) on = (line[i] ~ want); \
-       if (on) print line[i] } }' flow/config.mk
+       if (on) print line[i] } }' $(FLOW_CONFIG_FILES)
 
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE $(3)
@@ -66,7 +68,7 @@ LOGS      := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 REPORTS   := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS       = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
+               DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
                NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_VARS)
 
 FLOORPLAN_HOOKS := flow/outline.tcl flow/pins.tcl flow/macro_layout.tcl flow/macro_place.tcl \
@@ -227,6 +229,20 @@ timing: $(PLACE_DB)
 	TIMING_DB=$(PLACE_DB) TIMING_LIBS='$(SYNTH_LIBS)' TIMING_SDC=$(SDC) TIMING_OUT=$(BUILD)/timing \
 	    $(PIN) $(LAYOUT_CMD) flow/report_timing.tcl
 
+# Worst setup path of each class at the slow corner, on a placed or routed
+# stage
+CLASS_DB   ?= $(PLACE_DB)
+CLASS_SPEF ?=
+CLASS_OUT  ?= $(BUILD)/classes/$(basename $(notdir $(CLASS_DB))).txt
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(dir $(CLASS_OUT))
+	CLASS_DB=$(CLASS_DB) CLASS_LIBS='$(SYNTH_LIBS)' CLASS_SDC=$(SDC) CLASS_SPEF=$(CLASS_SPEF) CLASS_OUT=$(CLASS_OUT) \
+	    $(PIN) $(LAYOUT_CMD) flow/path_classes.tcl > $(dir $(CLASS_OUT))/$(basename $(notdir $(CLASS_DB))).log 2>&1 \
+	    || { tail -20 $(dir $(CLASS_OUT))/$(basename $(notdir $(CLASS_DB))).log; exit 1; }
+	@cat $(CLASS_OUT)
+
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_IN  = $(EQUIV_DIR)/in
 
@@ -325,3 +341,4 @@ include ci.mk
 include eco.mk
 include masks.mk
 include revc.mk
+include fast.mk

@@ -44,7 +44,8 @@ endef
 # -----------------------------------------------------------------------------
 # Views of one revision
 # -----------------------------------------------------------------------------
-# Arguments: revision, results folder.
+# Arguments: revision, results folder, and the prefix of its mode
+# constraints' names.
 define revision_views
 $(1)_VIEWS := $(foreach ext,odb def gds v lef,$(HANDOFF)/$(1)/$(TOP).$(ext)) \
               $(foreach corner,ss tt ff,$(HANDOFF)/$(1)/$(TOP)_$(corner).lib $(HANDOFF)/$(1)/$(TOP)_$(corner).spef) \
@@ -65,10 +66,10 @@ $(call corner_views,$(1),$(2),ff)
 
 # Each mode is written as sign-off holds it, with the static test inputs at
 # their level.
-$(HANDOFF)/$(1)/$(TOP)_%.sdc: $(2)/6_final.odb $(HANDOFF)/$(1)/$(TOP)_ss.spef constraints/%.sdc \
+$(HANDOFF)/$(1)/$(TOP)_%.sdc: $(2)/6_final.odb $(HANDOFF)/$(1)/$(TOP)_ss.spef constraints/$(3)%.sdc \
         $(COMMON_SDC) flow/write_mode_sdc.tcl
 	MODE_DB=$(2)/6_final.odb MODE_LIBS='$(ss_LIBS)' MODE_SPEF=$(HANDOFF)/$(1)/$(TOP)_ss.spef \
-	MODE_SDC=constraints/$$*.sdc MODE_OUT=$$@ SIGNOFF_MODE=$$* \
+	MODE_SDC=constraints/$(3)$$*.sdc MODE_OUT=$$@ SIGNOFF_MODE=$$* \
 	    $(PIN) $(LAYOUT_CMD) flow/write_mode_sdc.tcl > $(HANDOFF)/logs/$(1)/$$*_sdc.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/logs/$(1)/$$*_sdc.log; exit 1; }
 

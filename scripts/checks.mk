@@ -99,7 +99,7 @@ clock-arrivals:
 	@mkdir -p $(dir $(CLOCK_ARRIVALS))
 	@rm -f $(CLOCK_ARRIVALS)
 	@if [ -n "$(CLOCK_DB)" ]; then \
-	    ARRIVAL_DB=$(CLOCK_DB) ARRIVAL_LIBS='$(SYNTH_LIBS)' ARRIVAL_SDC=constraints/func.sdc \
+	    ARRIVAL_DB=$(CLOCK_DB) ARRIVAL_LIBS='$(SYNTH_LIBS)' ARRIVAL_SDC=$(SDC) \
 	    ARRIVAL_SPEF=$(CLOCK_SPEF) ARRIVAL_OUT=$(CLOCK_ARRIVALS) \
 	    $(CHECK_LAYOUT_CMD) scripts/clock_arrivals.tcl > $(CHECKS)/targets/clock_arrivals.log 2>&1 \
 	    || { rm -f $(CLOCK_ARRIVALS); echo "check-targets: clock arrivals failed, see $(CHECKS)/targets/clock_arrivals.log"; }; \

@@ -1,0 +1,112 @@
+# =============================================================================
+# fast.mk  The 1.2 GHz grade of revision C, laid out anew
+# =============================================================================
+
+FAST          := build/fast
+FAST_SDC      := constraints/fast_func.sdc
+FAST_CONFIG   := flow/config_fast.mk
+FAST_RESULTS  := $(FAST)/orfs/results/asap7/$(TOP)/base
+FAST_CPU_SET  ?= 8-14
+FAST_CORES    := 7
+
+# The grade is built by this Makefile's own stages, from revision C's patched
+# copy of the RTL, in a build folder of its own.
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) RTL_LIST=$(REVC_RTL_LIST) SDC=$(FAST_SDC) \
+              SDC_FILES='$(FAST_SDC) constraints/shift.sdc constraints/wakatipu_tlr.sdc' \
+              FLOW_CONFIG=$(FAST_CONFIG) FLOW_CONFIG_FILES='flow/config.mk $(FAST_CONFIG)' \
+              CPU_SET=$(FAST_CPU_SET) NUM_CORES=$(FAST_CORES)
+
+FAST_STAGES := synth floorplan place cts grt route finish gds views timing path-classes
+
+.PHONY: $(addprefix fast-,$(FAST_STAGES))
+$(addprefix fast-,$(FAST_STAGES)): fast-%: revc-src
+	$(FAST_MAKE) $*
+
+# -----------------------------------------------------------------------------
+# Sources and design description
+# -----------------------------------------------------------------------------
+# The grade's design description names revision C's patched copy, the core
+# period of the grade and its constraints. Sign-off runs the bench at the
+# first clock's period.
+$(FAST)/design.json: design.json $(REVC_RTL_LIST)
+	@mkdir -p $(@D)
+	sed -e 's|"rtl/|"$(REVC_SRC)/rtl/|' -e 's|"period_ns": 0.909|"period_ns": 0.833|' \
+	    -e 's|"target_ns": 0.909|"target_ns": 0.833|' -e 's|flow/config.mk|$(FAST_CONFIG)|' \
+	    -e 's|constraints/func.sdc|$(FAST_SDC)|' design.json > $@
+	grep -q '"period_ns": 0.833' $@
+
+.PHONY: fast-src
+fast-src: revc-src $(FAST)/design.json
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+FAST_CHECKS = $(FAST_MAKE) CHECKS=$(FAST)/checks
+
+.PHONY: fast-equiv fast-scan fast-targets
+fast-equiv: fast-src
+	$(FAST_MAKE) equiv EQUIV_NETLIST=$(FAST_RESULTS)/6_final.v
+
+fast-scan: fast-src
+	$(FAST_CHECKS) check-scan SCAN_NETLIST=$(FAST_RESULTS)/6_final.v SCAN_DIR=$(FAST)/checks/scan
+
+fast-targets: fast-src
+	$(FAST_CHECKS) check-targets TARGETS_LIMITS=signoff/wakatipu_tlr_fast.limits.toml
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+FAST_SIGNOFF_CONFIG := signoff/wakatipu_tlr_fast.toml
+FAST_SIGNOFF_OUT    := build/signoff/$(TOP)_fast
+
+.PHONY: fast-signoff fast-release
+fast-signoff: fast-src fast-synth fast-gds
+	taskset -c $(FAST_CPU_SET) signoff run $(FAST_SIGNOFF_CONFIG) -j $(FAST_CORES) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF_OUT)
+
+# Layout, hand-off views, sign-off and the own checks of the grade, each run
+# even when an earlier one fails
+fast-release: fast-src fast-synth fast-gds
+	status=0; \
+	$(MAKE) --no-print-directory handoff-fast || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-equiv || status=1; \
+	$(MAKE) --no-print-directory fast-scan || status=1; \
+	$(MAKE) --no-print-directory fast-targets || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Coverage, mutants and gate-level simulation
+# -----------------------------------------------------------------------------
+# As for revision C, on every run but the latency run, at the grade's period
+MEASURE_OUT_FAST := build/signoff/measure_fast
+GATES_OUT_FAST   := build/signoff/gates_fast
+MEASURE_CPU_SET  ?= 0-3
+
+.PHONY: measure-function-fast measure-gates-fast
+measure-function-fast: fast-src
+	@mkdir -p build/measure_fast
+	python3 scripts/drop_runs.py $(FAST)/design.json build/measure_fast/design.json +test=latency
+	taskset -c $(MEASURE_CPU_SET) signoff run signoff/wakatipu_tlr_fast_measure.toml --only coverage,mutants -j 4 \
+	    --out $(MEASURE_OUT_FAST)
+
+measure-gates-fast: fast-src
+	@mkdir -p build/measure_fast
+	python3 scripts/drop_runs.py $(FAST)/design.json build/measure_fast/design.json +test=latency
+	taskset -c $(MEASURE_CPU_SET) signoff run signoff/wakatipu_tlr_fast_measure.toml --only gatesim -j 4 \
+	    --out $(GATES_OUT_FAST)
+
+# -----------------------------------------------------------------------------
+# Hand-off views and picture
+# -----------------------------------------------------------------------------
+$(eval $(call revision_views,fast,$(FAST_RESULTS),fast_))
+
+$(FAST_RESULTS)/6_final.sdc: $(FAST_RESULTS)/6_final.def ;
+
+doc/layout_fast.png: $(FAST_RESULTS)/6_final.def flow/picture.tcl flow/spare_marks.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(FAST)/routed.png PICTURE_ROUTED=1 PICTURE_AREA='0 0 259.578 194.670' \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FAST)/routed_picture.log 2>&1
+	tclsh flow/spare_marks.tcl $< 194.670 0.25 $(FAST)/spare_marks.txt
+	convert $(FAST)/routed.png -draw "$$(cat $(FAST)/spare_marks.txt)" -resize 720x -colors 64 $@
+
+# The sub-make of the grade's stages makes these.
+$(addprefix $(FAST_RESULTS)/6_final.,odb def v spef gds): ;
