@@ -279,9 +279,30 @@ check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 # -----------------------------------------------------------------------------
 # Every stage is rebuilt from its sources where they changed, then judged by
 # the sign-off command and the project's own checks. Each part runs even when
-# an earlier one fails, and the target fails if any did.
-.PHONY: signoff
-signoff: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)
+# an earlier one fails, and the target fails if any did. The 1.2 GHz grade is
+# laid out beside revision A and signed off beside the revisions, on cores of
+# its own. Its sources are made first and its view check runs last, so that
+# the two never make one file at once.
+FAST_LAYOUT_LOG := build/fast_layout.log
+FAST_CHECKS_LOG := build/fast_checks.log
+
+.PHONY: signoff signoff-revisions
+signoff:
+	@mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory fast-src || status=1; \
+	$(MAKE) --no-print-directory fast-layout > $(FAST_LAYOUT_LOG) 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory gds || status=1; \
+	wait $$fast || { echo "signoff: the 1.2 GHz grade's layout failed, see $(FAST_LAYOUT_LOG)"; status=1; }; \
+	$(MAKE) --no-print-directory fast-checks > $(FAST_CHECKS_LOG) 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory signoff-revisions || status=1; \
+	wait $$fast || { echo "signoff: the 1.2 GHz grade's checks failed, see $(FAST_CHECKS_LOG)"; status=1; }; \
+	grep -e '^SIGNOFF' -e 'PASS' -e 'FAIL' -e EQUIVALENT $(FAST_CHECKS_LOG); \
+	$(MAKE) --no-print-directory fast-lef-pins || status=1; \
+	$(MAKE) --no-print-directory check-negative-lef-pins || status=1; \
+	exit $$status
+
+signoff-revisions: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check-scan || status=1; \

@@ -64,7 +64,7 @@ $(REVB_SYNTH)/$(TOP).v: $(REVB_RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT)
 revb-synth: $(REVB_SYNTH)/$(TOP).v
 
 # Revision B's sign-off reads its design description and reference netlist.
-signoff: $(REVB)/design.json $(REVB_SYNTH)/$(TOP).v
+signoff-revisions: $(REVB)/design.json $(REVB_SYNTH)/$(TOP).v
 
 # -----------------------------------------------------------------------------
 # Patch, placement, routing and fill

@@ -43,7 +43,7 @@ fast-src: revc-src $(FAST)/design.json
 # -----------------------------------------------------------------------------
 FAST_CHECKS = $(FAST_MAKE) CHECKS=$(FAST)/checks
 
-.PHONY: fast-equiv fast-scan fast-targets
+.PHONY: fast-equiv fast-scan fast-targets fast-lef-pins check-negative-lef-pins
 fast-equiv: fast-src
 	$(FAST_MAKE) equiv EQUIV_NETLIST=$(FAST_RESULTS)/6_final.v
 
@@ -53,25 +53,54 @@ fast-scan: fast-src
 fast-targets: fast-src
 	$(FAST_CHECKS) check-targets TARGETS_LIMITS=signoff/wakatipu_tlr_fast.limits.toml
 
+# The grade's abstract must have revision A's size and pins, so that it takes
+# revision A's place.
+fast-lef-pins: $(HANDOFF)/rev_a/$(TOP).lef $(HANDOFF)/fast/$(TOP).lef
+	python3 scripts/lef_pins.py $^
+
+# The same check on a copy of revision A's abstract with one pin moved by a
+# track, which it must fail
+check-negative-lef-pins: $(HANDOFF)/rev_a/$(TOP).lef
+	@mkdir -p $(FAST)/checks/negative
+	awk '/^ *PIN prim_valid/ { pin = 1 } pin && /RECT/ { $$3 += 0.036; $$5 += 0.036; pin = 0 } { print }' \
+	    $< > $(FAST)/checks/negative/moved_pin.lef
+	@if python3 scripts/lef_pins.py $< $(FAST)/checks/negative/moved_pin.lef > $(FAST)/checks/negative/lef_pins.log; then \
+	    echo "check-negative-lef-pins: a moved pin passed"; exit 1; \
+	else \
+	    grep 'prim_valid differs' $(FAST)/checks/negative/lef_pins.log && echo "check-negative-lef-pins: failed as expected"; \
+	fi
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 FAST_SIGNOFF_CONFIG := signoff/wakatipu_tlr_fast.toml
 FAST_SIGNOFF_OUT    := build/signoff/$(TOP)_fast
 
-.PHONY: fast-signoff fast-release
+.PHONY: fast-signoff fast-layout fast-checks fast-release
 fast-signoff: fast-src fast-synth fast-gds
 	taskset -c $(FAST_CPU_SET) signoff run $(FAST_SIGNOFF_CONFIG) -j $(FAST_CORES) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF_OUT)
 
-# Layout, hand-off views, sign-off and the own checks of the grade, each run
-# even when an earlier one fails
-fast-release: fast-src fast-synth fast-gds
+# Layout and hand-off views of the grade
+fast-layout: fast-src fast-synth fast-gds
+	$(MAKE) --no-print-directory handoff-fast
+
+# Sign-off and the own checks of the grade, each run even when an earlier one
+# fails. The frozen check reads revision A's routed DEF, so revision A is laid
+# out first.
+fast-checks: fast-src
 	status=0; \
-	$(MAKE) --no-print-directory handoff-fast || status=1; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-equiv || status=1; \
 	$(MAKE) --no-print-directory fast-scan || status=1; \
 	$(MAKE) --no-print-directory fast-targets || status=1; \
+	exit $$status
+
+fast-release: fast-layout
+	status=0; \
+	$(MAKE) --no-print-directory gds || status=1; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	$(MAKE) --no-print-directory fast-lef-pins || status=1; \
+	$(MAKE) --no-print-directory check-negative-lef-pins || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -100,7 +129,6 @@ measure-gates-fast: fast-src
 # -----------------------------------------------------------------------------
 $(eval $(call revision_views,fast,$(FAST_RESULTS),fast_))
 
-$(FAST_RESULTS)/6_final.sdc: $(FAST_RESULTS)/6_final.def ;
 
 doc/layout_fast.png: $(FAST_RESULTS)/6_final.def flow/picture.tcl flow/spare_marks.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(FAST)/routed.png PICTURE_ROUTED=1 PICTURE_AREA='0 0 259.578 194.670' \
@@ -108,5 +136,8 @@ doc/layout_fast.png: $(FAST_RESULTS)/6_final.def flow/picture.tcl flow/spare_mar
 	tclsh flow/spare_marks.tcl $< 194.670 0.25 $(FAST)/spare_marks.txt
 	convert $(FAST)/routed.png -draw "$$(cat $(FAST)/spare_marks.txt)" -resize 720x -colors 64 $@
 
-# The sub-make of the grade's stages makes these.
-$(addprefix $(FAST_RESULTS)/6_final.,odb def v spef gds): ;
+# The sub-make of the grade's stages makes these, with the rules of the
+# Makefile's own stages.
+ifneq ($(BUILD),$(FAST))
+$(addprefix $(FAST_RESULTS)/6_final.,odb def v spef gds sdc): ;
+endif

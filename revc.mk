@@ -42,7 +42,7 @@ $(REVC_SYNTH)/$(TOP).v: $(REVC_RTL_LIST) $(SDC_FILES) $(SYNTH_SCRIPT)
 
 revc-synth: $(REVC_SYNTH)/$(TOP).v
 
-signoff: $(REVC)/design.json $(REVC_SYNTH)/$(TOP).v
+signoff-revisions: $(REVC)/design.json $(REVC_SYNTH)/$(TOP).v
 
 # -----------------------------------------------------------------------------
 # Patch, routing and fill
