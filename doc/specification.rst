@@ -1747,3 +1747,125 @@ nets. Its extracted view gave setup +25.7 ps and hold +7.8 ps, revision B's
 worst paths, so no spare delay cell was needed. Revision C's GDS differs from
 revision B's in V1 to V5 and M2 to M6 alone, and from revision A's in V1 to
 V6 and M2 to M7 (run record release_1_4).
+
+16. 1.2 GHz grade
+=================
+
+The 1.2 GHz grade is revision C laid out anew for a core clock of 833 ps. It
+has revision C's function at every register and in every cycle, and takes the
+place of revisions A to C in the chip: the outline, the pin shapes, their
+edges and their order are revision A's. Revisions A, B and C stay as they
+were released.
+
+16.1 Function
+-------------
+
+The grade is built from revision C's RTL, which is revision A's ``rtl/`` with
+revision B's and revision C's patches applied to a copy (section 15.2). No
+RTL change is made for the grade, so CONFIG[17:16] reads 11 as in revision C
+and software sees no difference.
+
+16.2 Clocks and port budgets
+----------------------------
+
+The setup unit and the parameter-buffer writer run on the core clock, so the
+west and east edges keep their shares of the period. The fabric clock, the
+AHB-Lite budget and scan shift are those of the 1.1 GHz grade. The table
+below gives the figures of the two grades.
+
+=============================== ================ ================
+Quantity                        1.1 GHz grade    1.2 GHz grade
+=============================== ================ ================
+Core clock period               909 ps           833 ps
+Core setup uncertainty (3%)     27.3 ps          25.0 ps
+Hold uncertainty                8 ps             8 ps
+West delay outside (65%)        590 ps           542 ps
+West time inside                319 ps           291 ps
+West time after uncertainty     292 ps           266 ps
+East delay outside (45%)        410 ps           376 ps
+East time inside                499 ps           457 ps
+AHB-Lite delay outside          1.25 ns          1.25 ns
+Scan pins in function mode      454.5 ps         416.5 ps
+Crossing bound                  909 ps           833 ps
+Scan shift period               10 ns            10 ns
+=============================== ================ ================
+
+The scan pins carry no data in function mode and are timed at half the core
+period, as in the 1.1 GHz grade. The crossing bound between the clocks and
+the bound on the core reset's arrival are one core period.
+
+16.3 Implementation
+-------------------
+
+The grade runs the block's own flow (section 12) from synthesis to GDS in a
+build folder of its own, with its own constraints (``constraints/fast_func.sdc``
+for function mode, and ``constraints/shift.sdc`` as for the 1.1 GHz grade) and
+settings (``flow/config_fast.mk``, which reads ``flow/config.mk`` and changes
+only what the table below lists). The outline, pins, macro placement, power
+grid, spare-cell plan, scan chains, clock-tree structure, routing layers and
+repair stages are those of section 12, so the grade is the same floorplan
+repaired for the shorter period.
+
+================================= ============================================
+Item                              1.2 GHz grade
+================================= ============================================
+RTL                               Revision C's patched copy
+Synthesis                         At 833 ps, same script and cell rules
+Clock tree buffers                SLVT (BUFx16f root, BUFx4 to BUFx12 below)
+Function mode constraints         ``constraints/fast_func.sdc``
+Layout settings                   ``flow/config_fast.mk`` on ``flow/config.mk``
+Sign-off configuration            ``signoff/wakatipu_tlr_fast.toml``
+Frozen against revision A         Ports, pins, pin order, outline
+================================= ============================================
+
+16.4 Path-class budgets
+-----------------------
+
+Each class below is a group of paths with one cause. A register-to-register
+class has the period less the setup uncertainty, 808 ps, for clock-to-output,
+logic, wires and setup, with the 5% derate on cells and wires and 10% on the
+SRAMs. The west classes have 266 ps and the east ones 432 ps inside the
+block. The merge of the newest in-flight update into a quad just read (SRAM
+to table) must stay within one cycle, because the next cull decision depends
+on it. The table gives the worst setup slack of each class at SS on the first
+placement of the grade, after placement repair with ideal clocks (run record
+release_1_5, run fast_1).
+
+==================== =========== ========== ============================================
+Class                Budget      Placed     Worst path
+==================== =========== ========== ============================================
+West input capture   266 ps      +45.7 ps   prim_data[345] to u_prim_in.cap_data[345]
+West credit output   266 ps      +36.4 ps   u_prim_in.prim_credit to prim_credit
+Walker logic         808 ps      +20.3 ps   u_walker.level1_carry[69] to fifo1_write[1]
+Register to SRAM     808 ps      +153.4 ps  u_regs.clear_value[7] to depth bank 1 wd_in[55]
+SRAM to table        808 ps      +38.3 ps   depth bank 0 rd_out[3] to t3_bounds[9]
+Queue SRAM read      808 ps      +398.6 ps  queue bank 0 rd_out[129] to out_data[129]
+Table to output      808 ps      +28.2 ps   t3_bounds[49] to u_bin_out.out_entry[77]
+East input           432 ps      +51.6 ps   bin_ready to u_bin_out.res_room[2]
+East output          432 ps      +104.3 ps  out_entry[2] to bin_data[2]
+AHB-Lite input       1,175 ps    +818.1 ps  haddr[1] to u_ahb_slave.req
+AHB-Lite output      1,175 ps    +932.8 ps  u_ahb_slave.hrdata[6] to hrdata[6]
+==================== =========== ========== ============================================
+
+Every class is met at placement. The clock tree then moves the port budgets to
+the mean register arrival and adds skew between launch and capture, and the
+SRAM figures rest on the typical-only SRAM view, so they are estimates. The
+slack of each class after routing is given in the run record.
+
+The clock tree of the 1.1 GHz grade, built from RVT buffers, has an insertion
+delay of 420 to 450 ps at SS. The 5% derates then take up to 10% of the
+launch and capture branches below their common part, and on the first clock
+tree of the grade the worst path of every class lost 40 to 70 ps to it. The
+grade's tree is therefore built from SLVT buffers of the same sizes, with an
+insertion delay of 287 to 304 ps and registers 61 ps apart with the derates,
+against 92 ps. The tree has 0.6% of the cells, so the SLVT share rises little.
+
+16.5 Other targets
+------------------
+
+The grade has the 1.1 GHz grade's targets at the shorter period: SLVT at most
+32% of cells, hold met at the fast corner, static IR drop within 3% per rail
+with the macros at their stated power, and signal layers M1 to M7. Dynamic
+power rises with the clock, so the workload's power at 1.2 GHz is expected
+near 1.09 times the 1.1 GHz figure of revision C (105.0 mW), and the IR drop
+with it.
