@@ -79,6 +79,7 @@ CTS_HOOKS       := flow/macro_clocks_off.tcl flow/post_cts.tcl flow/scan_reorder
 ROUTE_HOOKS     := flow/eco_timing.tcl flow/annotate_routes.tcl flow/extract_routes.tcl flow/hold_trim.tcl flow/vt_recover.tcl \
                    flow/port_setup.tcl
 FINISH_HOOKS    := flow/final_rc.tcl
+FLOORPLAN_EXTRA :=
 
 FLOORPLAN_DB := $(RESULTS)/2_floorplan.odb
 PLACE_DB     := $(RESULTS)/3_6_place_repair_timing.odb
@@ -88,7 +89,7 @@ ROUTE_DB     := $(RESULTS)/5_route.odb
 FINAL_DB     := $(RESULTS)/6_final.odb
 FINAL_GDS    := $(RESULTS)/6_final.gds
 
-$(eval $(call content_stamp,floorplan,$$(FLOORPLAN_HOOKS) $$(SDC_FILES) $$(SYNTH_NETLIST),$$(SYNTH_NETLIST),$$(DONT_USE),Netlist|Floorplan))
+$(eval $(call content_stamp,floorplan,$$(FLOORPLAN_HOOKS) $$(FLOORPLAN_EXTRA) $$(SDC_FILES) $$(SYNTH_NETLIST),$$(SYNTH_NETLIST),$$(DONT_USE),Netlist|Floorplan))
 $(eval $(call content_stamp,place,$$(STAMPS)/floorplan.sha $$(PLACE_HOOKS),$$(FLOORPLAN_DB),,Placement))
 $(eval $(call content_stamp,cts,$$(STAMPS)/place.sha $$(CTS_HOOKS),$$(PLACE_DB),,Clock tree))
 $(eval $(call content_stamp,grt,$$(STAMPS)/cts.sha,$$(CTS_DB),,Global route))
@@ -233,12 +234,13 @@ timing: $(PLACE_DB)
 # stage
 CLASS_DB   ?= $(PLACE_DB)
 CLASS_SPEF ?=
+CLASS_LIBS ?= $(SYNTH_LIBS)
 CLASS_OUT  ?= $(BUILD)/classes/$(basename $(notdir $(CLASS_DB))).txt
 
 .PHONY: path-classes
 path-classes:
 	@mkdir -p $(dir $(CLASS_OUT))
-	CLASS_DB=$(CLASS_DB) CLASS_LIBS='$(SYNTH_LIBS)' CLASS_SDC=$(SDC) CLASS_SPEF=$(CLASS_SPEF) CLASS_OUT=$(CLASS_OUT) \
+	CLASS_DB=$(CLASS_DB) CLASS_LIBS='$(CLASS_LIBS)' CLASS_SDC=$(SDC) CLASS_SPEF=$(CLASS_SPEF) CLASS_OUT=$(CLASS_OUT) \
 	    $(PIN) $(LAYOUT_CMD) flow/path_classes.tcl > $(dir $(CLASS_OUT))/$(basename $(notdir $(CLASS_DB))).log 2>&1 \
 	    || { tail -20 $(dir $(CLASS_OUT))/$(basename $(notdir $(CLASS_DB))).log; exit 1; }
 	@cat $(CLASS_OUT)

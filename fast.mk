@@ -8,12 +8,13 @@ FAST_CONFIG   := flow/config_fast.mk
 FAST_RESULTS  := $(FAST)/orfs/results/asap7/$(TOP)/base
 FAST_CPU_SET  ?= 8-14
 FAST_CORES    := 7
+PIN_PLAN      := flow/pin_plan.tcl
 
 # The grade is built by this Makefile's own stages, from revision C's patched
 # copy of the RTL, in a build folder of its own.
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) RTL_LIST=$(REVC_RTL_LIST) SDC=$(FAST_SDC) \
               SDC_FILES='$(FAST_SDC) constraints/shift.sdc constraints/wakatipu_tlr.sdc' \
-              FLOW_CONFIG=$(FAST_CONFIG) FLOW_CONFIG_FILES='flow/config.mk $(FAST_CONFIG)' \
+              FLOW_CONFIG=$(FAST_CONFIG) FLOW_CONFIG_FILES='flow/config.mk $(FAST_CONFIG)' FLOORPLAN_EXTRA=$(PIN_PLAN) \
               CPU_SET=$(FAST_CPU_SET) NUM_CORES=$(FAST_CORES)
 
 FAST_STAGES := synth floorplan place cts grt route finish gds views timing path-classes
@@ -21,6 +22,18 @@ FAST_STAGES := synth floorplan place cts grt route finish gds views timing path-
 .PHONY: $(addprefix fast-,$(FAST_STAGES))
 $(addprefix fast-,$(FAST_STAGES)): fast-%: revc-src
 	$(FAST_MAKE) $*
+
+# -----------------------------------------------------------------------------
+# Pin plan
+# -----------------------------------------------------------------------------
+# The grade places every pin where revision A has it, from a script written
+# from revision A's routed database. The pin placer would otherwise choose the
+# south and north groups' places by the grade's own netlist.
+.PHONY: pin-plan
+pin-plan: $(FINAL_DB)
+	PLAN_DB=$(FINAL_DB) PLAN_OUT=$(PIN_PLAN) $(PIN) $(LAYOUT_CMD) scripts/pin_plan.tcl > $(BUILD)/pin_plan.log 2>&1 \
+	    || { tail -5 $(BUILD)/pin_plan.log; exit 1; }
+	@tail -1 $(BUILD)/pin_plan.log
 
 # -----------------------------------------------------------------------------
 # Sources and design description
@@ -141,3 +154,27 @@ doc/layout_fast.png: $(FAST_RESULTS)/6_final.def flow/picture.tcl flow/spare_mar
 ifneq ($(BUILD),$(FAST))
 $(addprefix $(FAST_RESULTS)/6_final.,odb def v spef gds sdc): ;
 endif
+
+# -----------------------------------------------------------------------------
+# SRAM timing sensitivity
+# -----------------------------------------------------------------------------
+# The SRAM views are typical only. The routed grade is timed at SS with the
+# SRAMs' setup checks derated by 10% as well, and their clock-to-output taken
+# 1.33 and 1.50 times the typical view's, the slowdown of the standard cells
+# from TT to SS.
+SENSITIVITY := $(FAST)/sensitivity
+SRAM_CELLS  := [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+
+.PHONY: fast-sram-sensitivity
+fast-sram-sensitivity:
+	@mkdir -p $(SENSITIVITY)
+	@for late in 1.10 1.33 1.50; do \
+	    printf '%s\n' "source $(FAST_SDC)" \
+	        "set_timing_derate -late $$late -cell_delay $(SRAM_CELLS)" \
+	        "set_timing_derate -late 1.10 -cell_check $(SRAM_CELLS)" > $(SENSITIVITY)/sram_$$late.sdc; \
+	    CLASS_DB=$(FAST_RESULTS)/6_final.odb CLASS_SPEF=$(FAST_RESULTS)/6_final.spef CLASS_LIBS='$(SYNTH_LIBS)' \
+	    CLASS_SDC=$(SENSITIVITY)/sram_$$late.sdc CLASS_OUT=$(SENSITIVITY)/classes_$$late.txt \
+	        taskset -c $(FAST_CPU_SET) $(LAYOUT_CMD) flow/path_classes.tcl > $(SENSITIVITY)/$$late.log 2>&1 \
+	        || { tail -5 $(SENSITIVITY)/$$late.log; exit 1; }; \
+	    echo "SRAM clock-to-output x$$late:"; grep -e 'SRAM' -e '^Any' $(SENSITIVITY)/classes_$$late.txt; \
+	done

@@ -12,6 +12,12 @@ export SDC_FILE        = $(PROJECT_ROOT)/constraints/fast_func.sdc
 export FUNC_SDC        = $(SDC_FILE)
 
 # -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Every pin where revision A has it (make pin-plan)
+export FOOTPRINT_TCL          = $(FLOW_SCRIPTS)/pin_plan.tcl
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 # SLVT clock buffers. With RVT ones the tree's insertion at SS was 420 to 450

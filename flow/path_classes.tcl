@@ -29,12 +29,13 @@ set depth_banks [get_cells -quiet -filter "ref_name == fakeram_256x128" *]
 set queue_rams  [get_cells -quiet -filter "ref_name == fakeram7_64x256" *]
 set bank_inputs [get_pins -quiet -of_objects $depth_banks -filter "direction == input"]
 set walker      [get_cells -quiet u_walker.*]
+set queue       [get_cells -quiet u_prim_queue.*]
 set table       [get_cells -quiet u_depth_table.*]
 set bin_out     [get_cells -quiet u_bin_out.*]
 set ahb_inputs  [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
 
-foreach {name objects} [list depth_banks $depth_banks queue_rams $queue_rams walker $walker \
+foreach {name objects} [list depth_banks $depth_banks queue_rams $queue_rams walker $walker queue $queue \
                             table $table bin_out $bin_out] {
     if {![llength $objects]} {
         puts "Error: no cells for $name"
@@ -49,6 +50,7 @@ set classes [list \
     "Register to SRAM"     [list -to $bank_inputs] \
     "SRAM to table"        [list -from $depth_banks] \
     "Queue SRAM read"      [list -from $queue_rams] \
+    "Queue to walker"      [list -from $queue -to $walker] \
     "Table to output"      [list -from $table -to $bin_out] \
     "East input"           [list -from [get_ports bin_ready]] \
     "East output"          [list -to [get_ports {bin_valid bin_data[*]}]] \
