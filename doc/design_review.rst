@@ -242,3 +242,52 @@ R5-8   Minor    The conflict table had no row for a CLEAR    Interface 5: both r
                 or a CLEAR_VALUE write during a clear                                         CLEAR_VALUE during the first clear)
 ====== ======== ============================================ ================================ ====================================
 
+
+6. 1.2 GHz grade review
+=======================
+
+The plan of the 1.2 GHz grade (specification section 16, with its locked
+limits and function-mode constraints) was given, with the block
+implementation specification, to a reviewer who had no part in it and read
+no result of the grade. The reviewer recomputed the port budgets, the SRAM
+read to the merge, hold at FF, the SLVT share, power and IR drop at 833 ps,
+on small netlists of the kit's cells timed with the constraints' derates.
+Every figure of the table in section 16.2 and its implementation in the
+constraints were found consistent, as were hold into the SRAM inputs and the
+scaling of the switching power. The findings are below, with what covers
+each. Figures of the routed grade are those of its first routed layout (run
+fast_2, run record release_1_5).
+
+====== ======== ============================================ ================================ ====================================
+ID     Severity Failing case                                 Fix                              Covered by
+====== ======== ============================================ ================================ ====================================
+R6-1   Major    The west budget of 266 ps was taken with     Section 16.4 gives the budgets   Routed class table at SS: west
+                ideal clocks. Sign-off takes the mean        after the tree; SLVT clock       capture +40.7 ps, credit +49.3 ps,
+                arrival late, which costs 10% of it (40.9    buffers cut the mean arrival to  east +74.2 ps; sign-off's port
+                ps on the 1.1 GHz tree), and the hold cells  307.6 ps; the routed stage       budgets and setup in func at SS
+                on the band cost about twice their delay at  trims hold cells that routing
+                SS. The placed worst path of 220 ps then     leaves unneeded
+                misses by 44 to 84 ps
+R6-2   Major    The SRAM read to the merge is timed on the   Figures of the class are marked  make fast-sram-sensitivity: +54.8 ps
+                typical-only view. If the SRAM slows from TT estimates; its slack is         as timed, +4.7 ps at 1.33 times,
+                to SS as the cells do (1.33 to 1.50 times),  measured with the SRAM's         -32.4 ps at 1.50 times (open: the
+                it takes 50 to 87 ps more than timed         clock-to-output scaled           SRAM's SS timing is not known)
+R6-3   Minor    The SRAM derate of the constraints scales    None in the constraints, which   make fast-sram-sensitivity: register
+                delays only. The SRAMs' 50 ps setup and      the grade shares with revisions  to SRAM +23.9 ps, +18.9 ps with the
+                hold checks come from the same typical view  A to C; the effect is measured   setup checks 10% longer (hold with
+                and carry no margin                                                           such a derate not measured, open)
+R6-4   Major    The grade's limits keep the 16-cycle first-  Section 16.5 states the miss;    Latency run fails on the grade's
+                entry target, which revision C's RTL misses  pending rows of the grade        RTL (45 cycles); pending rows
+                (45 cycles)
+R6-5   Minor    The grade keeps the 70 ps threshold voltage  Kept, so that the grade's        Targets check: SLVT 21.6% (14,563
+                floor on the T3 bound registers, set for     settings differ from the block's of 67,547 cells), within 32%
+                revision B's spare gate, and the SLVT share  only where section 16.3 lists
+                at 833 ps was not shown                      them
+R6-6   Minor    The power and IR estimate scaled all power   Section 16.5 scales only the     Sign-off's power and IR drop of the
+                by 1.09, though leakage and the macros'      switching part                   grade
+                stated power do not rise with the clock
+R6-7   Minor    The grade's starting utilization was not     Section 16.5: 52.71%             Targets check (starting
+                stated                                                                        utilization)
+R6-8   Minor    The east share was labelled 45%; 376 ps is   Section 16.2 label               Documents
+                45.1% of the period, as 410 ps was of 909
+====== ======== ============================================ ================================ ====================================

@@ -1782,7 +1782,7 @@ Hold uncertainty                8 ps             8 ps
 West delay outside (65%)        590 ps           542 ps
 West time inside                319 ps           291 ps
 West time after uncertainty     292 ps           266 ps
-East delay outside (45%)        410 ps           376 ps
+East delay outside (45.1%)      410 ps           376 ps
 East time inside                499 ps           457 ps
 AHB-Lite delay outside          1.25 ns          1.25 ns
 Scan pins in function mode      454.5 ps         416.5 ps
@@ -1824,27 +1824,37 @@ Frozen against revision A         Ports, pins, pin order, outline
 Each class below is a group of paths with one cause. A register-to-register
 class has the period less the setup uncertainty, 808 ps, for clock-to-output,
 logic, wires and setup, with the 5% derate on cells and wires and 10% on the
-SRAMs. The west classes have 266 ps and the east ones 432 ps inside the
-block. The merge of the newest in-flight update into a quad just read (SRAM
+SRAMs. The west classes have 266 ps and the east ones 432 ps inside the block
+with ideal clocks. Once the tree is built, the port delays count from the
+mean register arrival, which sign-off takes late for setup while the capture
+register's clock is taken early. That costs 10% of the mean arrival at SS,
+about 34 ps on the grade's tree (mean 338.1 ps at the port registers, run
+fast_3), so the west classes keep about 232 ps and the east ones about 398
+ps. A port register early against
+the mean loses that offset as well, within sign-off's bound of 5% of the
+period. The hold cells on the west band, which hold repair adds at the fast
+corner, cost about twice their delay at SS, so the routed stage takes out
+those that routing makes unneeded (section 12.7). The merge of the newest in-flight update into a quad just read (SRAM
 to table) must stay within one cycle, because the next cull decision depends
-on it. The table gives the worst setup slack of each class at SS on the first
-placement of the grade, after placement repair with ideal clocks (run record
-release_1_5, run fast_1).
+on it. The table gives the worst setup slack of each class at SS on the
+grade's placement, after placement repair with ideal clocks and with wires
+estimated from placement (run record release_1_5, run fast_3).
 
 ==================== =========== ========== ============================================
 Class                Budget      Placed     Worst path
 ==================== =========== ========== ============================================
-West input capture   266 ps      +45.7 ps   prim_data[345] to u_prim_in.cap_data[345]
-West credit output   266 ps      +36.4 ps   u_prim_in.prim_credit to prim_credit
-Walker logic         808 ps      +20.3 ps   u_walker.level1_carry[69] to fifo1_write[1]
-Register to SRAM     808 ps      +153.4 ps  u_regs.clear_value[7] to depth bank 1 wd_in[55]
-SRAM to table        808 ps      +38.3 ps   depth bank 0 rd_out[3] to t3_bounds[9]
-Queue SRAM read      808 ps      +398.6 ps  queue bank 0 rd_out[129] to out_data[129]
-Table to output      808 ps      +28.2 ps   t3_bounds[49] to u_bin_out.out_entry[77]
-East input           432 ps      +51.6 ps   bin_ready to u_bin_out.res_room[2]
-East output          432 ps      +104.3 ps  out_entry[2] to bin_data[2]
-AHB-Lite input       1,175 ps    +818.1 ps  haddr[1] to u_ahb_slave.req
-AHB-Lite output      1,175 ps    +932.8 ps  u_ahb_slave.hrdata[6] to hrdata[6]
+West input capture   266 ps      +40.4 ps   prim_data[313] to u_prim_in.cap_data[313]
+West credit output   266 ps      +41.3 ps   u_prim_in.prim_credit to prim_credit
+Walker logic         808 ps      +26.3 ps   u_walker.quad_offset[69] to lane_cleared[20]
+Register to SRAM     808 ps      +156.9 ps  u_depth_table.t3_qx[2] to depth bank 0 addr_in[0]
+SRAM to table        808 ps      +41.7 ps   depth bank 0 rd_out[35] to t3_bounds[47]
+Queue SRAM read      808 ps      +397.8 ps  queue bank 0 rd_out[8] to out_data[190]
+Queue to walker      808 ps      +46.2 ps   u_prim_queue.out_valid to stage_py_sum[39]
+Table to output      808 ps      +36.5 ps   t3_bounds[64] to u_bin_out.out_entry[60]
+East input           432 ps      +53.6 ps   bin_ready to u_bin_out.res_room[2]
+East output          432 ps      +127.2 ps  u_bin_out.out_valid to bin_valid
+AHB-Lite input       1,175 ps    +818.6 ps  haddr[1] to u_ahb_slave.req
+AHB-Lite output      1,175 ps    +939.1 ps  u_ahb_slave.hrdata[7] to hrdata[7]
 ==================== =========== ========== ============================================
 
 Every class is met at placement. The clock tree then moves the port budgets to
@@ -1852,20 +1862,27 @@ the mean register arrival and adds skew between launch and capture, and the
 SRAM figures rest on the typical-only SRAM view, so they are estimates. The
 slack of each class after routing is given in the run record.
 
-The clock tree of the 1.1 GHz grade, built from RVT buffers, has an insertion
-delay of 420 to 450 ps at SS. The 5% derates then take up to 10% of the
-launch and capture branches below their common part, and on the first clock
-tree of the grade the worst path of every class lost 40 to 70 ps to it. The
+The clock-tree settings of the 1.1 GHz grade, with RVT buffers, gave the
+grade's first layout an insertion delay of 420 to 450 ps (run fast_1). The 5%
+derates then take up to 10% of the launch and capture branches below their
+common part, and the worst path of every class lost 40 to 70 ps to it. The
 grade's tree is therefore built from SLVT buffers of the same sizes, with an
-insertion delay of 287 to 304 ps and registers 61 ps apart with the derates,
-against 92 ps. The tree has 0.6% of the cells, so the SLVT share rises little.
+insertion delay of 323 to 339 ps and registers 64 ps apart with the derates,
+against 92 ps (run fast_3).
 
 16.5 Other targets
 ------------------
 
 The grade has the 1.1 GHz grade's targets at the shorter period: SLVT at most
 32% of cells, hold met at the fast corner, static IR drop within 3% per rail
-with the macros at their stated power, and signal layers M1 to M7. Dynamic
-power rises with the clock, so the workload's power at 1.2 GHz is expected
-near 1.09 times the 1.1 GHz figure of revision C (105.0 mW), and the IR drop
-with it.
+at the typical corner with the macros at their stated power, signal layers
+M1 to M7, and 52% starting utilization in the fixed outline, which the
+grade's netlist fills to 52.71%. The shorter period leaves fewer paths with
+slack for slower flavours, so the SLVT share rises from revision C's 15.0%.
+Only the switching part of the cells' power rises with the clock (by
+909/833, 1.09 times), while leakage and the macros' stated power do not, so
+the IR drop rises by less than that from revision C's 0.74%.
+
+The RTL is revision C's, so the first-entry latency is revision C's as well:
+45 cycles at worst against the target of 16 (section 10.1). The miss stays
+listed for the grade as for every revision.
