@@ -178,3 +178,16 @@ fast-sram-sensitivity:
 	        || { tail -5 $(SENSITIVITY)/$$late.log; exit 1; }; \
 	    echo "SRAM clock-to-output x$$late:"; grep -e 'SRAM' -e '^Any' $(SENSITIVITY)/classes_$$late.txt; \
 	done
+
+# -----------------------------------------------------------------------------
+# Routed timing by class
+# -----------------------------------------------------------------------------
+# The worst setup path of each class on the routed grade at each corner, on
+# the flow's extracted wires
+FAST_CLASSES = $(FAST_MAKE) path-classes CLASS_DB=$(FAST_RESULTS)/6_final.odb CLASS_SPEF=$(FAST_RESULTS)/6_final.spef
+
+.PHONY: fast-routed-classes
+fast-routed-classes: fast-src
+	$(FAST_CLASSES) CLASS_LIBS='$(SYNTH_LIBS)' CLASS_OUT=$(FAST)/classes/final_ss.txt
+	$(FAST_CLASSES) CLASS_LIBS='$(TT_LIBS) $(MACRO_LIBS)' CLASS_OUT=$(FAST)/classes/final_tt.txt
+	$(FAST_CLASSES) CLASS_LIBS='$(FF_LIBS)' CLASS_OUT=$(FAST)/classes/final_ff.txt
