@@ -466,10 +466,56 @@ that this layout gives. ``scan_en`` and ``test_mode`` are held by case
 analysis at their level in the mode, as sign-off holds them. The files keep
 the BUFx2_ASAP7_75t_R drivers and the 5 fF loads of section 5.
 
-11. Open items
+11. 1.2 GHz grade
+=================
+
+The 1.2 GHz grade is revision C laid out anew for a core clock of 833 ps
+(specification, section 16). It takes the place of revisions A to C in the
+chip: its outline, pin shapes, edges and pin order are revision A's (sign-off's
+frozen check against revision A's layout), and its abstract has revision A's
+size and pins (``make fast-lef-pins``). Its cells, wires, clock tree and
+supply straps are its own, so it needs a full mask set. Software sees revision
+C (CONFIG[17:16] reads 3).
+
+The grade's port budgets keep the shares of the period that section 5 gives
+for the core-clock edges, and the others are unchanged.
+
+============== ====================== ======================
+Edge           1.1 GHz grade          1.2 GHz grade
+============== ====================== ======================
+Core clock     909 ps                 833 ps
+West           590 ps outside         542 ps outside
+East           410 ps outside         376 ps outside
+South          1.25 ns outside        1.25 ns outside
+Scan shift     10 ns                  10 ns
+============== ====================== ======================
+
+``make handoff-fast`` writes its views into ``build/handoff/fast``, with the
+files of section 10.1, and its function-mode constraints come from
+``constraints/fast_func.sdc``. Read back as in section 10.3 (``make
+check-views VIEW_REVISION=fast``), its views give the clock-to-output
+arrivals below (hand-off views of run fast_3). They fall from SS through TT to
+FF, and lie below those of revision A because the grade's clock tree is built
+from SLVT buffers.
+
+============== ========== ========= ========= =========
+Output         Clock      SS        TT        FF
+============== ========== ========= ========= =========
+prim_credit    core_clk   429.4 ps  335.8 ps  283.5 ps
+bin_valid      core_clk   546.6 ps  402.2 ps  320.3 ps
+bin_data[0]    core_clk   456.7 ps  334.0 ps  266.4 ps
+hrdata[0]      hclk       195.8 ps  132.8 ps  98.0 ps
+hreadyout      hclk       214.2 ps  144.7 ps  105.8 ps
+============== ========== ========= ========= =========
+
+The lower clock-to-output of the grade leaves a top less hold margin on paths
+out of the block than revision A does, so a top that takes either must close
+hold with the grade's fast view.
+
+12. Open items
 ==============
 
-The items below are open at release 1.4 (release notes, section 1).
+The items below are open at release 1.5 (release notes, section 1).
 
 - The first-entry latency misses the specification's 16 cycles on thin
   primitives (section 6), so the setup unit's credits must allow for the
@@ -483,3 +529,7 @@ The items below are open at release 1.4 (release notes, section 1).
   instantiates the block, and no top has read the LEF or the GDS.
 - ASAP7 has no LVS deck here. Sign-off traced the GDS's metal to the cells'
   pins, and its DRC ran on a sample of the die's windows.
+- The 1.2 GHz grade's merge of a depth-bank read rests on the SRAMs' typical
+  view. Timed with the SRAMs' clock-to-output 1.33 times that view, it keeps
+  +9.5 ps at SS, and at 1.50 times it misses by 27.5 ps (run record
+  release_1_5, section 6).

@@ -1801,10 +1801,13 @@ The grade runs the block's own flow (section 12) from synthesis to GDS in a
 build folder of its own, with its own constraints (``constraints/fast_func.sdc``
 for function mode, and ``constraints/shift.sdc`` as for the 1.1 GHz grade) and
 settings (``flow/config_fast.mk``, which reads ``flow/config.mk`` and changes
-only what the table below lists). The outline, pins, macro placement, power
-grid, spare-cell plan, scan chains, clock-tree structure, routing layers and
-repair stages are those of section 12, so the grade is the same floorplan
-repaired for the shorter period.
+only what the table below lists). The outline, macro placement, power grid,
+spare-cell plan, scan chains, clock-tree structure, routing layers and repair
+stages are those of section 12, so the grade is the same floorplan repaired
+for the shorter period. The pins are placed from a plan written from revision
+A's routed database (``make pin-plan``), because the pin placer sets the
+south and north groups by the netlist it is given and moved the south group
+by 3.2 um on the grade's.
 
 ================================= ============================================
 Item                              1.2 GHz grade
@@ -1812,6 +1815,7 @@ Item                              1.2 GHz grade
 RTL                               Revision C's patched copy
 Synthesis                         At 833 ps, same script and cell rules
 Clock tree buffers                SLVT (BUFx16f root, BUFx4 to BUFx12 below)
+Pins                              Revision A's, from ``flow/pin_plan.tcl``
 Function mode constraints         ``constraints/fast_func.sdc``
 Layout settings                   ``flow/config_fast.mk`` on ``flow/config.mk``
 Sign-off configuration            ``signoff/wakatipu_tlr_fast.toml``

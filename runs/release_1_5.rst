@@ -1,0 +1,186 @@
+==================================================
+Run: release 1.5, the 1.2 GHz grade of revision C
+==================================================
+
+The grade is revision C's RTL laid out anew for a core clock of 833 ps, in
+revision A's outline and with revision A's pins (specification section 16).
+It is built by the block's own stages from synthesis to GDS in build/fast
+(``fast.mk``), with its own function-mode constraints
+(``constraints/fast_func.sdc``) and settings (``flow/config_fast.mk``), at 7
+threads on cores 8 to 14. Revisions A, B and C are built as in release 1.4.
+The runs of this record are listed below. Each one started from synthesis in
+a build folder of its own; fast_1, fast_2 and fast_3 share their synthesis and,
+fast_3 aside, their placement (the placed database of fast_1 and fast_2 has
+the same hash, 1537029c).
+
+========== ================================================ ======================
+Run        Change                                           Reached
+========== ================================================ ======================
+fast_1     The block's settings at 833 ps                   global route
+fast_lvt   As fast_1, with LVT clock buffers                global route
+fast_2     As fast_1, with SLVT clock buffers               sign-off
+fast_3     As fast_2, with revision A's pins (pin plan)     sign-off, release
+========== ================================================ ======================
+
+1. Synthesis
+============
+
+Synthesis at 833 ps gave 53,556 cells, 8,906 of them registers, in 24,563.3
+um2, and estimated the clock missed by 110 ps on the walker's tile tests
+(u_walker.quad_edge_slot to u_walker.u_tile_test.lane_reached[11]). Revision
+C's synthesis at 909 ps gave 53,904 cells. A trial at high synthesis effort
+(not kept) estimated a miss of 102 ps with 50,692 cells. Placement repair met
+the clock on the default build, so the default stands and the synthesis script
+is unchanged.
+
+2. Placement
+============
+
+Placement repair met 833 ps with ideal clocks: +20.3 ps on fast_1, from 1,564
+violating endpoints, and +17.9 ps on fast_3, whose pins are revision A's. Its
+SLVT share was 38.5% before the routed stage's threshold voltage recovery
+(fast_1). The worst path of each class on fast_3's placement, with wires
+estimated from placement, is in specification section 16.4. Every class was
+met there, the walker's the closest at +26.3 ps.
+
+3. Clock tree
+=============
+
+On fast_1 the tree, built with the block's settings from RVT buffers, had an
+insertion delay of 420.8 to 446.8 ps at SS, and by the timer its registers lay
+92.5 ps apart with the derates. Repair after the tree ended at -59.1 ps, and
+global route at -36.6 ps (TNS -4,354 ps, a minimum period of 869.6 ps). The
+worst path of every class at global route showed the same cause, with wires
+estimated from placement:
+
+::
+
+    Walker logic      -44.7 ps  u_walker.cell_read to quad_depth_offset[41]
+                                launch clock 459.1 ps, capture clock 389.1 ps
+    East input        -46.4 ps  bin_ready to u_bin_out.g_skid[0] clock gate
+                                enable, the gate clocked at 251.3 ps against
+                                a mean arrival of 452.4 ps
+    Table to output   -32.7 ps  t3_bounds[131] to u_bin_out.out_entry[57]
+    SRAM to table     -29.5 ps  depth bank 0 rd_out[67] to t3_bounds[198]
+    West capture      -32.3 ps  prim_data[358] to cap_data[358], capture
+                                clock 399.4 ps against 452.4 ps, and three
+                                hold buffers of 33 to 42 ps each
+
+The 5% derates act on the launch branch late and the capture branch early, so
+on a tree of 430 ps they cost up to 43 ps on every path, less the credit for
+the common part (15 to 29 ps here). On a port path the reference is the mean
+arrival taken late. The cost follows the insertion delay, so the tree was
+built from faster buffers of the same sizes, with the same skew target and
+clustering.
+
+=========== ================ ================ ============= ================
+Run         Tree buffers     Insertion at SS  Registers     Global route,
+                                              apart         WNS and period
+=========== ================ ================ ============= ================
+fast_1      RVT              420.8-446.8 ps   92.5 ps       -36.6 ps, 869.6
+fast_lvt    LVT              354.3-373.3 ps   74.0 ps       -10.2 ps, 843.2
+fast_2      SLVT             286.9-303.9 ps   61.4 ps       met, 824.8
+fast_3      SLVT             322.6-339.4 ps   64.0 ps       met, 822.3
+=========== ================ ================ ============= ================
+
+The SLVT tree was kept (``flow/config_fast.mk``, Clock tree). It has 605 of
+the 67,796 cells of fast_3. The LVT tree of fast_lvt was a settings copy
+outside the repository and is recorded here only as the attempt between the
+two. Global route of fast_2 and fast_3 ended with no edge short of real
+tracks; fast_3 had one M2 edge one track over its derated capacity.
+
+4. Pins
+=======
+
+fast_2 was routed and signed off (sections 6 and 8) and failed the frozen
+check against revision A on 106 pins: the pin placer had put the south group
+3.2 um further east than in revision A (``haddr[0]`` at x = 203.904 um
+against 200.736 um), because it places the group by the netlist it is given.
+The west, east and north groups and the clock pin matched. The grade's
+floorplan therefore places every pin from a pin plan written from revision
+A's routed database (``scripts/pin_plan.tcl``, ``make pin-plan``, which writes
+``flow/pin_plan.tcl``, 620 pins). Applied to the grade's floorplan, its shapes
+equalled revision A's on all 620 pins, and fast_3 passed the frozen check
+(ports, pins, pin order and outline, 4 of 4).
+
+5. Routed timing by class
+=========================
+
+The worst setup path of each class on fast_3's routed database, with its
+wires extracted by OpenROAD as in the flow's routed stage (``make
+fast-routed-classes``), is given below in ps. The SRAM figures rest on the typical-only SRAM views and are
+estimates.
+
+==================== ======== ======== ======== ==================================================
+Class                SS       TT       FF       Worst path at SS
+==================== ======== ======== ======== ==================================================
+West input capture   +11.7    +104.1   +145.1   prim_data[336] to u_prim_in.cap_data[336]
+West credit output   +82.6    +117.2   +147.7   u_prim_in.prim_credit to prim_credit
+Walker logic         +3.9     +226.3   +336.9   u_walker.level0_slot to slot_mask[1][6]
+Register to SRAM     +42.3    +257.9   +376.4   u_regs.clear_value[1] to depth bank 4 wd_in[113]
+SRAM to table        +59.7    +171.0   +231.9   depth bank 1 rd_out[25] to t3_bounds[156]
+Queue SRAM read      +383.9   +446.4   +480.1   queue bank 0 rd_out[7] to out_data[189]
+Queue to walker      +24.3    +238.8   +351.8   u_prim_queue.out_valid to stage_px_sum[28]
+Table to output      +21.9    +238.0   +349.4   t3_bounds[247] to u_bin_out.out_entry[72]
+East input           +58.2    +162.6   +219.5   bin_ready to u_bin_out.g_skid[1] clock gate enable
+East output          +86.7    +190.2   +259.2   u_bin_out.out_entry[10] to bin_data[10]
+AHB-Lite input       +814.1   +937.3   +1,001.7 hsize[1] to u_ahb_slave.req
+AHB-Lite output      +927.8   +1,016.5 +1,065.7 u_ahb_slave.hrdata[24] to hrdata[24]
+==================== ======== ======== ======== ==================================================
+
+Revision C at 1.1 GHz had its worst paths in the west band, the walker, the
+register-to-SRAM writes and the table-to-output paths, within 25 to 32 ps of
+each other (release 1.2, section 7). At 833 ps the walker is the closest class
+at SS and the west band is next.
+
+6. SRAM timing sensitivity
+==========================
+
+The SRAM views are typical only, and the design review of the grade (R6-2,
+R6-3) asked what margin the merge cycle keeps if the SRAMs slow from TT to SS
+as the cells do. ``make fast-sram-sensitivity`` times fast_3 at SS with the
+SRAMs' setup checks 10% longer and their clock-to-output at 1.10 (the
+constraints' derate), 1.33 and 1.50 times the typical view:
+
+======================== ============== ============== ==============
+Class                    x1.10          x1.33          x1.50
+======================== ============== ============== ==============
+Register to SRAM         +37.3 ps       +37.3 ps       +37.3 ps
+SRAM to table            +59.7 ps       +9.5 ps        -27.5 ps
+======================== ============== ============== ==============
+
+The register-to-SRAM class loses 5.0 ps to the longer setup checks (+42.3 ps
+without). The merge cycle holds if the SRAM's access time rises no more than
+about 1.37 times from TT to SS. The kit gives no SS view, so this stays an estimate and an open item.
+
+7. Cells and hold buffers
+=========================
+
+The table below gives fast_3's cells (``make fast-targets`` and ``make
+hold-buffers`` in the grade's build) beside revision C's.
+
+================================== ====================== ======================
+Quantity                           Revision C, 1.1 GHz    Grade, fast_3
+================================== ====================== ======================
+Synthesized cells                  53,904                 53,556
+Placed cells                       67,625                 67,796
+Starting utilization               52.95%                 52.71%
+SLVT share                         15.0%                  20.5% (13,886)
+LVT share                          not recorded           21.3% (14,457)
+RVT share                          not recorded           58.2% (39,453)
+Leakage at TT, SLVT cells          not recorded           260.3 uW
+Clock-tree cells                   not recorded           605
+Hold buffers                       1,254 (revision A)     775
+================================== ====================== ======================
+
+Of the 775 hold buffers, 376 are on the west capture band (356 of them added
+by the routed stage), 268 on scan paths, 73 on register paths, 44 at SRAM
+pins and 14 on the other ports.
+
+8. Attempts that did not pay
+============================
+
+- Synthesis at high effort: 8 ps less estimated miss and 5% fewer cells, not
+  needed once placement repair met the clock (section 1).
+- The LVT clock tree of fast_lvt: global route ended at -10.2 ps.
+- fast_2's pins, placed by the pin placer: 106 pins off revision A's.
