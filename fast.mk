@@ -162,7 +162,8 @@ endif
 # SRAMs' setup checks derated by 10% as well, and their clock-to-output taken
 # 1.33 and 1.50 times the typical view's, the slowdown of the standard cells
 # from TT to SS.
-SENSITIVITY := $(FAST)/sensitivity
+SENSITIVITY     := $(FAST)/sensitivity
+FAST_ROUTED_SPEF := $(FAST_RESULTS)/5_2_route_eco.spef
 SRAM_CELLS  := [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
 
 .PHONY: fast-sram-sensitivity
@@ -172,7 +173,7 @@ fast-sram-sensitivity:
 	    printf '%s\n' "source $(FAST_SDC)" \
 	        "set_timing_derate -late $$late -cell_delay $(SRAM_CELLS)" \
 	        "set_timing_derate -late 1.10 -cell_check $(SRAM_CELLS)" > $(SENSITIVITY)/sram_$$late.sdc; \
-	    CLASS_DB=$(FAST_RESULTS)/6_final.odb CLASS_SPEF=$(FAST_RESULTS)/6_final.spef CLASS_LIBS='$(SYNTH_LIBS)' \
+	    CLASS_DB=$(FAST_RESULTS)/6_final.odb CLASS_SPEF=$(FAST_ROUTED_SPEF) CLASS_LIBS='$(SYNTH_LIBS)' \
 	    CLASS_SDC=$(SENSITIVITY)/sram_$$late.sdc CLASS_OUT=$(SENSITIVITY)/classes_$$late.txt \
 	        taskset -c $(FAST_CPU_SET) $(LAYOUT_CMD) flow/path_classes.tcl > $(SENSITIVITY)/$$late.log 2>&1 \
 	        || { tail -5 $(SENSITIVITY)/$$late.log; exit 1; }; \
@@ -183,8 +184,9 @@ fast-sram-sensitivity:
 # Routed timing by class
 # -----------------------------------------------------------------------------
 # The worst setup path of each class on the routed grade at each corner, on
-# the flow's extracted wires
-FAST_CLASSES = $(FAST_MAKE) path-classes CLASS_DB=$(FAST_RESULTS)/6_final.odb CLASS_SPEF=$(FAST_RESULTS)/6_final.spef
+# the wires that the routed stage extracts with OpenROAD, as sign-off does.
+# The final stage's own SPEF gave the worst path 19 ps less at SS.
+FAST_CLASSES = $(FAST_MAKE) path-classes CLASS_DB=$(FAST_RESULTS)/6_final.odb CLASS_SPEF=$(FAST_ROUTED_SPEF)
 
 .PHONY: fast-routed-classes
 fast-routed-classes: fast-src

@@ -256,24 +256,24 @@ Every figure of the table in section 16.2 and its implementation in the
 constraints were found consistent, as were hold into the SRAM inputs and the
 scaling of the switching power. The findings are below, with what covers
 each. Figures of the routed grade are those of its routed layout (run fast_3,
-run record release_1_5), with the flow's extracted wires.
+run record release_1_5), on the routed stage's extracted wires.
 
 ====== ======== ============================================ ================================ ====================================
 ID     Severity Failing case                                 Fix                              Covered by
 ====== ======== ============================================ ================================ ====================================
 R6-1   Major    The west budget of 266 ps was taken with     Section 16.4 gives the budgets   Routed class table at SS: west
-                ideal clocks. Sign-off takes the mean        after the tree; SLVT clock       capture +11.7 ps, credit +82.6 ps,
-                arrival late, which costs 10% of it (40.9    buffers cut the mean arrival to  east +58.2 ps; sign-off's port
+                ideal clocks. Sign-off takes the mean        after the tree; SLVT clock       capture +22.8 ps, credit +75.4 ps,
+                arrival late, which costs 10% of it (40.9    buffers cut the mean arrival to  east +55.2 ps; sign-off's port
                 ps on the 1.1 GHz tree), and the hold cells  338.1 ps; the routed stage       budgets and setup in func at SS
                 on the band cost about twice their delay at  trims hold cells that routing
                 SS. The placed worst path of 220 ps then     leaves unneeded
                 misses by 44 to 84 ps
-R6-2   Major    The SRAM read to the merge is timed on the   Figures of the class are marked  make fast-sram-sensitivity: +59.7 ps
-                typical-only view. If the SRAM slows from TT estimates; its slack is         as timed, +9.5 ps at 1.33 times,
-                to SS as the cells do (1.33 to 1.50 times),  measured with the SRAM's         -27.5 ps at 1.50 times (open: the
+R6-2   Major    The SRAM read to the merge is timed on the   Figures of the class are marked  make fast-sram-sensitivity: +69.0 ps
+                typical-only view. If the SRAM slows from TT estimates; its slack is         as timed, +18.9 ps at 1.33 times,
+                to SS as the cells do (1.33 to 1.50 times),  measured with the SRAM's         -18.2 ps at 1.50 times (open: the
                 it takes 50 to 87 ps more than timed         clock-to-output scaled           SRAM's SS timing is not known)
 R6-3   Minor    The SRAM derate of the constraints scales    None in the constraints, which   make fast-sram-sensitivity: register
-                delays only. The SRAMs' 50 ps setup and      the grade shares with revisions  to SRAM +42.3 ps, +37.3 ps with the
+                delays only. The SRAMs' 50 ps setup and      the grade shares with revisions  to SRAM +47.6 ps, +42.6 ps with the
                 hold checks come from the same typical view  A to C; the effect is measured   setup checks 10% longer (hold with
                 and carry no margin                                                           such a derate not measured, open)
 R6-4   Major    The grade's limits keep the 16-cycle first-  Section 16.5 states the miss;    Latency run fails on the grade's

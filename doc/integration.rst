@@ -531,5 +531,5 @@ The items below are open at release 1.5 (release notes, section 1).
   pins, and its DRC ran on a sample of the die's windows.
 - The 1.2 GHz grade's merge of a depth-bank read rests on the SRAMs' typical
   view. Timed with the SRAMs' clock-to-output 1.33 times that view, it keeps
-  +9.5 ps at SS, and at 1.50 times it misses by 27.5 ps (run record
+  +18.9 ps at SS, and at 1.50 times it misses by 18.2 ps (run record
   release_1_5, section 6).

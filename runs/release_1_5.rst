@@ -106,32 +106,35 @@ equalled revision A's on all 620 pins, and fast_3 passed the frozen check
 5. Routed timing by class
 =========================
 
-The worst setup path of each class on fast_3's routed database, with its
-wires extracted by OpenROAD as in the flow's routed stage (``make
-fast-routed-classes``), is given below in ps. The SRAM figures rest on the typical-only SRAM views and are
-estimates.
+The worst setup path of each class on fast_3's routed database is given below
+in ps (``make fast-routed-classes``). The wires are those that the routed
+stage extracts with OpenROAD, as sign-off does. The final stage's own SPEF
+gave the worst path 18.9 ps less at SS (+3.9 ps on the walker), so it is not
+used for this table. The SRAM figures rest on the typical-only SRAM views and
+are estimates.
 
 ==================== ======== ======== ======== ==================================================
 Class                SS       TT       FF       Worst path at SS
 ==================== ======== ======== ======== ==================================================
-West input capture   +11.7    +104.1   +145.1   prim_data[336] to u_prim_in.cap_data[336]
-West credit output   +82.6    +117.2   +147.7   u_prim_in.prim_credit to prim_credit
-Walker logic         +3.9     +226.3   +336.9   u_walker.level0_slot to slot_mask[1][6]
-Register to SRAM     +42.3    +257.9   +376.4   u_regs.clear_value[1] to depth bank 4 wd_in[113]
-SRAM to table        +59.7    +171.0   +231.9   depth bank 1 rd_out[25] to t3_bounds[156]
-Queue SRAM read      +383.9   +446.4   +480.1   queue bank 0 rd_out[7] to out_data[189]
-Queue to walker      +24.3    +238.8   +351.8   u_prim_queue.out_valid to stage_px_sum[28]
-Table to output      +21.9    +238.0   +349.4   t3_bounds[247] to u_bin_out.out_entry[72]
-East input           +58.2    +162.6   +219.5   bin_ready to u_bin_out.g_skid[1] clock gate enable
-East output          +86.7    +190.2   +259.2   u_bin_out.out_entry[10] to bin_data[10]
-AHB-Lite input       +814.1   +937.3   +1,001.7 hsize[1] to u_ahb_slave.req
-AHB-Lite output      +927.8   +1,016.5 +1,065.7 u_ahb_slave.hrdata[24] to hrdata[24]
+West input capture   +22.8    +115.0   +143.4   prim_data[199] to u_prim_in.cap_data[199]
+West credit output   +75.4    +108.5   +140.2   u_prim_in.prim_credit to prim_credit
+Walker logic         +26.7    +233.7   +342.9   u_walker.level1_sum[70] to fifo1_count[0]
+Register to SRAM     +47.6    +263.4   +379.1   u_depth_table.t3_qy[2] to depth bank 1 ce_in
+SRAM to table        +69.0    +185.2   +245.2   depth bank 0 rd_out[80] to t3_bounds[81]
+Queue SRAM read      +384.1   +446.3   +479.2   queue bank 0 rd_out[108] to out_data[108]
+Queue to walker      +31.5    +243.7   +355.0   u_prim_queue.out_data[258] to stage_py_sum[33]
+Table to output      +30.1    +241.5   +351.9   t3_bounds[130] to u_bin_out.out_entry[56]
+East input           +55.2    +161.4   +218.0   bin_ready to u_bin_out.g_skid[2] clock gate enable
+East output          +88.4    +188.7   +257.1   u_bin_out.out_entry[10] to bin_data[10]
+AHB-Lite input       +817.2   +939.2   +1,003.1 hsize[1] to u_ahb_slave.req
+AHB-Lite output      +932.7   +1,019.4 +1,067.6 u_ahb_slave.hrdata[24] to hrdata[24]
 ==================== ======== ======== ======== ==================================================
 
 Revision C at 1.1 GHz had its worst paths in the west band, the walker, the
 register-to-SRAM writes and the table-to-output paths, within 25 to 32 ps of
-each other (release 1.2, section 7). At 833 ps the walker is the closest class
-at SS and the west band is next.
+each other (release 1.2, section 7). At 833 ps the same four classes lie
+within 22.8 to 47.6 ps at SS, with the west band the closest. The routed
+stage's figure at its end was +22.37 ps, and sign-off's is in section 9.
 
 6. SRAM timing sensitivity
 ==========================
@@ -145,13 +148,13 @@ constraints' derate), 1.33 and 1.50 times the typical view:
 ======================== ============== ============== ==============
 Class                    x1.10          x1.33          x1.50
 ======================== ============== ============== ==============
-Register to SRAM         +37.3 ps       +37.3 ps       +37.3 ps
-SRAM to table            +59.7 ps       +9.5 ps        -27.5 ps
+Register to SRAM         +42.6 ps       +42.6 ps       +42.6 ps
+SRAM to table            +69.0 ps       +18.9 ps       -18.2 ps
 ======================== ============== ============== ==============
 
-The register-to-SRAM class loses 5.0 ps to the longer setup checks (+42.3 ps
+The register-to-SRAM class loses 5.0 ps to the longer setup checks (+47.6 ps
 without). The merge cycle holds if the SRAM's access time rises no more than
-about 1.37 times from TT to SS. The kit gives no SS view, so this stays an estimate and an open item.
+about 1.42 times from TT to SS. The kit gives no SS view, so this stays an estimate and an open item.
 
 7. Cells and hold buffers
 =========================
