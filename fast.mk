@@ -193,3 +193,14 @@ fast-routed-classes: fast-src
 	$(FAST_CLASSES) CLASS_LIBS='$(SYNTH_LIBS)' CLASS_OUT=$(FAST)/classes/final_ss.txt
 	$(FAST_CLASSES) CLASS_LIBS='$(TT_LIBS) $(MACRO_LIBS)' CLASS_OUT=$(FAST)/classes/final_tt.txt
 	$(FAST_CLASSES) CLASS_LIBS='$(FF_LIBS)' CLASS_OUT=$(FAST)/classes/final_ff.txt
+
+# -----------------------------------------------------------------------------
+# Spare cells of the grade
+# -----------------------------------------------------------------------------
+.PHONY: fast-spare-inventory
+fast-spare-inventory:
+	@mkdir -p $(FAST)/spares
+	INVENTORY_DB=$(FAST_RESULTS)/6_final.odb INVENTORY_OUT=$(FAST)/spares/fast.txt \
+	    taskset -c $(FAST_CPU_SET) $(LAYOUT_CMD) scripts/spare_inventory.tcl > $(FAST)/spares/fast.log 2>&1 \
+	    || { tail -5 $(FAST)/spares/fast.log; exit 1; }
+	@tail -n 1 $(FAST)/spares/fast.log

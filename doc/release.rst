@@ -2,7 +2,44 @@
 Wakatipu-TLR Release Notes
 ===========================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 adds the 1.2 GHz grade: revision C's RTL laid out anew on all
+layers for a core clock of 833 ps, in revision A's outline and with its pins,
+so that it takes the place of revisions A to C in the chip (specification,
+section 16, and run record release_1_5). Revisions A, B and C are rebuilt from
+the RTL, patches, flow and layouts of release 1.4. The grade's constraints keep
+the west and east shares of the period (542 ps and 376 ps outside), and its
+clock tree is built from SLVT buffers, which took global route from -36.6 ps
+to met. Its pins come from a plan written from revision A's routed database.
+
+The figures of the grade are listed below beside those of revision C.
+
+================================ ============================== ==============================
+Figure                           Revision C, 1.1 GHz            1.2 GHz grade
+================================ ============================== ==============================
+Core clock period                909 ps                         833 ps
+Setup, func, SS, TT, FF          +23.6, +118.1, +154.2 ps       +22.5, +110.5, +140.8 ps
+Hold, SS, TT, FF                 +20.8, +15.0, +6.9 ps          +26.0, +15.2, +6.5 ps
+Setup, shift, SS                 +4,284.6 ps                    +4,323.3 ps
+Power on the workload, IR drop   105.01 mW, 0.74%               110.45 mW, 0.93%
+Placed cells, SLVT share         67,625, 15.0%                  67,796, 20.5%
+Hold buffers                     1,254 (revision A)             775
+Faults caught                    10 of 10 (clear-end run)       revision C's 10 of 10
+Mutants, all and control         30 of 30, 20 of 20             30 of 30, 20 of 20
+Line and branch coverage         99.457%, 98.535%               99.457%, 98.535%
+Gate-level items                 22 of 22                       22 of 22, at 833 ps
+================================ ============================== ==============================
+
+The grade's merge of a depth-bank read rests on the SRAMs' typical view and
+keeps +18.9 ps at SS if the SRAMs are 1.33 times slower there, but misses at
+1.50 times. A review of the grade's plan by a reviewer who had no part in it
+found eight faults, each fixed or listed (design review, section 6). The
+latency miss stands on every revision and on the grade, and revisions A and B
+carry the erratum.
+
+2. Release 1.4
 ==============
 
 Release 1.4 adds revision C, a second metal-only stepping on revision B's
@@ -47,7 +84,7 @@ each SIGNOFF OPEN on the rows of ``signoff/pending`` alone (run record
 release_1_4, section 9). Release 1.4 is the commit that records that rebuild;
 its message begins "Release 1.4".
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 delivers both revisions with the RTL, the patch, the flow and the
@@ -92,7 +129,7 @@ the routed DEF and netlists identical (run record release_1_3, sections 6 and
 7). Release 1.3 is the commit that records that rebuild; its message begins
 "Release 1.3".
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 delivers both revisions with the same RTL, patch and kinds of
@@ -138,7 +175,7 @@ A clean checkout of commit 66a186c rebuilt both revisions with ``make
 signoff`` to the figures above (run record release_1_2, section 9). Release
 1.2 is the commit that records that rebuild; its message begins "Release 1.2".
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 delivers both revisions again, with the same RTL and the same
@@ -183,7 +220,7 @@ A clean checkout rebuilt both revisions with ``make signoff`` to the figures
 above (run record release_1_1_second, section 10). Release 1.1 is the commit
 that records that rebuild; its message begins "Release 1.1".
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 5.1 Contents

@@ -92,8 +92,9 @@ tracks; fast_3 had one M2 edge one track over its derated capacity.
 4. Pins
 =======
 
-fast_2 was routed and signed off (sections 6 and 8) and failed the frozen
-check against revision A on 106 pins: the pin placer had put the south group
+fast_2 was routed and signed off (SIGNOFF FAIL: setup +30.0 ps and hold +8.7
+ps at worst, DRC and LVS passed, and the frozen check against revision A
+failed on 106 pins, besides the pending rows): the pin placer had put the south group
 3.2 um further east than in revision A (``haddr[0]`` at x = 203.904 um
 against 200.736 um), because it places the group by the netlist it is given.
 The west, east and north groups and the clock pin matched. The grade's
@@ -176,7 +177,9 @@ Clock-tree cells                   not recorded           605
 Hold buffers                       1,254 (revision A)     775
 ================================== ====================== ======================
 
-Of the 775 hold buffers, 376 are on the west capture band (356 of them added
+The grade carries revision A's spare-cell plan, laid by the same stage: 53
+clusters and 1,060 spares, none taken (``make fast-spare-inventory``). Of the
+775 hold buffers, 376 are on the west capture band (356 of them added
 by the routed stage), 268 on scan paths, 73 on register paths, 44 at SRAM
 pins and 14 on the other ports.
 
@@ -187,3 +190,49 @@ pins and 14 on the other ports.
   needed once placement repair met the clock (section 1).
 - The LVT clock tree of fast_lvt: global route ended at -10.2 ps.
 - fast_2's pins, placed by the pin placer: 106 pins off revision A's.
+
+9. Sign-off of the grade
+========================
+
+The grade's release run is the sign-off of fast_3's layout in the clean
+checkout's ``make signoff`` (section 10). Its routed DEF and netlist are
+byte-identical to fast_3's in the working build (DEF sha256 fa3279b7, netlist
+ee3682b8). Every bench and gate-level run of the grade ran at a core period
+of 0.833 ns, which sign-off takes from the first clock of the grade's design
+description, and the fabric clock at 2.5 ns. Revisions A to C ran at 0.909 ns.
+
+================================ ============================== ==============================
+Figure                           Revision C (release_1_4_c)     Grade (release_1_5_fast)
+================================ ============================== ==============================
+Setup, func, SS, TT, FF          +23.6, +118.1, +154.2 ps       +22.5, +110.5, +140.8 ps
+Hold, SS, TT, FF                 +20.8, +15.0, +6.9 ps          +26.0, +15.2, +6.5 ps
+Setup, shift, SS, TT, FF         +4,284.6, +4,405.9, +4,473.7   +4,323.3, +4,425.2, +4,483.3
+Power on the workload            105.01 mW at 909 ps            110.45 mW at 833 ps
+Of it, SRAMs and leakage         89.45 mW, 1.69 mW (revision A) 92.72 mW, 1.76 mW
+Static IR drop                   0.74%                          0.93%
+Clock arrival at SS, skew        405.6 ps, 37.2 ps              314.9 ps, 29.4 ps
+Placed cells, cell area          67,625, 9,137 um2              67,796, 9,230 um2
+Utilization                      55.19%                         55.38%
+DRC, LVS                         pass, pass                     pass, pass
+================================ ============================== ==============================
+
+The sign-off run ended SIGNOFF OPEN with 25 checks passed. The open rows are
+the grade's pending rows: the latency run, the goal on the first entry, and
+coverage, mutants and gate-level simulation, which need every run to pass.
+The frozen check (ports, pins, pin order, outline against revision A's routed
+DEF) passed 4 of 4, the rtl check 7 of 7, equivalence 6 of 6 and faults 10 of
+10 (revision C's faults, caught by the clear-end run). The record check wrote
+the grade's 17 figures to ``runs/signoff.csv``. Its own checks in the same run
+gave::
+
+    Verdict: EQUIVALENT (exit 0)                  (routed netlist, revision C's RTL)
+    SCAN-SHIFT PASS: 16 chains, 723 shifts
+    targets: 6 passed, 0 failed                   (SLVT 20.5%, 52.71% starting)
+    LEF-PINS PASS                                 (622 pins, as revision A's)
+
+Coverage and mutants of the grade's RTL at 833 ps on every run but the
+latency run (``make measure-function-fast``, build/signoff/measure_fast): 99.457%
+of lines, 98.535% of branches, 30 of 30 mutants and 20 of 20 in control logic.
+Gate-level simulation of the synthesized and routed netlists of fast_3 on the
+same runs (``make measure-gates-fast``, build/signoff/gates_fast): 22 of 22
+items from three random starts and all ones.

@@ -37,6 +37,11 @@ release_1_3_b          aa7736d sign-off  +24.2    0      +6.9    n/a      0   9,
 release_1_4            ade66a0 sign-off  +24.4    0      +7.6    none     0   9,137    67,625
 release_1_4_b          ade66a0 sign-off  +24.2    0      +6.9    n/a      0   9,137    67,625
 release_1_4_c          ade66a0 sign-off  +23.6    0      +6.9    n/a      0   9,137    67,625
+fast_1                 none    gl. route -36.6    -4,354 n/a     0        n/a n/a      n/a
+fast_lvt               none    gl. route -10.2    n/a    n/a     0        n/a n/a      n/a
+fast_2                 489e969 sign-off  +30.0    0      +8.7    0        0   9,196    67,547
+fast_3                 07706d5 det.route +22.4    0      +6.3    1        n/a n/a      67,796
+release_1_5_fast       611fe30 sign-off  +22.5    0      +6.5    1        0   9,230    67,796
 ====================== ======= ========= ======== ====== ======= ======== === ======== ======
 
 The records are:
@@ -86,6 +91,14 @@ The records are:
   database, the clear-end run on the three revisions, the review of the fix,
   and the clean-checkout make signoff whose three sign-off runs are the
   release runs
+- release_1_5.rst: release 1.5, the 1.2 GHz grade: runs fast_1 (the block's
+  settings at 833 ps), fast_lvt and fast_2 (LVT and SLVT clock buffers),
+  fast_3 (revision A's pins from a pin plan), the routed class table, the SRAM
+  timing sensitivity, and the clean-checkout make signoff whose four sign-off
+  runs are the release runs. fast_1 and fast_lvt stopped at global route, and
+  fast_lvt was made from a settings copy outside the repository. The slacks of
+  fast_3 are the routed stage's own view at its end; its sign-off is
+  release_1_5_fast, of the same layout
 - eco_spare_repair.rst: the ECO stage's spare hold repair on a raised hold
   requirement at t2_discard, and its stop on a tightened setup path, on
   release 1.2's database; the slacks of that row are the stage's own view
