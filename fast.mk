@@ -204,3 +204,14 @@ fast-spare-inventory:
 	    taskset -c $(FAST_CPU_SET) $(LAYOUT_CMD) scripts/spare_inventory.tcl > $(FAST)/spares/fast.log 2>&1 \
 	    || { tail -5 $(FAST)/spares/fast.log; exit 1; }
 	@tail -n 1 $(FAST)/spares/fast.log
+
+# The same classes on revision C at 1.1 GHz, for comparison, on the wires that
+# its ECO stage extracts
+REVC_CLASSES = $(MAKE) --no-print-directory path-classes CLASS_DB=$(REVC_RESULTS)/6_final.odb \
+                 CLASS_SPEF=$(REVC_RESULTS)/6_final.spef
+
+.PHONY: revc-routed-classes
+revc-routed-classes:
+	$(REVC_CLASSES) CLASS_LIBS='$(SYNTH_LIBS)' CLASS_OUT=$(REVC)/classes/final_ss.txt
+	$(REVC_CLASSES) CLASS_LIBS='$(TT_LIBS) $(MACRO_LIBS)' CLASS_OUT=$(REVC)/classes/final_tt.txt
+	$(REVC_CLASSES) CLASS_LIBS='$(FF_LIBS)' CLASS_OUT=$(REVC)/classes/final_ff.txt

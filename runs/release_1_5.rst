@@ -131,11 +131,32 @@ AHB-Lite input       +817.2   +939.2   +1,003.1 hsize[1] to u_ahb_slave.req
 AHB-Lite output      +932.7   +1,019.4 +1,067.6 u_ahb_slave.hrdata[24] to hrdata[24]
 ==================== ======== ======== ======== ==================================================
 
-Revision C at 1.1 GHz had its worst paths in the west band, the walker, the
-register-to-SRAM writes and the table-to-output paths, within 25 to 32 ps of
-each other (release 1.2, section 7). At 833 ps the same four classes lie
-within 22.8 to 47.6 ps at SS, with the west band the closest. The routed
-stage's figure at its end was +22.37 ps, and sign-off's is in section 9.
+The same classes on revision C's routed database at 909 ps (``make
+revc-routed-classes``, on the wires that its ECO stage extracts) are given
+below beside the grade's, in ps.
+
+==================== ========================== ==========================
+Class                Revision C, SS, TT, FF     Grade, SS, TT, FF
+==================== ========================== ==========================
+West input capture   +18.2, +117.8, +159.1      +22.8, +115.0, +143.4
+West credit output   +98.8, +153.2, +176.2      +75.4, +108.5, +140.2
+Walker logic         +29.9, +259.6, +378.1      +26.7, +233.7, +342.9
+Register to SRAM     +30.5, +295.6, +433.0      +47.6, +263.4, +379.1
+SRAM to table        +44.7, +204.6, +287.9      +69.0, +185.2, +245.2
+Queue SRAM read      +434.5, +508.9, +545.8     +384.1, +446.3, +479.2
+Queue to walker      +32.0, +281.5, +414.1      +31.5, +243.7, +355.0
+Table to output      +30.3, +276.1, +404.0      +30.1, +241.5, +351.9
+East input           +51.1, +177.2, +250.3      +55.2, +161.4, +218.0
+East output          +63.8, +199.3, +276.8      +88.4, +188.7, +257.1
+AHB-Lite input       +824.7, +943.7, +1,005.9   +817.2, +939.2, +1,003.1
+AHB-Lite output      +927.9, +1,017.3, +1,066.6 +932.7, +1,019.4, +1,067.6
+==================== ========================== ==========================
+
+At SS the grade keeps about revision C's slack on every class that was
+closest at 1.1 GHz, 76 ps of period less, and more on the SRAM classes. This
+report reads revision C's west class 5.4 ps under sign-off's (+23.6 ps), and
+the grade's worst path 0.3 ps over sign-off's (+22.5 ps, section 9). The
+routed stage's own figure at its end was +22.37 ps.
 
 6. SRAM timing sensitivity
 ==========================
