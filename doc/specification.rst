@@ -1799,7 +1799,8 @@ the bound on the core reset's arrival are one core period.
 
 The grade runs the block's own flow (section 12) from synthesis to GDS in a
 build folder of its own, with its own constraints (``constraints/fast_func.sdc``
-for function mode, and ``constraints/shift.sdc`` as for the 1.1 GHz grade) and
+for function mode, and ``constraints/fast_shift.sdc``, which reads the 1.1 GHz
+grade's ``constraints/shift.sdc``, for scan shift) and
 settings (``flow/config_fast.mk``, which reads ``flow/config.mk`` and changes
 only what the table below lists). The outline, macro placement, power grid,
 spare-cell plan, scan chains, clock-tree structure, routing layers and repair
