@@ -52,3 +52,20 @@ wakatipu_tlr_c,synth_cells,53904
 wakatipu_tlr_c,tile_rate_per_lane,0.932963
 wakatipu_tlr_c,timed_endpoints,39686
 wakatipu_tlr_c,wire_length_um,741315
+wakatipu_tlr_fast,bench_cycles,5131
+wakatipu_tlr_fast,bench_lanes,8
+wakatipu_tlr_fast,bench_tiles_per_cycle,7.4637
+wakatipu_tlr_fast,cell_area_um2,9229.97
+wakatipu_tlr_fast,core_area_um2,48588.4
+wakatipu_tlr_fast,die_area_um2,50532
+wakatipu_tlr_fast,excepted_endpoints,478
+wakatipu_tlr_fast,exceptions,7
+wakatipu_tlr_fast,hold_slack_ns,0.006523
+wakatipu_tlr_fast,max_delays_ns,10.833
+wakatipu_tlr_fast,period_ns,0.833
+wakatipu_tlr_fast,power_mw,110.448
+wakatipu_tlr_fast,setup_slack_ns,0.022532
+wakatipu_tlr_fast,synth_cells,53544
+wakatipu_tlr_fast,tile_rate_per_lane,0.932963
+wakatipu_tlr_fast,timed_endpoints,39692
+wakatipu_tlr_fast,wire_length_um,709117
