@@ -39,6 +39,13 @@ found eight faults, each fixed or listed (design review, section 6). The
 latency miss stands on every revision and on the grade, and revisions A and B
 carry the erratum.
 
+A clean checkout of commit 611fe30 rebuilt the three revisions and the grade
+with ``make signoff`` (exit 0 after 210 minutes) and recorded its four
+sign-off runs, each SIGNOFF OPEN on the rows of ``signoff/pending`` alone
+(run record release_1_5, section 10). The layouts of revisions A, B and C are
+byte-identical to release 1.4's. Release 1.5 is the commit that records that
+rebuild; its message begins "Release 1.5".
+
 2. Release 1.4
 ==============
 

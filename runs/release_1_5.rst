@@ -257,3 +257,82 @@ of lines, 98.535% of branches, 30 of 30 mutants and 20 of 20 in control logic.
 Gate-level simulation of the synthesized and routed netlists of fast_3 on the
 same runs (``make measure-gates-fast``, build/signoff/gates_fast): 22 of 22
 items from three random starts and all ones.
+
+10. Release runs
+================
+
+A clean checkout of commit 611fe30 (outside the repository's folder, beside a
+copy of the locked files so that the lock check compares them) ran ``make
+signoff SIGNOFF_FLAGS=--record`` with an empty environment: exit 0 after 210
+minutes. It laid out revision A and the grade side by side (revision A on
+cores 0 to 7, the grade on cores 8 to 14), made revisions B and C by their
+ECO stages, wrote the hand-off views of all four, and ran the four sign-off
+runs below, which are the release runs, with the project's own checks. The
+grade's sign-off ran beside revision A's.
+
+========== ============================== ==========================================
+Level      Verdict                        Rows
+========== ============================== ==========================================
+A          SIGNOFF OPEN, 24 passed        open: bench, coverage, mutants, gatesim,
+           (release_1_5)                  goals; not applicable: frozen, antenna,
+                                          rebuilt, levels, record
+B          SIGNOFF OPEN, 25 passed        open: bench, coverage, mutants, gatesim,
+           (release_1_5_b)                goals; not applicable: antenna, rebuilt,
+                                          levels, record
+C          SIGNOFF OPEN, 25 passed        open: bench, coverage, mutants, gatesim,
+           (release_1_5_c)                goals; not applicable: antenna, rebuilt,
+                                          levels, record
+1.2 GHz    SIGNOFF OPEN, 25 passed        open: bench, coverage, mutants, gatesim,
+grade      (release_1_5_fast)             goals; not applicable: antenna, rebuilt,
+                                          levels, record
+========== ============================== ==========================================
+
+The open rows are those of ``signoff/pending``: the latency run and the goal
+on the first entry on every level, and the clear-end run on revisions A and
+B. Faults passed on each (5 of 5, 23 of 23, 10 of 10 and 10 of 10). The
+routed DEF of revisions A, B and C are byte-identical to release 1.4's (sha256
+7b2ff38d, 222dc1ee and b04ad1d5), and every slack, power and IR figure of the
+three equals release 1.4's. The grade's DEF (fa3279b7) and netlist equal
+fast_3's. The record check added the grade's 17 figures to
+``runs/signoff.csv`` and left those of the revisions unchanged.
+
+The project's own checks of the run gave the lines below::
+
+    ECO-COUNT PASS: 0 cells changed, within the budget of 400      (B and C)
+    Verdict: EQUIVALENT (exit 0)                                    (A, B, C, grade)
+    SCAN-SHIFT PASS: 16 chains, 723 shifts                          (A, B, C, grade)
+    Spare inventory: 53 clusters, 1060 spares, 31 taken             (C)
+    MASKS metal-only: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6        (C against B)
+    ERRATUM PASS: the clear-end run fails on each revision named fail and
+    passes on each named pass
+    LEF-PINS PASS                                                   (grade against A)
+
+The targets check passed 6 of 6 on each level, and every check on a bad input
+failed as expected, the new one among them (the grade's abstract check on a
+copy of revision A's abstract with prim_valid moved by one track). CI
+(``.ci/run`` on a clean clone of 75798e6 with an empty environment and HOME)
+passed 3 of 3 in 638 s.
+
+A first start of this run, at d948359, was stopped by hand after about 15
+minutes, during layout, because the pending rows of the grade were not yet
+committed, so its sign-off would have ended SIGNOFF FAIL on the latency rows.
+That commit's layout of the grade would also have failed the frozen check on
+its pins, as fast_2 did (section 4).
+
+11. Not done
+============
+
+- The grade's merge of a depth-bank read is shown only on the SRAMs' typical
+  view. With their clock-to-output 1.50 times that view it misses by 18.2 ps
+  at SS (section 6). The kit has no SS view of the SRAMs.
+- The SRAMs' setup and hold checks carry no derate in the shared
+  constraints (design review R6-3). Their setup side was measured (section
+  6), their hold side was not.
+- The grade keeps the 70 ps threshold voltage floor on the T3 bound
+  registers that revision B's patch needed (design review R6-5). Its SLVT
+  share is within the limit, and dropping the floor was not tried.
+- No top has instantiated the grade, and its views have not been checked
+  against flat timing of a top. Its clock-to-output is lower than revision
+  A's (integration notes, section 11), which a top must allow for in hold.
+- The latency miss, and the open items of releases 1.0 to 1.4, stand on the
+  grade as on revision C.

@@ -37,6 +37,9 @@ release_1_3_b          aa7736d sign-off  +24.2    0      +6.9    n/a      0   9,
 release_1_4            ade66a0 sign-off  +24.4    0      +7.6    none     0   9,137    67,625
 release_1_4_b          ade66a0 sign-off  +24.2    0      +6.9    n/a      0   9,137    67,625
 release_1_4_c          ade66a0 sign-off  +23.6    0      +6.9    n/a      0   9,137    67,625
+release_1_5            611fe30 sign-off  +24.4    0      +7.6    none     0   9,137    67,625
+release_1_5_b          611fe30 sign-off  +24.2    0      +6.9    n/a      0   9,137    67,625
+release_1_5_c          611fe30 sign-off  +23.6    0      +6.9    n/a      0   9,137    67,625
 fast_1                 none    gl. route -36.6    -4,354 n/a     0        n/a n/a      n/a
 fast_lvt               none    gl. route -10.2    n/a    n/a     0        n/a n/a      n/a
 fast_2                 489e969 sign-off  +30.0    0      +8.7    0        0   9,196    67,547
