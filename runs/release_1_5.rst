@@ -313,6 +313,12 @@ copy of revision A's abstract with prim_valid moved by one track). CI
 (``.ci/run`` on a clean clone of 75798e6 with an empty environment and HOME)
 passed 3 of 3 in 638 s.
 
+The commits after 611fe30 change documents, ``runs/signoff.csv``, the wording
+of one pending row of the grade (gate-level simulation), and ``fast.mk``,
+which gained report targets outside ``make signoff`` (fast-routed-classes,
+revc-routed-classes, fast-spare-inventory) and reads the routed stage's SPEF
+in fast-sram-sensitivity (``git diff --stat 611fe30``).
+
 A first start of this run, at d948359, was stopped by hand after about 15
 minutes, during layout, because the pending rows of the grade were not yet
 committed, so its sign-off would have ended SIGNOFF FAIL on the latency rows.
