@@ -169,9 +169,11 @@ Offset  Name         Access Reset        Fields
 0x00C   CLEAR_VALUE  RW     0x0000_FFFF  [15:0] value written by a clear
 0x010   COMMAND      WO     0x0000_0000  [0] CLEAR: 1 requests a clear
 0x014   STATUS       RO     see fields   [0] IDLE, [1] CLEAR_BUSY,
-                                         [15:8] records in the queue
+                                         [15:8] records captured and not
+                                         yet taken by the walker
 0x018   PRIM_COUNT   RO     0            Records taken by the walker
-0x01C   ENTRY_COUNT  RO     0            Entries sent, end markers excluded
+0x01C   ENTRY_COUNT  RO     0            Entries taken by the writer, end
+                                         markers excluded
 0x020   CULL_COUNT   RO     0            Tiles dropped by the depth test
 ======= ============ ====== ============ ======================================
 
@@ -179,8 +181,8 @@ A width above 8192 or a height above 4096 is treated as 8192 or 4096. A width
 or height of zero gives an empty target, and every primitive then produces
 nothing. COMMAND reads as zero. The counters count modulo 2^32.
 
-IDLE is 1 when the queue, the walker, the tile tester, the table pipeline and
-the skid buffer are empty, no end marker is owed and no clear is requested or
+IDLE is 1 when the queue, the walker, the tile tester, the table pipeline,
+the skid buffer and the output register are empty, no end marker is owed and no clear is requested or
 running. CLEAR_BUSY is 1 from the cycle after the core performs a CLEAR
 write to the cycle after the clear has written the last word, which is the
 end cycle of the clear. CONFIG[17:16] reads 0 in revision A, 1 in revision B
@@ -199,9 +201,10 @@ reset to 0, which means idle.
 
 A read raises its request in the address phase, and a write one cycle later,
 once it has captured ``hwdata``. At the nominal clocks an isolated read
-completes after five data-phase cycles and an isolated write after six. A
-transfer that follows another directly waits for the previous acknowledge to
-fall, and completes after seven.
+completes after four or five data-phase cycles and an isolated write after
+five or six, depending on the phase of the clocks. A transfer that follows
+another directly waits for the previous acknowledge to fall, and completes
+after six to eight.
 
 A core reset during a clear that a CLEAR write has started stops the clear,
 and the table is then left partly cleared. Software repeats the clear after

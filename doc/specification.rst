@@ -253,30 +253,32 @@ the level-0 test, which follows the two unpack stages. The front end, from the
 capture edge to the group at the table's input, takes 10 cycles at LANES 4 and
 8 and 11 cycles at LANES 2 for both halves of the full-screen pair at
 8192 x 4096. With the table and entry stages this gives the direct latency
-D = 15 cycles at LANES 8 (section 10.1).
+D = 15 cycles at LANES 8 and 16 cycles at LANES 2 (section 10.1).
 
 The tiler is idle when the queue, the walker, the tile tester, the table
-pipeline and the skid buffer are empty. For a primitive captured on an idle
+pipeline, the skid buffer and the output register are empty. For a primitive captured on an idle
 tiler, with ``bin_ready`` high until its last entry, every cycle of the
 descent follows from the rules below, and its first and last entries leave at
 exact cycles. Cycle 0 is the level-0 test. A primitive captured behind it
 changes none of these cycles, because every queue and stage keeps the order
 of arrival.
 
-The rules at LANES 4 and 8 are listed below.
+The rules at LANES 4 and 8 are listed below; the exact cycles are given for
+those two lane counts only.
 
 ============== ==============================================================
 Step           Rule
 ============== ==============================================================
 Level-1 select From cycle 1, takes the next child accepted at level 0 in
                every cycle in which the level-1 queue and the level-1 test
-               together hold fewer than four cells.
+               together hold fewer than four cells, counted at the start of
+               the cycle.
 Level-1 test   In the cycle after the select. A cell with an accepted child
                joins the tail of the level-1 queue at the end of that cycle.
 Level-2 select Takes the next accepted child of the head of the level-1
                queue in every cycle in which the cell queue and the level-2
-               test together hold fewer than two cells. The head leaves the
-               queue with its last child.
+               test together hold fewer than two cells, counted at the start
+               of the cycle. The head leaves the queue with its last child.
 Level-2 test   In the cycle after the select. A cell with an accepted group
                joins the tail of the cell queue at the end of that cycle.
 Group select   Takes the next group of the head of the cell queue in every
@@ -286,7 +288,7 @@ Tile tester    The group register, the tile stage and the table's input pass
                their groups on in every cycle in which T1 is not held. While
                T1 is held, the table's input keeps its group, and each of the
                other two passes its group on only if the stage after it is
-               empty.
+               empty or passes its own group on in that cycle.
 T1             A group enters T1 from the table's input in the next cycle,
                and stays in T1 for one more cycle whenever the group in T3
                writes its bank in that cycle (section 6.3). At LANES 8 bank
@@ -679,7 +681,8 @@ primitive when the next primitive's first entry arrives.
 When the tiler runs out of work while a primitive is open (an entry has been
 sent for it and neither a first entry nor an end marker since), it sends one
 end marker. Out of work means that the queue, the walker, the tile tester, the
-table and the skid buffer are all empty, and that no clear is running. A clear
+table, the skid buffer and the output register are all empty, and that no
+clear is running. A clear
 that starts while back-pressure holds the primitive's last entries in the skid
 buffer therefore delays the marker to its end, up to 258 cycles. The marker has ``end`` set, ``first``
 and both masks clear, the ID and tag of the open primitive, and zero in qx, qy,
@@ -769,6 +772,10 @@ takes a synchronous reset or none. The synchronized core reset is ORed into the
 enable of every clock gate, so that gated registers see their reset.
 ``test_mode`` holds the core reset inactive and enables every clock gate.
 
+The core's flops take the reset at the first core_clk edge after
+``core_rst_n`` falls. An entry or credit in the cycle that ends at that edge
+completes, and a record sent in it is not captured.
+
 The two resets are independent.
 
 =========================== ================================================
@@ -832,7 +839,7 @@ transferred. It is defined over every primitive that yields an entry, on an
 idle tiler with a cleared table and ``bin_ready`` held high.
 
 A primitive whose first entry is found without an item accepted in vain
-(section 4.3) takes 15 cycles at LANES 8. Both halves of the full-screen pair
+(section 4.3) takes 15 cycles at LANES 8 and 16 cycles at LANES 2. Both halves of the full-screen pair
 at 8192 x 4096 are such primitives. Any other primitive whose box is the tile
 box of its vertices takes at most 44 cycles, by the reasoning of section 4.3.
 A wider box can cost more (45 cycles measured, section 4.3). The limit of 16
@@ -876,7 +883,11 @@ Direct primitive behind a sliver with no entry        30
 
 The tile rate is the number of tiles classified by the tile tester per cycle,
 over a sustained front-to-back scene of depth complexity four with
-``bin_ready`` held high. It is at least 0.9 tiles per lane per cycle.
+``bin_ready`` held high. On the scene of the testbench's workload run (four
+meshes over the whole 8192 x 4096 target, nearest first, each of 16 triangles
+on a 4 x 2 grid of cells about 2,048 pixels square, the inner grid points
+moved by up to 1,024 pixels) it is at least 0.9 tiles per lane per cycle. The
+rate depends on primitive size (section 4.1): smaller primitives give less.
 
 10.3 Lane count
 ---------------
@@ -949,7 +960,9 @@ synchronizers whose first flop may settle either way, the core's rule that a
 request is served only after it has been seen low since reset, the slave's
 ERROR when it sees the core in reset, and both resets at any point for at
 least their minimum lengths. Between two hclk edges there are two or three
-core_clk edges. Every transfer carries an identifier, and a double write, a
+core_clk edges, which is the ratio of the 1.1 GHz grade (909 ps against
+2,500 ps). It does not cover the 1.2 GHz grade, at whose 833 ps four core_clk
+edges can fall between two hclk edges. Every transfer carries an identifier, and a double write, a
 read with another transfer's data, OKAY without the access, ERROR for an access
 that took effect, a served transfer that has already finished, a payload that
 changes while the core may sample it, and a transfer that never completes are
@@ -1399,10 +1412,10 @@ own extractor gave up to 7% less capacitance on long nets, and on release
 1.1's first layout the flow's setup slack on the west capture band then lay up
 to 11 ps above sign-off's at the slow corner; on OpenROAD's extraction it lay
 within 0.5 ps. The constraints are read again, so that the port delays take
-the extracted mean clock arrival. Setup is then repaired to 20 ps and hold to
+the extracted mean clock arrival. Setup is then repaired to 30 ps and hold to
 7 ps (ROUTED_SETUP_MARGIN_PS and ROUTED_HOLD_MARGIN_PS, 5 ps each, which
-revision B's ECO stage also uses, plus ROUTED_SETUP_RESERVE_PS and
-ROUTED_HOLD_RESERVE_PS), without pin swaps, and the changed nets are routed
+revision B's ECO stage also uses, plus ROUTED_SETUP_RESERVE_PS of 25 ps and
+ROUTED_HOLD_RESERVE_PS of 2 ps), without pin swaps, and the changed nets are routed
 again, globally and in detail. Hold repair here mends only the ends that miss
 the margin: the layout tool otherwise pads the ends that meet it narrowly as
 well. Before that repair, the hold cells on the west capture band are taken
@@ -1430,9 +1443,12 @@ stage, the same cells take the flavour of their own type that leaves the least
 hold slack above the floors, which keeps the routes.
 
 Scan shift mode times the paths from the east input bin_ready at the scan
-period, so the worst setup slack of that mode follows these paths. The cells
-on a path from bin_ready (PORT_SETUP_PORTS) under 65 ps of setup slack at the
-slow corner (PORT_SETUP_FLOOR_PS) take another drive strength of their function
+period, so the worst setup slack of that mode follows these paths, and the
+west capture band's inputs are the block's worst setup paths at the slow and
+at the fast corner. PORT_SETUP_PORTS names ports, a corner and a floor each:
+bin_ready under 65 ps of setup slack at the slow corner, and prim_data and
+prim_valid under 32 ps at the slow corner and under 160 ps at the fast one.
+The cells on such a path take another drive strength of their function
 before the hold trim's routes, and the next faster flavour after the
 threshold voltage stage, where the hold slack through the cell keeps 15 ps
 (flow/port_setup.tcl).
