@@ -283,25 +283,44 @@ check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 # the sign-off command and the project's own checks. Each part runs even when
 # an earlier one fails, and the target fails if any did. The 1.2 GHz grade is
 # laid out beside revision A and signed off beside the revisions, on cores of
-# its own. Its sources are made first and its view check runs last, so that
-# the two never make one file at once.
-FAST_LAYOUT_LOG := build/fast_layout.log
-FAST_CHECKS_LOG := build/fast_checks.log
+# its own; after its layout, the same cores measure coverage and mutants of
+# every level. Gate-level simulation of every level's netlists follows the
+# sign-off runs, on all cores. The sources are made first and the grade's view
+# check runs last, so that no two parts make one file at once.
+FAST_LAYOUT_LOG      := build/fast_layout.log
+FAST_CHECKS_LOG      := build/fast_checks.log
+MEASURE_FUNCTION_LOG := build/measurements_function.log
+MEASURE_GATES_LOG    := build/measurements_gates.log
+SIDE_SLOTS           := 8-11 12-14
 
-.PHONY: signoff signoff-revisions
+.PHONY: signoff signoff-revisions signoff-side
 signoff:
 	@mkdir -p build
 	status=0; \
-	$(MAKE) --no-print-directory fast-src || status=1; \
-	$(MAKE) --no-print-directory fast-layout > $(FAST_LAYOUT_LOG) 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory fast-src revb-src || status=1; \
+	$(MAKE) --no-print-directory signoff-side & side=$$!; \
 	$(MAKE) --no-print-directory gds || status=1; \
-	wait $$fast || { echo "signoff: the 1.2 GHz grade's layout failed, see $(FAST_LAYOUT_LOG)"; status=1; }; \
+	wait $$side || status=1; \
 	$(MAKE) --no-print-directory fast-checks > $(FAST_CHECKS_LOG) 2>&1 & fast=$$!; \
 	$(MAKE) --no-print-directory signoff-revisions || status=1; \
 	wait $$fast || { echo "signoff: the 1.2 GHz grade's checks failed, see $(FAST_CHECKS_LOG)"; status=1; }; \
 	grep -e '^SIGNOFF' -e 'PASS' -e 'FAIL' -e EQUIVALENT $(FAST_CHECKS_LOG); \
+	$(MAKE) --no-print-directory measurements-gates > $(MEASURE_GATES_LOG) 2>&1 \
+	    || { echo "signoff: a gate-level measurement failed, see $(MEASURE_GATES_LOG)"; status=1; }; \
+	sed -s -n '/^== /,$$p' $(MEASURE_FUNCTION_LOG) $(MEASURE_GATES_LOG); \
 	$(MAKE) --no-print-directory fast-lef-pins || status=1; \
 	$(MAKE) --no-print-directory check-negative-lef-pins || status=1; \
+	exit $$status
+
+# The grade's layout, then coverage and mutants of every level, on the
+# grade's cores
+signoff-side:
+	status=0; \
+	$(MAKE) --no-print-directory fast-layout > $(FAST_LAYOUT_LOG) 2>&1 \
+	    || { echo "signoff: the 1.2 GHz grade's layout failed, see $(FAST_LAYOUT_LOG)"; status=1; }; \
+	$(MAKE) --no-print-directory measurements-function MEASURE_SLOTS='$(SIDE_SLOTS)' > $(MEASURE_FUNCTION_LOG) 2>&1 \
+	    || { echo "signoff: a measurement of coverage or mutants failed, see $(MEASURE_FUNCTION_LOG)"; status=1; }; \
+	$(MAKE) --no-print-directory check-negative-measure MEASURE_CPU_SET=$(firstword $(SIDE_SLOTS)) || status=1; \
 	exit $$status
 
 signoff-revisions: $(SYNTH_NETLIST) $(HANDOFF_VIEWS)

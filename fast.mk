@@ -122,19 +122,18 @@ fast-release: fast-layout
 # As for revision C, on every run but the latency run, at the grade's period
 MEASURE_OUT_FAST := build/signoff/measure_fast
 GATES_OUT_FAST   := build/signoff/gates_fast
-MEASURE_CPU_SET  ?= 0-3
 
 .PHONY: measure-function-fast measure-gates-fast
 measure-function-fast: fast-src
 	@mkdir -p build/measure_fast
 	python3 scripts/drop_runs.py $(FAST)/design.json build/measure_fast/design.json +test=latency
-	taskset -c $(MEASURE_CPU_SET) signoff run signoff/wakatipu_tlr_fast_measure.toml --only coverage,mutants -j 4 \
+	$(MEASURE_PIN) signoff run signoff/wakatipu_tlr_fast_measure.toml --only coverage,mutants -j 4 \
 	    --out $(MEASURE_OUT_FAST)
 
 measure-gates-fast: fast-src
 	@mkdir -p build/measure_fast
 	python3 scripts/drop_runs.py $(FAST)/design.json build/measure_fast/design.json +test=latency
-	taskset -c $(MEASURE_CPU_SET) signoff run signoff/wakatipu_tlr_fast_measure.toml --only gatesim -j 4 \
+	$(MEASURE_PIN) signoff run signoff/wakatipu_tlr_fast_measure.toml --only gatesim -j 4 \
 	    --out $(GATES_OUT_FAST)
 
 # -----------------------------------------------------------------------------
