@@ -45,6 +45,10 @@ fast_lvt               none    gl. route -10.2    n/a    n/a     0        n/a n/
 fast_2                 489e969 sign-off  +30.0    0      +8.7    0        0   9,196    67,547
 fast_3                 07706d5 det.route +22.4    0      +6.3    1        n/a n/a      67,796
 release_1_5_fast       611fe30 sign-off  +22.5    0      +6.5    1        0   9,230    67,796
+measured_1_5           d44d137 sign-off  +24.4    0      +7.6    none     0   9,137    67,625
+measured_1_5_b         d44d137 sign-off  +24.2    0      +6.9    n/a      0   9,137    67,625
+measured_1_5_c         d44d137 sign-off  +23.6    0      +6.9    n/a      0   9,137    67,625
+measured_1_5_fast      d44d137 sign-off  +22.5    0      +6.5    1        0   9,230    67,796
 ====================== ======= ========= ======== ====== ======= ======== === ======== ======
 
 The records are:
@@ -102,6 +106,11 @@ The records are:
   fast_lvt was made from a settings copy outside the repository. The slacks of
   fast_3 are the routed stage's own view at its end; its sign-off is
   release_1_5_fast, of the same layout
+- measured_1_5.rst: the gate-level pending rows narrowed to their failing
+  runs, shown once on a damaged netlist of the grade; coverage, mutants and
+  gate-level simulation of every level inside make signoff, with a measurement
+  on a bad input; and the clean-checkout make signoff of d44d137, which
+  rebuilt release 1.5's layouts byte for byte
 - eco_spare_repair.rst: the ECO stage's spare hold repair on a raised hold
   requirement at t2_discard, and its stop on a tightened setup path, on
   release 1.2's database; the slacks of that row are the stage's own view
