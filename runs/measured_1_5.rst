@@ -179,7 +179,7 @@ CI (``.ci/run`` on a clean clone of d44d137, with an empty environment and
 HOME and no locked files beside it) passed 4 of 4 in 715 s: function, flow,
 checks, and measure, whose four coverage and mutant measurements ran side by
 side in about 5 minutes and whose negative failed as expected (mutants 25 of
-30).
+30). It passed 4 of 4 again in 638 s on b3b6f01, the commit of this record.
 
 5. Not done
 ===========
