@@ -163,7 +163,7 @@ run alone). The project's own checks gave the same lines as release 1.5's
 run::
 
     ECO-COUNT PASS: 0 cells changed, within the budget of 400      (B and C)
-    Verdict: EQUIVALENT (exit 0)                                    (A, B, C, grade)
+    equivalence of the routed netlist with its RTL: proved         (A, B, C, grade)
     SCAN-SHIFT PASS: 16 chains, 723 shifts                          (A, B, C, grade)
     Spare inventory: 53 clusters, 1060 spares, 31 taken             (C)
     MASKS metal-only: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6        (C against B)
