@@ -159,7 +159,7 @@ grade        20 of 20, at 833 ps            at 833 ps
 ============ ============================== ===========================
 
 ``check-negative-measure`` failed as expected (mutants 25 of 30 on the AHB
-run alone). The project's own checks gave the same lines as release 1.5's
+run alone). The project's own checks gave the same results as release 1.5's
 run::
 
     ECO-COUNT PASS: 0 cells changed, within the budget of 400      (B and C)
