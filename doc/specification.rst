@@ -885,9 +885,10 @@ The tile rate is the number of tiles classified by the tile tester per cycle,
 over a sustained front-to-back scene of depth complexity four with
 ``bin_ready`` held high. On the scene of the testbench's workload run (four
 meshes over the whole 8192 x 4096 target, nearest first, each of 16 triangles
-on a 4 x 2 grid of cells about 2,048 pixels square, the inner grid points
-moved by up to 1,024 pixels) it is at least 0.9 tiles per lane per cycle. The
-rate depends on primitive size (section 4.1): smaller primitives give less.
+on a 4 x 2 grid of cells about 2,048 pixels square, the grid points moved by
+up to 256 pixels, those on the target's edges along the edge) it is at least
+0.9 tiles per lane per cycle. The rate depends on primitive size (section
+4.1): smaller primitives give less.
 
 10.3 Lane count
 ---------------
